@@ -1,0 +1,416 @@
+Environment-map sampler plan
+============================
+
+The sampler turns view rays into filtered pixels from an equirectangular environment map, for both
+eyes of the headset. Four identical slices (``ems_slice``) each take one ray stream and make one
+pixel per cycle. A vertical spine between them (``ems_top``) carries rays and fill data in, merges
+the pixels into two eye streams, holds the register file and roots the clock. The slice is a
+hardened partition, placed four times in the top. The core clock ``clk`` runs at 1.125 GHz
+(889 ps) and the configuration clock ``cfg_clk`` at 100 MHz, asynchronous to it.
+
+What is seen at the ports and registers is specified in the interface description. This plan
+gives the arithmetic of every unit, the cycle of every stage, the floorplan and clocking, and the
+derivation of the main sizes and margins.
+
+Data flow
+---------
+
+A ray enters on its top port, passes one spine station and reaches the slice input register.
+Inside the slice the angle unit turns the direction into the map coordinates u and v, the
+footprint unit turns latitude into a tent half-width and the tap weights, the address unit maps
+each tap to a bank and word of the line buffer, the line buffer returns two rows of texels and the
+filter blends the rows and sums the taps per channel. The pixel leaves through the slice output
+register, one spine station and the eye merge.
+
+Fill beats enter on the south port, pass the same number of stations to every slice and are
+written through the second SRAM port of the slice that the beat selects.
+
+The size parameter ``TAPS`` is the number of longitude taps per pixel, from 3 to 6. It is set to 4
+(see Sizes).
+
+Number formats
+--------------
+
+All formats are two's complement where signed. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity, and ``>>`` a logical one. Every intermediate value is exact in the
+stated width, so the reference model and the RTL agree bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Width
+   * - Ray component x, y, z
+     - signed Q1.14
+     - 16
+   * - CORDIC x and y
+     - signed, 16 fractional bits
+     - 22
+   * - Angle
+     - signed, units of 2^-20 turn
+     - 20
+   * - u, v
+     - unsigned, units of 1/64 texel
+     - 17, 16
+   * - Secant, footprint scale
+     - unsigned Q4.8
+     - 12
+   * - Tent half-width s, raw weight a
+     - unsigned, units of 1/256 texel
+     - 10
+   * - Normalized weight w
+     - unsigned, 1.0 = 256
+     - 9
+   * - Row fraction f
+     - unsigned, 1.0 = 64
+     - 6
+
+Angle unit
+----------
+
+Longitude is measured from +z toward +x and latitude from the x-z plane toward +y, so
+``lon = atan2(x, z)`` and ``lat = atan2(y, sqrt(x^2 + z^2))``. The unit runs two CORDIC
+vectoring chains in series, because the latitude chain needs the magnitude from the longitude
+chain. Angles are kept in units of 2^-20 turn, so the longitude wraps by plain overflow.
+
+Octant fold
+~~~~~~~~~~~
+
+Each component is sign-extended to 22 bits and shifted left by 2 (``x16 = x << 2``). Then::
+
+   sx = x < 0          sz = z < 0
+   ax = |x16|          az = |z16|
+   swap = ax > az
+   a = swap ? ax : az
+   b = swap ? az : ax
+
+The folded angle ``theta = atan2(b, a)`` lies in [0, 1/8 turn].
+
+Piecewise seed
+~~~~~~~~~~~~~~
+
+The three fold bits select the longitude's base and the sign with which ``theta`` is applied.
+The base already holds the half-turn offset of ``u``, so the seed gives the map phase directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sx
+     - sz
+     - swap
+     - Longitude
+     - Seed (2^-20 turn)
+     - Sign
+   * - 0
+     - 0
+     - 0
+     - theta
+     - 524288
+     - \+
+   * - 0
+     - 0
+     - 1
+     - 1/4 - theta
+     - 786432
+     - \-
+   * - 0
+     - 1
+     - 0
+     - 1/2 - theta
+     - 0
+     - \-
+   * - 0
+     - 1
+     - 1
+     - 1/4 + theta
+     - 786432
+     - \+
+   * - 1
+     - 0
+     - 0
+     - -theta
+     - 524288
+     - \-
+   * - 1
+     - 0
+     - 1
+     - -1/4 + theta
+     - 262144
+     - \+
+   * - 1
+     - 1
+     - 0
+     - -1/2 + theta
+     - 0
+     - \+
+   * - 1
+     - 1
+     - 1
+     - -1/4 - theta
+     - 262144
+     - \-
+
+The map phase is ``u_phase = (seed + sign * theta) mod 2^20``.
+
+Iterations
+~~~~~~~~~~
+
+Both chains use the same 16 vectoring iterations, i = 1 to 16. Iteration 0 is not needed,
+because the folded angle is at most 1/8 turn and the remaining steps sum to 0.152 turn. Each
+iteration is::
+
+   if y >= 0:  x' = x + (y >>> i)   y' = y - (x >>> i)   z' = z + T[i]
+   else:       x' = x - (y >>> i)   y' = y + (x >>> i)   z' = z - T[i]
+
+with ``x0 = a``, ``y0 = b``, ``z0 = 0``, both shifts taken from the old x and y, and
+``T[i] = round(2^20 * atan(2^-i) / (2 pi))``. z is 20 bits signed. After 16 iterations x holds
+the magnitude times the chain gain ``K = prod(sqrt(1 + 2^-2i)) = 1.164435`` and z holds
+``theta``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - T[i]
+     - i
+     - T[i]
+   * - 1
+     - 77376
+     - 9
+     - 326
+   * - 2
+     - 40884
+     - 10
+     - 163
+   * - 3
+     - 20753
+     - 11
+     - 81
+   * - 4
+     - 10417
+     - 12
+     - 41
+   * - 5
+     - 5213
+     - 13
+     - 20
+   * - 6
+     - 2607
+     - 14
+     - 10
+   * - 7
+     - 1304
+     - 15
+     - 5
+   * - 8
+     - 652
+     - 16
+     - 3
+
+For x = z = 0 the chain takes the ``y >= 0`` branch every time and ``u_phase`` is arbitrary
+but fixed. Any longitude is correct at the exact pole.
+
+Latitude chain
+~~~~~~~~~~~~~~
+
+While the longitude chain runs, y is scaled by the same gain with shifts alone, so that the
+latitude chain compares like with like::
+
+   yk = y16 + (y16 >>> 3) + (y16 >>> 5) + (y16 >>> 7) + (y16 >>> 11) - (y16 >>> 13)
+
+The sum is 1.164429, 6 ppm below K. The latitude chain folds ``yk`` against the magnitude
+``m`` (the longitude chain's final x, never negative)::
+
+   sy = yk < 0
+   ay = |yk|
+   swap2 = ay > m
+   a2 = swap2 ? ay : m
+   b2 = swap2 ? m : ay
+
+and runs the 16 iterations on ``(a2, b2)``, which give ``theta2``. Then::
+
+   lat_abs = clamp(swap2 ? 2^18 - theta2 : theta2, 0, 2^18)
+   lat     = sy ? -lat_abs : lat_abs
+   v_phase = 2^19 - 2 * lat                      (21 bits, 0 to 2^20)
+
+Scale to texels
+~~~~~~~~~~~~~~~
+
+The map size comes from the configuration (width W, height H)::
+
+   u = (W * u_phase) >> 14        (17 bits, 1/64 texel, 0 <= u < 64 W)
+   v = (H * v_phase) >> 14        (16 bits, 1/64 texel, 0 <= v <= 64 H)
+
+The angle unit passes ``u``, ``v`` and ``lat_abs`` to the footprint unit.
+
+Footprint unit
+--------------
+
+Secant
+~~~~~~
+
+The longitude width grows with the secant of latitude. The secant is read from a table of 65
+points over [0, 1/4 turn] and interpolated linearly::
+
+   S[j] = min(4095, round(256 / cos(j * pi / 128)))   for j = 0 to 63,  S[64] = 4095
+   l    = min(lat_abs, 2^18 - 1)
+   j    = l >> 12
+   t    = (l >> 4) & 255
+   sec  = S[j] + (((S[j+1] - S[j]) * t) >> 8)
+
+The table saturates at 16.0 from 87.2 degrees of latitude on, which is beyond the pole clamp for
+every footprint scale from 0.1875 up.
+
+Tent half-width and pole clamp
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the footprint scale ``scale`` (Q4.8, 256 for 1.0)::
+
+   s = clamp((scale * sec) >> 8, 256, 128 * TAPS)
+
+The lower bound keeps at least linear interpolation. The upper bound is the pole clamp: a tent of
+half-width ``TAPS / 2`` texels still falls entirely on the ``TAPS`` taps, so the footprint never
+truncates.
+
+Taps and raw weights
+~~~~~~~~~~~~~~~~~~~~
+
+Texel centres lie at half-integer u. The first tap column and the distance of each tap from the
+sample point are::
+
+   c0  = (u - 32 * TAPS + 32) >>> 6              (signed, -3 <= c0 < W)
+   d_k = 64 * (c0 + k) + 32 - u                  (k = 0 to TAPS - 1, 1/64 texel)
+   a_k = max(0, s - 4 * |d_k|)
+   A   = sum of a_k
+
+``A`` is at least 256, because the nearest tap lies within half a texel and ``s`` is at least one
+texel.
+
+Normalization
+~~~~~~~~~~~~~
+
+The weights are divided by their sum through a reciprocal table of 33 points over [1, 2) with
+linear interpolation::
+
+   L   = position of the leading one of A        (8 to 12)
+   n   = A << (12 - L)                           (13 bits, bit 12 set)
+   j2  = n[11:7]
+   t2  = n[6:0]
+   R   = Rb[j2] - (((Rb[j2] - Rb[j2+1]) * t2) >> 7)
+   w_k = (a_k * R + 2^(7+L)) >> (8 + L)
+
+with ``Rb[j] = round(2^21 / (32 + j))`` for j = 0 to 32. The interpolation error of the
+reciprocal is below 2.5e-4, and the weights sum to 256 within a few units.
+
+Row fraction
+~~~~~~~~~~~~
+
+Padded row p holds map row p - 1, and rows 0 and H + 1 repeat the pole rows at the opposite
+longitude. The two rows around v and the fraction between them are::
+
+   r  = v - 32                                   (signed)
+   p0 = (r >>> 6) + 1                            (0 to H)
+   f  = r & 63
+
+The pixel reads padded rows ``p0`` and ``p0 + 1``.
+
+Address unit
+------------
+
+Each tap column is wrapped into the map, and a tap on a pole row is moved by half the map width,
+which is the pole reflection::
+
+   c_k  = c0 + k
+   cw_k = c_k < 0 ? c_k + W : (c_k >= W ? c_k - W : c_k)
+   for row p in (p0, p0 + 1):
+       cr = (p == 0 or p == H + 1) ? (cw_k + W/2) mod W : cw_k
+
+A texel of padded row p and column cr sits in ring row p[3:0], parity p[0], bank cr[2:1], word
+{p[3:1], cr[6:3]} and half cr[0]. Its group is cr[6:3] and its window cr[10:7]. The ``TAPS``
+consecutive columns of one row touch at most four consecutive column pairs, and W is a multiple
+of 8, so every bank of a parity is read by at most one pair, also across the seam and after the
+reflection. A bank that no tap uses is not read.
+
+Line buffer
+-----------
+
+The line buffer holds a ring of 16 padded rows by 128 columns in eight ``fakeregfile_128x64``
+SRAMs, four banks by two parities. Each 64-bit word holds the two texels of one column pair, the
+even column in bits 31:0.
+
+Fill
+~~~~
+
+A fill beat of padded row p and group g writes the word {p[3:1], g} of all four banks of parity
+p[0], bank b taking texels 2b and 2b + 1 of the beat. Each ring row keeps a tag (p[9:4]) and a
+written bit for each of its 16 groups. A beat whose tag differs from the row's tag stores the new
+tag and leaves only its own written bit set; any other beat sets its written bit. A core reset
+clears every written bit.
+
+Residency
+~~~~~~~~~
+
+A tap is resident when its ring row's tag equals p[9:4], the written bit of its group is set and
+the window of the word read equals cr[10:7]. The window is taken from bits 31:30 of both texels of
+the word (c[8:7] from the even texel, c[10:9] from the odd one). A pixel any of whose
+``2 * TAPS`` taps is not resident has its ring miss bit set and its colour forced to zero, so that
+stale SRAM contents never reach the output.
+
+Read and fill in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM does not promise what a read returns when a write to the same word lands on the same
+clock edge, and the two clock pins may differ by the clock skew. Each bank therefore compares its
+read word with the fill word that is written on the same edge. On a match the SRAM read is
+suppressed and the registered fill word is forwarded, and the tag and written bit are checked as
+they are after that write. The fill is thus seen by the read in every case, which fixes the
+visibility distance D of the interface description.
+
+Filter
+------
+
+For tap k, row r (0 for p0, 1 for p0 + 1) and channel ch (red bits 29:20, green 19:10,
+blue 9:0)::
+
+   b_k   = t(0, k) * (64 - f) + t(1, k) * f       (16 bits)
+   P     = sum of b_k * w_k                        (28 bits)
+   pixel = min(1023, (P + 2^13) >> 14)
+
+The slice's pixel word carries the colour in bits 29:0, the ray's bits 55:48 in bits 37:30 and
+the ring miss bit in bit 38.
+
+Pipeline
+--------
+
+The latency is constant. A ray accepted at a top port in cycle a leaves as a pixel on its eye
+port in cycle a + 45, within the 56 cycles allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles after acceptance
+     - Section
+   * - 1 to 2
+     - Spine: ray port register and one station
+   * - 3
+     - Slice input register
+   * - 4 to 25
+     - Angle unit: fold and seed (1), longitude iterations two per stage (8), latitude fold (1),
+       latitude iterations two per stage (8), latitude result (1), scale (2), output (1)
+   * - 26 to 30
+     - Footprint
+   * - 31 to 33
+     - Address, with the weight normalization in parallel
+   * - 34 to 35
+     - Line buffer: address register and SRAM read, data register
+   * - 36 to 41
+     - Filter
+   * - 42
+     - Slice output register
+   * - 43 to 45
+     - Spine: station, eye merge, output register
+
+Fill beats take the fill port register, one station, the slice input register and the write
+register, so a beat accepted in cycle b is written on the clock edge that ends cycle b + 4. The
+line buffer reads for a ray accepted in cycle a on the edge that ends cycle a + 34.
