@@ -414,3 +414,143 @@ port in cycle a + 45, within the 56 cycles allowed.
 Fill beats take the fill port register, one station, the slice input register and the write
 register, so a beat accepted in cycle b is written on the clock edge that ends cycle b + 4. The
 line buffer reads for a ray accepted in cycle a on the edge that ends cycle a + 34.
+
+Configuration and resets
+------------------------
+
+The core copy of the configuration sits in the spine and has no reset. When it is loaded, the
+spine sends a load marker to every slice beside the new values, through the same number of
+stations as the rays, and it sends one again in the first cycle after every core reset. The
+marker travels down the slice pipeline in every cycle, whether or not a ray is present, and each
+unit that uses the configuration copies the values from the slice's port registers as the marker
+moves into its stage. Updates are at least 48 cycles apart and the last unit that copies is the
+address unit, 30 cycles behind the slice input, so the port registers still hold the marker's
+values when it arrives. A single epoch bit carried by the rays would lose an update that no ray
+separates from the next, and a core reset that returns the bit to zero would leave the units
+with an older copy.
+
+The register file, the configuration handshake and the counter handshake follow the interface
+description. Only their request, acknowledge and state registers are reset. After a core reset
+the core side ignores both handshakes for 48 cycles, which is more than four ``cfg_clk``
+periods, so that an acknowledge raised before the reset has been used or has gone before the
+hold register can change.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice's eight SRAMs stand in two abutted columns of four on the outer (west) edge, with their
+pins facing the spine. Parity 0 is in the outer column and parity 1 in the inner one, and both
+parities of a bank sit at the same height, bank 0 at the bottom. An 8 um channel between the
+columns takes the outer column's pins and its address and data registers. The filter sits beside
+the inner column, then the address and footprint units, and the angle unit runs along the spine
+edge where the rays enter. Ray and pixel ports take the upper half of the east edge, fill the
+lower half, and the clock port the middle.
+
+The core height comes from the SRAM column, 4 x 33.6 um = 134.4 um, rounded up to 498 rows of
+0.27 um (134.46 um). The width comes from 53% utilization counting cells and SRAMs::
+
+   width = (cell area + 8 x 280.9 um^2) / (0.53 x 134.46 um)
+
+At the first estimate of 26,000 cells of 0.15 um^2 this is 86.3 um, an aspect of 1.56. The
+floorplan script computes the width from the synthesized netlist's cell area.
+
+Top
+~~~
+
+Slices 0 and 2 are placed R0 and slices 1 and 3 MY, so that every slice faces the 40 um spine.
+The channel between the north and south pairs and the gaps to the die edge are at most 10 um. At
+the estimate the die is 2 x 86.3 + 40 + 2 x 2 = 217 um wide and 2 x 134.5 + 10 + 2 x 5 = 289 um
+high.
+
+The north edge carries 449 pins: the clocks and resets (4), four ray streams (232), both eye
+streams (130) and the register port (83). M5 at two-track spacing (0.096 um) holds 416 pins in
+the 40 um spine, so the north pins alternate between M5 and M7. The south edge carries the fill
+stream (274) and scan (39) on M5.
+
+The 12 x 12 um keep-out for the thermal sensor and process monitor, with its 2 um halo, is
+centred on the spine a third of the die height from the south edge. It is a placement blockage
+and a routing blockage on M1 to M7, and the spine's buses pass it on both sides.
+
+Slices route on M1 to M6 and the top up to M7, which alone crosses the slices. M8 and M9 carry
+power.
+
+Clocks
+------
+
+The ``clk`` pin is at the north edge above the spine. A trunk of placed buffers runs down the
+spine to a root in the channel between the pairs, and four branches reach the slice clock ports.
+The south branches split above the keep-out and pass it on opposite sides, so that mirrored
+slices see mirror-image wiring. The top's own registers hang on leaves balanced to the slices'
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - Insertion delay, clock pin to any sink, SS
+     - at most 595 ps: about 300 ps in the top and 250 ps in the slice
+   * - Skew over all sinks of both levels, SRAM clock pins included
+     - at most 100 ps
+   * - Hold buffers
+     - under 10% of cell area at each level
+   * - SLVT cells
+     - at most 35%
+
+The SRAM clock pins are balanced with the slice's registers. A planned lead would shrink by half
+at the fast corner and leave no hold margin, so the SRAM inputs take a delay cell where fast-corner
+hold needs one (SRAM hold 50 ps, typical view derated by 10%).
+
+The port delays refer to the mean clock arrival at the port registers, which is the reference of
+the specification's port budgets. With 550 ps of insertion delay and a port delay referred to the
+clock pin, an eye output would have 12 ps left, so the integration notes state the reference and
+the chip's clock tree must deliver the matching latency.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice input goes straight into a port register and every output comes from one, so a
+slice port needs little time inside the slice. The spine's station registers drive the slice
+ports across a channel of at most 10 um. The slice constraints give 55% of the period outside the
+slice, an input and an output delay of 489 ps, and leave 400 ps - 27 ps of uncertainty for the
+port wire, the input buffer and the register setup.
+
+Power
+-----
+
+Slices have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. M5 straps run densely
+over each SRAM so that each rail reaches the SRAM's M4 supply pins through at least 30 via cuts.
+The top's M8 and M9 straps cover the die and join the slices' M6 pins and the spine's grid
+through M7.
+
+Sign-off books each SRAM at its Liberty clock energy, 1.345 pJ for each clock edge or 3.03 mW for
+a clock pin that runs every cycle, plus the 2 mW of the requirements. With both clocks free
+running an SRAM would draw 8.1 mW, 11.5 mA at 0.7 V. The SRAM wrapper therefore gates the write
+clock to fill beats and the read clock to valid reads of that bank. A bank is read in about 70% of
+cycles at four taps, and written in one cycle of eight at the full fill rate, so an SRAM draws
+about 4.5 mW.
+
+The static drop is at most 2% per rail in all, shared as 0.5% in the slice and 1.5% in the top,
+because the drops of the two levels add.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (estimate)
+     - SRAMs
+   * - ``ems_slice``
+     - 26,000 at ``TAPS`` = 4
+     - 8
+   * - ``ems_top`` (own logic)
+     - 10,000
+     - 0
+   * - Whole
+     - 114,000
+     - 32
