@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the
+plan, and a second time after the plan had grown. Each finding below was shown with a failing
+case. The table gives the case, its severity, the fix now in the plan or the interface
+description, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - At W = 256 and up, a tap on padded row 0 shifted by W/2 lands on the same ring column as
+       the unshifted tap, so a pole row filled from the near-side window returns near-side texels.
+     - serious
+     - Each ring row holds its own 128-column window, and pole rows carry the window around the
+       opposite longitude. Polar tiles are split by longitude at the ray port (DR15).
+     - slice and top bench runs ``poles``
+   * - DR2
+     - Stale rows after a core reset, half-written rows and rows from another window of the map
+       read as resident.
+     - serious
+     - A written bit per ring row and group, cleared by a core reset and on a tag change, and the
+       window bits c[10:7] in every SRAM word, compared on each read.
+     - top bench run ``misses``, with the miss counters read back
+   * - DR3
+     - A core reset during a counter read cleared the hold register that the configuration side
+       was sampling, and a core reset returned the core configuration to its defaults.
+     - serious
+     - Only request, acknowledge and state are reset. The data registers of both handshakes and
+       the core copy of the configuration keep their values.
+     - top bench run ``resets``
+   * - DR4
+     - Sign-off books up to 8 mW per SRAM, which drops nearly twice the slice's IR budget through
+       stock straps.
+     - serious
+     - Read and write clocks gated per bank, dense M5 straps over every SRAM with at least 30
+       cuts per rail, grid sized for the booked current.
+     - sign-off power and IR at both levels (not yet run)
+   * - DR5
+     - Four standing SRAMs did not fit a slice of 53% utilization at an aspect of 1.5.
+     - serious
+     - Core height from the abutted SRAM column, width from utilization, aspect about 1.6.
+     - floorplan script's outline derivation and the floorplan check
+   * - DR6
+     - An update of the map size in mid-traffic tore rays between the old and new size.
+     - moderate
+     - Each ray uses one configuration, switched by a load marker (DR11).
+     - top bench run ``update``, every pixel checked against one switch-over ray per slice
+   * - DR7
+     - Fill beats overtake rays by about 30 cycles, so a rule framed as "after" corrupted rays.
+     - moderate
+     - The interface states from the ray's side that a ray accepted in cycle a sees every beat
+       accepted up to a + 30 and none later, equal for every slice.
+     - slice and top bench runs ``visibility``
+   * - DR8
+     - scan_en registered at the slice port turned every shift into a capture after two cycles.
+     - moderate
+     - scan_en is buffered straight to the scan enables and clock-gate test enables, and held by
+       case analysis.
+     - scan shift simulation (not yet built)
+   * - DR9
+     - A planned SRAM clock lead shrank at the fast corner and left no hold margin.
+     - moderate
+     - SRAM clock pins balanced with the registers, with delay cells on SRAM inputs where
+       fast-corner hold needs them.
+     - sign-off hold at the fast corner and the arrival table (not yet run)
+   * - DR10
+     - The 449 north-edge pins did not fit M5 within the 40 um spine.
+     - moderate
+     - North pins on M5 and M7 together.
+     - floorplan check of pin sides and layers
+   * - DR11
+     - One epoch bit lost an update when no ray separated two updates, and a core reset returned
+       the bit to zero while the units kept an older copy.
+     - serious
+     - A load marker runs down every slice pipeline at each update and after each core reset, on
+       a new slice port ``cfg_load``. Units copy the configuration as it passes.
+     - top bench runs ``update`` and ``resets``
+   * - DR12
+     - The fill rule relied on an SRAM read and a write of the same word on one edge returning
+       the old word, which the macro does not promise.
+     - serious
+     - Each bank compares its read word with the fill word written on the same edge, suppresses
+       the read and forwards the fill word. D = 30 includes that beat.
+     - slice and top bench runs ``visibility``, with an SRAM model that returns X on a collision
+   * - DR13
+     - The port delays could not be met if referred to the clock pin, with 550 ps of insertion
+       delay.
+     - serious
+     - The constraints and the interface refer every port delay to the mean clock arrival at the
+       port registers, and the integration notes state it.
+     - constraints at both levels (``signoff run --early``)
+   * - DR14
+     - A core reset during a counter read let the core reload the hold register while the
+       configuration side captured it.
+     - moderate
+     - After a core reset the core ignores both handshakes for 48 cycles, more than four
+       configuration clock periods.
+     - top bench run ``resets``
+   * - DR15
+     - The frame fetch was told to split polar tiles, but the rays and their order come from the
+       view transform.
+     - moderate
+     - A rule of the ray port: polar tiles are sent in longitude passes, each after its fills,
+       and pixels leave in that order.
+     - slice and top bench runs ``poles``, whose rays follow the rule
