@@ -1,0 +1,84 @@
+# Slow-corner synthesis of one level
+
+# Read the words
+set settings [dict create -threads 8 -parameter {} -blackbox {} -reset {}]
+set sources {}
+for {set i 0} {$i < [llength $argv]} {incr i} {
+  set word [lindex $argv $i]
+  if {$word in {-top -sdc -out -libs -lefs -threads}} {
+    dict set settings $word [lindex $argv [incr i]]
+  } elseif {$word in {-parameter -blackbox -reset}} {
+    dict lappend settings $word [lindex $argv [incr i]]
+  } else {
+    lappend sources $word
+  }
+}
+set top [dict get $settings -top]
+set out [dict get $settings -out]
+file mkdir $out
+puts "synthesis: $top into $out"
+set_thread_count [dict get $settings -threads]
+
+# Read the slow corner in three flavours, the SRAM last because the first library sets the units
+set libs [dict get $settings -libs]
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $libs/asap7sc7p5t_${group}_${flavour}_SS_*.lib]
+  }
+}
+read_liberty $libs/fakeregfile_128x64.lib
+
+# Read the layout views for wire estimates
+set lefs [dict get $settings -lefs]
+read_lef -tech $lefs/asap7_tech_1x_201209.lef
+read_lef -library [glob $lefs/asap7sc7p5t_28_{L,R,SL}_1x_*.lef] $lefs/fakeregfile_128x64.lef
+flow_source [file join [file dirname $lefs] setRC.tcl]
+
+# Bar the platform's small cells, scan flops, flops without a scan twin, and latches but the wrapped clock gate
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+unset_dont_use ICGx1_ASAP7_75t_R
+
+# Keep every register under its source name and polarity
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+if {[llength [dict get $settings -reset]]} {
+  set_reset_inputs [dict get $settings -reset]
+}
+
+# Read the design
+set read [list -top $top]
+foreach parameter [dict get $settings -parameter] {
+  lappend read -parameter $parameter
+}
+foreach module [dict get $settings -blackbox] {
+  lappend read -blackbox $module
+}
+read_rtl {*}$read {*}$sources
+
+# Optimize across unit borders, with each cell named after its unit
+set_keep_hierarchy -all -across
+link_design $top
+
+# Keep every instantiated clock gate, also one whose enable is constant
+set gates [get_cells -hierarchical *u_icg]
+puts "synthesis: [llength $gates] clock gates kept"
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+
+# Read the constraints
+read_sdc -read_dir /opt/signoff [dict get $settings -sdc]
+
+# Build and write
+synthesize -stages $out/stages
+write_netlist -flat -paths $out/$top.v
+write_register_record -flat $out/registers.tsv
+
+# Report
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 -group_path_count 5 > $out/paths.txt
+report_checks -path_delay min -group_path_count 5 > $out/hold.txt
+puts "synthesis: [llength [get_cells *]] cells, worst setup slack [worst_slack -max] ps"
