@@ -1,0 +1,18 @@
+# Global placement
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/$::env(LEVEL)/settings.tcl
+set results $::env(RESULTS_DIR)
+
+load_stage $results/2_pdn.odb slow
+read_sdc $::env(SDC)
+set_layout_context
+
+# Place for timing against the clock tree still to come
+global_placement -timing_driven -virtual_cts -density $place_density
+
+report_placed_timing $results/3_place_global.timing.rpt
+
+write_db $results/3_place_global.odb
+write_def $results/3_place_global.def

@@ -1,0 +1,143 @@
+# Slice floorplan
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/scan_swap.tcl
+source $flow_dir/ems_slice/settings.tcl
+set results $::env(RESULTS_DIR)
+
+# Read the netlist
+load_netlist $::env(NETLIST) $top_module slow
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Find the SRAMs and decode parity and bank from their names
+set srams {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  if {![regexp {_p(\d)_b(\d)\y} [$inst getName] -> parity bank]} {
+    error "cannot decode parity and bank from [$inst getName]"
+  }
+  if {[dict exists $srams $parity,$bank]} {
+    error "two SRAMs for parity $parity bank $bank"
+  }
+  dict set srams $parity,$bank $inst
+}
+if {[dict size $srams] != 2 * $srams_per_column} {
+  error "expected [expr {2 * $srams_per_column}] SRAMs, found [dict size $srams]"
+}
+
+# Measure cell area, counting each flop at its scan twin's size
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Derive the core height from the SRAM column and the width from utilization
+set site [find_site $site_name]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set sram_master [[lindex [dict values $srams] 0] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set column_height [expr {$srams_per_column * $sram_height}]
+set row_count [expr {int(ceil($column_height / $row_height - 1e-9))}]
+set core_height [expr {$row_count * $row_height}]
+set placed_area [expr {$cell_area * $cell_area_growth + $sram_area}]
+set core_area_needed [expr {$placed_area / ($target_utilization / 100.0)}]
+set site_count [expr {int(ceil($core_area_needed / $core_height / $site_width))}]
+set core_width [expr {$site_count * $site_width}]
+set utilization [expr {100.0 * $placed_area / ($core_width * $core_height)}]
+
+puts "Outline derivation"
+puts [format "  standard cells        %9.1f um2 (flops at scan size), growth %.2f" $cell_area $cell_area_growth]
+puts [format "  SRAMs                 %9.1f um2 (%d x %.2f x %.2f um)" $sram_area [dict size $srams] $sram_width $sram_height]
+puts [format "  core area at %.0f%%     %9.1f um2" $target_utilization $core_area_needed]
+puts [format "  core height           %9.2f um (%d rows of %.3f over the %.2f um column)" $core_height $row_count $row_height $column_height]
+puts [format "  core width            %9.3f um (%d sites of %.3f)" $core_width $site_count $site_width]
+puts [format "  aspect                %9.2f" [expr {$core_height / $core_width}]]
+puts [format "  utilization           %9.1f %%" $utilization]
+
+# Make the die, rows and tracks
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the SRAM columns
+# Parity 0 stands in the outer (west) column and parity 1 in the inner one,
+# both mirrored so that their pins face east. The column is abutted from the
+# core's bottom edge, which keeps every SRAM pin on an M4 track; what is left
+# at the top is less than a row.
+set inner_x [expr {ceil(($sram_width + $sram_channel_width) / $site_width) * $site_width}]
+dict for {key inst} $srams {
+  lassign [split $key ,] parity bank
+  set x [expr {$parity == 0 ? 0.0 : $inner_x}]
+  set y [expr {$bank * $sram_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $sram_orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "  SRAM p%d b%d at (%.3f, %.3f) %s: %s" $parity $bank $x $y $sram_orientation [$inst getName]]
+}
+
+# Swap flops for their scan twins
+swap_scan_flops $scan_enable_port
+
+# Insert taps and cut rows around the SRAMs
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Keep the pin channel for the outer column's registers
+# The channel between the columns takes the outer column's pins. Only the
+# registers that drive or capture those pins may stand there, so they go into
+# an exclusive region over the channel.
+set channel_left [expr {$sram_width + $sram_halo}]
+set channel_right [expr {$inner_x - $sram_halo}]
+set channel [odb::dbRegion_create $block sram_channel]
+odb::dbBox_create $channel [expr {round($channel_left * $dbu)}] 0 \
+  [expr {round($channel_right * $dbu)}] [expr {round($column_height * $dbu)}]
+$channel setRegionType EXCLUSIVE
+set channel_cells 0
+dict for {key sram} $srams {
+  if {![string match 0,* $key]} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {rclk wclk}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $sram || [$cell getRegion] ne "NULL"} {
+        continue
+      }
+      set master_name [[$cell getMaster] getName]
+      if {[string match SDFH* $master_name] || [string match TIE* $master_name]} {
+        $channel addInst $cell
+        incr channel_cells
+      }
+    }
+  }
+}
+puts "Pin channel: $channel_cells registers and ties of the outer column, x [format %.3f $channel_left] to [format %.3f $channel_right]"
+
+# Place the ports on the east edge
+source $flow_dir/ems_slice/pins.tcl
+
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

@@ -1,0 +1,85 @@
+# Slice power grid
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/power.tcl
+source $flow_dir/ems_slice/settings.tcl
+set results $::env(RESULTS_DIR)
+
+load_stage $results/1_floorplan.odb {}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+connect_supplies
+
+# Build the core grid
+# M5 and M6 straps repeat every 20 rows (5.4 um), so every row pair is fed
+# from both layers; the M6 straps are the slice's supply pins for the top.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Build dense M5 over each SRAM
+# The SRAM supply is its M4 rails across the whole macro. Each SRAM draws up
+# to 8 mW, so M5 straps every 1.2 um cross every rail and give each net far
+# more cuts than the straps of the core grid would.
+define_pdn_grid -name sram -macro -cells $sram_masters -halo $sram_halo -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing [expr {$sram_strap_pitch / 2.0 - 0.12}] -pitch $sram_strap_pitch -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+keep_supply_pins_on $supply_pin_layer
+
+# Count the via cuts from M5 to each SRAM's M4 supply pins
+set tech [ord::get_db_tech]
+set short_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set cuts 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        if {[$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax] || [$sbox yMin] < [$box yMin] || [$sbox yMax] > [$box yMax]} {
+          continue
+        }
+        foreach via_box [$via getBoxes] {
+          if {[[$via_box getTechLayer] getType] eq "CUT"} {
+            incr cuts
+          }
+        }
+      }
+    }
+    puts [format "  %-6s %4d V4 cuts in %s" $net_name $cuts [$inst getName]]
+    if {$cuts < $sram_min_cuts} {
+      incr short_count
+    }
+  }
+}
+if {$short_count > 0} {
+  error "$short_count SRAM supply pins have fewer than $sram_min_cuts via cuts"
+}
+
+check_supplies
+
+write_db $results/2_pdn.odb
+write_def $results/2_pdn.def

@@ -1,0 +1,34 @@
+# Slice settings
+
+# Floorplan
+set top_module ems_slice
+set target_utilization 53.0
+set utilization_tolerance 3.0
+set aspect_min 1.35
+set aspect_max 1.75
+set cell_area_growth 1.00
+set srams_per_column 4
+set sram_channel_width 8.0
+set sram_halo 1.0
+set sram_orientation MY
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Ports
+set pin_layer M4
+set pin_edge east
+set scan_enable_port scan_en
+
+# Routing
+set signal_layers {M2 M3 M4 M5 M6}
+set clock_layers {M4 M5 M6}
+set top_routing_layer M6
+
+# Power grid
+set supply_pin_layer M6
+set sram_strap_pitch 1.2
+set sram_min_cuts 30
+
+# Placement
+set place_density 0.62

@@ -1,0 +1,37 @@
+# Top settings
+
+# Floorplan
+set top_module ems_top
+set slice_master ems_slice
+set spine_width 40.0
+set edge_gap 5.0
+set pair_channel 7.0
+set channel_limit 10.0
+set slice_halo 1.0
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Keep-out for the thermal sensor and process monitor
+set keepout_size 12.0
+set keepout_halo 2.0
+set keepout_height_fraction [expr {1.0 / 3.0}]
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Ports
+set north_ports {clk rst_n cfg_clk cfg_rst_n ray* eye* reg_*}
+set south_ports {fill_* scan_*}
+set north_pin_layers {M5 M7}
+set south_pin_layers {M5 M7}
+set scan_enable_port scan_en
+
+# Routing
+set signal_layers {M2 M3 M4 M5 M6 M7}
+set clock_layers {M4 M5 M6 M7}
+set top_routing_layer M7
+
+# Power grid
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.55

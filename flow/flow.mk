@@ -1,0 +1,116 @@
+# Layout flow
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# Tools and platform
+PNR ?= laypnr
+PICTURE ?= openroad
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 8
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Inputs and run folders
+SLICE_NETLIST ?= build/ems_slice/synth/ems_slice.v
+SLICE_SDC ?= constraints/ems_slice.func.sdc
+TOP_NETLIST ?= build/ems_top/synth/ems_top.v
+TOP_SDC ?= constraints/ems_top.func.sdc
+SLICE_RUN ?= build/flow/ems_slice
+TOP_RUN ?= build/flow/ems_top
+
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS)
+COMMON_TCL := $(FLOW_DIR)/common/setup.tcl
+
+# Run one layout step and keep its log
+# $(1) script, $(2) run folder, $(3) log name, $(4) further environment
+define run_layout
+	@mkdir -p $(2)
+	@echo "layout: $(3) in $(2)"
+	@$(FLOW_ENV) RESULTS_DIR=$(abspath $(2)) $(4) $(PNR) -exit $(1) > $(2)/$(3).log 2>&1 \
+	  || { tail -n 30 $(2)/$(3).log; echo "layout: $(3) failed, see $(2)/$(3).log"; exit 1; }
+endef
+
+# Draw a picture of a placed level
+# $(1) DEF, $(2) macro LEFs, $(3) image, $(4) microns per pixel
+define draw_layout
+	@echo "layout: picture $(3)"
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(abspath $(2))" \
+	  DEF=$(abspath $(1)) RESOLUTION=$(4) IMAGE=$(abspath $(3)) \
+	  $(PICTURE) -exit -no_init $(FLOW_DIR)/common/picture.tcl > $(3).log 2>&1 \
+	  || { tail -n 30 $(3).log; exit 1; }
+endef
+
+.PHONY: slice_floorplan slice_pdn slice_place slice_abstract slice_picture
+.PHONY: top_floorplan top_pdn top_place top_picture check_floorplan
+
+# Slice
+SLICE_SETTINGS := $(FLOW_DIR)/ems_slice/settings.tcl $(COMMON_TCL)
+
+slice_floorplan: $(SLICE_RUN)/1_floorplan.odb
+slice_pdn: $(SLICE_RUN)/2_pdn.odb
+slice_place: $(SLICE_RUN)/4_place_detailed.odb
+slice_abstract: $(SLICE_RUN)/ems_slice.lef $(SLICE_RUN)/ems_slice_slow.lib $(SLICE_RUN)/ems_slice_fast.lib
+slice_picture: $(SLICE_RUN)/ems_slice_placed.png
+
+$(SLICE_RUN)/1_floorplan.odb: $(FLOW_DIR)/ems_slice/floorplan.tcl $(FLOW_DIR)/ems_slice/pins.tcl \
+    $(FLOW_DIR)/common/scan_swap.tcl $(SLICE_SETTINGS) $(SLICE_NETLIST)
+	$(call run_layout,$<,$(SLICE_RUN),1_floorplan,NETLIST=$(abspath $(SLICE_NETLIST)))
+
+$(SLICE_RUN)/2_pdn.odb: $(FLOW_DIR)/ems_slice/power.tcl $(FLOW_DIR)/common/power.tcl $(SLICE_SETTINGS) \
+    $(SLICE_RUN)/1_floorplan.odb
+	$(call run_layout,$<,$(SLICE_RUN),2_pdn)
+
+$(SLICE_RUN)/3_place_global.odb: $(FLOW_DIR)/common/place_global.tcl $(SLICE_SETTINGS) \
+    $(SLICE_RUN)/2_pdn.odb $(SLICE_SDC)
+	$(call run_layout,$<,$(SLICE_RUN),3_place_global,LEVEL=ems_slice SDC=$(abspath $(SLICE_SDC)))
+
+$(SLICE_RUN)/4_place_detailed.odb: $(FLOW_DIR)/common/place_detailed.tcl $(SLICE_SETTINGS) \
+    $(SLICE_RUN)/3_place_global.odb $(SLICE_SDC)
+	$(call run_layout,$<,$(SLICE_RUN),4_place_detailed,LEVEL=ems_slice SDC=$(abspath $(SLICE_SDC)))
+
+$(SLICE_RUN)/ems_slice.lef $(SLICE_RUN)/ems_slice_slow.lib: $(FLOW_DIR)/ems_slice/abstract.tcl \
+    $(SLICE_SETTINGS) $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC)
+	$(call run_layout,$<,$(SLICE_RUN),abstract_slow,SDC=$(abspath $(SLICE_SDC)) CORNER=slow WRITE_LEF=1)
+
+$(SLICE_RUN)/ems_slice_fast.lib: $(FLOW_DIR)/ems_slice/abstract.tcl $(SLICE_SETTINGS) \
+    $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC)
+	$(call run_layout,$<,$(SLICE_RUN),abstract_fast,SDC=$(abspath $(SLICE_SDC)) CORNER=fast WRITE_LEF=0)
+
+$(SLICE_RUN)/ems_slice_placed.png: $(SLICE_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
+	$(call draw_layout,$(SLICE_RUN)/4_place_detailed.def,$(SRAM_LEF),$@,0.08)
+
+# Top
+TOP_SETTINGS := $(FLOW_DIR)/ems_top/settings.tcl $(COMMON_TCL)
+SLICE_VIEWS := $(SLICE_RUN)/ems_slice.lef $(SLICE_RUN)/ems_slice_slow.lib
+TOP_VIEW_ENV = BLOCK_VIEWS=$(abspath $(SLICE_RUN)/ems_slice)
+
+top_floorplan: $(TOP_RUN)/1_floorplan.odb
+top_pdn: $(TOP_RUN)/2_pdn.odb
+top_place: $(TOP_RUN)/4_place_detailed.odb
+top_picture: $(TOP_RUN)/ems_top_placed.png
+
+$(TOP_RUN)/1_floorplan.odb: $(FLOW_DIR)/ems_top/floorplan.tcl $(FLOW_DIR)/common/scan_swap.tcl \
+    $(TOP_SETTINGS) $(TOP_NETLIST) $(SLICE_VIEWS)
+	$(call run_layout,$<,$(TOP_RUN),1_floorplan,NETLIST=$(abspath $(TOP_NETLIST)) $(TOP_VIEW_ENV))
+
+$(TOP_RUN)/2_pdn.odb: $(FLOW_DIR)/ems_top/power.tcl $(FLOW_DIR)/common/power.tcl $(TOP_SETTINGS) \
+    $(TOP_RUN)/1_floorplan.odb
+	$(call run_layout,$<,$(TOP_RUN),2_pdn,$(TOP_VIEW_ENV))
+
+$(TOP_RUN)/3_place_global.odb: $(FLOW_DIR)/common/place_global.tcl $(TOP_SETTINGS) \
+    $(TOP_RUN)/2_pdn.odb $(TOP_SDC)
+	$(call run_layout,$<,$(TOP_RUN),3_place_global,LEVEL=ems_top SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
+
+$(TOP_RUN)/4_place_detailed.odb: $(FLOW_DIR)/common/place_detailed.tcl $(TOP_SETTINGS) \
+    $(TOP_RUN)/3_place_global.odb $(TOP_SDC)
+	$(call run_layout,$<,$(TOP_RUN),4_place_detailed,LEVEL=ems_top SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
+
+$(TOP_RUN)/ems_top_placed.png: $(TOP_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
+	$(call draw_layout,$(TOP_RUN)/4_place_detailed.def,$(SRAM_LEF) $(SLICE_RUN)/ems_slice.lef,$@,0.2)
+
+# Floorplan check of both placed levels
+check_floorplan: $(SLICE_RUN)/4_place_detailed.odb $(TOP_RUN)/4_place_detailed.odb
+	$(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
+	  --slice-def $(SLICE_RUN)/4_place_detailed.def --slice-settings $(FLOW_DIR)/ems_slice/settings.tcl \
+	  --top-def $(TOP_RUN)/4_place_detailed.def --top-settings $(FLOW_DIR)/ems_top/settings.tcl \
+	  --slice-lef $(SLICE_RUN)/ems_slice.lef

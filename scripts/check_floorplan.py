@@ -1,0 +1,434 @@
+#!/usr/bin/env python3
+"""Floorplan check of the placed slice and top."""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+import tomllib
+
+ORIENT_NAMES = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+
+
+class CheckError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, text):
+        print(("  pass  " if passed else "  FAIL  ") + text)
+        if not passed:
+            self.failures += 1
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"set\s+(\w+)\s+(.+?)\s*$", line)
+            if not match:
+                continue
+            name, value = match.groups()
+            if value.startswith("{") and value.endswith("}"):
+                settings[name] = value[1:-1].split()
+            elif re.fullmatch(r"\[expr \{[\d\s.+\-*/()]+\}\]", value):
+                settings[name] = float(eval(value[7:-2], {"__builtins__": {}}))
+            else:
+                try:
+                    settings[name] = float(value)
+                except ValueError:
+                    settings[name] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    if not sizes:
+        raise CheckError("no macro sizes in the LEF files")
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\b[^;]*;(.*?)^END {name}\b", text, re.M | re.S)
+    return match.group(1) if match else None
+
+
+class Def:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+        if not units or not die:
+            raise CheckError(f"{path}: no units or die area")
+        self.dbu = int(units.group(1))
+        self.die = [int(value) / self.dbu for value in die.groups()]
+
+        self.components = {}
+        components = section(text, "COMPONENTS")
+        if components is None:
+            raise CheckError(f"{path}: no COMPONENTS")
+        for statement in components.split(";"):
+            if not statement.strip():
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                             statement, re.S)
+            if not match:
+                raise CheckError(f"{path}: unplaced or unread component: {statement.strip()[:80]}")
+            name, master, x, y, orient = match.groups()
+            self.components[name] = (master, int(x) / self.dbu, int(y) / self.dbu, orient)
+
+        self.pins = {}
+        pins = section(text, "PINS")
+        if pins is None:
+            raise CheckError(f"{path}: no PINS")
+        for statement in pins.split(";"):
+            if not statement.strip():
+                continue
+            name = re.match(r"\s*-\s+(\S+)", statement).group(1)
+            use = re.search(r"\+ USE (\w+)", statement)
+            shapes = []
+            for port in re.finditer(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+"
+                                    r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement):
+                layer, x1, y1, x2, y2, x, y, orient = port.groups()
+                if orient not in ("N", "FN", "S", "FS"):
+                    raise CheckError(f"{path}: pin {name} turned {orient}")
+                x1, x2 = sorted((int(x) + int(x1), int(x) + int(x2)))
+                y1, y2 = sorted((int(y) + int(y1), int(y) + int(y2)))
+                shapes.append((layer, x1 / self.dbu, y1 / self.dbu, x2 / self.dbu, y2 / self.dbu))
+            if not shapes:
+                raise CheckError(f"{path}: pin {name} has no placed shape")
+            self.pins[name] = (use.group(1) if use else "SIGNAL", shapes)
+
+        self.blockages = []
+        blockages = section(text, "BLOCKAGES") or ""
+        for match in re.finditer(r"-\s+(LAYER (\w+)|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                 blockages):
+            kind = match.group(2) or "PLACEMENT"
+            box = [int(value) / self.dbu for value in match.groups()[2:]]
+            self.blockages.append((kind, box))
+
+        self.nets = {}
+        self.wire_layers = set()
+        nets = section(text, "NETS")
+        if nets is None:
+            raise CheckError(f"{path}: no NETS")
+        for statement in nets.split(";"):
+            if not statement.strip():
+                continue
+            name = re.match(r"\s*-\s+(\S+)", statement).group(1)
+            self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+            self.wire_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+
+        self.special_wires = []
+        special = section(text, "SPECIALNETS") or ""
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+ SHAPE \w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                                 r"\(\s*(\S+)\s+(\S+)\s*\)", special):
+            layer, width, x1, y1, x2, y2 = match.groups()
+            x1, y1, width = int(x1), int(y1), int(width)
+            x2 = x1 if x2 == "*" else int(x2)
+            y2 = y1 if y2 == "*" else int(y2)
+            half = width / 2
+            box = [(min(x1, x2) - (half if y1 == y2 else 0)) / self.dbu,
+                   (min(y1, y2) - (half if x1 == x2 else 0)) / self.dbu,
+                   (max(x1, x2) + (half if y1 == y2 else 0)) / self.dbu,
+                   (max(y1, y2) + (half if x1 == x2 else 0)) / self.dbu]
+            self.special_wires.append((layer, box))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else 0
+
+
+def component_box(component, sizes):
+    master, x, y, orient = component
+    width, height = sizes[master]
+    if ORIENT_NAMES[orient] in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    return [x, y, x + width, y + height]
+
+
+def check_routing_layers(report, design, top_layer, supply_layer):
+    top = layer_number(top_layer)
+    pin_layers = {shape[0] for use, shapes in design.pins.values() if use not in ("POWER", "GROUND")
+                  for shape in shapes}
+    report.check(all(layer_number(layer) <= top for layer in pin_layers),
+                 f"signal pins on {', '.join(sorted(pin_layers))}, none above {top_layer}")
+    report.check(all(layer_number(layer) <= top for layer in design.wire_layers),
+                 f"signal wiring on {', '.join(sorted(design.wire_layers)) or 'no layer yet'}, none above {top_layer}")
+    supply = {layer for layer, box in design.special_wires}
+    report.check(all(layer_number(layer) <= layer_number(supply_layer) for layer in supply),
+                 f"supply wiring on {', '.join(sorted(supply, key=layer_number))}, none above {supply_layer}")
+    supply_pins = {shape[0] for use, shapes in design.pins.values() if use in ("POWER", "GROUND") for shape in shapes}
+    report.check(supply_pins == {supply_layer}, f"supply pins on {', '.join(sorted(supply_pins)) or 'no layer'}, "
+                                                f"expected {supply_layer}")
+
+
+def check_slice(report, design, settings, sizes, limits):
+    print(f"Slice: {len(design.components)} components, die {design.die[2]:.3f} x {design.die[3]:.3f} um")
+    die = design.die
+    width, height = die[2] - die[0], die[3] - die[1]
+
+    # Utilization and aspect
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, x, y, orient in design.components.values()
+                    if not master.startswith(("FILLER", "DECAP")))
+    utilization = 100.0 * cell_area / (width * height)
+    target = settings["target_utilization"]
+    tolerance = settings["utilization_tolerance"]
+    report.check(abs(utilization - target) <= tolerance,
+                 f"utilization {utilization:.1f}% (cells, taps and SRAMs over the core), "
+                 f"target {target:.0f} +- {tolerance:.0f}")
+    aspect = height / width
+    report.check(settings["aspect_min"] <= aspect <= settings["aspect_max"],
+                 f"aspect {aspect:.2f}, between {settings['aspect_min']:.2f} and {settings['aspect_max']:.2f}")
+
+    # SRAM columns
+    srams = {}
+    for name, component in design.components.items():
+        if component[0] in settings["sram_masters"]:
+            match = re.search(r"_p(\d)_b(\d)\b", name)
+            report.check(match is not None, f"SRAM {name} names its parity and bank")
+            if match:
+                srams[(int(match.group(1)), int(match.group(2)))] = (name, component)
+    columns = int(settings["srams_per_column"])
+    report.check(len(srams) == 2 * columns, f"{len(srams)} SRAMs with distinct parity and bank, "
+                                            f"expected {2 * columns}")
+    if not srams:
+        return
+    sram_width, sram_height = sizes[next(iter(srams.values()))[1][0]]
+    orientation = settings["sram_orientation"]
+    for (parity, bank), (name, component) in sorted(srams.items()):
+        report.check(ORIENT_NAMES[component[3]] == orientation,
+                     f"SRAM p{parity} b{bank} is {ORIENT_NAMES[component[3]]}, pins facing east needs {orientation}")
+    outer = {component[1] for (parity, bank), (name, component) in srams.items() if parity == 0}
+    inner = {component[1] for (parity, bank), (name, component) in srams.items() if parity == 1}
+    report.check(outer == {die[0]}, f"parity 0 column on the west core edge (x {sorted(outer)})")
+    report.check(len(inner) == 1, f"parity 1 in one column (x {sorted(inner)})")
+    if len(inner) == 1:
+        channel = min(inner) - die[0] - sram_width
+        expected = settings["sram_channel_width"]
+        report.check(abs(channel - expected) <= 0.5,
+                     f"pin channel {channel:.3f} um between the columns, expected {expected:.1f}")
+    for (parity, bank), (name, component) in sorted(srams.items()):
+        report.check(abs(component[2] - (die[1] + bank * sram_height)) < 1e-3,
+                     f"SRAM p{parity} b{bank} at y {component[2]:.3f}, abutted in bank order from the bottom")
+    column_top = die[1] + columns * sram_height
+    row_height = sizes[settings["tap_master"]][1]
+    report.check(0 <= die[3] - column_top < row_height,
+                 f"column top {column_top:.3f} um within a row of the core top {die[3]:.3f} um")
+
+    # Pin channel holds only the outer column's registers and ties
+    if len(inner) == 1:
+        channel_box = [die[0] + sram_width, die[1], min(inner), column_top]
+        outer_srams = {name for (parity, bank), (name, component) in srams.items() if parity == 0}
+        served = set()
+        for connections in design.nets.values():
+            if any(cell in outer_srams and pin not in ("rclk", "wclk") for cell, pin in connections):
+                served.update(cell for cell, pin in connections)
+        strangers = []
+        for name, component in design.components.items():
+            if component[0] in settings["sram_masters"] or component[0].startswith(("TAPCELL", "FILLER", "DECAP")):
+                continue
+            box = component_box(component, sizes)
+            if overlaps(box, channel_box):
+                if name not in served or not component[0].startswith(("SDFH", "TIE")):
+                    strangers.append(name)
+        report.check(not strangers, f"pin channel holds only the outer column's registers and ties "
+                                    f"({len(strangers)} others{': ' + strangers[0] if strangers else ''})")
+
+    # Ports on the east edge, in their halves
+    pin_layer = settings["pin_layer"]
+    middle = (die[1] + die[3]) / 2
+    wrong_edge, wrong_layer, wrong_half = [], [], []
+    for name, (use, shapes) in design.pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        layer, x1, y1, x2, y2 = shapes[0]
+        centre = (y1 + y2) / 2
+        if abs(x2 - die[2]) > 1e-3:
+            wrong_edge.append(name)
+        if layer != pin_layer:
+            wrong_layer.append(name)
+        base = re.sub(r"\\?\[\d+\\?\]$", "", name)
+        if base.startswith(("ray_", "pix_")) and centre <= middle:
+            wrong_half.append(name)
+        if base.startswith("fill_") and centre >= middle:
+            wrong_half.append(name)
+        if base == "clk" and abs(centre - middle) > 0.5:
+            wrong_half.append(name)
+    signal_count = sum(1 for use, shapes in design.pins.values() if use not in ("POWER", "GROUND"))
+    report.check(signal_count > 0 and not wrong_edge, f"{signal_count} ports on the east edge "
+                                                      f"({len(wrong_edge)} elsewhere)")
+    report.check(not wrong_layer, f"ports on {pin_layer} ({len(wrong_layer)} on other layers)")
+    report.check(not wrong_half, f"rays and pixels in the upper half, fill in the lower, clock in the middle "
+                                 f"({len(wrong_half)} misplaced{': ' + wrong_half[0] if wrong_half else ''})")
+
+    # Routing layers against the locked limits
+    report.check(settings["top_routing_layer"] == limits["routing"]["top_layer"],
+                 f"flow routes up to {settings['top_routing_layer']}, limit {limits['routing']['top_layer']}")
+    check_routing_layers(report, design, limits["routing"]["top_layer"], limits["routing"]["top_supply_layer"])
+
+
+def check_top(report, design, settings, sizes, limits):
+    print(f"Top: {len(design.components)} components, die {design.die[2]:.3f} x {design.die[3]:.3f} um")
+    die = design.die
+    slices = {name: component for name, component in design.components.items()
+              if component[0] == settings["slice_master"]}
+    report.check(len(slices) == 4, f"{len(slices)} slices, expected 4")
+    boxes = {}
+    for name, component in sorted(slices.items()):
+        index = int(re.search(r"(\d+)$", name).group(1))
+        east, south = index & 1, (index >> 1) & 1
+        expected = "MY" if east else "R0"
+        report.check(ORIENT_NAMES[component[3]] == expected,
+                     f"{name} is {ORIENT_NAMES[component[3]]}, expected {expected}")
+        boxes[index] = component_box(component, sizes)
+        centre_x = (boxes[index][0] + boxes[index][2]) / 2
+        centre_y = (boxes[index][1] + boxes[index][3]) / 2
+        report.check((centre_x > (die[0] + die[2]) / 2) == bool(east)
+                     and (centre_y < (die[1] + die[3]) / 2) == bool(south),
+                     f"{name} in the {'south' if south else 'north'}-{'east' if east else 'west'} quarter")
+    if len(boxes) != 4:
+        return
+
+    # Channels and spine
+    limit = settings["channel_limit"]
+    gaps = {
+        "west edge": min(boxes[0][0], boxes[2][0]) - die[0],
+        "east edge": die[2] - max(boxes[1][2], boxes[3][2]),
+        "south edge": min(boxes[2][1], boxes[3][1]) - die[1],
+        "north edge": die[3] - max(boxes[0][3], boxes[1][3]),
+        "between pairs": min(boxes[0][1], boxes[1][1]) - max(boxes[2][3], boxes[3][3]),
+    }
+    for name, gap in gaps.items():
+        report.check(0 <= gap <= limit, f"channel at the {name} {gap:.3f} um, at most {limit:.0f}")
+    spine = [max(boxes[0][2], boxes[2][2]), die[1], min(boxes[1][0], boxes[3][0]), die[3]]
+    report.check(abs((spine[2] - spine[0]) - settings["spine_width"]) <= 2.0,
+                 f"spine {spine[2] - spine[0]:.3f} um wide, planned {settings['spine_width']:.0f}")
+
+    # Keep-out
+    half = settings["keepout_size"] / 2 + settings["keepout_halo"]
+    centre_x = (spine[0] + spine[2]) / 2
+    centre_y = die[1] + (die[3] - die[1]) * settings["keepout_height_fraction"]
+    keepout = [centre_x - half, centre_y - half, centre_x + half, centre_y + half]
+    covered = lambda box: box[0] <= keepout[0] + 1e-3 and box[1] <= keepout[1] + 1e-3 \
+        and box[2] >= keepout[2] - 1e-3 and box[3] >= keepout[3] - 1e-3
+    for kind in ["PLACEMENT"] + settings["keepout_layers"]:
+        report.check(any(blocked == kind and covered(box) for blocked, box in design.blockages),
+                     f"keep-out ({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f}) "
+                     f"blocked for {'cells' if kind == 'PLACEMENT' else 'routing on ' + kind}")
+    inside = [name for name, component in design.components.items()
+              if overlaps(component_box(component, sizes), keepout)]
+    report.check(not inside, f"no cell in the keep-out ({len(inside)}{': ' + inside[0] if inside else ''})")
+    blocked_layers = set(settings["keepout_layers"])
+    crossing = [layer for layer, box in design.special_wires if layer in blocked_layers and overlaps(box, keepout)]
+    report.check(not crossing, f"no supply wire through the keep-out on {settings['keepout_layers'][0]} to {settings['keepout_layers'][-1]} "
+                               f"({len(crossing)})")
+
+    # Ports
+    def side_of(name):
+        base = re.sub(r"\\?\[\d+\\?\]$", "", name)
+        north = any(re.fullmatch(pattern.replace("*", ".*"), base) for pattern in settings["north_ports"])
+        south = any(re.fullmatch(pattern.replace("*", ".*"), base) for pattern in settings["south_ports"])
+        if north == south:
+            raise CheckError(f"port {name} matches neither or both edges in the settings")
+        return "north" if north else "south"
+
+    counts = {"north": 0, "south": 0}
+    layers_used = {"north": set(), "south": set()}
+    misplaced = []
+    for name, (use, shapes) in design.pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        side = side_of(name)
+        layer, x1, y1, x2, y2 = shapes[0]
+        counts[side] += 1
+        layers_used[side].add(layer)
+        on_edge = abs(y2 - die[3]) < 1e-3 if side == "north" else abs(y1 - die[1]) < 1e-3
+        over_spine = spine[0] <= x1 and x2 <= spine[2]
+        if not on_edge or not over_spine or layer not in settings[f"{side}_pin_layers"]:
+            misplaced.append(name)
+    for side in ("north", "south"):
+        report.check(counts[side] > 0, f"{counts[side]} ports on the {side} edge over the spine, "
+                                       f"on {', '.join(sorted(layers_used[side]))}")
+    report.check(not misplaced, f"ports on their edge, over the spine, on their layers "
+                                f"({len(misplaced)} misplaced{': ' + misplaced[0] if misplaced else ''})")
+    report.check(layers_used["north"] == set(settings["north_pin_layers"]),
+                 f"north ports share {', '.join(settings['north_pin_layers'])}")
+
+    report.check(settings["top_routing_layer"] == limits["routing"]["top_layer"],
+                 f"flow routes up to {settings['top_routing_layer']}, limit {limits['routing']['top_layer']}")
+    check_routing_layers(report, design, limits["routing"]["top_layer"], limits["routing"]["top_supply_layer"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--slice-settings", required=True)
+    parser.add_argument("--platform-settings", default="flow/common/setup.tcl")
+    parser.add_argument("--slice-limits", default="signoff/ems_slice.limits.toml")
+    parser.add_argument("--top-def")
+    parser.add_argument("--top-settings")
+    parser.add_argument("--top-limits", default="signoff/ems_top.limits.toml")
+    parser.add_argument("--slice-lef")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        lefs = glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
+        lefs += glob.glob(os.path.join(arguments.platform, "lef", "fakeregfile_*.lef"))
+        if arguments.slice_lef:
+            lefs.append(arguments.slice_lef)
+        sizes = read_lef_sizes(lefs)
+
+        platform = read_settings(arguments.platform_settings)
+        settings = {**platform, **read_settings(arguments.slice_settings)}
+        with open(arguments.slice_limits, "rb") as handle:
+            limits = tomllib.load(handle)
+        print(f"Reading {arguments.slice_def}")
+        check_slice(report, Def(arguments.slice_def), settings, sizes, limits)
+
+        if arguments.top_def:
+            if not arguments.top_settings or not arguments.slice_lef:
+                raise CheckError("the top check needs --top-settings and --slice-lef")
+            settings = {**platform, **read_settings(arguments.top_settings)}
+            with open(arguments.top_limits, "rb") as handle:
+                limits = tomllib.load(handle)
+            print(f"Reading {arguments.top_def}")
+            check_top(report, Def(arguments.top_def), settings, sizes, limits)
+    except Exception as error:
+        print(f"  FAIL  check could not run: {error!r}")
+        return 1
+
+    if report.failures:
+        print(f"Floorplan check FAILED: {report.failures} failures")
+        return 1
+    print("Floorplan check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
