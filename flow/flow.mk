@@ -3,17 +3,16 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # Tools and platform
-PNR ?= laypnr
+include tools/tools.mk
 PICTURE ?= openroad
-PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= $(TOOL_THREADS)
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # Inputs and run folders
-SLICE_NETLIST ?= build/ems_slice/synth/ems_slice.v
+SLICE_NETLIST ?= build/synth/ems_slice/ems_slice.v
 SLICE_SDC ?= constraints/ems_slice.func.sdc
-TOP_NETLIST ?= build/ems_top/synth/ems_top.v
+TOP_NETLIST ?= build/synth/ems_top/ems_top.v
 TOP_SDC ?= constraints/ems_top.func.sdc
 SLICE_RUN ?= build/flow/ems_slice
 TOP_RUN ?= build/flow/ems_top

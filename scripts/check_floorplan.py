@@ -186,6 +186,45 @@ def check_routing_layers(report, design, top_layer, supply_layer):
                                                 f"expected {supply_layer}")
 
 
+def outer_column_cells(design, srams):
+    """Cells that drive or capture the outer column's pins: repeater chains
+    to their registers, ties, and a gate ahead of a read data register."""
+    masters = {name: component[0] for name, component in design.components.items()}
+    nets_of = {}
+    for net, connections in design.nets.items():
+        for cell, pin in connections:
+            nets_of.setdefault(cell, []).append(net)
+    is_register = lambda cell: masters.get(cell, "").startswith("SDFH")
+    is_repeater = lambda cell: re.match(r"(BUF|INV)x", masters.get(cell, "")) is not None
+    is_tie = lambda cell: masters.get(cell, "").startswith("TIE")
+
+    outer = {name for (parity, bank), (name, component) in srams.items() if parity == 0}
+    allowed = set()
+    frontier = []
+    for net, connections in design.nets.items():
+        if any(cell in outer and pin not in ("rclk", "wclk") for cell, pin in connections):
+            frontier.extend(cell for cell, pin in connections if cell not in outer and cell in masters)
+    seen = set()
+    while frontier:
+        cell = frontier.pop()
+        if cell in seen:
+            continue
+        seen.add(cell)
+        if is_register(cell) or is_tie(cell):
+            allowed.add(cell)
+        elif is_repeater(cell):
+            allowed.add(cell)
+            for net in nets_of.get(cell, []):
+                frontier.extend(other for other, pin in design.nets[net] if other in masters)
+        else:
+            loads = [other for net in nets_of.get(cell, []) for other, pin in design.nets[net] if other != cell]
+            registers = [other for other in loads if is_register(other)]
+            if registers:
+                allowed.add(cell)
+                allowed.update(registers)
+    return allowed
+
+
 def check_slice(report, design, settings, sizes, limits):
     print(f"Slice: {len(design.components)} components, die {design.die[2]:.3f} x {design.die[3]:.3f} um")
     die = design.die
@@ -239,23 +278,17 @@ def check_slice(report, design, settings, sizes, limits):
     report.check(0 <= die[3] - column_top < row_height,
                  f"column top {column_top:.3f} um within a row of the core top {die[3]:.3f} um")
 
-    # Pin channel holds only the outer column's registers and ties
+    # Pin channel holds only the outer column's registers, with their repeaters and ties
     if len(inner) == 1:
         channel_box = [die[0] + sram_width, die[1], min(inner), column_top]
-        outer_srams = {name for (parity, bank), (name, component) in srams.items() if parity == 0}
-        served = set()
-        for connections in design.nets.values():
-            if any(cell in outer_srams and pin not in ("rclk", "wclk") for cell, pin in connections):
-                served.update(cell for cell, pin in connections)
+        allowed = outer_column_cells(design, srams)
         strangers = []
         for name, component in design.components.items():
             if component[0] in settings["sram_masters"] or component[0].startswith(("TAPCELL", "FILLER", "DECAP")):
                 continue
-            box = component_box(component, sizes)
-            if overlaps(box, channel_box):
-                if name not in served or not component[0].startswith(("SDFH", "TIE")):
-                    strangers.append(name)
-        report.check(not strangers, f"pin channel holds only the outer column's registers and ties "
+            if overlaps(component_box(component, sizes), channel_box) and name not in allowed:
+                strangers.append(name)
+        report.check(not strangers, f"pin channel holds only the outer column's registers, repeaters and ties "
                                     f"({len(strangers)} others{': ' + strangers[0] if strangers else ''})")
 
     # Ports on the east edge, in their halves

@@ -14,15 +14,15 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
 
-# Keep only registers and ties in a fenced region
-# Buffers that repair puts behind a register join the register's region, so
-# they are taken out and legalized beside it. In the slice this keeps the SRAM
-# pin channel for the outer column's own registers.
+# Take repair cells out of fenced regions
+# A buffer that repair adds joins the region of the cell that it drives from,
+# so the cells made by placement and repair are taken out and legalized beside
+# the region. In the slice this keeps the SRAM pin channel for the cells that
+# the floorplan put there.
 foreach region [$block getRegions] {
   set released 0
   foreach inst [$region getRegionInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {![string match SDFH* $master_name] && ![string match TIE* $master_name]} {
+    if {[$inst getSourceType] eq "TIMING"} {
       $region removeInst $inst
       incr released
     }

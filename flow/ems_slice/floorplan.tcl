@@ -103,38 +103,93 @@ tapcell -distance $tap_distance \
 
 # Keep the pin channel for the outer column's registers
 # The channel between the columns takes the outer column's pins. Only the
-# registers that drive or capture those pins may stand there, so they go into
-# an exclusive region over the channel.
+# registers that drive or capture those pins may stand there, with the
+# inverters between a register's QN and its SRAM pin and the mux ahead of a
+# read data register, so they go into an exclusive region over the channel.
+proc is_register {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+}
+proc signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getIoType] eq $direction} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set channel_members {}
+dict for {key sram} $srams {
+  if {![string match 0,* $key]} {
+    continue
+  }
+
+  # Walk back from each input pin through repeaters to its register or tie
+  foreach iterm [signal_pins $sram INPUT] {
+    if {[[$iterm getMTerm] getName] in {rclk wclk}} {
+      continue
+    }
+    set cell [driver_of [$iterm getNet]]
+    while {$cell ne "NULL" && [is_repeater $cell]} {
+      dict set channel_members $cell 1
+      set cell [driver_of [[lindex [signal_pins $cell INPUT] 0] getNet]]
+    }
+    if {$cell ne "NULL" && ([is_register $cell] || [string match TIE* [[$cell getMaster] getName]])} {
+      dict set channel_members $cell 1
+    }
+  }
+
+  # Take each read data register, directly or behind one gate
+  foreach iterm [signal_pins $sram OUTPUT] {
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {$cell eq $sram || [$load isOutputSignal]} {
+        continue
+      }
+      if {[is_register $cell]} {
+        dict set channel_members $cell 1
+        continue
+      }
+      set outputs [signal_pins $cell OUTPUT]
+      if {[llength $outputs] != 1} {
+        continue
+      }
+      set next [lsearch -all -inline -not [[[lindex $outputs 0] getNet] getITerms] [lindex $outputs 0]]
+      if {[llength $next] == 1 && [is_register [[lindex $next 0] getInst]]} {
+        dict set channel_members $cell 1
+        dict set channel_members [[lindex $next 0] getInst] 1
+      }
+    }
+  }
+}
+
 set channel_left [expr {$sram_width + $sram_halo}]
 set channel_right [expr {$inner_x - $sram_halo}]
 set channel [odb::dbRegion_create $block sram_channel]
 odb::dbBox_create $channel [expr {round($channel_left * $dbu)}] 0 \
   [expr {round($channel_right * $dbu)}] [expr {round($column_height * $dbu)}]
 $channel setRegionType EXCLUSIVE
-set channel_cells 0
-dict for {key sram} $srams {
-  if {![string match 0,* $key]} {
-    continue
-  }
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {rclk wclk}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell eq $sram || [$cell getRegion] ne "NULL"} {
-        continue
-      }
-      set master_name [[$cell getMaster] getName]
-      if {[string match SDFH* $master_name] || [string match TIE* $master_name]} {
-        $channel addInst $cell
-        incr channel_cells
-      }
-    }
-  }
+set member_area 0.0
+foreach cell [dict keys $channel_members] {
+  $channel addInst $cell
+  set master [$cell getMaster]
+  set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-puts "Pin channel: $channel_cells registers and ties of the outer column, x [format %.3f $channel_left] to [format %.3f $channel_right]"
+set channel_area [expr {($channel_right - $channel_left) * $column_height}]
+puts [format "Pin channel: %d cells of the outer column, %.1f um2 in %.1f um2 (%.0f%%), x %.3f to %.3f" \
+  [dict size $channel_members] $member_area $channel_area [expr {100.0 * $member_area / $channel_area}] $channel_left $channel_right]
 
 # Place the ports on the east edge
 source $flow_dir/ems_slice/pins.tcl

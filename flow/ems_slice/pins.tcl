@@ -50,7 +50,7 @@ proc place_port_group {ports y_top y_bottom} {
 puts "Ports on the $pin_edge edge, $pin_layer"
 
 # Place rays, pixels and configuration in the upper half
-place_port_group {ray_valid ray_ready ray_data pix_valid pix_data map_width map_height footprint_scale scan_in scan_out} \
+place_port_group {ray_valid ray_ready ray_data pix_valid pix_data cfg_load map_width map_height footprint_scale scan_in scan_out} \
   [expr {$core_height - 1.0}] [expr {$middle + 2.0}]
 
 # Place the clock in the middle, between reset and scan enable

@@ -4,9 +4,9 @@
 set top_module ems_slice
 set target_utilization 53.0
 set utilization_tolerance 3.0
-set aspect_min 1.35
-set aspect_max 1.75
-set cell_area_growth 1.00
+set aspect_min 1.30
+set aspect_max 1.70
+set cell_area_growth 1.04
 set srams_per_column 4
 set sram_channel_width 8.0
 set sram_halo 1.0
