@@ -87,11 +87,6 @@ dict for {index inst} $slices {
 # Swap flops for their scan twins
 swap_scan_flops $scan_enable_port
 
-# Insert taps and cut rows around the slices
-tapcell -distance $tap_distance \
-  -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $slice_halo -halo_width_y $slice_halo
-
 # Block the keep-out for cells and for routing through M7
 set keepout_x [expr {($spine_left + $spine_right) / 2.0}]
 set keepout_y [expr {$die_height * $keepout_height_fraction}]
@@ -104,21 +99,48 @@ foreach layer $keepout_layers {
 }
 puts [format "Keep-out with halo: (%.3f, %.3f) to (%.3f, %.3f)" {*}$keepout]
 
-# Remove taps that the row cut left inside the keep-out
-set keepout_dbu [lmap value $keepout {expr {round($value * $dbu)}}]
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tap_master} {
+# Cut the rows at the keep-out
+# tapcell cuts rows only at macros. Rows that cross the keep-out are split
+# beside it, so that the row ends get their end caps and taps. The cut reaches
+# one row and half a micron past the keep-out, because pdngen leaves out rails
+# that touch its blockage and would cut off the taps on them.
+set row_margin [$site getHeight]
+set site_margin [expr {round(0.5 * $dbu)}]
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] keepout_left keepout_bottom keepout_right keepout_top
+set keepout_left [expr {$keepout_left - $site_margin}]
+set keepout_right [expr {$keepout_right + $site_margin}]
+set keepout_bottom [expr {$keepout_bottom - $row_margin}]
+set keepout_top [expr {$keepout_top + $row_margin}]
+set site_step [$site getWidth]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_bottom || [$box yMin] >= $keepout_top
+      || [$box xMax] <= $keepout_left || [$box xMin] >= $keepout_right} {
     continue
   }
-  set box [$inst getBBox]
-  if {[$box xMax] > [lindex $keepout_dbu 0] && [$box xMin] < [lindex $keepout_dbu 2]
-      && [$box yMax] > [lindex $keepout_dbu 1] && [$box yMin] < [lindex $keepout_dbu 3]} {
-    odb::dbInst_destroy $inst
-    incr removed
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] origin_x origin_y
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($keepout_left - $origin_x) / $site_step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_step
   }
+  set east_x [expr {$origin_x + int(ceil(double($keepout_right - $origin_x) / $site_step)) * $site_step}]
+  set east_sites [expr {($row_end - $east_x) / $site_step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $site_step
+  }
+  incr cut_rows
 }
-puts "Keep-out: $removed taps removed"
+puts "Keep-out: $cut_rows rows cut"
+
+# Insert taps and cut rows around the slices
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 # Place the ports over the spine
 # The north edge has 449 ports, more than M5 alone holds in the spine at two
