@@ -6,7 +6,7 @@ source $flow_dir/$::env(LEVEL)/settings.tcl
 set results $::env(RESULTS_DIR)
 
 load_stage $results/3_place_global.odb slow
-read_sdc $::env(SDC)
+read_checked_sdc $::env(SDC)
 set_layout_context
 set block [ord::get_db_block]
 

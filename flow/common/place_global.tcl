@@ -6,7 +6,8 @@ source $flow_dir/$::env(LEVEL)/settings.tcl
 set results $::env(RESULTS_DIR)
 
 load_stage $results/2_pdn.odb slow
-read_sdc $::env(SDC)
+read_checked_sdc $::env(SDC)
+check_constraints $results/3_place_global.setup.rpt
 set_layout_context
 
 # Place for timing against the clock tree still to come

@@ -64,6 +64,52 @@ proc load_stage {odb corner} {
   read_db $odb
 }
 
+# Read constraints, stopping on a query that matches nothing
+# Commands named in skipped are passed over while the file is read.
+proc read_checked_sdc {sdc_file {skipped {}}} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query ${query}_unchecked
+    proc $query {args} [format {
+      set objects [%1$s_unchecked {*}$args]
+      if {[llength $objects] == 0 && "-quiet" ni $args} {
+        error "constraint matches nothing: %1$s $args"
+      }
+      return $objects
+    } $query]
+  }
+  foreach command $skipped {
+    rename $command ${command}_skipped
+    proc $command {args} {}
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  foreach command [concat $queries $skipped] {
+    rename $command {}
+  }
+  foreach query $queries {
+    rename ${query}_unchecked $query
+  }
+  foreach command $skipped {
+    rename ${command}_skipped $command
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Stop where an endpoint or a port is left untimed
+proc check_constraints {report_file} {
+  check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+    -multiple_clock -loops -generated_clocks > $report_file
+  set handle [open $report_file]
+  set findings [string trim [read $handle]]
+  close $handle
+  if {$findings ne ""} {
+    puts $findings
+    error "constraints leave paths untimed, see $report_file"
+  }
+}
+
 # Find the placement site
 proc find_site {name} {
   foreach lib [[ord::get_db] getLibs] {

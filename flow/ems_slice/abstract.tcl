@@ -12,12 +12,9 @@ load_stage $results/4_place_detailed.odb $corner
 # Read the constraints without their port drivers
 # write_timing_model counts the clock port's driving cell into every arc,
 # which would make the top read hold 20 to 25 ps better than flat timing.
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
-read_sdc $::env(SDC)
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
+read_checked_sdc $::env(SDC) {set_driving_cell}
 
+# Time the placed slice at this corner
 set_layout_context
 estimate_parasitics -placement
 
