@@ -12,8 +12,10 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 # Inputs and run folders
 SLICE_NETLIST ?= build/synth/ems_slice/ems_slice.v
 SLICE_SDC ?= constraints/ems_slice.func.sdc
+SLICE_SDC_FILES ?= $(SLICE_SDC) constraints/ems_slice.sdc
 TOP_NETLIST ?= build/synth/ems_top/ems_top.v
 TOP_SDC ?= constraints/ems_top.func.sdc
+TOP_SDC_FILES ?= $(TOP_SDC) constraints/ems_top.sdc
 SLICE_RUN ?= build/flow/ems_slice
 TOP_RUN ?= build/flow/ems_top
 
@@ -60,19 +62,19 @@ $(SLICE_RUN)/2_pdn.odb: $(FLOW_DIR)/ems_slice/power.tcl $(FLOW_DIR)/common/power
 	$(call run_layout,$<,$(SLICE_RUN),2_pdn)
 
 $(SLICE_RUN)/3_place_global.odb: $(FLOW_DIR)/common/place_global.tcl $(SLICE_SETTINGS) \
-    $(SLICE_RUN)/2_pdn.odb $(SLICE_SDC)
+    $(SLICE_RUN)/2_pdn.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),3_place_global,LEVEL=ems_slice SDC=$(abspath $(SLICE_SDC)))
 
 $(SLICE_RUN)/4_place_detailed.odb: $(FLOW_DIR)/common/place_detailed.tcl $(SLICE_SETTINGS) \
-    $(SLICE_RUN)/3_place_global.odb $(SLICE_SDC)
+    $(SLICE_RUN)/3_place_global.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),4_place_detailed,LEVEL=ems_slice SDC=$(abspath $(SLICE_SDC)))
 
-$(SLICE_RUN)/ems_slice.lef $(SLICE_RUN)/ems_slice_slow.lib: $(FLOW_DIR)/ems_slice/abstract.tcl \
-    $(SLICE_SETTINGS) $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC)
+$(SLICE_RUN)/ems_slice.lef $(SLICE_RUN)/ems_slice_slow.lib &: $(FLOW_DIR)/ems_slice/abstract.tcl \
+    $(SLICE_SETTINGS) $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),abstract_slow,SDC=$(abspath $(SLICE_SDC)) CORNER=slow WRITE_LEF=1)
 
 $(SLICE_RUN)/ems_slice_fast.lib: $(FLOW_DIR)/ems_slice/abstract.tcl $(SLICE_SETTINGS) \
-    $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC)
+    $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),abstract_fast,SDC=$(abspath $(SLICE_SDC)) CORNER=fast WRITE_LEF=0)
 
 $(SLICE_RUN)/ems_slice_placed.png: $(SLICE_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
@@ -97,11 +99,11 @@ $(TOP_RUN)/2_pdn.odb: $(FLOW_DIR)/ems_top/power.tcl $(FLOW_DIR)/common/power.tcl
 	$(call run_layout,$<,$(TOP_RUN),2_pdn,$(TOP_VIEW_ENV))
 
 $(TOP_RUN)/3_place_global.odb: $(FLOW_DIR)/common/place_global.tcl $(TOP_SETTINGS) \
-    $(TOP_RUN)/2_pdn.odb $(TOP_SDC)
+    $(TOP_RUN)/2_pdn.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),3_place_global,LEVEL=ems_top SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
 $(TOP_RUN)/4_place_detailed.odb: $(FLOW_DIR)/common/place_detailed.tcl $(TOP_SETTINGS) \
-    $(TOP_RUN)/3_place_global.odb $(TOP_SDC)
+    $(TOP_RUN)/3_place_global.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),4_place_detailed,LEVEL=ems_top SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
 $(TOP_RUN)/ems_top_placed.png: $(TOP_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
