@@ -28,6 +28,8 @@ module ems_line_buffer #(
   logic [9:0]            write_row;
   logic [3:0]            write_group;
   logic [3:0][63:0]      write_texels;
+  logic [15:0]           write_rings;
+  logic [15:0]           write_groups;
   logic [7:0]            write_enable;
   logic [6:0]            write_address;
   logic                  hold_clk;
@@ -88,10 +90,13 @@ module ems_line_buffer #(
     .gated_clk   (write_clk)
   );
 
+  // Decode the ring row and group ahead of the write, because they fan out to every written bit
   always_ff @(posedge write_clk) begin
     write_texels <= fill_data[255:0];
     write_group  <= fill_data[259:256];
     write_row    <= fill_data[269:260];
+    write_rings  <= 16'(1) << fill_data[263:260];
+    write_groups <= 16'(1) << fill_data[259:256];
   end
 
   assign write_address = {write_row[3:1], write_group};
@@ -119,14 +124,14 @@ module ems_line_buffer #(
   // Ring row tags and written bits
   for (genvar i = 0; i < 16; i++) begin : g_ring
     ems_line_buffer_row u_row (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .write       (write_valid && write_row[3:0] == 4'(i)),
-      .write_tag   (write_row[9:4]),
-      .write_group (write_group),
-      .tag         (tag[i]),
-      .written     (written[i])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .write        (write_valid && write_rings[i]),
+      .write_tag    (write_row[9:4]),
+      .write_groups (write_groups),
+      .tag          (tag[i]),
+      .written      (written[i])
     );
   end
 

@@ -6,7 +6,7 @@ module ems_line_buffer_row (
   input  logic        scan_en,
   input  logic        write,
   input  logic [5:0]  write_tag,
-  input  logic [3:0]  write_group,
+  input  logic [15:0] write_groups,
   output logic [5:0]  tag,
   output logic [15:0] written
 );
@@ -32,9 +32,9 @@ module ems_line_buffer_row (
       written <= '0;
     end else if (write) begin
       if (written == '0 || tag != write_tag)
-        written <= 16'(1) << write_group;
+        written <= write_groups;
       else
-        written[write_group] <= 1'b1;
+        written <= written | write_groups;
     end
   end
 
