@@ -153,6 +153,7 @@ class Run:
     def change(self, line, config, window=UPDATE_GAP):
         config.check()
         if self.top:
+            assert not self.windows or line >= sum(self.windows[-1]), (self.name, "switch windows overlap")
             self.configs.append(config)
             self.events[line] = 1
             self.windows.append((line, window))
@@ -470,7 +471,7 @@ def build_clamp(run):
                     v_ray = min(max(v + run.rng.uniform(-0.3, 0.3), 0.02), config.height - 0.02)
                     words.append(ray_word(u + run.rng.uniform(-1, 1), v_ray, config, run.rng.uniform(0.55, 1.9),
                                           int(k == 3), int(k == 3), count))
-                position = run.place(lane, words, position, 0.5) + 20
+                position = run.place(lane, words, position, 0.5) + (45 if run.top else 20)
             ends.append(position)
         line = max(ends)
     run.fetch()
