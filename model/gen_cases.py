@@ -754,6 +754,53 @@ def write_run(run, folder):
             f"off-map hits {differ}")
 
 
+def read_hex(path):
+    with open(path) as handle:
+        return [int(text, 16) for text in handle.read().split("\n") if text and not text.startswith("//")]
+
+
+def bits(word, high, low):
+    return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def read_back(folder, name, top, taps):
+    """Decodes a written run by the table of the case format and replays it from the files alone."""
+    base = os.path.join(folder, name)
+    info = read_hex(base + ".info.hex")
+    stimulus = read_hex(base + ".stim.hex")
+    expected = read_hex(base + ".expect.hex")
+    assert len(info) == 64 and info[1] == len(stimulus) == len(expected), name
+
+    cycles = []
+    configs = [Config(*info[24 + 4 * k:27 + 4 * k]) for k in range(info[3])]
+    windows = []
+    for line, word in enumerate(stimulus):
+        cycle = model.Cycle()
+        if top:
+            for lane in range(model.SLICES):
+                if bits(word, 64 * lane + 56, 64 * lane + 56):
+                    cycle.rays[lane] = bits(word, 64 * lane + 55, 64 * lane)
+            if bits(word, 528, 528):
+                cycle.fill = bits(word, 527, 256)
+            cycle.rst_n = bits(word, 529, 529)
+            if bits(word, 539, 536) == 1:
+                windows.append((line, info[27 + 4 * (len(windows) + 1)]))
+        else:
+            if bits(word, 56, 56):
+                cycle.rays[0] = bits(word, 55, 0)
+            if bits(word, 57, 57):
+                cycle.fill = bits(word, 333, 64)
+            cycle.rst_n = bits(word, 58, 58)
+            if bits(word, 59, 59):
+                cycle.cfg_load = Config(bits(word, 347, 336), bits(word, 361, 352), bits(word, 379, 368))
+        cycles.append(cycle)
+
+    outcome = model.Replay(top, taps).run(cycles, configs, windows)
+    expect = model.top_expect_word if top else model.slice_expect_word
+    mismatches = sum(expect(line) != word for line, word in zip(outcome.lines, expected))
+    assert mismatches == 0, (name, mismatches, "lines differ when replayed from the files")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases from the reference model")
     parser.add_argument("--out", default="tests/cases")
@@ -770,7 +817,9 @@ def main():
                 continue
             run = Run(name, top, arguments.taps, arguments.seed)
             builder(run)
-            print(f"{bench:5s} {name:10s} {write_run(run, folder)}")
+            summary = write_run(run, folder)
+            read_back(folder, name, top, arguments.taps)
+            print(f"{bench:5s} {name:10s} {summary}")
             sys.stdout.flush()
 
 
