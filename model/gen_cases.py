@@ -657,20 +657,26 @@ def hex_line(value, digits):
 
 
 def stimulus_word(run, cycle):
+    """Packs one line; idle ports carry random data, which the design must ignore."""
+    idle = run.idle
     if run.top:
         word = 0
         for lane, ray in enumerate(cycle.rays):
             if ray is not None:
                 word |= (ray | 1 << 56) << (64 * lane)
+            else:
+                word |= idle.getrandbits(56) << (64 * lane)
         if cycle.fill is not None:
             word |= cycle.fill << 256 | 1 << 528
+        else:
+            word |= idle.getrandbits(272) << 256
         return word | cycle.rst_n << 529 | cycle.event << 536
-    word = 0
     ray = cycle.rays[0]
-    if ray is not None:
-        word |= ray | 1 << 56
+    word = ray | 1 << 56 if ray is not None else idle.getrandbits(56)
     if cycle.fill is not None:
         word |= 1 << 57 | (cycle.fill & ((1 << 270) - 1)) << 64
+    else:
+        word |= idle.getrandbits(270) << 64
     word |= cycle.rst_n << 58
     config = run.current_load
     if cycle.cfg_load is not None:
@@ -714,6 +720,7 @@ def write_run(run, folder):
         handle.writelines(hex_line(word, 8) + "\n" for word in info)
 
     run.current_load = None
+    run.idle = random.Random(f"{run.name}-{'top' if run.top else 'slice'}-idle")
     stim_digits = TOP_STIM_DIGITS if run.top else SLICE_STIM_DIGITS
     with open(base + ".stim.hex", "w") as handle:
         handle.write(HEADER + "\n")
