@@ -9,6 +9,7 @@ set corner_process {slow SS fast FF}
 set sram_masters {fakeregfile_128x64}
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
+set unstitched_scan_outputs {scan_out\[*\]}
 
 # Hardened blocks, each a path without the .lef or _CORNER.lib ending
 set block_views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : {}}]
@@ -98,15 +99,28 @@ proc read_checked_sdc {sdc_file {skipped {}}} {
 }
 
 # Stop where an endpoint or a port is left untimed
+# Scan outputs are passed over while the chains are unstitched, because each
+# is then driven by a constant, in the slice as in the slice's timing view.
 proc check_constraints {report_file} {
-  check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
     -multiple_clock -loops -generated_clocks > $report_file
   set handle [open $report_file]
-  set findings [string trim [read $handle]]
+  set lines [split [read $handle] "\n"]
   close $handle
-  if {$findings ne ""} {
-    puts $findings
-    error "constraints leave paths untimed, see $report_file"
+  set findings {}
+  foreach line $lines {
+    if {[string match Warning* $line]} {
+      set heading $line
+    } elseif {[string trim $line] ne ""} {
+      set item [string trim $line]
+      if {![string match $::unstitched_scan_outputs $item]} {
+        lappend findings "$heading $item"
+      }
+    }
+  }
+  if {[llength $findings] > 0} {
+    puts [join [lrange $findings 0 19] "\n"]
+    error "[llength $findings] untimed endpoints or ports, see $report_file"
   }
 }
 
