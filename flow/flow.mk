@@ -42,7 +42,7 @@ define draw_layout
 endef
 
 .PHONY: slice_floorplan slice_pdn slice_place slice_abstract slice_picture
-.PHONY: top_floorplan top_pdn top_place top_picture check_floorplan
+.PHONY: top_floorplan top_pdn top_place top_picture check_floorplan_slice check_floorplan
 
 # Slice
 SLICE_SETTINGS := $(FLOW_DIR)/ems_slice/settings.tcl $(COMMON_TCL)
@@ -109,9 +109,13 @@ $(TOP_RUN)/4_place_detailed.odb: $(FLOW_DIR)/common/place_detailed.tcl $(TOP_SET
 $(TOP_RUN)/ems_top_placed.png: $(TOP_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
 	$(call draw_layout,$(TOP_RUN)/4_place_detailed.def,$(SRAM_LEF) $(SLICE_RUN)/ems_slice.lef,$@,0.2)
 
-# Floorplan check of both placed levels
+# Floorplan check of the placed slice, and of the top with it
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
+  --slice-def $(SLICE_RUN)/4_place_detailed.def --slice-settings $(FLOW_DIR)/ems_slice/settings.tcl
+
+check_floorplan_slice: $(SLICE_RUN)/4_place_detailed.odb
+	$(CHECK_FLOORPLAN)
+
 check_floorplan: $(SLICE_RUN)/4_place_detailed.odb $(TOP_RUN)/4_place_detailed.odb
-	$(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
-	  --slice-def $(SLICE_RUN)/4_place_detailed.def --slice-settings $(FLOW_DIR)/ems_slice/settings.tcl \
-	  --top-def $(TOP_RUN)/4_place_detailed.def --top-settings $(FLOW_DIR)/ems_top/settings.tcl \
-	  --slice-lef $(SLICE_RUN)/ems_slice.lef
+	$(CHECK_FLOORPLAN) --slice-lef $(SLICE_RUN)/ems_slice.lef \
+	  --top-def $(TOP_RUN)/4_place_detailed.def --top-settings $(FLOW_DIR)/ems_top/settings.tcl
