@@ -35,7 +35,7 @@ proc keep_supply_pins_on {layer} {
   }
 }
 
-# Check that every rail and pin reaches the grid
+# Check both supply nets
 proc check_supplies {} {
   check_power_grid -net VDD
   check_power_grid -net VSS

@@ -8,13 +8,13 @@ set results $::env(RESULTS_DIR)
 
 load_stage $results/1_floorplan.odb {}
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
+# Connect every supply pin
 connect_supplies
 
 # Build the core grid
-# M5 and M6 straps repeat every 20 rows (5.4 um), so every row pair is fed
-# from both layers; the M6 straps are the slice's supply pins for the top.
+# M5 and M6 straps repeat every 20 rows (5.4 um). The M6 straps are the
+# slice's supply pins, which the top's M7 straps cross.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -33,12 +33,11 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing [expr {$sram_strap_pitc
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# Insert the grid and keep its pins on M6
 pdngen
-
 keep_supply_pins_on $supply_pin_layer
 
 # Count the via cuts from M5 to each SRAM's M4 supply pins
-set tech [ord::get_db_tech]
 set short_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -79,6 +78,7 @@ if {$short_count > 0} {
   error "$short_count SRAM supply pins have fewer than $sram_min_cuts via cuts"
 }
 
+# Check that every rail and pin reaches the grid
 check_supplies
 
 write_db $results/2_pdn.odb

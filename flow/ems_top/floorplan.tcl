@@ -37,7 +37,8 @@ set slice [[dict get $slices 0] getMaster]
 set slice_width [expr {[$slice getWidth] / double($dbu)}]
 set slice_height [expr {[$slice getHeight] / double($dbu)}]
 
-# Slices stand on whole M4 tracks, so that their ports meet the top's tracks.
+# Stand the slices on whole M4 tracks
+# Their ports then lie on the top's M4 tracks in both orientations.
 set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
@@ -58,6 +59,7 @@ puts [format "  channel north-south %7.3f um" [expr {$north_y - $south_y - $slic
 puts [format "  edge gaps          %8.3f west, %.3f east, %.3f south, %.3f north" $west_x [expr {$die_width - $east_x - $slice_width}] $south_y [expr {$die_height - $north_y - $slice_height}]]
 puts [format "  die                %8.3f x %.3f um" $die_width $die_height]
 
+# Hold every channel to its limit
 set gaps [list $west_x [expr {$die_width - $east_x - $slice_width}] $south_y \
   [expr {$die_height - $north_y - $slice_height}] [expr {$north_y - $south_y - $slice_height}]]
 foreach gap $gaps {

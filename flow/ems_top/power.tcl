@@ -7,8 +7,8 @@ source $flow_dir/ems_top/settings.tcl
 set results $::env(RESULTS_DIR)
 
 load_stage $results/1_floorplan.odb {}
-set block [ord::get_db_block]
 
+# Connect every supply pin, the slices' too
 connect_supplies
 
 # Build the spine grid and the die-wide M7 to M9 mesh
@@ -35,9 +35,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
+# Insert the grid and keep its pins on M9
 pdngen
 keep_supply_pins_on $supply_pin_layer
 
+# Check that every rail and slice pin reaches the grid
 check_supplies
 
 write_db $results/2_pdn.odb
