@@ -1,0 +1,35 @@
+# ems_slice sign-off
+include = "signoff/ems_slice.limits.toml"
+design = "designs/ems_slice.json"
+
+[files]
+synth = "build/ems_slice/synth/ems_slice.v"
+def = "build/ems_slice/final/ems_slice.def"
+gds = "build/ems_slice/final/ems_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ems_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ems_slice.shift.sdc"]
+
+# slice port budgets: 55% of the period outside the slice
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.489]
+output_ns = [0.0, 0.489]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
