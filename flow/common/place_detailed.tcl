@@ -40,3 +40,4 @@ report_design_area
 
 write_db $results/4_place_detailed.odb
 write_def $results/4_place_detailed.def
+write_verilog -remove_cells [list $tap_master] $results/4_place_detailed.v

@@ -17,3 +17,4 @@ report_placed_timing $results/3_place_global.timing.rpt
 
 write_db $results/3_place_global.odb
 write_def $results/3_place_global.def
+write_verilog -remove_cells [list $tap_master] $results/3_place_global.v
