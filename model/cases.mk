@@ -1,6 +1,6 @@
 # Bench cases from the reference model
 
-CASES_TAPS ?= 4
+CASES_TAPS ?= 3
 
 .PHONY: cases accuracy
 

@@ -1,7 +1,7 @@
 // Address unit
 
 module ems_address #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,

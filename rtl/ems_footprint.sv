@@ -1,7 +1,7 @@
 // Footprint unit
 
 module ems_footprint #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

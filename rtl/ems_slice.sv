@@ -1,7 +1,7 @@
 // Sampler slice
 
 module ems_slice #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Weight normalization
 
 module ems_weights #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,
