@@ -243,16 +243,19 @@ Fill visibility
 
 A ray accepted in cycle a sees every fill beat accepted up to cycle a + 30 and none accepted
 later (D = 30). Fill beats overtake rays: a beat that the ray needs may be sent up to 30 cycles
-after the ray, and a row must not be replaced until 30 cycles after the last ray that reads it
-was accepted. A beat accepted in cycle a + 30 is written on the same clock edge on which the ray
+after the ray, and a beat that replaces a row must not be accepted before cycle a + 31, where a
+is the cycle in which the last ray that reads the old row was accepted. A beat accepted in cycle a + 30 is written on the same clock edge on which the ray
 reads the line buffer, and the line buffer forwards it, so the rule holds exactly.
 
 Slice ports
 -----------
 
 Every functional input of ``ems_slice`` is registered at the port and every functional output
-comes straight from a register. The pixel of a ray that meets the slice's input register in cycle
-s leaves the slice's output register in cycle s + 39.
+comes straight from a register. A ray on the slice's ports in cycle s - 1 is in the slice's input
+register in cycle s, and its pixel is in the output register, and on the pixel ports, in cycle
+s + 39. The slice registers its ``rst_n`` at the port as well, so its logic enters and leaves
+reset one cycle after ``rst_n`` changes, and ``ray_ready`` is high in every cycle in which the
+slice logic is out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +361,9 @@ register is 32 bits wide.
      - 0
      - pixels of slice n with the ring miss bit set
 
-Unused bits read zero and writes to them are ignored. An unmapped address reads zero, ignores
-writes and is acknowledged like any other. Writes to read-only registers are ignored. Counters are
+Unused bits read zero and writes to them are ignored. An address that is not listed, a
+misaligned one included, is unmapped: it reads zero, ignores writes and is acknowledged like any
+other. Writes to read-only registers are ignored. Counters are
 32 bits, wrap, and are cleared by a core reset.
 
 Register port protocol

@@ -260,7 +260,7 @@ points over [0, 1/4 turn] and interpolated linearly::
    sec  = S[j] + (((S[j+1] - S[j]) * t) >> 8)
 
 The table saturates at 16.0 from 87.2 degrees of latitude on, which is beyond the pole clamp for
-every footprint scale from 0.1875 up.
+every footprint scale above 0.1875.
 
 Tent half-width and pole clamp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
