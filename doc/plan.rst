@@ -25,8 +25,9 @@ register, one spine station and the eye merge.
 Fill beats enter on the south port, pass the same number of stations to every slice and are
 written through the second SRAM port of the slice that the beat selects.
 
-The size parameter ``TAPS`` is the number of longitude taps per pixel, from 3 to 6. It is set to 4
-(see Sizes).
+The size parameter ``TAPS`` is the number of longitude taps per pixel, from 3 to 6. It is set to 3,
+the value whose slice comes nearest the planned size (see Sizes). With three taps the pole clamp
+limits the tent to a half-width of 1.5 texels.
 
 Number formats
 --------------
@@ -536,21 +537,71 @@ about 4.5 mW.
 The static drop is at most 2% per rail in all, shared as 0.5% in the slice and 1.5% in the top,
 because the drops of the two levels add.
 
+Accuracy
+--------
+
+The reference model compares the fixed-point arithmetic with double precision over 4,000 random
+directions at W = 2048 and H = 1022 (``make accuracy``, ``TAPS`` = 3). Errors are in texels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Longitude, latitude within 60 degrees (max / rms)
+     - Longitude, all (max / rms)
+     - Latitude (max / rms)
+   * - 12
+     - 0.112 / 0.047
+     - 0.494 / 0.049
+     - 0.122 / 0.047
+   * - 14
+     - 0.073 / 0.017
+     - 0.556 / 0.023
+     - 0.082 / 0.018
+   * - 16
+     - 0.087 / 0.013
+     - 0.572 / 0.021
+     - 0.098 / 0.016
+
+Sixteen iterations bring the rms error to a sixtieth of a texel. The maximum is then set by the
+16 fractional bits of the chain and by the input's 14, not by the iteration count. The large
+longitude errors lie above 85 degrees of latitude, where a small horizontal component leaves few
+significant bits and the footprint is clamped wide in any case. For the same u, v and half-width,
+the filter is within 3.7 LSB of double precision (rms 0.9 LSB). The weights sum to 256 within one
+unit, so a flat field comes out between 4 LSB below and 2 LSB above its level.
+
 Sizes
 -----
+
+The first synthesis of the slice, with every register kept, gave these counts. ``TAPS`` = 3 comes
+nearest the planned 26,000 cells, and the estimate is corrected to the measured size. The angle
+unit alone takes about 12,700 cells, because its two chains of 16 iterations are pipelined over
+22 stages of 60 to 90 bits each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Slice cells
+   * - 3
+     - 31,356
+   * - 4
+     - 33,537
+   * - 6
+     - 39,843
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells (estimate)
+     - Cells (measured at first synthesis)
      - SRAMs
    * - ``ems_slice``
-     - 26,000 at ``TAPS`` = 4
+     - 31,356 at ``TAPS`` = 3
      - 8
    * - ``ems_top`` (own logic)
-     - 10,000
+     - 5,278
      - 0
    * - Whole
-     - 114,000
+     - 130,702
      - 32
