@@ -4,6 +4,7 @@ include tools/tools.mk
 
 CHECKS_DIR := build/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # The simulator's command lines come from the tool settings, each with {top} and {files}
 need_simulator = $(if $($(1)),,$(error $(1) is not set: the tool settings must give the simulator's command))
@@ -15,3 +16,20 @@ check-four-state:
 	$(call need_simulator,SIM_RTL_COMMAND)
 	$(PYTHON) scripts/four_state.py --design design.json --simulator '$(SIM_RTL_COMMAND)' \
 	  --cell-models $(CELL_MODELS) --work $(CHECKS_DIR)/four_state
+
+# Final databases of both levels
+SLICE_FINAL ?= build/ems_slice/final
+TOP_FINAL ?= build/ems_top/final
+FINAL_SLICE_NETLIST ?= $(SLICE_FINAL)/ems_slice.v
+FINAL_TOP_NETLIST ?= $(TOP_FINAL)/ems_top.v
+FINAL_SLICE_SPEF ?= $(SLICE_FINAL)/ems_slice.spef
+FINAL_TOP_SPEF ?= $(TOP_FINAL)/ems_top.spef
+FLAT_INPUTS = --tool '$(PNR)' --platform $(PLATFORM_DIR) --flow-dir flow \
+  --top-netlist $(FINAL_TOP_NETLIST) --slice-netlist $(FINAL_SLICE_NETLIST) \
+  --top-spef $(FINAL_TOP_SPEF) --slice-spef $(FINAL_SLICE_SPEF)
+
+.PHONY: check-flat-timing
+
+# Flat timing of both levels in both modes at both corners
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/flat_timing

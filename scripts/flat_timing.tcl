@@ -1,0 +1,19 @@
+# Flat timing of one mode at one corner
+
+source [file join [file dirname [info script]] flat_load.tcl]
+set result [open $::env(RESULT) w]
+puts $result "unannotated [llength $unannotated]"
+
+# Report slack and the worst paths
+foreach {check side} {setup max hold min} {
+  with_output_to_variable worst [list report_worst_slack -$side -digits 2]
+  with_output_to_variable total [list report_tns -$side -digits 2]
+  if {![regexp {worst slack\s+\w+\s+(-?[\d.]+)} $worst -> wns] || ![regexp {tns\s+\w+\s+(-?[\d.]+)} $total -> tns]} {
+    error "no $check slack in: $worst $total"
+  }
+  puts "flat: $check WNS $wns ps, TNS $tns ps"
+  puts $result "${check}_wns $wns"
+  puts $result "${check}_tns $tns"
+  report_checks -path_delay $side -group_path_count 10 -digits 1 > $::env(RESULT).$check.rpt
+}
+close $result
