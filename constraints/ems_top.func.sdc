@@ -31,8 +31,8 @@ set_output_delay {*}$outside -min 0 [get_ports {eye*_valid eye*_data}]
 set_output_delay {*}$outside -max 400 [get_ports {eye*_valid eye*_data}]
 
 # Core scan chains, beside fill on the south edge
-set core_scan_in [delete_from_list [get_ports scan_in[*]] [get_ports scan_in[18]]]
-set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[18]]]
+set core_scan_in [delete_from_list [get_ports scan_in[*]] [get_ports scan_in[2]]]
+set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[2]]]
 set_input_delay {*}$outside -min 0 $core_scan_in
 set_input_delay {*}$outside -max 480 $core_scan_in
 set_output_delay {*}$outside -min 0 $core_scan_out
@@ -46,7 +46,7 @@ set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata}]
 set_output_delay {*}$outside -max 4000 [get_ports {reg_ack reg_rdata}]
 
 # Configuration scan chain
-set_input_delay {*}$outside -min 0 [get_ports scan_in[18]]
-set_input_delay {*}$outside -max 4000 [get_ports scan_in[18]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[18]]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out[18]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[2]]
+set_input_delay {*}$outside -max 4000 [get_ports scan_in[2]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[2]]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out[2]]
