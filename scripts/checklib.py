@@ -175,3 +175,38 @@ def gate_models(check, model_dir, netlists, out_path, flop_delay_ns):
     check.step(f"cell models for Vt {','.join(used_vts)} with {flops} delayed flop outputs, "
                f"{empty} empty cells, in {out_path}")
     return masters - with_vts
+
+
+def add_flat_arguments(parser):
+    parser.add_argument("--tool", required=True, help="the layout tool's command, without the script")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--flow-dir", default="flow")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--top-spef", required=True, help="may name {corner}")
+    parser.add_argument("--slice-spef", required=True, help="may name {corner}")
+    parser.add_argument("--sdc", default="constraints/ems_top.{mode}.sdc")
+
+
+def flat_command(arguments, script):
+    return shlex.split(arguments.tool) + ["-exit", os.path.join(os.path.dirname(os.path.abspath(__file__)), script)]
+
+
+def flat_environment(arguments, mode, corner, result):
+    """Inputs of one flat timing session, each checked to exist."""
+    environment = {
+        "FLOW_DIR": arguments.flow_dir,
+        "PLATFORM_DIR": arguments.platform,
+        "CORNER": corner,
+        "TOP_NETLIST": arguments.top_netlist,
+        "SLICE_NETLIST": arguments.slice_netlist,
+        "TOP_SPEF": arguments.top_spef.replace("{corner}", corner),
+        "SLICE_SPEF": arguments.slice_spef.replace("{corner}", corner),
+        "SDC": arguments.sdc.replace("{mode}", mode),
+        "RESULT": result,
+    }
+    for key in ("TOP_NETLIST", "SLICE_NETLIST", "TOP_SPEF", "SLICE_SPEF", "SDC"):
+        need_file(environment[key], key.lower().replace("_", " "))
+    if os.path.exists(result):
+        os.remove(result)
+    return environment

@@ -33,3 +33,11 @@ FLAT_INPUTS = --tool '$(PNR)' --platform $(PLATFORM_DIR) --flow-dir flow \
 # Flat timing of both levels in both modes at both corners
 check-flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/flat_timing
+
+.PHONY: check-clock-arrivals
+ARRIVAL_TABLE ?= $(CHECKS_DIR)/clock_arrivals/clock_arrivals.rst
+
+# Clock arrival table of both levels at the slow corner
+check-clock-arrivals:
+	@mkdir -p $(dir $(ARRIVAL_TABLE))
+	$(PYTHON) scripts/clock_arrivals.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/clock_arrivals --table $(ARRIVAL_TABLE)

@@ -4,47 +4,20 @@
 import argparse
 import os
 import re
-import shlex
 
-from checklib import CheckError, main, need_file, run
+from checklib import CheckError, add_flat_arguments, flat_command, flat_environment, main, need_file, run
 
-SCRIPT_DIR = os.path.dirname(os.path.abspath(__file__))
 FIGURES = ("unannotated", "setup_wns", "setup_tns", "hold_wns", "hold_tns")
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--tool", required=True, help="the layout tool's command, without the script")
-    parser.add_argument("--platform", required=True)
-    parser.add_argument("--flow-dir", default="flow")
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--slice-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="may name {corner}")
-    parser.add_argument("--slice-spef", required=True, help="may name {corner}")
-    parser.add_argument("--sdc", default="constraints/ems_top.{mode}.sdc")
+    add_flat_arguments(parser)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--work", default="build/checks/flat_timing")
     parser.add_argument("--timeout", type=int, default=1800)
     return parser.parse_args()
-
-
-def session_environment(arguments, mode, corner, result):
-    """Inputs of one timing session, each checked to exist."""
-    environment = {
-        "FLOW_DIR": arguments.flow_dir,
-        "PLATFORM_DIR": arguments.platform,
-        "CORNER": corner,
-        "TOP_NETLIST": arguments.top_netlist,
-        "SLICE_NETLIST": arguments.slice_netlist,
-        "TOP_SPEF": arguments.top_spef.replace("{corner}", corner),
-        "SLICE_SPEF": arguments.slice_spef.replace("{corner}", corner),
-        "SDC": arguments.sdc.replace("{mode}", mode),
-        "RESULT": result,
-    }
-    for key in ("TOP_NETLIST", "SLICE_NETLIST", "TOP_SPEF", "SLICE_SPEF", "SDC"):
-        need_file(environment[key], key.lower().replace("_", " "))
-    return environment
 
 
 def read_figures(path):
@@ -64,7 +37,6 @@ def read_figures(path):
 def body(check):
     arguments = parse_arguments()
     os.makedirs(arguments.work, exist_ok=True)
-    tool = shlex.split(arguments.tool)
     rows = []
 
     # Time each mode at each corner, one corner in a session
@@ -73,10 +45,8 @@ def body(check):
             name = f"{mode}_{corner}"
             check.step(f"{mode} mode at the {corner} corner")
             result = os.path.join(arguments.work, f"{name}.txt")
-            if os.path.exists(result):
-                os.remove(result)
-            environment = session_environment(arguments, mode, corner, result)
-            run(check, tool + ["-exit", os.path.join(SCRIPT_DIR, "flat_timing.tcl")],
+            environment = flat_environment(arguments, mode, corner, result)
+            run(check, flat_command(arguments, "flat_timing.tcl"),
                 os.path.join(arguments.work, f"{name}.log"), arguments.timeout, environment=environment)
             figures = read_figures(result)
             rows.append((mode, corner, figures))
