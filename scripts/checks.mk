@@ -41,3 +41,13 @@ ARRIVAL_TABLE ?= $(CHECKS_DIR)/clock_arrivals/clock_arrivals.rst
 check-clock-arrivals:
 	@mkdir -p $(dir $(ARRIVAL_TABLE))
 	$(PYTHON) scripts/clock_arrivals.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/clock_arrivals --table $(ARRIVAL_TABLE)
+
+.PHONY: check-layout-shares
+FINAL_SLICE_DEF ?= $(SLICE_FINAL)/ems_slice.def
+FINAL_TOP_DEF ?= $(TOP_FINAL)/ems_top.def
+FINAL_SLICE_LEF ?= build/ems_slice/views/ems_slice.lef
+
+# Hold buffer and SLVT shares of both routed levels, and the slice's utilization and aspect
+check-layout-shares:
+	$(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
+	  --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
