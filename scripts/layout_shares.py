@@ -6,6 +6,7 @@ import glob
 import os
 import re
 
+from check_floorplan import read_lef_sizes
 from checklib import CheckError, main, need_file
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
@@ -28,22 +29,6 @@ def parse_arguments():
     parser.add_argument("--utilization-pct", type=float, nargs=2, default=[50.0, 56.0])
     parser.add_argument("--aspect", type=float, nargs=2, default=[1.3, 1.7])
     return parser.parse_args()
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(need_file(path, "LEF")) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                elif macro and words[:2] == ["END", macro]:
-                    macro = None
-    return sizes
 
 
 def read_def(path):
