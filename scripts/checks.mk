@@ -51,3 +51,20 @@ FINAL_SLICE_LEF ?= build/ems_slice/views/ems_slice.lef
 check-layout-shares:
 	$(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
 	  --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
+
+.PHONY: check-scan-slice check-scan-top
+SLICE_CHAIN_DIR ?= build/flow/ems_slice/scan
+TOP_CHAIN_DIR ?= build/flow/ems_top/scan
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator '$(SIM_GATE_COMMAND)' --cell-models $(CELL_MODELS)
+
+# Scan shift through every chain of the slice alone
+check-scan-slice:
+	$(call need_simulator,SIM_GATE_COMMAND)
+	$(SCAN_SHIFT) --level ems_slice --netlist $(FINAL_SLICE_NETLIST) --chains $(SLICE_CHAIN_DIR) \
+	  --work $(CHECKS_DIR)/scan_shift_slice
+
+# Scan shift through the top's own chains and the slices' chains
+check-scan-top:
+	$(call need_simulator,SIM_GATE_COMMAND)
+	$(SCAN_SHIFT) --level ems_top --netlist $(FINAL_TOP_NETLIST) --chains $(TOP_CHAIN_DIR) \
+	  --slice-netlist $(FINAL_SLICE_NETLIST) --slice-chains $(SLICE_CHAIN_DIR) --work $(CHECKS_DIR)/scan_shift_top
