@@ -2,14 +2,30 @@
 
 include tools/tools.mk
 
+.PHONY: checks check-four-state check-scan-slice check-scan-top check-flat-timing check-clock-arrivals
+.PHONY: check-layout-shares
+
 CHECKS_DIR := build/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# Final databases, views and chain orders of both levels
+SLICE_FINAL ?= build/ems_slice/final
+TOP_FINAL ?= build/ems_top/final
+FINAL_SLICE_NETLIST ?= $(SLICE_FINAL)/ems_slice.v
+FINAL_TOP_NETLIST ?= $(TOP_FINAL)/ems_top.v
+FINAL_SLICE_SPEF ?= $(SLICE_FINAL)/ems_slice.spef
+FINAL_TOP_SPEF ?= $(TOP_FINAL)/ems_top.spef
+FINAL_SLICE_DEF ?= $(SLICE_FINAL)/ems_slice.def
+FINAL_TOP_DEF ?= $(TOP_FINAL)/ems_top.def
+FINAL_SLICE_LEF ?= build/ems_slice/views/ems_slice.lef
+SLICE_CHAIN_DIR ?= build/flow/ems_slice/scan
+TOP_CHAIN_DIR ?= build/flow/ems_top/scan
+
 # The simulator's command lines come from the tool settings, each with {top} and {files}
 need_simulator = $(if $($(1)),,$(error $(1) is not set: the tool settings must give the simulator's command))
 
-.PHONY: check-four-state
+checks: check-four-state check-scan-slice check-scan-top check-flat-timing check-clock-arrivals check-layout-shares
 
 # Four-state reset simulation of the top RTL
 check-four-state:
@@ -17,47 +33,8 @@ check-four-state:
 	$(PYTHON) scripts/four_state.py --design design.json --simulator '$(SIM_RTL_COMMAND)' \
 	  --cell-models $(CELL_MODELS) --work $(CHECKS_DIR)/four_state
 
-# Final databases of both levels
-SLICE_FINAL ?= build/ems_slice/final
-TOP_FINAL ?= build/ems_top/final
-FINAL_SLICE_NETLIST ?= $(SLICE_FINAL)/ems_slice.v
-FINAL_TOP_NETLIST ?= $(TOP_FINAL)/ems_top.v
-FINAL_SLICE_SPEF ?= $(SLICE_FINAL)/ems_slice.spef
-FINAL_TOP_SPEF ?= $(TOP_FINAL)/ems_top.spef
-FLAT_INPUTS = --tool '$(PNR)' --platform $(PLATFORM_DIR) --flow-dir flow \
-  --top-netlist $(FINAL_TOP_NETLIST) --slice-netlist $(FINAL_SLICE_NETLIST) \
-  --top-spef $(FINAL_TOP_SPEF) --slice-spef $(FINAL_SLICE_SPEF)
-
-.PHONY: check-flat-timing
-
-# Flat timing of both levels in both modes at both corners
-check-flat-timing:
-	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/flat_timing
-
-.PHONY: check-clock-arrivals
-ARRIVAL_TABLE ?= $(CHECKS_DIR)/clock_arrivals/clock_arrivals.rst
-
-# Clock arrival table of both levels at the slow corner
-check-clock-arrivals:
-	@mkdir -p $(dir $(ARRIVAL_TABLE))
-	$(PYTHON) scripts/clock_arrivals.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/clock_arrivals --table $(ARRIVAL_TABLE)
-
-.PHONY: check-layout-shares
-FINAL_SLICE_DEF ?= $(SLICE_FINAL)/ems_slice.def
-FINAL_TOP_DEF ?= $(TOP_FINAL)/ems_top.def
-FINAL_SLICE_LEF ?= build/ems_slice/views/ems_slice.lef
-
-# Hold buffer and SLVT shares of both routed levels, and the slice's utilization and aspect
-check-layout-shares:
-	$(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
-	  --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
-
-.PHONY: check-scan-slice check-scan-top
-SLICE_CHAIN_DIR ?= build/flow/ems_slice/scan
-TOP_CHAIN_DIR ?= build/flow/ems_top/scan
-SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator '$(SIM_GATE_COMMAND)' --cell-models $(CELL_MODELS)
-
 # Scan shift through every chain of the slice alone
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator '$(SIM_GATE_COMMAND)' --cell-models $(CELL_MODELS)
 check-scan-slice:
 	$(call need_simulator,SIM_GATE_COMMAND)
 	$(SCAN_SHIFT) --level ems_slice --netlist $(FINAL_SLICE_NETLIST) --chains $(SLICE_CHAIN_DIR) \
@@ -68,3 +45,21 @@ check-scan-top:
 	$(call need_simulator,SIM_GATE_COMMAND)
 	$(SCAN_SHIFT) --level ems_top --netlist $(FINAL_TOP_NETLIST) --chains $(TOP_CHAIN_DIR) \
 	  --slice-netlist $(FINAL_SLICE_NETLIST) --slice-chains $(SLICE_CHAIN_DIR) --work $(CHECKS_DIR)/scan_shift_top
+
+# Flat timing of both levels in both modes at both corners
+FLAT_INPUTS = --tool '$(PNR)' --platform $(PLATFORM_DIR) --flow-dir flow \
+  --top-netlist $(FINAL_TOP_NETLIST) --slice-netlist $(FINAL_SLICE_NETLIST) \
+  --top-spef $(FINAL_TOP_SPEF) --slice-spef $(FINAL_SLICE_SPEF)
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/flat_timing
+
+# Clock arrival table of both levels at the slow corner
+ARRIVAL_TABLE ?= $(CHECKS_DIR)/clock_arrivals/clock_arrivals.rst
+check-clock-arrivals:
+	@mkdir -p $(dir $(ARRIVAL_TABLE))
+	$(PYTHON) scripts/clock_arrivals.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/clock_arrivals --table $(ARRIVAL_TABLE)
+
+# Hold buffer and SLVT shares of both routed levels, and the slice's utilization and aspect
+check-layout-shares:
+	$(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
+	  --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
