@@ -119,9 +119,9 @@ def gate_models(check, model_dir, netlists, out_path, flop_delay_ns):
 
     The kit has models of the regular-Vt cells only; the low and super-low Vt
     cells are the same logic under other names. Each flop output gets a delay
-    of flop_delay_ns, because in a netlist without delays a flop behind a deeper
-    clock buffer chain would otherwise take its neighbour's new value.
-    Physical-only cells get empty modules.
+    of flop_delay_ns, so that in a netlist without delays a flop behind a deeper
+    clock buffer chain cannot take its neighbour's new value in the same time
+    step. Physical-only cells get empty modules.
     """
     masters = netlist_masters(netlists)
     sources = kit_model_files(model_dir)
