@@ -183,13 +183,18 @@ def add_flat_arguments(parser):
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--slice-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="may name {corner}")
-    parser.add_argument("--slice-spef", required=True, help="may name {corner}")
+    parser.add_argument("--top-spef", required=True, help="may name {corner} (slow) or {suffix} (ss)")
+    parser.add_argument("--slice-spef", required=True, help="may name {corner} (slow) or {suffix} (ss)")
     parser.add_argument("--sdc", default="constraints/ems_top.{mode}.sdc")
 
 
 def flat_command(arguments, script):
     return shlex.split(arguments.tool) + ["-exit", os.path.join(os.path.dirname(os.path.abspath(__file__)), script)]
+
+
+def corner_path(path, corner):
+    suffix = {"slow": "ss", "typical": "tt", "fast": "ff"}[corner]
+    return path.replace("{corner}", corner).replace("{suffix}", suffix)
 
 
 def flat_environment(arguments, mode, corner, result):
@@ -200,8 +205,8 @@ def flat_environment(arguments, mode, corner, result):
         "CORNER": corner,
         "TOP_NETLIST": arguments.top_netlist,
         "SLICE_NETLIST": arguments.slice_netlist,
-        "TOP_SPEF": arguments.top_spef.replace("{corner}", corner),
-        "SLICE_SPEF": arguments.slice_spef.replace("{corner}", corner),
+        "TOP_SPEF": corner_path(arguments.top_spef, corner),
+        "SLICE_SPEF": corner_path(arguments.slice_spef, corner),
         "SDC": arguments.sdc.replace("{mode}", mode),
         "RESULT": result,
     }
