@@ -58,7 +58,8 @@ def body(check):
     log = run(check, flat_command(arguments, "clock_arrivals.tcl"), os.path.join(arguments.work, "arrivals.log"),
               arguments.timeout, environment=environment)
     arrivals = read_arrivals(result)
-    annotation = re.search(r"^flat: \d+ drivers without parasitics, (\d+) of them with loads", log, re.M)
+    annotation = re.search(r"^flat: \d+ drivers without parasitics and \d+ with only part of them, "
+                           r"(\d+) of all these with loads", log, re.M)
     if not annotation:
         raise CheckError("no count of drivers without parasitics in the log")
 
@@ -134,7 +135,7 @@ def body(check):
 
     print(f"Late rise arrivals of {arguments.clock} at the {arguments.corner} corner in {arguments.mode} mode, "
           f"from the clock pin; {len(sinks)} sinks (registers and SRAM clock pins).")
-    check.verdict(annotation.group(1) == "0", f"{annotation.group(1)} loaded drivers without parasitics")
+    check.verdict(annotation.group(1) == "0", f"{annotation.group(1)} loaded drivers without full parasitics")
     check.verdict(insertion <= arguments.max_insertion,
                   f"insertion delay {insertion:.0f} ps, at most {arguments.max_insertion:.0f} ps")
     check.verdict(skew <= arguments.max_skew, f"skew {skew:.0f} ps, at most {arguments.max_skew:.0f} ps")

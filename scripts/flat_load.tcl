@@ -22,16 +22,24 @@ foreach slice $slices {
 }
 puts "flat: parasitics of the top and of [join $slices {, }]"
 
-# Count drivers without parasitics that have loads
+# Count drivers without parasitics that have loads, and drivers with only part of them
 # A driver with no load, such as a tie cell or an unused port bit, has nothing to annotate.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "no count of unannotated drivers in: [string range $annotation 0 200]"
 }
 set unannotated {}
+set section none
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match {*unannotated*} $line] || [string match {*parasitics*} $line]} {
+  if {[string match {Found * partially unannotated drivers*} $name]} {
+    set section partial
+    continue
+  } elseif {[string match {Found * unannotated drivers*} $name]} {
+    set section none
+    continue
+  } elseif {$name eq "" || $section eq "none" && [string match {*parasitics*} $name]} {
     continue
   }
   set driver [get_pins -quiet $name]
@@ -40,6 +48,10 @@ foreach line [split $annotation "\n"] {
   }
   if {$driver eq ""} {
     error "unannotated driver not found: $name"
+  }
+  if {$section eq "partial"} {
+    lappend unannotated $name
+    continue
   }
   set net [get_nets -quiet -of_objects $driver]
   if {$net eq ""} {
@@ -51,9 +63,9 @@ foreach line [split $annotation "\n"] {
     lappend unannotated $name
   }
 }
-puts "flat: $listed drivers without parasitics, [llength $unannotated] of them with loads"
+puts "flat: $listed drivers without parasitics and $partial with only part of them, [llength $unannotated] of all these with loads"
 foreach name [lrange $unannotated 0 9] {
-  puts "flat: no parasitics on $name"
+  puts "flat: no full parasitics on $name"
 }
 
 # Read the mode's constraints behind a built tree

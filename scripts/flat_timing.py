@@ -52,7 +52,7 @@ def body(check):
             rows.append((mode, corner, figures))
 
             check.verdict(figures["unannotated"] == 0,
-                          f"{name}: {figures['unannotated']:.0f} loaded drivers without parasitics")
+                          f"{name}: {figures['unannotated']:.0f} loaded drivers without full parasitics")
             for side in ("setup", "hold"):
                 wns = figures[f"{side}_wns"]
                 tns = figures[f"{side}_tns"]
