@@ -5,7 +5,9 @@ source $flow_dir/common/setup.tcl
 source $flow_dir/$::env(LEVEL)/settings.tcl
 set results $::env(RESULTS_DIR)
 
-load_stage $results/3_place_global.odb slow
+# Start from global placement, or from the stage named in PLACED_STAGE
+set placed_stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "3_place_global"}]
+load_stage $results/$placed_stage.odb slow
 read_checked_sdc $::env(SDC)
 set_layout_context
 set block [ord::get_db_block]

@@ -5,7 +5,7 @@ set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
 
 set vt_tags {R L SL}
-set corner_process {slow SS fast FF}
+set corner_process {slow SS typical TT fast FF}
 set sram_masters {fakeregfile_128x64}
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
@@ -28,23 +28,24 @@ proc read_platform_lef {} {
   }
 }
 
-# Load one corner's Liberty
-proc read_platform_liberty {corner} {
+# Load one corner's Liberty, into a named timing corner if one is given
+proc read_platform_liberty {corner {timing_corner ""}} {
   set process [dict get $::corner_process $corner]
+  set target [expr {$timing_corner eq "" ? {} : [list -corner $timing_corner]}]
   foreach vt $::vt_tags {
     foreach group {AO_ OA_ SIMPLE_} {
-      read_liberty $::lib_dir/asap7sc7p5t_${group}${vt}VT_${process}_nldm_211120.lib.gz
+      read_liberty {*}$target $::lib_dir/asap7sc7p5t_${group}${vt}VT_${process}_nldm_211120.lib.gz
     }
-    read_liberty $::lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
-    read_liberty $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+    read_liberty {*}$target $::lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
+    read_liberty {*}$target $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
   }
 
   # SRAMs have a typical view only, read at every corner
   foreach master $::sram_masters {
-    read_liberty $::lib_dir/$master.lib
+    read_liberty {*}$target $::lib_dir/$master.lib
   }
   foreach view $::block_views {
-    read_liberty ${view}_$corner.lib
+    read_liberty {*}$target ${view}_$corner.lib
   }
 }
 
@@ -61,6 +62,16 @@ proc load_stage {odb corner} {
   read_platform_lef
   if {$corner ne ""} {
     read_platform_liberty $corner
+  }
+  read_db $odb
+}
+
+# Open a saved stage with several corners, each under its own name
+proc load_stage_corners {odb corners} {
+  define_corners {*}$corners
+  read_platform_lef
+  foreach corner $corners {
+    read_platform_liberty $corner $corner
   }
   read_db $odb
 }
