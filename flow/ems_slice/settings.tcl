@@ -19,6 +19,8 @@ set tap_distance 25
 set pin_layer M4
 set pin_edge east
 set scan_enable_port scan_en
+set scan_input_port scan_in
+set scan_output_port scan_out
 
 # Routing
 set signal_layers {M2 M3 M4 M5 M6}
@@ -32,3 +34,7 @@ set sram_min_cuts 30
 
 # Placement
 set place_density 0.62
+
+# Scan chains
+set scan_chain_count 4
+set scan_strip_height 4.0
