@@ -38,3 +38,17 @@ set place_density 0.62
 # Scan chains
 set scan_chain_count 4
 set scan_strip_height 4.0
+
+# Clock tree
+set repair_corners {slow fast}
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_cluster_size 20
+
+# Timing repair
+set setup_margin 10
+set routed_setup_margin 5
+set hold_margin 10
+set hold_buffer_pattern hold*
