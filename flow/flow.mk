@@ -42,7 +42,7 @@ define draw_layout
 endef
 
 .PHONY: slice_floorplan slice_pdn slice_place slice_abstract slice_picture
-.PHONY: slice_scan slice_clock
+.PHONY: slice_scan slice_clock slice_route_global slice_route
 .PHONY: top_floorplan top_pdn top_place top_picture check_floorplan_slice check_floorplan
 
 # Slice
@@ -55,6 +55,8 @@ slice_abstract: $(SLICE_RUN)/ems_slice.lef $(SLICE_RUN)/ems_slice_slow.lib $(SLI
 slice_picture: $(SLICE_RUN)/ems_slice_placed.png
 slice_scan: $(SLICE_RUN)/3_scan.odb
 slice_clock: $(SLICE_RUN)/5_clock.odb
+slice_route_global: $(SLICE_RUN)/6_route_global.odb
+slice_route: $(SLICE_RUN)/7_route.odb
 
 $(SLICE_RUN)/1_floorplan.odb: $(FLOW_DIR)/ems_slice/floorplan.tcl $(FLOW_DIR)/ems_slice/pins.tcl \
     $(FLOW_DIR)/common/scan_swap.tcl $(SLICE_SETTINGS) $(SLICE_NETLIST)
@@ -79,6 +81,14 @@ $(SLICE_RUN)/4_place_detailed.odb: $(FLOW_DIR)/common/place_detailed.tcl $(SLICE
 $(SLICE_RUN)/5_clock.odb: $(FLOW_DIR)/ems_slice/clock.tcl $(FLOW_DIR)/common/clock_tree.tcl \
     $(FLOW_DIR)/common/scan_chains.tcl $(SLICE_SETTINGS) $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),5_clock,SDC=$(abspath $(SLICE_SDC)))
+
+$(SLICE_RUN)/6_route_global.odb: $(FLOW_DIR)/ems_slice/route_global.tcl $(FLOW_DIR)/common/clock_tree.tcl \
+    $(SLICE_SETTINGS) $(SLICE_RUN)/5_clock.odb $(SLICE_SDC_FILES)
+	$(call run_layout,$<,$(SLICE_RUN),6_route_global,SDC=$(abspath $(SLICE_SDC)))
+
+$(SLICE_RUN)/7_route.odb: $(FLOW_DIR)/ems_slice/route_detailed.tcl $(FLOW_DIR)/common/clock_tree.tcl \
+    $(SLICE_SETTINGS) $(SLICE_RUN)/6_route_global.odb $(SLICE_SDC_FILES)
+	$(call run_layout,$<,$(SLICE_RUN),7_route,SDC=$(abspath $(SLICE_SDC)))
 
 $(SLICE_RUN)/ems_slice.lef $(SLICE_RUN)/ems_slice_slow.lib &: $(FLOW_DIR)/ems_slice/abstract.tcl \
     $(SLICE_SETTINGS) $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC_FILES)

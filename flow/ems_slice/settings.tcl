@@ -52,3 +52,6 @@ set setup_margin 10
 set routed_setup_margin 5
 set hold_margin 10
 set hold_buffer_pattern hold*
+
+# Fill
+set filler_masters {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -1,0 +1,47 @@
+# Slice detailed routing
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/clock_tree.tcl
+source $flow_dir/ems_slice/settings.tcl
+set results $::env(RESULTS_DIR)
+
+load_stage_corners $results/6_route_global.odb $repair_corners
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC) $scan_enable_port
+set_layout_context
+set rules_file $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $rules_file
+
+# Route in detail
+detailed_route -output_drc $results/7_route.drc.rpt -verbose 1
+
+# Repair on extracted wires, routing each round again
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $rules_file]
+
+# Fill the rows and join every supply pin
+filler_placement $filler_masters
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Check placement, wiring and the router's rules
+check_placement -verbose
+set wiring_faults [check_wiring]
+detailed_route -check_only -output_drc $results/7_route.drc.rpt
+set violations [drt::detailed_route_num_drvs]
+puts "Routed: $wiring_faults wiring faults, $violations router violations"
+if {$wiring_faults > 0 || $violations > 0} {
+  error "routing is not clean, see $results/7_route.drc.rpt"
+}
+
+# Save before extraction, which drops the router's patches
+write_db $results/7_route.odb
+write_def $results/7_route.def
+
+# Report on extracted wires
+extract_parasitics -ext_model_file $rules_file
+report_stage $results/7_route $repair_corners $hold_buffer_pattern
