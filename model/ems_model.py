@@ -500,6 +500,7 @@ def top_expect_word(line):
         marks = (ray["word"] >> 48) & 0xFF
         word |= eye_pixel(ray["primary_pixel"][0], marks) << (64 * eye + 32 * half)
         word |= eye_pixel(ray["alternate_pixel"][0], marks) << (128 + 64 * eye + 32 * half)
+        word |= ray["primary_pixel"][1] << (267 + lane)
         valid[eye] = 1
     word |= valid[0] << 256 | valid[1] << 257
     word |= (0xF if line["ready"] else 0) << 258 | int(line["ready"]) << 262

@@ -137,6 +137,7 @@ class Run:
         self.events = {}
         self.loads = {}
         self.blocked = set()
+        self.unfilled = set()
 
     # Configuration
     def start(self, config):
@@ -238,7 +239,7 @@ class Run:
         """Schedules the beats that every surviving ray needs, earliest deadline first."""
         needs = defaultdict(list)
         for (line, lane), word in sorted(self.rays.items()):
-            if self.dropped(line):
+            if self.dropped(line) or (line, lane) in self.unfilled:
                 continue
             epoch = self.epoch(line)
             for config in dict.fromkeys(self.configs_at(line)):
@@ -614,24 +615,38 @@ def build_resets(run):
     config = Config(2048, 1022, 256)
     line = run.start(config)
 
-    # Core reset in mid-traffic, with a counter read in flight; traffic resumes in the first
-    # cycle after the reset and again once the fetch has had time to refill
+    # Core reset in mid-traffic; traffic resumes in the first cycle after it and again once the
+    # fetch has had time to refill
     reset_line = line + 700
     resume = run.reset(reset_line, 5)
-    if run.top:
-        run.events[reset_line - 4] = 3
     for lane in range(run.lanes):
-        tiles(run, lane, line + 40 + 5 * lane, config, 22, 0.9, first_id=lane * 16)
+        tiles(run, lane, line + 40 + 5 * lane, config, 34 if run.top else 22, 0.9, first_id=lane * 16)
     for (ray_line, lane) in list(run.rays):
-        if resume < ray_line < resume + 40:
+        if resume <= ray_line < resume + 40:
             del run.rays[(ray_line, lane)]
+
+    # Probe ring rows 13 and 14, which no tile uses, before the reset with their fills and in the
+    # first cycles after it without, so that the stale SRAM words must read as misses
+    for lane in range(run.lanes):
+        probe = ray_word(config.width * (0.1 + 0.2 * lane) + 0.3, 45.3, config, 1.0, 1, 1, 63)
+        run.place(lane, [probe], reset_line - 150 + lane)
+        for offset in range(3):
+            run.rays[(resume + offset, lane)] = probe
+            run.unfilled.add((resume + offset, lane))
+
     if run.top:
-        # Configuration reset alone in mid-traffic, then one that lands during an update
+        # Start the counter reads 40 lines before the core reset. The request rises up to 11 lines
+        # after the event, the configuration side samples the acknowledge 28 lines and captures
+        # the copy 51 lines after the request, and the reset clears the acknowledge 3 lines after
+        # rst_n falls, so it lands between that sample and the capture.
+        run.events[reset_line - 40] = 3
+
+        # Configuration reset alone once the twelve reads are back, then one during an update
         last = max(l for l, _ in run.rays)
-        run.events[resume + 200] = 2
-        run.change(resume + 500, Config(config.width, config.height, 400), window=last - resume - 499)
-        assert last > resume + 800
-        run.events[resume + 501] = 4
+        run.events[resume + 900] = 2
+        run.change(resume + 1200, Config(config.width, config.height, 400), window=last - resume - 1199)
+        assert last > resume + 1500
+        run.events[resume + 1201] = 4
         run.may_lose_update = 1
     run.fetch()
 
@@ -696,7 +711,9 @@ def write_run(run, folder):
     replay = model.Replay(run.top, run.taps)
     outcome = replay.run(cycles, run.configs, run.windows)
     counters = outcome.counters
-    assert counters["misses"] == counters["alternate_misses"], (run.name, "miss count depends on the switch")
+    for ray in outcome.rays:
+        if not ray["dropped"]:
+            assert ray["primary_pixel"][1] == ray["alternate_pixel"][1], (run.name, ray["line"], "miss depends on the switch")
 
     info = [0] * 64
     info[0] = FORMAT_VERSION
