@@ -14,6 +14,6 @@ foreach {check side} {setup max hold min} {
   puts "flat: $check WNS $wns ps, TNS $tns ps"
   puts $result "${check}_wns $wns"
   puts $result "${check}_tns $tns"
-  report_checks -path_delay $side -group_path_count 10 -digits 1 > $::env(RESULT).$check.rpt
+  report_checks -path_delay $side -group_path_count 10 -sort_by_slack -digits 1 > $::env(RESULT).$check.rpt
 }
 close $result
