@@ -70,7 +70,8 @@ foreach name [lrange $unannotated 0 9] {
 
 # Read the mode's constraints behind a built tree
 # clock_tree_built tells the port budget helper to refer the ports to the mean register clock
-# arrival, as sign-off does on a routed layout.
+# arrival, as sign-off does on a routed layout. Flat, that mean takes in the slices' registers
+# too, so the top's ports are timed against a later clock edge than in the top's own sign-off.
 set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
