@@ -528,6 +528,21 @@ def build_update(run):
     run.fetch()
 
 
+def new_row_probe(word, trace, start, config, taps):
+    """Returns a ray that reads padded rows p0 + 16 and p0 + 17 with its first row's taps in one group."""
+    fields = model.ray_fields(word)
+    for shift in range(16):
+        u = (trace.u / 64 + shift * 0.5) % config.width
+        probe = ray_word(u, trace.v / 64 + 16, config, 1.0, fields["line_last"], fields["tile_last"],
+                         fields["tile_id"])
+        moved = model.trace_ray(probe, config, taps)
+        first_row = [tap for tap in moved.taps if tap.row == 0]
+        if moved.p0 == trace.p0 + 16 and len({tap.group for tap in first_row}) == 1 and \
+                all((tap.column - start) % config.width < model.RING_COLUMNS for tap in moved.taps):
+            return probe, moved
+    raise AssertionError("no new-row probe near the ray")
+
+
 def build_visibility(run):
     config = Config(2048, 1022, 256)
     line = run.start(config)
@@ -539,25 +554,33 @@ def build_visibility(run):
         trace = model.trace_ray(word, config, run.taps)
         start = (trace.c0 - 16) // 8 * 8 % config.width
         line = run.fill_rows(line, lane, (trace.p0, trace.p0 + 1), start, config)
-        probes.append((lane, word, trace, start))
+        probes.append((lane, word, trace, start) + new_row_probe(word, trace, start, config, run.taps))
 
-    # Rays in a - 1, a and a + 1, and two beats to the word that they read in a + 30 and a + 31:
-    # the same row twice, then a new padded row second, then a new padded row first
+    # Rays in a - 1, a and a + 1, and two beats to the word that they read in a + 30 and a + 31.
+    # The rays read the resident row p0 while the beats rewrite it twice, rewrite it and then
+    # bring p0 + 16, or bring p0 + 16 and then p0 again. Then they read p0 + 16 while the beats
+    # bring p0 + 16 and then p0 + 32, or rewrite p0 and then bring p0 + 16, so that a tag change
+    # in a + 30 gives a hit and one in a + 31 does not.
+    variants = [(False, (0, 0)), (False, (0, 16)), (False, (16, 0)), (True, (16, 32)), (True, (0, 16))]
     base = line + 40
-    for variant in range(3):
-        for lane, word, trace, start in probes:
+    for number, (new_row, rows) in enumerate(variants):
+        for lane, word, trace, start, moved_word, moved in probes:
             a = base + 6 * lane
             tap = trace.taps[1]
             for offset in (-1, 0, 1):
-                run.rays[(a + offset, lane)] = word
-            rows = [(tap.p, tap.p), (tap.p, tap.p + 16), (tap.p + 16, tap.p)][variant]
-            for offset, p in zip((30, 31), rows):
+                run.rays[(a + offset, lane)] = moved_word if new_row else word
+            group = moved.taps[1].group if new_row else tap.group
+            for offset, shift in zip((30, 31), rows):
                 assert a + offset not in run.fills and run.fill_allowed(a + offset)
-                texels = beat_texels(run.seed, lane, p, tap.group, start, config, tint=0x1555 * (offset + 3 * variant))
-                run.fills[a + offset] = model.fill_word(p, tap.group, texels, lane if run.top else 0)
+                texels = beat_texels(run.seed, lane, tap.p + shift, group, start, config,
+                                     tint=0x1555 * (offset + 3 * number))
+                run.fills[a + offset] = model.fill_word(tap.p + shift, group, texels, lane if run.top else 0)
         line = base + 6 * run.lanes + 40
-        for lane, word, trace, start in probes:
-            line = run.fill_rows(line, lane, (trace.p0, trace.p0 + 1), start, config)
+        if number + 1 < len(variants):
+            next_new_row = variants[number + 1][0]
+            for lane, word, trace, start, moved_word, moved in probes:
+                rows = (trace.p0, trace.p0 + 17) if next_new_row else (trace.p0, trace.p0 + 1)
+                line = run.fill_rows(line, lane, rows, start, config)
         base = line + 40
 
 
