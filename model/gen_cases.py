@@ -499,32 +499,69 @@ def rows_read(v_low, v_high):
     return range(math.floor(v_low - 0.5) + 1, math.floor(v_high - 0.5) + 3)
 
 
+def switch_band(old, new):
+    """Returns a padded row p whose band of rays reads rows in one half of the ring under the old
+    map size and in the other half under the new one, so that both stay resident through a switch."""
+    ratio = new.height / old.height
+    for p in range(int(old.height * 0.3), int(old.height * 0.7)):
+        v_low, v_high = p - 0.45, p + 1.45
+        if all(row % 16 < 8 for row in rows_read(v_low, v_high)) and \
+                all(row % 16 >= 8 for row in rows_read(v_low * ratio - 0.1, v_high * ratio + 0.1)):
+            return p
+    raise AssertionError("no latitude band for the switch", old, new)
+
+
+def band_words(run, lane, config, p, count, first_id=0):
+    u0 = config.width * (0.15 + 0.2 * lane)
+    words = []
+    for number in range(count):
+        u = u0 + run.rng.uniform(0, 6)
+        v = run.rng.uniform(p - 0.3, p + 1.3)
+        words.append(ray_word(u, v, config, run.rng.uniform(0.55, 1.9), int(number % 16 == 15),
+                              int(number % 64 == 63), first_id + number // 64))
+    return words
+
+
 def build_update(run):
     old, new = Config(2048, 1022, 256), Config(1024, 510, 384)
     line = run.start(old)
 
-    # Find a latitude band whose rows fall in one half of the ring under the old map size and
-    # in the other half under the new one, so that both stay resident through the switch
-    ratio = new.height / old.height
-    for p in range(300, 700):
-        v_low, v_high = p - 0.45, p + 1.45
-        if all(row % 16 < 8 for row in rows_read(v_low, v_high)) and \
-                all(row % 16 >= 8 for row in rows_read(v_low * ratio - 0.1, v_high * ratio + 0.1)):
-            break
-    else:
-        raise AssertionError("no latitude band for the update run")
-
+    # Change the map size in mid-traffic
+    p = switch_band(old, new)
     start = line + 150
     for lane in range(run.lanes):
-        u0 = old.width * (0.15 + 0.2 * lane)
-        words = []
-        for number in range(1100):
-            u = u0 + run.rng.uniform(0, 6)
-            v = run.rng.uniform(p - 0.3, p + 1.3)
-            words.append(ray_word(u, v, old, run.rng.uniform(0.55, 1.9), int(number % 16 == 15),
-                                  int(number % 64 == 63), number // 64))
-        run.place(lane, words, start)
+        run.place(lane, band_words(run, lane, old, p, 1100), start)
     run.change(start + 300, new)
+
+    # Two updates with no ray between them, so that only the last may reach the rays that follow
+    first, second = Config(512, 256, 200), Config(1024, 384, 320)
+    line = max(l for l, _ in run.rays) + 1
+    if run.top:
+        run.change(line, first, window=250)
+        run.change(line + 250, second, window=250)
+        line += 500
+    else:
+        run.change(line, first)
+        line += 48
+        run.change(line, second)
+    for lane in range(run.lanes):
+        tiles(run, lane, line + 3 * lane, second, 3, 1.0, first_id=lane * 8)
+
+    # An update, then a core reset before the next ray. The reset comes while the load marker is
+    # still short of the address unit, so the units are left with the old configuration or a mix
+    # until the marker that follows the reset. At the top the core copies the update 120 to 132
+    # lines after the event, and the marker reaches the address unit 31 lines later.
+    last = Config(768, 600, 256)
+    line = max(l for l, _ in run.rays) + 60
+    if run.top:
+        run.change(line, last, window=400)
+        resume = run.reset(line + 142, 5)
+    else:
+        run.change(line, last)
+        resume = run.reset(line + 22, 4)
+    p = switch_band(second, last)
+    for lane in range(run.lanes):
+        run.place(lane, band_words(run, lane, second, p, 300, 32), resume + 25 * lane)
     run.fetch()
 
 
