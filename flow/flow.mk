@@ -79,7 +79,8 @@ $(SLICE_RUN)/4_place_detailed.odb: $(FLOW_DIR)/common/place_detailed.tcl $(SLICE
 	$(call run_layout,$<,$(SLICE_RUN),4_place_detailed,LEVEL=ems_slice SDC=$(abspath $(SLICE_SDC)) PLACED_STAGE=3_scan)
 
 $(SLICE_RUN)/5_clock.odb: $(FLOW_DIR)/ems_slice/clock.tcl $(FLOW_DIR)/common/clock_tree.tcl \
-    $(FLOW_DIR)/common/scan_chains.tcl $(SLICE_SETTINGS) $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC_FILES)
+    $(FLOW_DIR)/common/scan_chains.tcl $(FLOW_DIR)/common/port_buffers.tcl $(SLICE_SETTINGS) \
+    $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),5_clock,SDC=$(abspath $(SLICE_SDC)))
 
 $(SLICE_RUN)/6_route_global.odb: $(FLOW_DIR)/ems_slice/route_global.tcl $(FLOW_DIR)/common/clock_tree.tcl \

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/scan_chains.tcl
 source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/port_buffers.tcl
 source $flow_dir/ems_slice/settings.tcl
 set results $::env(RESULTS_DIR)
 
@@ -14,6 +15,9 @@ load_stage_corners $results/4_place_detailed.odb $repair_corners
 read_flow_constraints $::env(SDC) $scan_enable_port
 set_layout_context
 check_scan_enable $scan_enable_port
+
+# Buffer the inputs that reach logic unbuffered
+buffer_bare_inputs $port_buffer [list $clock_port $scan_enable_port]
 
 # Estimate clock wires on M5
 # The platform's clock wire value is about 51 ohm/um, where M5 has 19.

@@ -21,6 +21,8 @@ set pin_edge east
 set scan_enable_port scan_en
 set scan_input_port scan_in
 set scan_output_port scan_out
+set clock_port clk
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Routing
 set signal_layers {M2 M3 M4 M5 M6}
