@@ -42,7 +42,8 @@ define draw_layout
 endef
 
 .PHONY: slice_floorplan slice_pdn slice_place slice_abstract slice_picture
-.PHONY: slice_scan slice_clock slice_route_global slice_route
+.PHONY: slice_scan slice_clock slice_route_global slice_route slice_final slice_views slice_gds slice_layout
+.PHONY: slice_routed_picture
 .PHONY: top_floorplan top_pdn top_place top_picture check_floorplan_slice check_floorplan
 
 # Slice
@@ -101,6 +102,54 @@ $(SLICE_RUN)/ems_slice_fast.lib: $(FLOW_DIR)/ems_slice/abstract.tcl $(SLICE_SETT
 
 $(SLICE_RUN)/ems_slice_placed.png: $(SLICE_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
 	$(call draw_layout,$(SLICE_RUN)/4_place_detailed.def,$(SRAM_LEF),$@,0.08)
+
+# Slice hand-off: final database, netlists, parasitics, GDS and views
+SLICE_HANDOFF ?= build/ems_slice
+SLICE_FINAL := $(SLICE_HANDOFF)/final
+SLICE_VIEWS_DIR := $(SLICE_HANDOFF)/views
+SLICE_HANDOFF_ENV = FINAL_DIR=$(abspath $(SLICE_FINAL)) VIEWS_DIR=$(abspath $(SLICE_VIEWS_DIR))
+SLICE_SPEFS := $(foreach corner,ss tt ff,$(SLICE_VIEWS_DIR)/ems_slice_$(corner).spef)
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+slice_final: $(SLICE_FINAL)/ems_slice.odb $(SLICE_HANDOFF)/synth/ems_slice.v
+slice_views: $(SLICE_VIEWS_DIR)/ems_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS_DIR)/ems_slice_$(corner).lib)
+slice_gds: $(SLICE_FINAL)/ems_slice.gds
+slice_routed_picture: $(SLICE_RUN)/ems_slice_routed.png
+slice_layout: slice_final slice_views slice_gds slice_routed_picture
+
+$(SLICE_FINAL)/ems_slice.odb $(SLICE_FINAL)/ems_slice.def $(SLICE_FINAL)/ems_slice.v $(SLICE_SPEFS) &: \
+    $(FLOW_DIR)/ems_slice/final.tcl $(SLICE_SETTINGS) $(SLICE_RUN)/7_route.odb
+	$(call run_layout,$<,$(SLICE_RUN),8_final,$(SLICE_HANDOFF_ENV))
+
+# Keep the synthesized netlist beside the hand-off files for sign-off
+$(SLICE_HANDOFF)/synth/ems_slice.v: $(SLICE_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Write each corner's timing view in a session of its own, the LEF with the slow one
+SLICE_VIEW_DEPS = $(FLOW_DIR)/ems_slice/views.tcl $(SLICE_SETTINGS) $(SLICE_FINAL)/ems_slice.odb $(SLICE_SDC_FILES)
+$(SLICE_VIEWS_DIR)/ems_slice.lef $(SLICE_VIEWS_DIR)/ems_slice_ss.lib &: $(SLICE_VIEW_DEPS)
+	$(call run_layout,$<,$(SLICE_RUN),9_views_ss,$(SLICE_HANDOFF_ENV) SDC=$(abspath $(SLICE_SDC)) CORNER=slow WRITE_LEF=1)
+$(SLICE_VIEWS_DIR)/ems_slice_tt.lib: $(SLICE_VIEW_DEPS)
+	$(call run_layout,$<,$(SLICE_RUN),9_views_tt,$(SLICE_HANDOFF_ENV) SDC=$(abspath $(SLICE_SDC)) CORNER=typical WRITE_LEF=0)
+$(SLICE_VIEWS_DIR)/ems_slice_ff.lib: $(SLICE_VIEW_DEPS)
+	$(call run_layout,$<,$(SLICE_RUN),9_views_ff,$(SLICE_HANDOFF_ENV) SDC=$(abspath $(SLICE_SDC)) CORNER=fast WRITE_LEF=0)
+
+# Merge the cells' own layouts into the routed DEF
+# The SRAM ships no layout and stays an empty cell.
+$(SLICE_FINAL)/ems_slice.gds: $(SLICE_FINAL)/ems_slice.def $(FLOW_DIR)/common/merge_gds.py
+	@echo "layout: GDS $@"
+	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/common/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< \
+	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEF),--lef $(abspath $(lef))) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --allow-empty 'fake.*' --out $@ > $(SLICE_RUN)/gds.log 2>&1 \
+	  || { tail -n 20 $(SLICE_RUN)/gds.log; exit 1; }
+	@grep "^gds: wrote" $(SLICE_RUN)/gds.log
+
+$(SLICE_RUN)/ems_slice_routed.png: $(SLICE_FINAL)/ems_slice.def $(FLOW_DIR)/common/picture.tcl
+	$(call draw_layout,$(SLICE_FINAL)/ems_slice.def,$(SRAM_LEF),$@,0.08)
 
 # Top
 TOP_SETTINGS := $(FLOW_DIR)/ems_top/settings.tcl $(COMMON_TCL)

@@ -57,3 +57,7 @@ set hold_buffer_pattern hold*
 
 # Fill
 set filler_masters {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# Hand-off views
+set view_corners {slow typical fast}
+set view_suffix {slow ss typical tt fast ff}

@@ -1,0 +1,35 @@
+# Slice final database, netlists and parasitics
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/ems_slice/settings.tcl
+set results $::env(RESULTS_DIR)
+set final_dir $::env(FINAL_DIR)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $final_dir $views_dir
+
+load_stage $results/7_route.odb slow
+
+# Write the database and DEF before extraction, which drops the router's patches
+write_db $final_dir/$top_module.odb
+write_def $final_dir/$top_module.def
+
+# Write the netlist for simulation without taps and fillers, and one for LVS with every cell
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match $tap_master [$master getName]] || [string match FILLER* [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $final_dir/$top_module.v
+write_verilog -include_pwr_gnd $final_dir/$top_module.lvs.v
+
+# Extract parasitics for each corner
+# The platform has one set of extraction rules, so the three files hold the
+# same values under each corner's name.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $view_corners {
+  write_spef $views_dir/${top_module}_[dict get $view_suffix $corner].spef
+}
