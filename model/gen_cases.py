@@ -451,6 +451,27 @@ def build_poles(run):
     run.fetch()
 
 
+def balanced_words(run, count, tile_id):
+    """Returns rays at 45 degrees whose scaled y exceeds the longitude magnitude by one or two
+    units, so that the latitude fold is decided by the last bits of the magnitude."""
+    words = []
+    while len(words) < count:
+        x, z = run.rng.randint(-20000, 20000), run.rng.randint(-20000, 20000)
+        ax, az = abs(x << 2), abs(z << 2)
+        if ax == az == 0:
+            continue
+        magnitude, _ = model.cordic(max(ax, az), min(ax, az))
+        estimate = int(magnitude / 4 / 1.164429)
+        for y in range(estimate - 3, estimate + 4):
+            y16 = y << 2
+            yk = y16 + (y16 >> 3) + (y16 >> 5) + (y16 >> 7) + (y16 >> 11) - (y16 >> 13)
+            if 0 < yk - magnitude <= 2:
+                sign = 1 if run.rng.random() < 0.5 else -1
+                words.append(model.make_ray(x, sign * y, z, int(len(words) % 4 == 3), int(len(words) == count - 1), tile_id))
+                break
+    return words
+
+
 def build_clamp(run):
     scales = [256, 48, 160, 384, 4095]
     latitudes = [0, 30, 50, 60, 65, 70, 75, 80, 84, 86, 87.5, 88.5, 89.3, 89.8]
@@ -473,6 +494,10 @@ def build_clamp(run):
                     words.append(ray_word(u + run.rng.uniform(-1, 1), v_ray, config, run.rng.uniform(0.55, 1.9),
                                           int(k == 3), int(k == 3), count))
                 position = run.place(lane, words, position, 0.5) + (45 if run.top else 20)
+            # Add the 45-degree rays in the first phase, spaced out because each reads its own window
+            if number == 0:
+                for word in balanced_words(run, 8, lane):
+                    position = run.place(lane, [word], position) + 40
             ends.append(position)
         line = max(ends)
     run.fetch()
@@ -511,8 +536,7 @@ def switch_band(old, new):
     raise AssertionError("no latitude band for the switch", old, new)
 
 
-def band_words(run, lane, config, p, count, first_id=0):
-    u0 = config.width * (0.15 + 0.2 * lane)
+def band_words(run, config, p, count, u0, first_id=0):
     words = []
     for number in range(count):
         u = u0 + run.rng.uniform(0, 6)
@@ -526,11 +550,12 @@ def build_update(run):
     old, new = Config(2048, 1022, 256), Config(1024, 510, 384)
     line = run.start(old)
 
-    # Change the map size in mid-traffic
+    # Change the map size in mid-traffic, with taps across the seam under both sizes, where the
+    # address unit's wrap and group carry use the map width
     p = switch_band(old, new)
     start = line + 150
     for lane in range(run.lanes):
-        run.place(lane, band_words(run, lane, old, p, 1100), start)
+        run.place(lane, band_words(run, old, p, 1100, old.width - 3), start)
     run.change(start + 300, new)
 
     # Two updates with no ray between them, so that only the last may reach the rays that follow
@@ -561,7 +586,8 @@ def build_update(run):
         resume = run.reset(line + 22, 4)
     p = switch_band(second, last)
     for lane in range(run.lanes):
-        run.place(lane, band_words(run, lane, second, p, 300, 32), resume + 25 * lane)
+        u0 = second.width * (0.15 + 0.2 * lane)
+        run.place(lane, band_words(run, second, p, 300, u0, 32), resume + 25 * lane)
     run.fetch()
 
 
@@ -685,14 +711,20 @@ def build_resets(run):
         if resume <= ray_line < resume + 40:
             del run.rays[(ray_line, lane)]
 
-    # Probe ring rows 13 and 14, which no tile uses, before the reset with their fills and in the
-    # first cycles after it without, so that the stale SRAM words must read as misses
+    # Probe ring rows 13 to 15, which no tile uses, before the reset and in the first cycles after
+    # it. Their rows are filled 300 lines ahead, so that the tiles' beats to other rows come
+    # between, and not again, so that the stale SRAM words must read as misses after the reset.
     for lane in range(run.lanes):
-        probe = ray_word(config.width * (0.1 + 0.2 * lane) + 0.3, 45.3, config, 1.0, 1, 1, 63)
-        run.place(lane, [probe], reset_line - 150 + lane)
-        for offset in range(3):
-            run.rays[(resume + offset, lane)] = probe
-            run.unfilled.add((resume + offset, lane))
+        for number, v in enumerate((45.3, 46.3)):
+            probe = ray_word(config.width * (0.1 + 0.2 * lane) + 0.3, v, config, 1.0, 1, 1, 63)
+            trace = model.trace_ray(probe, config, run.taps)
+            start = (trace.c0 - 16) // 8 * 8 % config.width
+            groups = sorted({tap.group for tap in trace.taps})
+            run.fill_rows(reset_line - 450 + 20 * lane, lane, (trace.p0, trace.p0 + 1), start, config, groups)
+            line = run.place(lane, [probe], reset_line - 150 + lane)
+            run.unfilled.add((line - 1, lane))
+            run.rays[(resume + number, lane)] = probe
+            run.unfilled.add((resume + number, lane))
 
     if run.top:
         # Start the counter reads 40 lines before the core reset. The request rises up to 11 lines
