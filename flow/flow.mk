@@ -121,7 +121,7 @@ slice_routed_picture: $(SLICE_RUN)/ems_slice_routed.png
 slice_layout: slice_final slice_views slice_gds slice_routed_picture
 
 $(SLICE_FINAL)/ems_slice.odb $(SLICE_FINAL)/ems_slice.def $(SLICE_FINAL)/ems_slice.v $(SLICE_SPEFS) &: \
-    $(FLOW_DIR)/ems_slice/final.tcl $(SLICE_SETTINGS) $(SLICE_RUN)/7_route.odb
+    $(FLOW_DIR)/ems_slice/final.tcl $(FLOW_DIR)/common/scan_chains.tcl $(SLICE_SETTINGS) $(SLICE_RUN)/7_route.odb
 	$(call run_layout,$<,$(SLICE_RUN),8_final,$(SLICE_HANDOFF_ENV))
 
 # Keep the synthesized netlist beside the hand-off files for sign-off

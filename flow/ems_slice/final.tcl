@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
+source $flow_dir/common/scan_chains.tcl
 source $flow_dir/ems_slice/settings.tcl
 set results $::env(RESULTS_DIR)
 set final_dir $::env(FINAL_DIR)
@@ -9,6 +10,9 @@ set views_dir $::env(VIEWS_DIR)
 file mkdir $final_dir $views_dir
 
 load_stage $results/7_route.odb slow
+
+# Check that repair kept the scan enable tree whole
+check_scan_enable $scan_enable_port
 
 # Write the database and DEF before extraction, which drops the router's patches
 write_db $final_dir/$top_module.odb
