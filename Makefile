@@ -44,7 +44,7 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/ems_top.func.sdc constraints/ems_top.sdc 
 
 # Prove the synthesized slice equal to its RTL
 eqcheck-slice: $(SLICE_NETLIST)
-	$(call prove_equal,ems_slice,$(SLICE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_SYNTH)/eqcheck,$(LIBERTY_DIR),\
+	$(call prove_equal,ems_slice,$(SLICE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_SYNTH)/equivalence,$(LIBERTY_DIR),\
 	  $(if $(TAPS),-G TAPS=$(TAPS)) $(SLICE_RTL))
 
 # Early sign-off of each level's constraints, on the netlist or a placed DEF

@@ -4,8 +4,8 @@ Synthesis cell counts
 The slice was synthesized alone at the slow corner for every accepted value of ``TAPS``, and
 the top with the slices as black boxes, from the RTL of commit 4879580. Each count is the
 number of cell instances in the synthesized netlist, the eight SRAMs and the clock gates
-included, before scan, clock tree, repair and hold buffers. The slack is the layout estimate
-that synthesis reports (note FLOW-040), at 889 ps.
+included, before scan, clock tree, repair and hold buffers. The slack is the estimate after
+layout that synthesis reports for the 889 ps clock.
 
 You can repeat a slice trial with ``make synth-slice TAPS=N SLICE_SYNTH=build/synth/ems_slice_tapsN``
 and the top with ``make synth-top``.
