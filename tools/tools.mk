@@ -7,6 +7,8 @@ TOOL_THREADS := 8
 SYNTH := gatesyn
 PNR := laypnr -threads $(TOOL_THREADS)
 SIM := poppy
+SIM_RTL_COMMAND := $(SIM) sim --seed 1 --top {top} -f {files}
+SIM_GATE_COMMAND := $(SIM) sim --seed 1 -nospecify --top {top} -f {files}
 EQ := eqcheck
 PYTHON ?= python3
 
