@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: all synth-slice synth-top eqcheck-slice early-slice early-top cases
+.PHONY: all synth-slice synth-top prove-slice early-slice early-top cases
 all: synth-slice synth-top
 
 # Design files, from each level's design description once it exists
@@ -43,7 +43,7 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/ems_top.func.sdc constraints/ems_top.sdc 
 	  -reset rst_n -reset cfg_rst_n -blackbox ems_slice $(TOP_RTL))
 
 # Prove the synthesized slice equal to its RTL
-eqcheck-slice: $(SLICE_NETLIST)
+prove-slice: $(SLICE_NETLIST)
 	$(call prove_equal,ems_slice,$(SLICE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_SYNTH)/equivalence,$(LIBERTY_DIR),\
 	  $(if $(TAPS),-G TAPS=$(TAPS)) $(SLICE_RTL))
 

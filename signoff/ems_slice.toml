@@ -3,7 +3,7 @@ include = "signoff/ems_slice.limits.toml"
 design = "designs/ems_slice.json"
 
 [files]
-synth = "build/ems_slice/synth/ems_slice.v"
+synth = "build/synth/ems_slice/ems_slice.v"
 def = "build/ems_slice/final/ems_slice.def"
 gds = "build/ems_slice/final/ems_slice.gds"
 
@@ -21,6 +21,15 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.489]
 output_ns = [0.0, 0.489]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan shift: 55% of the 10 ns period outside the slice
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -3,7 +3,7 @@ include = "signoff/ems_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/ems_top/synth/ems_top.v"
+synth = "build/synth/ems_top/ems_top.v"
 def = "build/ems_top/final/ems_top.def"
 gds = "build/ems_top/final/ems_top.gds"
 
@@ -14,6 +14,31 @@ sdc = ["constraints/ems_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ems_top.shift.sdc"]
+
+# scan ports in the functional mode, on the fill budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# clocks and resets: driver and load only
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan shift on both 10 ns clocks
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 [[macro]]
 name = "ems_slice"
