@@ -42,9 +42,10 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/ems_top.func.sdc constraints/ems_top.sdc 
 	$(call synthesize,ems_top,constraints/ems_top.func.sdc,$(TOP_SYNTH),$(LIBERTY_DIR),\
 	  -reset rst_n -reset cfg_rst_n -blackbox ems_slice $(TOP_RTL))
 
-# Prove the synthesized slice equal to its RTL
-prove-slice: $(SLICE_NETLIST)
-	$(call prove_equal,ems_slice,$(SLICE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_SYNTH)/equivalence,$(LIBERTY_DIR),\
+# Prove a slice netlist equal to its RTL: the synthesized one, or PROVE_NETLIST from the layout
+PROVE_NETLIST ?= $(SLICE_NETLIST)
+prove-slice: $(PROVE_NETLIST)
+	$(call prove_equal,ems_slice,$(PROVE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_SYNTH)/equivalence,$(LIBERTY_DIR),\
 	  $(if $(TAPS),-G TAPS=$(TAPS)) $(SLICE_RTL))
 
 # Early sign-off of each level's constraints, on the netlist or a placed DEF
@@ -65,3 +66,34 @@ endif
 
 # Floorplan and placement
 -include flow/flow.mk
+
+# Own checks beside sign-off
+-include scripts/checks.mk
+
+# Continuous integration: benches and mutants at both levels, the slice placed and proved,
+# early sign-off at both levels and the floorplan check, which must also reject a bad slice
+.PHONY: ci ci-bench ci-layout ci-early ci-floorplan
+CI_OUT := build/ci
+ci: ci-bench ci-layout ci-early ci-floorplan
+	@echo "ci: every step passed"
+
+ci-bench:
+	signoff run signoff/ems_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
+	signoff run signoff/ems_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_function
+
+ci-layout: slice_place
+	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v
+
+ci-early: slice_place synth-top
+	signoff run signoff/ems_slice.toml --early $(SLICE_RUN)/4_place_detailed.def --out $(CI_OUT)/slice_early
+	signoff run signoff/ems_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/top_early
+
+ci-floorplan: slice_place
+	$(CHECK_FLOORPLAN)
+	@mkdir -p $(CI_OUT)/bad_floorplan
+	@sed '0,/u_bank_p1_b2.u_memory fakeregfile_128x64 + FIXED \(.*\) FN ;/s//u_bank_p1_b2.u_memory fakeregfile_128x64 + FIXED \1 N ;/' \
+	  $(SLICE_RUN)/4_place_detailed.def > $(CI_OUT)/bad_floorplan/rotated_sram.def
+	@if $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --slice-def $(CI_OUT)/bad_floorplan/rotated_sram.def \
+	  --slice-settings $(FLOW_DIR)/ems_slice/settings.tcl > $(CI_OUT)/bad_floorplan/check.log 2>&1; then \
+	  echo "ci: the floorplan check passed a slice with a rotated SRAM"; exit 1; \
+	else grep FAIL $(CI_OUT)/bad_floorplan/check.log; echo "ci: the floorplan check rejects a rotated SRAM, as it must"; fi
