@@ -462,11 +462,11 @@ def balanced_words(run, count, tile_id):
             continue
         magnitude, _ = model.cordic(max(ax, az), min(ax, az))
         estimate = int(magnitude / 4 / 1.164429)
+        sign = 1 if run.rng.random() < 0.5 else -1
         for y in range(estimate - 3, estimate + 4):
-            y16 = y << 2
+            y16 = sign * y << 2
             yk = y16 + (y16 >> 3) + (y16 >> 5) + (y16 >> 7) + (y16 >> 11) - (y16 >> 13)
-            if 0 < yk - magnitude <= 2:
-                sign = 1 if run.rng.random() < 0.5 else -1
+            if 0 < abs(yk) - magnitude <= 2:
                 words.append(model.make_ray(x, sign * y, z, int(len(words) % 4 == 3), int(len(words) == count - 1), tile_id))
                 break
     return words
@@ -725,6 +725,17 @@ def build_resets(run):
             run.unfilled.add((line - 1, lane))
             run.rays[(resume + number, lane)] = probe
             run.unfilled.add((resume + number, lane))
+
+        # Send each slice's last beat before the reset to the first probe's upper row, so that the
+        # held write register of the line buffer still names that row when the reset clears it,
+        # and fill its lower row again after the reset, so that only the upper row decides the miss
+        last_fill = max(l for l in range(reset_line - 20, reset_line) if run.fill_allowed(l)) - lane
+        assert last_fill not in run.fills and run.fill_allowed(last_fill)
+        trace = model.trace_ray(run.rays[(resume, lane)], config, run.taps)
+        start = (trace.c0 - 16) // 8 * 8 % config.width
+        run.beat(last_fill, lane, trace.p0, trace.taps[0].group, start, config)
+        groups = sorted({tap.group for tap in trace.taps})
+        run.fill_rows(resume + 4 * lane, lane, (trace.p0 + 1,), start, config, groups)
 
     if run.top:
         # Start the counter reads 40 lines before the core reset. The request rises up to 11 lines
