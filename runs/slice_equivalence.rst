@@ -1,7 +1,7 @@
 Slice equivalence
 =================
 
-The synthesized slice is proved equal to its RTL by ``make eqcheck-slice``, with ``scan_en``
+The synthesized slice is proved equal to its RTL by ``make prove-slice``, with ``scan_en``
 held at 0 and ``scan_out`` removed from both sides. The first setting of the proof did not end,
 and the runs below decided the present one.
 
