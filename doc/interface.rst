@@ -413,8 +413,8 @@ that cycle and processed normally.
   again, and the counters.
 - Kept: the core copy of the configuration. The slices load it again at the end of the reset, so
   rays after a core reset use the last configuration applied.
-- Register port: unaffected. A counter read in progress completes with a value read after the
-  reset. After a core reset the core ignores handshake requests for 48 cycles, so that a hold
+- Register port: unaffected. A counter read in progress completes with one whole copy, taken
+  before or after the reset. After a core reset the core ignores handshake requests for 48 cycles, so that a hold
   register that the configuration side may still be sampling never changes under it. An update
   in progress completes once the core leaves reset.
 
