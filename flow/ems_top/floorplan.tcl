@@ -144,31 +144,5 @@ tapcell -distance $tap_distance \
   -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
-# Place the ports over the spine
-# The north edge has 449 ports, more than M5 alone holds in the spine at two
-# tracks apart, so they share M5 and M7.
-proc ports_of {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return [lsort -unique $names]
-}
-set north [ports_of $north_ports]
-set south [ports_of $south_ports]
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {($name in $north) == ($name in $south)} {
-    error "port $name must be on exactly one of the north and south edges"
-  }
-}
-set pin_span [format "%.3f-%.3f" [expr {$spine_left + 0.5}] [expr {$spine_right - 0.5}]]
-set_io_pin_constraint -pin_names $north -region top:$pin_span
-set_io_pin_constraint -pin_names $south -region bottom:$pin_span
-place_pins -hor_layers M4 -ver_layers [lsort -unique [concat $north_pin_layers $south_pin_layers]]
-puts "Ports: [llength $north] north, [llength $south] south"
-
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -39,6 +39,70 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 pdngen
 keep_supply_pins_on $supply_pin_layer
 
+# Place the ports over the spine, clear of the straps
+# The north edge has 449 ports, more than M5 alone holds in the spine at two
+# tracks apart, so they share M5 and M7. A port on a strap's track would
+# touch the strap where it meets the die edge, so every M5 and M7 strap
+# that reaches the north or south edge is kept clear by a margin.
+proc ports_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -unique $names]
+}
+set north [ports_of $north_ports]
+set south [ports_of $south_ports]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {($name in $north) == ($name in $south)} {
+    error "port $name must be on exactly one of the north and south edges"
+  }
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die_top [[$block getDieArea] yMax]
+set strap_margin 0.15
+set excluded {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M5 M7}} {
+        continue
+      }
+      if {[$wire yMin] > 0 && [$wire yMax] < $die_top} {
+        continue
+      }
+      lappend excluded [format "%.3f-%.3f" [expr {[$wire xMin] / double($dbu) - $strap_margin}] \
+        [expr {[$wire xMax] / double($dbu) + $strap_margin}]]
+    }
+  }
+}
+set exclusions {}
+foreach interval [lsort -unique $excluded] {
+  lappend exclusions -exclude top:$interval -exclude bottom:$interval
+}
+set slice_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+set spine_left [tcl::mathfunc::max {*}[lmap box $slice_boxes {
+  expr {[$box xMax] < [[$block getDieArea] xMax] / 2 ? [$box xMax] : 0}
+}]]
+set spine_right [tcl::mathfunc::min {*}[lmap box $slice_boxes {
+  expr {[$box xMin] > [[$block getDieArea] xMax] / 2 ? [$box xMin] : [[$block getDieArea] xMax]}
+}]]
+set pin_span [format "%.3f-%.3f" [expr {$spine_left / double($dbu) + 0.5}] [expr {$spine_right / double($dbu) - 0.5}]]
+set_io_pin_constraint -pin_names $north -region top:$pin_span
+set_io_pin_constraint -pin_names $south -region bottom:$pin_span
+place_pins -hor_layers M4 -ver_layers [lsort -unique [concat $north_pin_layers $south_pin_layers]] {*}$exclusions
+puts "Ports: [llength $north] north, [llength $south] south, [llength $excluded] strap tracks kept clear"
+
 # Check that every rail and slice pin reaches the grid
 check_supplies
 
