@@ -153,13 +153,33 @@ $(SLICE_RUN)/ems_slice_routed.png: $(SLICE_FINAL)/ems_slice.def $(FLOW_DIR)/comm
 
 # Top
 TOP_SETTINGS := $(FLOW_DIR)/ems_top/settings.tcl $(COMMON_TCL)
-SLICE_VIEWS := $(SLICE_RUN)/ems_slice.lef $(SLICE_RUN)/ems_slice_slow.lib
-TOP_VIEW_ENV = BLOCK_VIEWS=$(abspath $(SLICE_RUN)/ems_slice)
+
+# Slice views at the top: the routed slice's once they exist, else the placed abstract
+ROUTED_SLICE_VIEWS ?= build/ems_slice/views
+ifneq ($(wildcard $(ROUTED_SLICE_VIEWS)/ems_slice.lef),)
+SLICE_VIEW_FILES := $(addprefix $(ROUTED_SLICE_VIEWS)/ems_slice,.lef _ss.lib _ff.lib)
+else
+SLICE_VIEW_FILES := $(addprefix $(SLICE_RUN)/ems_slice,.lef _slow.lib _fast.lib)
+endif
+TOP_VIEWS := $(TOP_RUN)/views
+SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/ems_slice,.lef _slow.lib _fast.lib)
+TOP_VIEW_ENV = BLOCK_VIEWS=$(abspath $(TOP_VIEWS)/ems_slice)
+
+.PHONY: top_scan
 
 top_floorplan: $(TOP_RUN)/1_floorplan.odb
 top_pdn: $(TOP_RUN)/2_pdn.odb
 top_place: $(TOP_RUN)/4_place_detailed.odb
 top_picture: $(TOP_RUN)/ems_top_placed.png
+top_scan: $(TOP_RUN)/5_scan.odb
+
+# Copy the slice views under the names that the top's corners read
+$(SLICE_VIEWS) &: $(SLICE_VIEW_FILES)
+	@mkdir -p $(TOP_VIEWS)
+	@echo "layout: slice views from $(dir $(firstword $(SLICE_VIEW_FILES)))"
+	@cp $(word 1,$^) $(TOP_VIEWS)/ems_slice.lef
+	@cp $(word 2,$^) $(TOP_VIEWS)/ems_slice_slow.lib
+	@cp $(word 3,$^) $(TOP_VIEWS)/ems_slice_fast.lib
 
 $(TOP_RUN)/1_floorplan.odb: $(FLOW_DIR)/ems_top/floorplan.tcl $(FLOW_DIR)/common/scan_swap.tcl \
     $(TOP_SETTINGS) $(TOP_NETLIST) $(SLICE_VIEWS)
@@ -178,7 +198,13 @@ $(TOP_RUN)/4_place_detailed.odb: $(FLOW_DIR)/common/place_detailed.tcl $(TOP_SET
 	$(call run_layout,$<,$(TOP_RUN),4_place_detailed,LEVEL=ems_top SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
 $(TOP_RUN)/ems_top_placed.png: $(TOP_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
-	$(call draw_layout,$(TOP_RUN)/4_place_detailed.def,$(SRAM_LEF) $(SLICE_RUN)/ems_slice.lef,$@,0.2)
+	$(call draw_layout,$(TOP_RUN)/4_place_detailed.def,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
+
+# Stitch the scan chains and build the scan enable tree
+$(TOP_RUN)/5_scan.odb: $(FLOW_DIR)/ems_top/scan.tcl $(FLOW_DIR)/common/scan_chains.tcl \
+    $(FLOW_DIR)/common/port_buffers.tcl $(TOP_SETTINGS) \
+    $(TOP_RUN)/4_place_detailed.odb $(TOP_SDC_FILES)
+	$(call run_layout,$<,$(TOP_RUN),5_scan,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
 # Floorplan check of the placed slice, and of the top with it
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
