@@ -153,6 +153,7 @@ $(SLICE_RUN)/ems_slice_routed.png: $(SLICE_FINAL)/ems_slice.def $(FLOW_DIR)/comm
 
 # Top
 TOP_SETTINGS := $(FLOW_DIR)/ems_top/settings.tcl $(COMMON_TCL)
+TOP_SESSION := $(FLOW_DIR)/ems_top/arrivals.tcl $(FLOW_DIR)/common/clock_tree.tcl
 
 # Slice views at the top: the routed slice's once they exist, else the placed abstract
 ROUTED_SLICE_VIEWS ?= build/ems_slice/views
@@ -165,13 +166,14 @@ TOP_VIEWS := $(TOP_RUN)/views
 SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/ems_slice,.lef _slow.lib _fast.lib)
 TOP_VIEW_ENV = BLOCK_VIEWS=$(abspath $(TOP_VIEWS)/ems_slice)
 
-.PHONY: top_scan
+.PHONY: top_scan top_cts
 
 top_floorplan: $(TOP_RUN)/1_floorplan.odb
 top_pdn: $(TOP_RUN)/2_pdn.odb
 top_place: $(TOP_RUN)/4_place_detailed.odb
 top_picture: $(TOP_RUN)/ems_top_placed.png
 top_scan: $(TOP_RUN)/5_scan.odb
+top_cts: $(TOP_RUN)/6_cts.odb
 
 # Copy the slice views under the names that the top's corners read
 $(SLICE_VIEWS) &: $(SLICE_VIEW_FILES)
@@ -205,6 +207,12 @@ $(TOP_RUN)/5_scan.odb: $(FLOW_DIR)/ems_top/scan.tcl $(FLOW_DIR)/common/scan_chai
     $(FLOW_DIR)/common/port_buffers.tcl $(TOP_SETTINGS) \
     $(TOP_RUN)/4_place_detailed.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),5_scan,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
+
+# Build the clock trees and repair timing at both corners
+$(TOP_RUN)/6_cts.odb: $(FLOW_DIR)/ems_top/clock.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
+    $(TOP_RUN)/5_scan.odb $(TOP_SDC_FILES) constraints/ems_top.shift.sdc
+	$(call run_layout,$<,$(TOP_RUN),6_cts,SDC=$(abspath $(TOP_SDC)) \
+	  SHIFT_SDC=$(abspath constraints/ems_top.shift.sdc) $(TOP_VIEW_ENV))
 
 # Floorplan check of the placed slice, and of the top with it
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
