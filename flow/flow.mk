@@ -166,7 +166,7 @@ TOP_VIEWS := $(TOP_RUN)/views
 SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/ems_slice,.lef _slow.lib _fast.lib)
 TOP_VIEW_ENV = BLOCK_VIEWS=$(abspath $(TOP_VIEWS)/ems_slice)
 
-.PHONY: top_scan top_cts
+.PHONY: top_scan top_cts top_route
 
 top_floorplan: $(TOP_RUN)/1_floorplan.odb
 top_pdn: $(TOP_RUN)/2_pdn.odb
@@ -174,6 +174,7 @@ top_place: $(TOP_RUN)/4_place_detailed.odb
 top_picture: $(TOP_RUN)/ems_top_placed.png
 top_scan: $(TOP_RUN)/5_scan.odb
 top_cts: $(TOP_RUN)/6_cts.odb
+top_route: $(TOP_RUN)/7_route.odb
 
 # Copy the slice views under the names that the top's corners read
 $(SLICE_VIEWS) &: $(SLICE_VIEW_FILES)
@@ -213,6 +214,11 @@ $(TOP_RUN)/6_cts.odb: $(FLOW_DIR)/ems_top/clock.tcl $(TOP_SESSION) $(TOP_SETTING
     $(TOP_RUN)/5_scan.odb $(TOP_SDC_FILES) constraints/ems_top.shift.sdc
 	$(call run_layout,$<,$(TOP_RUN),6_cts,SDC=$(abspath $(TOP_SDC)) \
 	  SHIFT_SDC=$(abspath constraints/ems_top.shift.sdc) $(TOP_VIEW_ENV))
+
+# Route
+$(TOP_RUN)/7_route.odb: $(FLOW_DIR)/ems_top/route.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
+    $(TOP_RUN)/6_cts.odb $(TOP_SDC_FILES)
+	$(call run_layout,$<,$(TOP_RUN),7_route,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
 # Floorplan check of the placed slice, and of the top with it
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
