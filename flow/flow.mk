@@ -154,19 +154,23 @@ $(SLICE_RUN)/ems_slice_routed.png: $(SLICE_FINAL)/ems_slice.def $(FLOW_DIR)/comm
 # Top
 TOP_SETTINGS := $(FLOW_DIR)/ems_top/settings.tcl $(COMMON_TCL)
 TOP_SESSION := $(FLOW_DIR)/ems_top/arrivals.tcl $(FLOW_DIR)/common/clock_tree.tcl
+TOP_FINAL ?= build/ems_top/final
 
 # Slice views at the top: the routed slice's once they exist, else the placed abstract
 ROUTED_SLICE_VIEWS ?= build/ems_slice/views
+ROUTED_SLICE_GDS ?= build/ems_slice/final/ems_slice.gds
 ifneq ($(wildcard $(ROUTED_SLICE_VIEWS)/ems_slice.lef),)
 SLICE_VIEW_FILES := $(addprefix $(ROUTED_SLICE_VIEWS)/ems_slice,.lef _ss.lib _ff.lib)
+SLICE_GDS := $(ROUTED_SLICE_GDS)
 else
 SLICE_VIEW_FILES := $(addprefix $(SLICE_RUN)/ems_slice,.lef _slow.lib _fast.lib)
+SLICE_GDS :=
 endif
 TOP_VIEWS := $(TOP_RUN)/views
 SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/ems_slice,.lef _slow.lib _fast.lib)
 TOP_VIEW_ENV = BLOCK_VIEWS=$(abspath $(TOP_VIEWS)/ems_slice)
 
-.PHONY: top_scan top_cts top_route
+.PHONY: top_scan top_cts top_route top_final top_gds top_routed_picture top_synth_netlist
 
 top_floorplan: $(TOP_RUN)/1_floorplan.odb
 top_pdn: $(TOP_RUN)/2_pdn.odb
@@ -175,6 +179,10 @@ top_picture: $(TOP_RUN)/ems_top_placed.png
 top_scan: $(TOP_RUN)/5_scan.odb
 top_cts: $(TOP_RUN)/6_cts.odb
 top_route: $(TOP_RUN)/7_route.odb
+top_final: $(TOP_FINAL)/ems_top.def
+top_gds: $(TOP_FINAL)/ems_top.gds
+top_routed_picture: $(TOP_RUN)/ems_top_routed.png
+top_synth_netlist: build/ems_top/synth/ems_top.v
 
 # Copy the slice views under the names that the top's corners read
 $(SLICE_VIEWS) &: $(SLICE_VIEW_FILES)
@@ -219,6 +227,34 @@ $(TOP_RUN)/6_cts.odb: $(FLOW_DIR)/ems_top/clock.tcl $(TOP_SESSION) $(TOP_SETTING
 $(TOP_RUN)/7_route.odb: $(FLOW_DIR)/ems_top/route.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
     $(TOP_RUN)/6_cts.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),7_route,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
+
+# Write the final database, netlist and parasitics
+$(TOP_FINAL)/ems_top.def: $(FLOW_DIR)/ems_top/final.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
+    $(TOP_RUN)/7_route.odb $(TOP_SDC_FILES)
+	@mkdir -p $(TOP_FINAL)
+	$(call run_layout,$<,$(TOP_RUN),8_final,SDC=$(abspath $(TOP_SDC)) \
+	  FINAL_DIR=$(abspath $(TOP_FINAL)) $(TOP_VIEW_ENV))
+
+# Merge the cells' and the slices' layouts into the top's GDS
+# The slices' own SRAMs have no layout, and until the routed slice exists
+# neither has the slice.
+$(TOP_FINAL)/ems_top.gds: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/merge_gds.py $(SLICE_GDS)
+	@echo "layout: GDS $@"
+	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/common/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< \
+	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,--lef $(abspath $(lef))) \
+	  $(foreach gds,$(CELL_GDS) $(SLICE_GDS),--gds $(abspath $(gds))) \
+	  --allow-empty '$(if $(SLICE_GDS),fake.*,fake.*|ems_slice)' --out $@ > $(TOP_RUN)/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_RUN)/gds.log; exit 1; }
+	@grep "^gds: wrote" $(TOP_RUN)/gds.log
+
+# Draw the routed top
+$(TOP_RUN)/ems_top_routed.png: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/picture.tcl
+	$(call draw_layout,$<,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
+
+# Netlist that sign-off compares with the RTL
+build/ems_top/synth/ems_top.v: $(TOP_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Floorplan check of the placed slice, and of the top with it
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
