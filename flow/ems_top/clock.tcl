@@ -125,15 +125,16 @@ foreach half {north south} {
 # Hang the top's own sinks on heads behind one top head
 # The clock gates get a head of their own and the ungated registers one
 # head for each half of the spine, so that delay can be added to either.
-# The top head sits beside the root, and the delay that balances the top
-# against the slices goes between the two.
+# The top and gate heads sit either side of the root in the pair channel,
+# and the delay that balances the top against the slices goes between the
+# root and the top head.
 set own_sinks [get_pins -of_objects $root_net -filter "direction == input"]
 set own_sinks [lmap pin $own_sinks {
   if {[string match clk_* [get_full_name [get_cells -of_objects $pin]]]} continue
   set pin
 }]
 set top_head [insert_buffer -buffer_cell $branch_cell -load_pins $own_sinks \
-  -location [list $spine_x [expr {$root_y - 1.0}]] -buffer_name clk_top_head -net_name clk_top_head_net]
+  -location [list [expr {$spine_x - 4.0}] $root_y] -buffer_name clk_top_head -net_name clk_top_head_net]
 lappend trunk_cells $top_head
 set gate_pins {}
 set register_pins {}
@@ -144,15 +145,15 @@ foreach pin $own_sinks {
     lappend register_pins $pin
   }
 }
-# Put a head on the spine's centre line in front of the given sinks
-proc head_for {pins name y} {
-  set head [insert_buffer -buffer_cell $::branch_cell -load_pins $pins -location [list $::spine_x $y] \
+# Put a head in front of the given sinks
+proc head_for {pins name x y} {
+  set head [insert_buffer -buffer_cell $::branch_cell -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net]
   lappend ::trunk_cells $head
   puts [format "Head %s: %d sinks, at y %.1f" $name [llength $pins] $y]
   return [get_full_name [get_nets -of_objects [get_pins [get_full_name $head]/Y]]]
 }
-set head_nets [list [head_for $gate_pins clk_gate_head [expr {$root_y + 1.0}]]]
+set head_nets [list [head_for $gate_pins clk_gate_head [expr {$spine_x + 4.0}] $root_y]]
 foreach half {north south} {
   set pins {}
   set sum_y 0.0
@@ -164,7 +165,7 @@ foreach half {north south} {
       set sum_y [expr {$sum_y + $y}]
     }
   }
-  lappend head_nets [head_for $pins clk_register_$half [expr {$sum_y / [llength $pins]}]]
+  lappend head_nets [head_for $pins clk_register_$half $spine_x [expr {$sum_y / [llength $pins]}]]
 }
 
 # Build the trees below the heads, behind the clock gates and for cfg_clk
