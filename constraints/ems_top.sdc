@@ -24,5 +24,9 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # rst_n and cfg_rst_n may change at any time and reach only the reset synchronizers in the spine,
 # so each is bounded by one core period from its port and has no hold check.
+# Each also gets an input delay of zero on its own clock, so that the synchronizer's first stage
+# is a timed endpoint, which the bound then replaces.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
