@@ -26,8 +26,8 @@ def parse_arguments():
                         help="leaf name that hold repair gives its buffers (regular expression)")
     parser.add_argument("--max-hold-pct", type=float, default=10.0, help="fails at this share or above")
     parser.add_argument("--max-slvt-pct", type=float, default=35.0, help="fails above this share")
-    parser.add_argument("--utilization-pct", type=float, nargs=2, default=[50.0, 56.0])
-    parser.add_argument("--aspect", type=float, nargs=2, default=[1.3, 1.7])
+    parser.add_argument("--utilization-pct", type=float, nargs=2, default=[52.0, 54.0])
+    parser.add_argument("--aspect", type=float, nargs=2, default=[1.2, 1.7])
     return parser.parse_args()
 
 

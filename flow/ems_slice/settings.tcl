@@ -3,10 +3,15 @@
 # Floorplan
 set top_module ems_slice
 set target_utilization 53.0
-set utilization_tolerance 3.0
-set aspect_min 1.30
+set utilization_tolerance 1.0
+
+# The height is fixed by the SRAM column and the width by utilization, so the aspect follows
+# from the cell area. At the measured area it is 1.27, below the planned 1.5.
+set aspect_min 1.20
 set aspect_max 1.70
-set cell_area_growth 1.04
+
+# Routed cell area over the netlist's, with flops at scan size (first routed slice)
+set cell_area_growth 1.11
 set srams_per_column 4
 set sram_channel_width 8.0
 set sram_halo 1.0
