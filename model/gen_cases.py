@@ -606,6 +606,29 @@ def new_row_probe(word, trace, start, config, taps):
     raise AssertionError("no new-row probe near the ray")
 
 
+def centred_probe(column, p, config, taps, tile_id):
+    """Returns a ray whose pixel is exactly the texel of padded row p at column.
+
+    The ray has a row fraction of 0 and a footprint of one texel centred on the column, so that
+    one tap of row p0 takes the whole weight and every colour bit of that texel reaches the pixel.
+    """
+    x0, y0, z0 = direction(column + 0.5, p - 0.5, config, 1.9)
+    steps = sorted(range(-12, 13), key=abs)
+    for dx in steps:
+        for dz in steps:
+            angles = model.angle_unit(model.make_ray(x0 + dx, y0, z0 + dz), config)
+            if angles.u != 64 * column + 32:
+                continue
+            for dy in steps:
+                word = model.make_ray(x0 + dx, y0 + dy, z0 + dz, 1, 1, tile_id)
+                trace = model.trace_ray(word, config, taps)
+                centre = column - trace.c0
+                if trace.p0 == p and trace.f == 0 and \
+                        trace.weights == [256 if k == centre else 0 for k in range(taps)]:
+                    return word, trace
+    raise AssertionError(("no centred probe", column, p))
+
+
 def build_visibility(run):
     config = Config(2048, 1022, 256)
     line = run.start(config)
@@ -645,6 +668,41 @@ def build_visibility(run):
                 rows = (trace.p0, trace.p0 + 17) if next_new_row else (trace.p0, trace.p0 + 1)
                 line = run.fill_rows(line, lane, rows, start, config)
         base = line + 40
+
+    # Check forwarded words bit for bit. For each row parity, eight probes per slice on ring rows
+    # of their own make the even and odd texel of each bank the one texel that the pixel shows.
+    # The rays in a and a + 1 get the beats of a + 30 and a + 31 forwarded, which carry a walking
+    # bit and then its complement, so every colour bit of every forwarded word is seen at 0 and
+    # at 1. The even texels sit in map window 5 and the odd ones in window 10, so the word's
+    # window bits also take both values.
+    p_base = (config.height // 2 - 8) // 2 * 2
+    for parity in range(2):
+        # Fill both rows of every probe in its own window
+        probes = []
+        for lane in range(run.lanes):
+            for number in range(8):
+                bank, half = number // 2, number % 2
+                p = p_base + 2 * number + parity
+                group = (3 * number + 5 * lane + parity) % 16
+                column = 128 * (10 if half else 5) + 8 * group + 2 * bank + half
+                word, trace = centred_probe(column, p, config, run.taps, 32 + number)
+                start = (trace.c0 - 16) // 8 * 8 % config.width
+                line = run.fill_rows(line, lane, (p, p + 1), start, config,
+                                     sorted({tap.group for tap in trace.taps}))
+                probes.append((lane, number, word, p, group, start))
+
+        # Place each probe's two rays and its two forwarded beats
+        base = line + 40
+        for index, (lane, number, word, p, group, start) in enumerate(probes):
+            a = base + 2 * index
+            walk = 1 << (3 * number + 5 * lane + 7 * parity) % 30
+            for offset, tint in ((0, walk), (1, walk ^ 0x3FFFFFFF)):
+                assert (a + offset, lane) not in run.rays and run.ray_allowed(a + offset)
+                assert a + offset + 30 not in run.fills and run.fill_allowed(a + offset + 30)
+                run.rays[(a + offset, lane)] = word
+                texels = beat_texels(run.seed, lane, p, group, start, config, tint)
+                run.fills[a + offset + 30] = model.fill_word(p, group, texels, lane if run.top else 0)
+        line = base + 2 * len(probes) + 40
 
 
 def build_misses(run):
