@@ -68,10 +68,47 @@ foreach name [lrange $unannotated 0 9] {
   puts "flat: no full parasitics on $name"
 }
 
+# Pick the spine register whose clock arrival is nearest the spine's mean
+# The port budgets refer to the mean arrival at the top's own registers, which hold the ports,
+# as in the top's sign-off. Flat, the port budget helper would take in the slices' registers too.
+proc spine_reference {clock} {
+  set head "([get_name [lindex [get_clocks $clock] 0]] ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match u_slice* [get_full_name [$pin instance]]]} continue
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      dict set arrivals $pin [expr {($early + $late) / 2}]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "no arrival at the spine's registers on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap {pin time} $arrivals {list [expr {abs($time - $mean)}] $pin}]] 0 1]
+  puts [format "flat: ports on %s refer to %s, %.1f ps from the spine's mean of %.1f ps" \
+    $clock [get_full_name $nearest] [expr {[dict get $arrivals $nearest] - $mean}] $mean]
+  return $nearest
+}
+
+# Replace each port delay's reference pin with the spine's
+foreach command {set_input_delay set_output_delay} {
+  rename $command ${command}_flat
+  proc $command {args} [format {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at >= 0} {
+      set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+      if {![info exists ::spine_pins($clock)]} {
+        set ::spine_pins($clock) [spine_reference $clock]
+      }
+      lset args [expr {$at + 1}] $::spine_pins($clock)
+    }
+    %s_flat {*}$args
+  } $command]
+}
+
 # Read the mode's constraints behind a built tree
-# clock_tree_built tells the port budget helper to refer the ports to the mean register clock
-# arrival, as sign-off does on a routed layout. Flat, that mean takes in the slices' registers
-# too, so the top's ports are timed against a later clock edge than in the top's own sign-off.
 set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
