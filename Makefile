@@ -70,6 +70,14 @@ endif
 # Own checks beside sign-off
 -include scripts/checks.mk
 
+# Rebuild both levels from the RTL to GDS and sign them off, with the own checks
+.PHONY: signoff top_layout
+top_layout: top_synth_netlist top_final top_gds top_routed_picture
+signoff: synth-slice slice_layout synth-top top_layout
+	signoff run signoff/ems_slice.toml -j 4
+	signoff run signoff/ems_top.toml -j 4
+	$(MAKE) checks
+
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice
 .PHONY: ci ci-bench ci-layout ci-early ci-floorplan
