@@ -455,16 +455,25 @@ The core height comes from the SRAM column, 4 x 33.6 um = 134.4 um, rounded up t
 
    width = (cell area + 8 x 280.9 um^2) / (0.53 x 134.46 um)
 
-At the first estimate of 26,000 cells of 0.15 um^2 this is 86.3 um, an aspect of 1.56. The
-floorplan script computes the width from the synthesized netlist's cell area.
+At the first estimate of 26,000 cells of 0.15 um^2 this was 86.3 um, an aspect of 1.56. The
+floorplan script computes the width from the synthesized netlist's cell area, with each flop at
+the size of its scan twin, times the growth from netlist to routed layout that the first routed
+slice showed (1.11, for hold buffers, the clock tree and repair)::
+
+   width = (4,775 um^2 x 1.11 + 2,247 um^2) / (0.53 x 134.46 um) = 105.95 um
+
+The slice is therefore 105.948 x 134.460 um, and the routed slice fills 53.0% of it. Its aspect
+is 1.27, below the 1.5 of the requirements, because the slice has 21% more cells than estimated
+while its height is fixed by the SRAM column.
 
 Top
 ~~~
 
 Slices 0 and 2 are placed R0 and slices 1 and 3 MY, so that every slice faces the 40 um spine.
-The channel between the north and south pairs and the gaps to the die edge are at most 10 um. At
-the estimate the die is 2 x 86.3 + 40 + 2 x 2 = 217 um wide and 2 x 134.5 + 10 + 2 x 5 = 289 um
-high.
+The channel between the north and south pairs and the gaps to the die edge are at most 10 um.
+The die is 2 x 105.948 + 40.014 + 2 x 5.022 = 261.954 um wide and 2 x 134.460 + 7.044 + 5.040 +
+5.196 = 286.200 um high, 74,971 um^2. The gaps leave room for the edge pins and the supply
+straps, and the pair channel for the clock root.
 
 The north edge carries 449 pins: the clocks and resets (4), four ray streams (232), both eye
 streams (130) and the register port (83). M5 at two-track spacing (0.096 um) holds 416 pins in
@@ -500,6 +509,12 @@ registers.
      - under 10% of cell area at each level
    * - SLVT cells
      - at most 35%
+
+On the routed layout at SS the slice clock ports see the clock 188 to 191 ps after the pin, the
+slices' registers 373 to 406 ps, the SRAM clock pins 376 to 396 ps and the top's registers 371
+to 392 ps, so the insertion delay is 406 ps and the skew 35 ps (the clock arrival table of the
+runs). The trunk was not padded to the planned 300 ps, because added delay would only add
+variation.
 
 The SRAM clock pins are balanced with the slice's registers. A planned lead would shrink by half
 at the fast corner and leave no hold margin, so the SRAM inputs take a delay cell where fast-corner
@@ -570,6 +585,13 @@ significant bits and the footprint is clamped wide in any case. For the same u, 
 the filter is within 3.7 LSB of double precision (rms 0.9 LSB). The weights sum to 256 within one
 unit, so a flat field comes out between 4 LSB below and 2 LSB above its level.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4879580. From there on an RTL change needs a reason from a report, a
+review or a failing test. The slice outline (105.948 x 134.460 um) and the die (261.954 x
+286.200 um) follow from the cell area measured on that RTL.
+
 Sizes
 -----
 
@@ -600,8 +622,8 @@ unit alone takes about 12,700 cells, because its two chains of 16 iterations are
      - 31,356 at ``TAPS`` = 3
      - 8
    * - ``ems_top`` (own logic)
-     - 5,278
+     - 5,269
      - 0
    * - Whole
-     - 130,702
+     - 130,693
      - 32
