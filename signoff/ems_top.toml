@@ -50,6 +50,37 @@ lib = { slow = "build/ems_slice/views/ems_slice_ss.lib", typical = "build/ems_sl
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Crossings between clk and cfg_clk: both four-phase handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.update_request", "u_registers.counter_request", "u_config.update_acknowledge", "u_counters.counter_acknowledge"]
+reason = "request and acknowledge levels of the update and counter handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.staging", "u_registers.counter_select", "u_counters.counter_hold"]
+reason = "handshake data, held stable while its request or acknowledge is up and taken only after the synchronized level arrives"
+
+# Asynchronous resets, each synchronized in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta"]
+modes = ["func"]
+reason = "core reset from outside, synchronized on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_config_reset_sync.meta"]
+modes = ["func"]
+reason = "configuration reset from outside, synchronized on cfg_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than 12 bits, and writes ignore the upper bits of the word"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
