@@ -552,6 +552,13 @@ about 4.5 mW.
 The static drop is at most 2% per rail in all, shared as 0.5% in the slice and 1.5% in the top,
 because the drops of the two levels add.
 
+The block is fed from a bump array on M9. The bumps are 16 um pads on a checkerboard of columns
+43.2 um apart (four M9 strap pitches) and rows 40 um apart, 21 for each rail, alternating VDD and
+VSS, so that bumps of one rail stand 58.9 um apart on the diagonal. Each pad is centred between
+two M9 straps of its own net, which take its current at three points each. At about 200 mW for
+the whole block, 290 mA at 0.7 V, each bump carries about 14 mA. ``scripts/bump_sources.py``
+writes the feed points from the routed top into the top's sign-off configuration.
+
 Accuracy
 --------
 
