@@ -60,3 +60,33 @@ with a record has a file of its own in this folder.
      - 0
      - 5,220 um2, 55.0%
      - First routed slice
+   * - R2
+     - slice, 1ca9f68
+     - routed, whole sign-off: SIGNOFF PASS
+     - +15.4 (sign-off +21.4)
+     - 0
+     - +11.4 (sign-off +11.1)
+     - 0
+     - 0
+     - 5,219 um2, 53.0%
+     - Slice at 53% utilization
+   * - T1
+     - top, 1ca9f68
+     - routed, GDS merged
+     - +47.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 1,236 um2 of spine cells
+     - First routed top
+   * - F1
+     - both levels flat, 1ca9f68
+     - flat timing with parasitics, both modes
+     - +7.5
+     - 0
+     - +4.5
+     -
+     -
+     -
+     - First routed top; Clock arrival table
