@@ -42,7 +42,8 @@ description, and the test or run that covers it.
      - serious
      - Read and write clocks gated per bank, dense M5 straps over every SRAM with at least 30
        cuts per rail, grid sized for the booked current.
-     - sign-off power and IR at both levels (not yet run)
+     - sign-off power and IR at both levels, with each SRAM's booked power in the slice's
+       record (runs: Slice at 53% utilization)
    * - DR5
      - Four standing SRAMs did not fit a slice of 53% utilization at an aspect of 1.5.
      - serious
@@ -64,13 +65,14 @@ description, and the test or run that covers it.
      - moderate
      - scan_en is buffered straight to the scan enables and clock-gate test enables, and held by
        case analysis.
-     - scan shift simulation (not yet built)
+     - scan shift simulation through every chain of both levels (``make check-scan-slice``,
+       ``make check-scan-top``)
    * - DR9
      - A planned SRAM clock lead shrank at the fast corner and left no hold margin.
      - moderate
      - SRAM clock pins balanced with the registers, with delay cells on SRAM inputs where
        fast-corner hold needs them.
-     - sign-off hold at the fast corner and the arrival table (not yet run)
+     - sign-off hold at the fast corner and the clock arrival table of the runs
    * - DR10
      - The 449 north-edge pins did not fit M5 within the 40 um spine.
      - moderate
