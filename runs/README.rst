@@ -90,3 +90,13 @@ with a record has a file of its own in this folder.
      -
      -
      - First routed top; Clock arrival table
+   * - T2
+     - top, 1ca9f68 layout, a8c1302 sign-off
+     - whole sign-off: SIGNOFF PASS
+     - +52.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 1,236 um2 of spine cells
+     - Top sign-off
