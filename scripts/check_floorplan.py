@@ -234,11 +234,18 @@ def check_slice(report, design, settings, sizes, limits):
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, x, y, orient in design.components.values()
                     if not master.startswith(("FILLER", "DECAP")))
     utilization = 100.0 * cell_area / (width * height)
+    # The outline is sized so that the routed slice meets the target after the
+    # cell area has grown by cell_area_growth over the netlist's. A placed slice
+    # lies between the two: its utilization is held between the target over
+    # that growth and the target, each widened by the tolerance. The routed
+    # slice is held to the target itself by the layout shares check.
     target = settings["target_utilization"]
     tolerance = settings["utilization_tolerance"]
-    report.check(abs(utilization - target) <= tolerance,
-                 f"utilization {utilization:.1f}% (cells, taps and SRAMs over the core), "
-                 f"target {target:.0f} +- {tolerance:.0f}")
+    lowest = target / settings["cell_area_growth"] - tolerance
+    highest = target + tolerance
+    report.check(lowest <= utilization <= highest,
+                 f"placed utilization {utilization:.1f}% (cells, taps and SRAMs over the core), "
+                 f"between {lowest:.1f} and {highest:.1f} for a routed target of {target:.0f} +- {tolerance:.0f}")
     aspect = height / width
     report.check(settings["aspect_min"] <= aspect <= settings["aspect_max"],
                  f"aspect {aspect:.2f}, between {settings['aspect_min']:.2f} and {settings['aspect_max']:.2f}")
