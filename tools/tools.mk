@@ -6,6 +6,7 @@ TOOLS_MK := 1
 TOOL_THREADS := 8
 SYNTH := gatesyn
 PNR := laypnr -threads $(TOOL_THREADS)
+LAYOUT_STEPS := tools/layout.tcl
 SIM := poppy
 SIM_RTL_COMMAND := $(SIM) sim --seed 1 --top {top} -f {files}
 SIM_GATE_COMMAND := $(SIM) sim --seed 1 -nospecify --top {top} -f {files}
