@@ -11,7 +11,7 @@ check_constraints $results/3_place_global.setup.rpt
 set_layout_context
 
 # Place for timing against the clock tree still to come
-global_placement -timing_driven -virtual_cts -density $place_density
+place_for_timing $place_density
 
 report_placed_timing $results/3_place_global.timing.rpt
 

@@ -1,6 +1,11 @@
 # Layout setup
 
 set platform_dir $::env(PLATFORM_DIR)
+
+# Load the router's own steps
+if {[info exists ::env(LAYOUT_STEPS)]} {
+  source $::env(LAYOUT_STEPS)
+}
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
 

@@ -25,8 +25,8 @@ set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
 # Build the tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size
 report_cts -out_file $results/5_clock.cts.rpt
 
 # Time the ports against the tree

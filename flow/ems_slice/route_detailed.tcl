@@ -13,14 +13,13 @@ set ::clock_tree_built 1
 read_flow_constraints $::env(SDC) $scan_enable_port
 set_layout_context
 set rules_file $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $rules_file
+use_extraction_rules $rules_file
 
 # Route in detail
 detailed_route -output_drc $results/7_route.drc.rpt -verbose 1
 
 # Repair on extracted wires, routing each round again
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules_file]
+repair_on_routes $routed_setup_margin $hold_margin $rules_file
 
 # Fill the rows and join every supply pin
 filler_placement $filler_masters
@@ -30,9 +29,7 @@ global_connect
 
 # Check placement, wiring and the router's rules
 check_placement -verbose
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $results/7_route.drc.rpt
-set violations [drt::detailed_route_num_drvs]
+lassign [count_routing_faults $results/7_route.drc.rpt] wiring_faults violations
 puts "Routed: $wiring_faults wiring faults, $violations router violations"
 if {$wiring_faults > 0 || $violations > 0} {
   error "routing is not clean, see $results/7_route.drc.rpt"

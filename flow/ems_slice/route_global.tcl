@@ -12,7 +12,7 @@ load_stage_corners $results/5_clock.odb $repair_corners
 set ::clock_tree_built 1
 read_flow_constraints $::env(SDC) $scan_enable_port
 set_layout_context
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 
 # Route on the grid
 global_route -verbose -congestion_report_file $results/6_route_global.congestion.rpt

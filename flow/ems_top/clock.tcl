@@ -176,9 +176,8 @@ foreach inst [get_cells -filter "ref_name =~ ICG*"] {
   lappend gated_nets [get_full_name [get_nets -of_objects [pin_of $inst GCLK]]]
 }
 set config_net [get_full_name [get_nets -of_objects [get_ports cfg_clk]]]
-clock_tree_synthesis -clk_nets [concat $head_nets $gated_nets [list $config_net]] \
-  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 20
+build_clock_tree 20 -clk_nets [concat $head_nets $gated_nets [list $config_net]] \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 puts "Clock gates: [llength $gated_nets] gated nets built"
 
 # Legalize the trunk and the trees

@@ -23,7 +23,7 @@ report_worst_slacks
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -setup -setup_margin 5
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 3 -hold_missed_only
+repair_hold_misses 3
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
@@ -32,7 +32,6 @@ check_placement -verbose
 global_route -congestion_report_file $results/7_route.congestion.rpt
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $results/7_route.drc.rpt -verbose 1
-check_wiring
 
 # Fill the rows in each Vt and join the new cells to the supplies
 set fillers {}
@@ -44,6 +43,13 @@ foreach vt {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+
+# Check wiring and the router's rules
+lassign [count_routing_faults $results/7_route.drc.rpt] wiring_faults violations
+puts "Routed: $wiring_faults wiring faults, $violations router violations"
+if {$wiring_faults > 0 || $violations > 0} {
+  error "routing is not clean, see $results/7_route.drc.rpt"
+}
 
 write_db $results/7_route.odb
 write_def $results/7_route.def
