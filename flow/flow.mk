@@ -42,7 +42,7 @@ define draw_layout
 endef
 
 .PHONY: slice_floorplan slice_pdn slice_place slice_abstract slice_picture
-.PHONY: slice_scan slice_clock slice_route_global slice_route slice_final slice_views slice_gds slice_layout
+.PHONY: slice_scan slice_clock slice_route_global slice_route slice_eco slice_final slice_views slice_gds slice_layout
 .PHONY: slice_routed_picture
 .PHONY: top_floorplan top_pdn top_place top_picture check_floorplan_slice check_floorplan
 
@@ -58,6 +58,7 @@ slice_scan: $(SLICE_RUN)/3_scan.odb
 slice_clock: $(SLICE_RUN)/5_clock.odb
 slice_route_global: $(SLICE_RUN)/6_route_global.odb
 slice_route: $(SLICE_RUN)/7_route.odb
+slice_eco: $(SLICE_RUN)/7_eco.odb
 
 $(SLICE_RUN)/1_floorplan.odb: $(FLOW_DIR)/ems_slice/floorplan.tcl $(FLOW_DIR)/ems_slice/pins.tcl \
     $(FLOW_DIR)/common/scan_swap.tcl $(SLICE_SETTINGS) $(SLICE_NETLIST)
@@ -92,6 +93,11 @@ $(SLICE_RUN)/7_route.odb: $(FLOW_DIR)/ems_slice/route_detailed.tcl $(FLOW_DIR)/c
     $(SLICE_SETTINGS) $(SLICE_RUN)/6_route_global.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),7_route,SDC=$(abspath $(SLICE_SDC)))
 
+# Repair what the routed slice still misses, or pass it on unchanged
+$(SLICE_RUN)/7_eco.odb: $(FLOW_DIR)/ems_slice/eco.tcl $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/clock_tree.tcl \
+    $(SLICE_SETTINGS) $(SLICE_RUN)/7_route.odb $(SLICE_SDC_FILES)
+	$(call run_layout,$<,$(SLICE_RUN),7_eco,SDC=$(abspath $(SLICE_SDC)))
+
 $(SLICE_RUN)/ems_slice.lef $(SLICE_RUN)/ems_slice_slow.lib &: $(FLOW_DIR)/ems_slice/abstract.tcl \
     $(SLICE_SETTINGS) $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),abstract_slow,SDC=$(abspath $(SLICE_SDC)) CORNER=slow WRITE_LEF=1)
@@ -121,7 +127,7 @@ slice_routed_picture: $(SLICE_RUN)/ems_slice_routed.png
 slice_layout: slice_final slice_views slice_gds slice_routed_picture
 
 $(SLICE_FINAL)/ems_slice.odb $(SLICE_FINAL)/ems_slice.def $(SLICE_FINAL)/ems_slice.v $(SLICE_SPEFS) &: \
-    $(FLOW_DIR)/ems_slice/final.tcl $(FLOW_DIR)/common/scan_chains.tcl $(SLICE_SETTINGS) $(SLICE_RUN)/7_route.odb
+    $(FLOW_DIR)/ems_slice/final.tcl $(FLOW_DIR)/common/scan_chains.tcl $(SLICE_SETTINGS) $(SLICE_RUN)/7_eco.odb
 	$(call run_layout,$<,$(SLICE_RUN),8_final,$(SLICE_HANDOFF_ENV))
 
 # Keep the synthesized netlist beside the hand-off files for sign-off
@@ -170,7 +176,7 @@ TOP_VIEWS := $(TOP_RUN)/views
 SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/ems_slice,.lef _slow.lib _fast.lib)
 TOP_VIEW_ENV = BLOCK_VIEWS=$(abspath $(TOP_VIEWS)/ems_slice)
 
-.PHONY: top_scan top_cts top_route top_final top_gds top_routed_picture top_synth_netlist
+.PHONY: top_scan top_cts top_route top_eco top_final top_gds top_routed_picture top_synth_netlist
 
 top_floorplan: $(TOP_RUN)/1_floorplan.odb
 top_pdn: $(TOP_RUN)/2_pdn.odb
@@ -179,6 +185,7 @@ top_picture: $(TOP_RUN)/ems_top_placed.png
 top_scan: $(TOP_RUN)/5_scan.odb
 top_cts: $(TOP_RUN)/6_cts.odb
 top_route: $(TOP_RUN)/7_route.odb
+top_eco: $(TOP_RUN)/7_eco.odb
 top_final: $(TOP_FINAL)/ems_top.def
 top_gds: $(TOP_FINAL)/ems_top.gds
 top_routed_picture: $(TOP_RUN)/ems_top_routed.png
@@ -228,9 +235,14 @@ $(TOP_RUN)/7_route.odb: $(FLOW_DIR)/ems_top/route.tcl $(TOP_SESSION) $(TOP_SETTI
     $(TOP_RUN)/6_cts.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),7_route,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
+# Repair what the routed top still misses, or pass it on unchanged
+$(TOP_RUN)/7_eco.odb: $(FLOW_DIR)/ems_top/eco.tcl $(FLOW_DIR)/common/eco.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
+    $(TOP_RUN)/7_route.odb $(TOP_SDC_FILES)
+	$(call run_layout,$<,$(TOP_RUN),7_eco,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
+
 # Write the final database, netlist and parasitics
 $(TOP_FINAL)/ems_top.def: $(FLOW_DIR)/ems_top/final.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
-    $(TOP_RUN)/7_route.odb $(TOP_SDC_FILES)
+    $(TOP_RUN)/7_eco.odb $(TOP_SDC_FILES)
 	@mkdir -p $(TOP_FINAL)
 	$(call run_layout,$<,$(TOP_RUN),8_final,SDC=$(abspath $(TOP_SDC)) \
 	  FINAL_DIR=$(abspath $(TOP_FINAL)) $(TOP_VIEW_ENV))

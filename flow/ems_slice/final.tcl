@@ -9,7 +9,7 @@ set final_dir $::env(FINAL_DIR)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $final_dir $views_dir
 
-load_stage $results/7_route.odb slow
+load_stage $results/7_eco.odb slow
 
 # Check that repair kept the scan enable tree whole
 check_scan_enable $scan_enable_port

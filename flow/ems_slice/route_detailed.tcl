@@ -39,6 +39,7 @@ if {$wiring_faults > 0 || $violations > 0} {
 write_db $results/7_route.odb
 write_def $results/7_route.def
 
-# Report on extracted wires
+# Report on extracted wires and keep them for the ECO
 extract_parasitics -ext_model_file $rules_file
+write_spef $results/7_route.spef
 report_stage $results/7_route $repair_corners $hold_buffer_pattern

@@ -60,6 +60,10 @@ set routed_setup_margin 5
 set hold_margin 10
 set hold_buffer_pattern hold*
 
+# ECO on the routed slice, against the margins of the routed repair
+set eco_setup_margin $routed_setup_margin
+set eco_hold_margin $hold_margin
+
 # Fill
 set filler_masters {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 

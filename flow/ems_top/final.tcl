@@ -8,7 +8,7 @@ source $flow_dir/ems_top/arrivals.tcl
 set results $::env(RESULTS_DIR)
 set final $::env(FINAL_DIR)
 
-load_clocked_stage $results/7_route.odb
+load_clocked_stage $results/7_eco.odb
 
 # Write the database, DEF and netlist before extraction
 write_db $final/ems_top.odb

@@ -53,3 +53,7 @@ if {$wiring_faults > 0 || $violations > 0} {
 
 write_db $results/7_route.odb
 write_def $results/7_route.def
+
+# Extract the routed wires for the ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/7_route.spef

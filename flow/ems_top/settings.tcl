@@ -35,3 +35,10 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.55
+
+# ECO on the routed top
+# Hold at the eye outputs ends a few ps above zero after routing, and flat
+# timing reads hold inside a level a few ps worse than the level alone, so the
+# ECO aims at 10 ps.
+set eco_setup_margin 5
+set eco_hold_margin 10

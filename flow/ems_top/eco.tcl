@@ -1,0 +1,54 @@
+# Top ECO
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/eco.tcl
+source $flow_dir/ems_top/settings.tcl
+source $flow_dir/ems_top/arrivals.tcl
+set results $::env(RESULTS_DIR)
+
+load_clocked_stage $results/7_route.odb
+
+# Time the routed top on its extracted wires
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/7_route.spef
+}
+report_worst_slacks
+
+# Keep the routed top as it is unless an endpoint misses its margin
+if {![eco_misses $eco_setup_margin $eco_hold_margin]} {
+  puts "ECO: nothing to repair, the routed top goes on unchanged"
+  file copy -force $results/7_route.odb $results/7_eco.odb
+  exit
+}
+
+# Repair and route the changed nets
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+eco_repair $eco_setup_margin $eco_hold_margin $hold_cells $results/7_eco.drc.rpt
+
+# Fill the rows in each Vt and join the new cells to the supplies
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Check wiring and the router's rules
+lassign [count_routing_faults $results/7_eco.drc.rpt] wiring_faults violations
+puts "Routed: $wiring_faults wiring faults, $violations router violations"
+if {$wiring_faults > 0 || $violations > 0} {
+  error "routing is not clean, see $results/7_eco.drc.rpt"
+}
+
+write_db $results/7_eco.odb
+write_def $results/7_eco.def
+
+# Report on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slacks
+report_cell_mix hold* $results/7_eco.cells.rpt
