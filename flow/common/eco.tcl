@@ -78,7 +78,12 @@ proc eco_repair {setup_margin hold_margin hold_cells drc_report} {
       incr changed
     }
   }
-  set added [expr {[llength [$block getInsts]] - [dict size $old_insts]}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $old_insts [$inst getName]]} {
+      incr added
+    }
+  }
   puts "ECO: $added cells added, $changed nets to route again"
 
   # Route the changed nets
