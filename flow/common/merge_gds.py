@@ -59,7 +59,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(arguments.out)
+    # Write without timestamps, so that an unchanged layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"gds: wrote {arguments.out} with {len(list(top.called_cells()))} cells under {top.name}")
     return 0
 
