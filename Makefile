@@ -71,12 +71,18 @@ endif
 -include scripts/checks.mk
 
 # Rebuild both levels from the RTL to GDS and sign them off, with the own checks
-.PHONY: signoff top_layout
+.PHONY: signoff top_layout signoff-figures
 top_layout: top_synth_netlist top_final top_gds top_routed_picture
 signoff: synth-slice slice_layout synth-top top_layout
 	signoff run signoff/ems_slice.toml -j 4
 	signoff run signoff/ems_top.toml -j 4
 	$(MAKE) checks
+	$(MAKE) signoff-figures
+
+# Record the figures of both levels' last whole sign-off runs in runs/
+signoff-figures:
+	$(PYTHON) scripts/signoff_figures.py build/signoff/ems_slice/report.json build/signoff/ems_top/report.json \
+	  --out runs/signoff.csv
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice
