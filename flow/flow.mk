@@ -20,7 +20,7 @@ SLICE_RUN ?= build/flow/ems_slice
 TOP_RUN ?= build/flow/ems_top
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) LAYOUT_STEPS=$(abspath $(LAYOUT_STEPS))
-COMMON_TCL := $(FLOW_DIR)/common/setup.tcl $(LAYOUT_STEPS)
+COMMON_TCL := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/routing.tcl $(LAYOUT_STEPS)
 
 # Run one layout step and keep its log
 # $(1) script, $(2) run folder, $(3) log name, $(4) further environment

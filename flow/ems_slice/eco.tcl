@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/clock_tree.tcl
 source $flow_dir/common/eco.tcl
+source $flow_dir/common/routing.tcl
 source $flow_dir/ems_slice/settings.tcl
 set results $::env(RESULTS_DIR)
 
@@ -27,17 +28,8 @@ if {![eco_misses $eco_setup_margin $eco_hold_margin]} {
 # Repair and route the changed nets
 eco_repair $eco_setup_margin $eco_hold_margin {} $results/7_eco.drc.rpt
 
-# Fill the rows and join every supply pin
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-
-# Check wiring and the router's rules
-lassign [count_routing_faults $results/7_eco.drc.rpt] wiring_faults violations
-puts "Routed: $wiring_faults wiring faults, $violations router violations"
-if {$wiring_faults > 0 || $violations > 0} {
-  error "routing is not clean, see $results/7_eco.drc.rpt"
-}
+# Fill, join the supplies and check wiring and the router's rules
+finish_routing $filler_masters $results/7_eco.drc.rpt
 
 # Save before extraction, which drops the router's patches
 write_db $results/7_eco.odb

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/routing.tcl
 source $flow_dir/ems_slice/settings.tcl
 set results $::env(RESULTS_DIR)
 
@@ -21,19 +22,10 @@ detailed_route -output_drc $results/7_route.drc.rpt -verbose 1
 # Repair on extracted wires, routing each round again
 repair_on_routes $routed_setup_margin $hold_margin $rules_file
 
-# Fill the rows and join every supply pin
-filler_placement $filler_masters
+# Fill, join the supplies and check wiring and the router's rules
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-# Check placement, wiring and the router's rules
-check_placement -verbose
-lassign [count_routing_faults $results/7_route.drc.rpt] wiring_faults violations
-puts "Routed: $wiring_faults wiring faults, $violations router violations"
-if {$wiring_faults > 0 || $violations > 0} {
-  error "routing is not clean, see $results/7_route.drc.rpt"
-}
+finish_routing $filler_masters $results/7_route.drc.rpt
 
 # Save before extraction, which drops the router's patches
 write_db $results/7_route.odb

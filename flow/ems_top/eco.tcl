@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/clock_tree.tcl
 source $flow_dir/common/eco.tcl
+source $flow_dir/common/routing.tcl
 source $flow_dir/ems_top/settings.tcl
 source $flow_dir/ems_top/arrivals.tcl
 set results $::env(RESULTS_DIR)
@@ -27,23 +28,8 @@ if {![eco_misses $eco_setup_margin $eco_hold_margin]} {
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 eco_repair $eco_setup_margin $eco_hold_margin $hold_cells $results/7_eco.drc.rpt
 
-# Fill the rows in each Vt and join the new cells to the supplies
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# Check wiring and the router's rules
-lassign [count_routing_faults $results/7_eco.drc.rpt] wiring_faults violations
-puts "Routed: $wiring_faults wiring faults, $violations router violations"
-if {$wiring_faults > 0 || $violations > 0} {
-  error "routing is not clean, see $results/7_eco.drc.rpt"
-}
+# Fill, join the supplies and check wiring and the router's rules
+finish_routing $filler_masters $results/7_eco.drc.rpt
 
 write_db $results/7_eco.odb
 write_def $results/7_eco.def

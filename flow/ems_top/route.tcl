@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/ems_top/settings.tcl
 source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/routing.tcl
 source $flow_dir/ems_top/arrivals.tcl
 set results $::env(RESULTS_DIR)
 
@@ -33,23 +34,8 @@ global_route -congestion_report_file $results/7_route.congestion.rpt
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $results/7_route.drc.rpt -verbose 1
 
-# Fill the rows in each Vt and join the new cells to the supplies
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# Check wiring and the router's rules
-lassign [count_routing_faults $results/7_route.drc.rpt] wiring_faults violations
-puts "Routed: $wiring_faults wiring faults, $violations router violations"
-if {$wiring_faults > 0 || $violations > 0} {
-  error "routing is not clean, see $results/7_route.drc.rpt"
-}
+# Fill, join the supplies and check wiring and the router's rules
+finish_routing $filler_masters $results/7_route.drc.rpt
 
 write_db $results/7_route.odb
 write_def $results/7_route.def

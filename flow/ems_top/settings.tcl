@@ -36,6 +36,14 @@ set supply_pin_layer M9
 # Placement
 set place_density 0.55
 
+# Fill in each Vt
+set filler_masters {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+
 # ECO on the routed top
 # Hold at the eye outputs ends a few ps above zero after routing, and flat
 # timing reads hold inside a level a few ps worse than the level alone, so the
