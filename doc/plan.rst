@@ -520,6 +520,12 @@ The SRAM clock pins are balanced with the slice's registers. A planned lead woul
 at the fast corner and leave no hold margin, so the SRAM inputs take a delay cell where fast-corner
 hold needs one (SRAM hold 50 ps, typical view derated by 10%).
 
+Hold is repaired with a margin of 10 ps in the slice and 3 ps in the top before detailed routing.
+A timing ECO on each routed level then repairs any endpoint below 5 ps of setup or 10 ps of hold
+on the extracted wires, because flat timing reads hold a few ps worse than a level alone. The
+slice needs none, and the top takes about 500 hold buffers, most of them on the paths from the fill
+and ray ports into their stations.
+
 The port delays refer to the mean clock arrival at the port registers, which is the reference of
 the specification's port budgets. With 550 ps of insertion delay and a port delay referred to the
 clock pin, an eye output would have 12 ps left, so the integration notes state the reference and

@@ -100,3 +100,57 @@ with a record has a file of its own in this folder.
      - 0
      - 1,236 um2 of spine cells
      - Top sign-off
+   * - E1
+     - both levels, d0fc093
+     - timing ECO on the routed levels
+     - +47.1 (top)
+     - 0
+     - +12.8 (top, was +3.8)
+     - 0
+     - 0
+     - 1,266 um2 of spine cells, 510 hold buffers added
+     - Timing ECO on the routed levels
+   * - F2
+     - both levels flat, d0fc093
+     - flat timing with parasitics, both modes; clock arrival table; layout shares
+     - +7.5
+     - 0
+     - +11.4
+     -
+     -
+     - top hold buffers 6.1%
+     - Timing ECO on the routed levels; Clock arrival table
+   * - T3
+     - top, d0fc093
+     - whole sign-off: SIGNOFF FAIL (levels, record)
+     - +52.4 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 0
+     - 0
+     - 1,266 um2 of spine cells
+     - Timing ECO on the routed levels
+   * - S3
+     - slice, 59a1402
+     - whole sign-off: SIGNOFF PASS
+     - +21.4 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 5,219 um2, 53.0%
+     - Timing ECO on the routed levels
+   * - T4
+     - top, 59a1402
+     - whole sign-off: SIGNOFF PASS
+     - +52.4 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 0
+     - 0
+     - 1,266 um2 of spine cells
+     - Timing ECO on the routed levels
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, runs S3 and
+T4. It is written by ``make signoff-figures`` from the runs' reports, and sign-off's record check
+holds later runs to it within 2%.

@@ -11,20 +11,23 @@ SystemVerilog to signed-off GDS.
 
 ## Status
 
-The figures below come from the layouts built at commit 1ca9f68 and the sign-off runs at commit
-a8c1302, which changed no RTL, constraint or layout script after the layouts; runs/README.rst
-names each run. The RTL is frozen at
-commit 4879580 (see the plan's RTL freeze).
+The figures below come from the build and the sign-off runs at commit 59a1402 (runs S3, T4 and
+F2). Later commits change only documents, records and scripts whose layouts come out
+byte-identical. The slice's layout is byte-identical to that of commit 1ca9f68 (run R2).
+runs/README.rst names each run. The RTL is frozen at commit 4879580 (see the plan's RTL freeze).
 
-- **Closed.** Both levels run from RTL to GDS and hand-off views with `make signoff`.
-  `ems_slice` gives **SIGNOFF PASS** in a whole sign-off run. `ems_top` gives **SIGNOFF PASS** in a whole sign-off run on those slices. The own checks pass:
-  scan shift through all 19 chains, the four-state reset run, flat timing of both levels in both
-  modes at SS and FF, the clock arrival table and the layout shares. CI passes in about 11 minutes.
-- **Open.** Nothing stands in signoff/pending. Weak points that no check fails on: the top's hold
-  margin is 4.3 ps at FF and its IR drop 1.37% of the 1.5% share; the slice's aspect is 1.27
-  against about 1.5; three mutants survive at the top and one in the slice, within the bars
-  (runs/top_signoff.rst); the SRAM timing and power rest on a typical-only model and are estimates;
-  DRC covers the sampled windows that sign-off draws.
+- **Closed.** Both levels run from RTL to GDS and hand-off views with `make signoff`, through a
+  scripted timing ECO on each routed level (runs/top_eco.rst). `ems_slice` gives **SIGNOFF
+  PASS** in a whole sign-off run, and `ems_top` gives **SIGNOFF PASS** in a whole sign-off run on
+  those slices. The own checks pass: scan shift through all 19 chains, the four-state reset run,
+  flat timing of both levels in both modes at SS and FF, the clock arrival table and the layout
+  shares. CI passes in about 11 minutes.
+- **Open.** Nothing stands in signoff/pending. Weak points that no check fails on: the top's IR
+  drop is 1.37% of its 1.5% share; the slice's aspect is 1.27 against about 1.5; three mutants
+  survive at the top and one in the slice, within the bars (runs/top_signoff.rst); the SRAM
+  timing and power rest on a typical-only model and are estimates; DRC covers the sampled windows
+  that sign-off draws; sign-off's equivalence of the slice leaves 467 of 18,169 compare points
+  to 20,000 random cycles, where the project's own proof of the placed slice is complete (CI).
 
 The design differs from the plan's estimates in two places, both written down in the plan. The
 slice has 31,356 cells at `TAPS` = 3, the nearest value, against the estimated 26,000, and the
@@ -35,21 +38,21 @@ column, the slice's aspect is therefore 1.27, not the 1.5 of the requirements.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 889 ps, slack >= 0 | slice +21.4 ps, top +52.2 ps, flat +7.5 ps | sign-off R2, sign-off T2, flat F1 |
-| Hold at FF (and SS) | slack >= 0 | slice +11.1 ps, top +4.3 ps, flat +4.5 ps | sign-off R2, T2, flat F1 |
+| Core clock at SS, setup | 889 ps, slack >= 0 | slice +21.4 ps, top +52.4 ps, flat +7.5 ps | sign-off S3, sign-off T4, flat F2 |
+| Hold at FF (and SS) | slack >= 0 | slice +11.1 ps, top +13.5 ps, flat +11.4 ps | sign-off S3, T4, flat F2 |
 | Throughput | 4 pixels per cycle, 4.49 Gpixel/s | 4.00 per cycle, 4.4994 Gpixel/s (slice 1.00) | top and slice bench, `workload` |
 | Latency | at most 56 cycles, constant | 45 cycles, checked on every pixel | both benches |
-| Insertion delay from the `clk` pin, SS | at most 595 ps | 406 ps | clock arrival table (F1) |
-| Skew over both levels, SRAM clock pins included | at most 100 ps | 35 ps | clock arrival table (F1) |
-| Hold buffers | under 10% of cell area | slice 3.9%, top 3.9% | layout shares (R2, T1) |
-| SLVT cells | at most 35% | slice 12.4%, top 3.2% | layout shares (R2, T1) |
-| Static IR drop | slice 0.5%, top 1.5% per rail | slice 0.34%, top 1.37% (VDD) and 1.27% (VSS), fed from the bump array | sign-off R2, T2 |
-| Slice utilization | 53% | 53.0% | floorplan check and layout shares (R2) |
-| Slice aspect | about 1.5 | 1.27 (see above) | layout shares (R2) |
+| Insertion delay from the `clk` pin, SS | at most 595 ps | 406 ps | clock arrival table (F2) |
+| Skew over both levels, SRAM clock pins included | at most 100 ps | 35 ps | clock arrival table (F2) |
+| Hold buffers | under 10% of cell area | slice 3.9%, top 6.1% | layout shares (F2) |
+| SLVT cells | at most 35% | slice 12.4%, top 3.0% | layout shares (F2) |
+| Static IR drop | slice 0.5%, top 1.5% per rail | slice 0.34%, top 1.37% (VDD) and 1.27% (VSS), fed from the bump array | sign-off S3, T4 |
+| Slice utilization | 53% | 53.0% | layout shares (F2) |
+| Slice aspect | about 1.5 | 1.27 (see above) | layout shares (F2) |
 | Channels between slices and to the die edge | at most 10 um | 5.0 to 7.0 um | floorplan check (T1) |
 | Keep-out | 12 x 12 um, 2 um halo, a third up the spine | centred at (130.98, 95.40) um, 95.40 = 286.2 / 3 | floorplan check (T1) |
 | Slice cells | about 26,000 | 31,356 (`TAPS` = 3) | synthesis (S1) |
-| Power, workload at TT | | slice 48.1 mW, top 196.5 mW | sign-off R2, T2 |
+| Power, workload at TT | | slice 48.1 mW, top 196.5 mW | sign-off S3, T4 |
 
 Runs are listed in `runs/README.rst`, with a record of each. Sign-off is the installed `signoff`
 command, configured in `signoff/`; only SIGNOFF PASS counts as signed off.
@@ -64,7 +67,7 @@ command, configured in `signoff/`; only SIGNOFF PASS counts as signed off.
 | `tests/cases/` | generated bench cases (`make cases`) |
 | `tb/` | slice and top testbenches, and the models of the SRAM and the clock gate cell |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and hand-off scripts (`flow/flow.mk`) |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and hand-off scripts (`flow/flow.mk`) |
 | `scripts/` | own checks: floorplan, scan shift, four-state reset, flat timing, clock arrivals, layout shares |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs, their records and the recorded sign-off figures |
@@ -79,6 +82,6 @@ OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME/platforms/
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs its packages, runs `make ci` (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case), about 11 minutes |
-| `make signoff` | rebuilds both levels from the RTL to GDS and views, runs a whole sign-off of each and the own checks, about 30 minutes |
+| `make signoff` | rebuilds both levels from the RTL to GDS and views, runs a whole sign-off of each and the own checks, and records the figures in `runs/signoff.csv`; the sign-off runs take about 20 minutes for the slice and 45 for the top |
 | `make checks` | the own checks on the last build |
 | `make cases` | regenerates the bench cases from the model |
