@@ -1,33 +1,31 @@
 name,figure,value
 ems_slice,bench_pixels_per_cycle,1
 ems_slice,synth_cells,31348
-ems_slice,cell_area_um2,5219.06
-ems_slice,core_area_um2,12982.4
 ems_slice,die_area_um2,14245.8
+ems_slice,core_area_um2,12982.4
+ems_slice,cell_area_um2,5219.06
 ems_slice,wire_length_um,210720
 ems_slice,power_mw,48.1251
-ems_slice,ir_drop_pct,0.344
 ems_slice,period_ns,0.889
 ems_slice,setup_slack_ns,0.021385
 ems_slice,hold_slack_ns,0.011086
 ems_slice,timed_endpoints,24072
 ems_slice,exceptions,2
 ems_slice,excepted_endpoints,0
-ems_top,bench_pixels_per_cycle,4
 ems_top,bench_steady_start_ns,357.8
 ems_top,bench_steady_end_ns,2179.6
-ems_top,gpixel_per_s,4.49944
+ems_top,bench_pixels_per_cycle,4
 ems_top,synth_cells,5265
-ems_top,cell_area_um2,1265.92
-ems_top,core_area_um2,74971.2
 ems_top,die_area_um2,74971.2
+ems_top,core_area_um2,74971.2
+ems_top,cell_area_um2,1265.92
 ems_top,wire_length_um,144251
 ems_top,power_mw,196.543
-ems_top,ir_drop_pct,1.37186
 ems_top,period_ns,0.889
-ems_top,max_delays_ns,0.889
 ems_top,setup_slack_ns,0.052379
 ems_top,hold_slack_ns,0.013471
 ems_top,timed_endpoints,11532
 ems_top,exceptions,8
 ems_top,excepted_endpoints,416
+ems_top,max_delays_ns,0.889
+ems_top,gpixel_per_s,4.49944

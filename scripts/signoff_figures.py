@@ -6,11 +6,6 @@ import csv
 import json
 import sys
 
-FIGURES = ["bench_pixels_per_cycle", "bench_steady_start_ns", "bench_steady_end_ns", "gpixel_per_s",
-           "synth_cells", "cell_area_um2", "core_area_um2", "die_area_um2", "wire_length_um",
-           "power_mw", "ir_drop_pct", "period_ns", "max_delays_ns", "setup_slack_ns", "hold_slack_ns",
-           "timed_endpoints", "exceptions", "excepted_endpoints"]
-
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -26,9 +21,12 @@ def main():
         print(f"signoff-figures: {report['name']} {report['verdict']} in {path}")
         if report["verdict"] != "PASS" or report.get("not_run"):
             sys.exit(f"signoff-figures: {path} is not a passed whole run")
-        for figure in FIGURES:
-            if figure in report["figures"]:
-                rows.append([report["name"], figure, f"{report['figures'][figure]:.6g}"])
+
+        # Take the figures that sign-off's record check holds to this file
+        for check in report["checks"].values():
+            for figure, entry in (check.get("figures") or {}).items():
+                if isinstance(entry, dict) and entry.get("recorded"):
+                    rows.append([report["name"], figure, f"{report['figures'][figure]:.6g}"])
 
     # Write one row per figure
     with open(arguments.out, "w", newline="") as handle:
