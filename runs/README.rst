@@ -150,7 +150,17 @@ with a record has a file of its own in this folder.
      - 0
      - 1,266 um2 of spine cells
      - Timing ECO on the routed levels
+   * - M1
+     - both levels, 6d0b9f9
+     - ``make signoff`` whole: SIGNOFF PASS at both levels, own checks pass
+     - slice +21.4, top +52.4 (sign-off); flat +7.5
+     - 0
+     - slice +11.1, top +13.5 (sign-off); flat +11.4
+     - 0
+     - 0
+     - 5,219 um2 slice, 1,266 um2 spine cells
+     - Timing ECO on the routed levels
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level, runs S3 and
-T4. It is written by ``make signoff-figures`` from the runs' reports, and sign-off's record check
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, run M1,
+which equal those of runs S3 and T4. It is written by ``make signoff-figures`` from the runs' reports, and sign-off's record check
 holds later runs to it within 2%.

@@ -107,3 +107,19 @@ Both then passed. The slice's figures are those of run R2, since its layout did 
 
 The worst hold at FF is now on the register port's address inputs, and the eye outputs have
 39 ps. The added buffers raised the top's power by 0.03 mW and left its IR drop unchanged.
+
+Whole rebuild
+-------------
+
+A whole ``make signoff`` at commit 0b30c19 stopped at the slice's record check, because
+``runs/signoff.csv`` held the IR drop, which sign-off does not record:
+
+.. code-block:: text
+
+   FAIL  record       fail measured: 1 recorded figures were not measured: ir_drop_pct
+
+The figures are now written from the set that the record check names in each run's report. The
+next whole ``make signoff`` (M1, commit 6d0b9f9) rebuilt both levels to the same files, gave SIGNOFF
+PASS at both levels with the figures above, passed the own checks and rewrote ``signoff.csv``
+unchanged. It took 70 minutes, 20 of them the slice's sign-off and 45 the top's, most of that
+in DRC and mutants.

@@ -11,9 +11,9 @@ SystemVerilog to signed-off GDS.
 
 ## Status
 
-The figures below come from the build and the sign-off runs at commit 59a1402 (runs S3, T4 and
-F2). Later commits change only documents, records and scripts whose layouts come out
-byte-identical. The slice's layout is byte-identical to that of commit 1ca9f68 (run R2).
+The figures below come from the whole `make signoff` at commit 6d0b9f9 (run M1), which equal
+those of runs S3, T4 and F2 at commit 59a1402. Later commits change only documents. The
+slice's layout is byte-identical to that of commit 1ca9f68 (run R2).
 runs/README.rst names each run. The RTL is frozen at commit 4879580 (see the plan's RTL freeze).
 
 - **Closed.** Both levels run from RTL to GDS and hand-off views with `make signoff`, through a
@@ -82,6 +82,6 @@ OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME/platforms/
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs its packages, runs `make ci` (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case), about 11 minutes |
-| `make signoff` | rebuilds both levels from the RTL to GDS and views, runs a whole sign-off of each and the own checks, and records the figures in `runs/signoff.csv`; the sign-off runs take about 20 minutes for the slice and 45 for the top |
+| `make signoff` | rebuilds both levels from the RTL to GDS and views, runs a whole sign-off of each and the own checks, and records the figures in `runs/signoff.csv`, about 70 minutes |
 | `make checks` | the own checks on the last build |
 | `make cases` | regenerates the bench cases from the model |
