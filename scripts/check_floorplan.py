@@ -47,6 +47,16 @@ def read_settings(path):
     return settings
 
 
+def read_track_pitch(platform, layer):
+    """Return the vertical track pitch of a layer from the platform's track script."""
+    with open(os.path.join(platform, "openRoad", "make_tracks.tcl")) as handle:
+        for line in handle:
+            match = re.match(rf"make_tracks {layer} .*-y_pitch ([\d.]+)", line)
+            if match:
+                return float(match.group(1))
+    raise CheckError(f"no track pitch for {layer} in the platform")
+
+
 def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -277,17 +287,21 @@ def check_slice(report, design, settings, sizes, limits):
         expected = settings["sram_channel_width"]
         report.check(abs(channel - expected) <= 0.5,
                      f"pin channel {channel:.3f} um between the columns, expected {expected:.1f}")
+    # Columns spread over the height, gaps on the M4 track pitch
+    pitch = settings["sram_track_pitch"]
+    gap = math.floor((height - columns * sram_height) / (columns - 1) / pitch + 1e-9) * pitch
+    step = sram_height + gap
     for (parity, bank), (name, component) in sorted(srams.items()):
-        report.check(abs(component[2] - (die[1] + bank * sram_height)) < 1e-3,
-                     f"SRAM p{parity} b{bank} at y {component[2]:.3f}, abutted in bank order from the bottom")
-    column_top = die[1] + columns * sram_height
-    row_height = sizes[settings["tap_master"]][1]
-    report.check(0 <= die[3] - column_top < row_height,
-                 f"column top {column_top:.3f} um within a row of the core top {die[3]:.3f} um")
+        report.check(abs(component[2] - (die[1] + bank * step)) < 1e-3,
+                     f"SRAM p{parity} b{bank} at y {component[2]:.3f}, bank {bank} of a column spread with "
+                     f"{gap:.3f} um gaps")
+    column_top = die[1] + columns * sram_height + (columns - 1) * gap
+    report.check(0 <= die[3] - column_top < (columns - 1) * pitch + 1e-6,
+                 f"column top {column_top:.3f} um within {columns - 1} track pitches of the core top {die[3]:.3f} um")
 
     # Pin channel holds only the outer column's registers, with their repeaters and ties
     if len(inner) == 1:
-        channel_box = [die[0] + sram_width, die[1], min(inner), column_top]
+        channel_box = [die[0] + sram_width, die[1], min(inner), die[3]]
         allowed = outer_column_cells(design, srams)
         strangers = []
         for name, component in design.components.items():
@@ -446,6 +460,7 @@ def main():
 
         platform = read_settings(arguments.platform_settings)
         settings = {**platform, **read_settings(arguments.slice_settings)}
+        settings["sram_track_pitch"] = read_track_pitch(arguments.platform, "M4")
         with open(arguments.slice_limits, "rb") as handle:
             limits = tomllib.load(handle)
         print(f"Reading {arguments.slice_def}")

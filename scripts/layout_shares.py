@@ -27,7 +27,7 @@ def parse_arguments():
     parser.add_argument("--max-hold-pct", type=float, default=10.0, help="fails at this share or above")
     parser.add_argument("--max-slvt-pct", type=float, default=35.0, help="fails above this share")
     parser.add_argument("--utilization-pct", type=float, nargs=2, default=[52.0, 54.0])
-    parser.add_argument("--aspect", type=float, nargs=2, default=[1.2, 1.7])
+    parser.add_argument("--aspect", type=float, nargs=2, default=[1.45, 1.55])
     return parser.parse_args()
 
 

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Derive the core height from the SRAM column and the width from utilization
+# Derive the outline from the area at the target utilization and aspect
 set site [find_site $site_name]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
@@ -55,21 +55,25 @@ set sram_master [[lindex [dict values $srams] 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set column_height [expr {$srams_per_column * $sram_height}]
-set row_count [expr {int(ceil($column_height / $row_height - 1e-9))}]
-set core_height [expr {$row_count * $row_height}]
 set placed_area [expr {$cell_area * $cell_area_growth + $sram_area}]
 set core_area_needed [expr {$placed_area / ($target_utilization / 100.0)}]
+set row_count [expr {int(round(sqrt($core_area_needed * $target_aspect) / $row_height))}]
+set core_height [expr {$row_count * $row_height}]
 set site_count [expr {int(ceil($core_area_needed / $core_height / $site_width))}]
 set core_width [expr {$site_count * $site_width}]
 set utilization [expr {100.0 * $placed_area / ($core_width * $core_height)}]
+if {$core_height < $column_height} {
+  error "core height $core_height um is below the SRAM column's $column_height um"
+}
 
 puts "Outline derivation"
 puts [format "  standard cells        %9.1f um2 (flops at scan size), growth %.2f" $cell_area $cell_area_growth]
 puts [format "  SRAMs                 %9.1f um2 (%d x %.2f x %.2f um)" $sram_area [dict size $srams] $sram_width $sram_height]
 puts [format "  core area at %.0f%%     %9.1f um2" $target_utilization $core_area_needed]
-puts [format "  core height           %9.2f um (%d rows of %.3f over the %.2f um column)" $core_height $row_count $row_height $column_height]
+puts [format "  core height           %9.3f um (%d rows of %.3f at an aspect of %.2f)" $core_height $row_count $row_height $target_aspect]
 puts [format "  core width            %9.3f um (%d sites of %.3f)" $core_width $site_count $site_width]
-puts [format "  aspect                %9.2f" [expr {$core_height / $core_width}]]
+puts [format "  core area             %9.1f um2" [expr {$core_width * $core_height}]]
+puts [format "  aspect                %9.3f" [expr {$core_height / $core_width}]]
 puts [format "  utilization           %9.1f %%" $utilization]
 
 # Make the die, rows and tracks
@@ -78,19 +82,43 @@ initialize_floorplan -site $site_name \
   -core_area [list 0 0 $core_width $core_height]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Spread the column over the height
+# The gaps between SRAMs are whole M4 track pitches, so that every SRAM pin
+# stays on a track, and the top SRAM ends within three pitches of the core top.
+set pin_pitch [expr {[lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2] / double($dbu)}]
+set gap_pitches [expr {int(floor(($core_height - $column_height) / ($srams_per_column - 1) / $pin_pitch + 1e-9))}]
+set sram_gap [expr {$gap_pitches * $pin_pitch}]
+
+puts [format "  SRAM gap              %9.3f um (%d pitches of %.3f), column top %.3f um" $sram_gap $gap_pitches $pin_pitch \
+  [expr {$column_height + ($srams_per_column - 1) * $sram_gap}]]
+
 # Place the SRAM columns
 # Parity 0 stands in the outer (west) column and parity 1 in the inner one,
-# both mirrored so that their pins face east. The column is abutted from the
-# core's bottom edge, which keeps every SRAM pin on an M4 track; what is left
-# at the top is less than a row.
+# both mirrored so that their pins face east, and both parities of a bank at
+# one height, bank 0 at the bottom.
 set inner_x [expr {ceil(($sram_width + $sram_channel_width) / $site_width) * $site_width}]
+set sram_step [expr {$sram_height + $sram_gap}]
 dict for {key inst} $srams {
   lassign [split $key ,] parity bank
   set x [expr {$parity == 0 ? 0.0 : $inner_x}]
-  set y [expr {$bank * $sram_height}]
+  set y [expr {$bank * $sram_step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $sram_orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "  SRAM p%d b%d at (%.3f, %.3f) %s: %s" $parity $bank $x $y $sram_orientation [$inst getName]]
+}
+
+# Keep the gaps between SRAMs free of cells
+# They carry M2 and M4 routing from the pin channel past the inner column, and
+# the M5 straps from one SRAM to the next. The blockages are soft, because the
+# rows through them keep their taps and end caps.
+for {set bank 0} {$bank < $srams_per_column - 1} {incr bank} {
+  set gap_bottom [expr {round(($bank * $sram_step + $sram_height) * $dbu)}]
+  set gap_top [expr {round(($bank + 1) * $sram_step * $dbu)}]
+  foreach {left right} [list 0.0 [expr {$sram_width + $sram_halo}] \
+      [expr {$inner_x - $sram_halo}] [expr {$inner_x + $sram_width + $sram_halo}]] {
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] $gap_bottom [expr {round($right * $dbu)}] $gap_top]
+    $blockage setSoft
+  }
 }
 
 # Swap flops for their scan twins
@@ -179,7 +207,7 @@ set channel_left [expr {$sram_width + $sram_halo}]
 set channel_right [expr {$inner_x - $sram_halo}]
 set channel [odb::dbRegion_create $block sram_channel]
 odb::dbBox_create $channel [expr {round($channel_left * $dbu)}] 0 \
-  [expr {round($channel_right * $dbu)}] [expr {round($column_height * $dbu)}]
+  [expr {round($channel_right * $dbu)}] [expr {round($core_height * $dbu)}]
 $channel setRegionType EXCLUSIVE
 set member_area 0.0
 foreach cell [dict keys $channel_members] {
@@ -187,7 +215,7 @@ foreach cell [dict keys $channel_members] {
   set master [$cell getMaster]
   set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set channel_area [expr {($channel_right - $channel_left) * $column_height}]
+set channel_area [expr {($channel_right - $channel_left) * $core_height}]
 puts [format "Pin channel: %d cells of the outer column, %.1f um2 in %.1f um2 (%.0f%%), x %.3f to %.3f" \
   [dict size $channel_members] $member_area $channel_area [expr {100.0 * $member_area / $channel_area}] $channel_left $channel_right]
 

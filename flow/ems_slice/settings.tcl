@@ -5,10 +5,9 @@ set top_module ems_slice
 set target_utilization 53.0
 set utilization_tolerance 1.0
 
-# The height is fixed by the SRAM column and the width by utilization, so the aspect follows
-# from the cell area. At the measured area it is 1.27, below the planned 1.5.
-set aspect_min 1.20
-set aspect_max 1.70
+set target_aspect 1.5
+set aspect_min 1.45
+set aspect_max 1.55
 
 # Routed cell area over the netlist's, with flops at scan size (first routed slice)
 set cell_area_growth 1.11
