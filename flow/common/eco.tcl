@@ -45,7 +45,7 @@ proc eco_repair {setup_margin hold_margin hold_cells drc_report} {
   if {[llength $hold_cells] > 0} {
     unset_dont_use $hold_cells
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold_misses $hold_margin
   if {[llength $hold_cells] > 0} {
     set_dont_use $hold_cells
   }
