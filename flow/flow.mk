@@ -176,7 +176,7 @@ TOP_VIEWS := $(TOP_RUN)/views
 SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/ems_slice,.lef _slow.lib _fast.lib)
 TOP_VIEW_ENV = BLOCK_VIEWS=$(abspath $(TOP_VIEWS)/ems_slice)
 
-.PHONY: top_scan top_cts top_route top_eco top_final top_gds top_routed_picture top_synth_netlist
+.PHONY: top_place_paths top_scan top_cts top_route top_eco top_final top_gds top_routed_picture top_synth_netlist
 
 top_floorplan: $(TOP_RUN)/1_floorplan.odb
 top_pdn: $(TOP_RUN)/2_pdn.odb
@@ -214,6 +214,13 @@ $(TOP_RUN)/3_place_global.odb: $(FLOW_DIR)/common/place_global.tcl $(TOP_SETTING
 $(TOP_RUN)/4_place_detailed.odb: $(FLOW_DIR)/common/place_detailed.tcl $(TOP_SETTINGS) \
     $(TOP_RUN)/3_place_global.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),4_place_detailed,LEVEL=ems_top SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
+
+# Report the port and station paths of the placed top
+top_place_paths: $(TOP_RUN)/4_place_paths.rpt
+$(TOP_RUN)/4_place_paths.rpt: $(FLOW_DIR)/ems_top/place_paths.tcl $(TOP_SETTINGS) $(TOP_RUN)/4_place_detailed.odb \
+    $(TOP_SDC_FILES)
+	$(call run_layout,$<,$(TOP_RUN),4_place_paths,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
+	@grep -v "^read \|WARNING" $(TOP_RUN)/4_place_paths.log > $@
 
 $(TOP_RUN)/ems_top_placed.png: $(TOP_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
 	$(call draw_layout,$(TOP_RUN)/4_place_detailed.def,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
