@@ -442,47 +442,64 @@ Floorplan
 Slice
 ~~~~~
 
-The slice's eight SRAMs stand in two abutted columns of four on the outer (west) edge, with their
-pins facing the spine. Parity 0 is in the outer column and parity 1 in the inner one, and both
-parities of a bank sit at the same height, bank 0 at the bottom. An 8 um channel between the
-columns takes the outer column's pins and its address and data registers. The filter sits beside
-the inner column, then the address and footprint units, and the angle unit runs along the spine
-edge where the rays enter. Ray and pixel ports take the upper half of the east edge, fill the
-lower half, and the clock port the middle.
+The slice is 1.5 times as tall as wide at 53% utilization, counting cells, taps and SRAMs over the
+core of the routed slice. The floorplan script derives the outline from the synthesized netlist's
+cell area, with each flop at the size of its scan twin, times the growth from netlist to routed
+layout that the first routed slice showed (1.11, for hold buffers, the clock tree and repair)::
 
-The core height comes from the SRAM column, 4 x 33.6 um = 134.4 um, rounded up to 498 rows of
-0.27 um (134.46 um). The width comes from 53% utilization counting cells and SRAMs::
+   area   = (4,775 um^2 x 1.11 + 8 x 280.9 um^2) / 0.53 = 14,241 um^2
+   height = sqrt(1.5 x area) = 146.16 um, rounded to 541 rows of 0.27 um = 146.070 um
+   width  = area / height = 97.49 um, rounded up to 1,806 sites of 0.054 um = 97.524 um
 
-   width = (cell area + 8 x 280.9 um^2) / (0.53 x 134.46 um)
+The slice is therefore 97.524 x 146.070 um (14,245 um^2, aspect 1.498), and the routed slice
+fills 52.9% of it.
 
-At the first estimate of 26,000 cells of 0.15 um^2 this was 86.3 um, an aspect of 1.56. The
-floorplan script computes the width from the synthesized netlist's cell area, with each flop at
-the size of its scan twin, times the growth from netlist to routed layout that the first routed
-slice showed (1.11, for hold buffers, the clock tree and repair)::
+The eight SRAMs stand in two columns of four on the outer (west) edge, with their pins facing the
+spine. Parity 0 is in the outer column and parity 1 in the inner one, and both parities of a bank
+sit at the same height, bank 0 at the bottom. The core is 11.7 um taller than four abutted SRAMs
+(134.4 um), so each column is spread over the whole height with three equal gaps of 3.888 um (81
+M4 tracks), which keeps every SRAM pin on an M4 track. The SRAMs block M1 to M4 over their whole
+outline, so the gaps are where the outer column's signals cross the inner column on M2 and M4,
+while M6 crosses over the SRAMs. The gaps carry the M5 straps from one SRAM to the next as well.
+Soft placement blockages keep logic out of the gaps, and the rows through them keep their taps.
 
-   width = (4,775 um^2 x 1.11 + 2,247 um^2) / (0.53 x 134.46 um) = 105.95 um
-
-The slice is therefore 105.948 x 134.460 um, and the routed slice fills 53.0% of it. Its aspect
-is 1.27, below the 1.5 of the requirements, because the slice has 21% more cells than estimated
-while its height is fixed by the SRAM column.
+An 8 um channel between the columns takes the outer column's pins, and an exclusive region over
+it holds only the registers that drive or capture those pins, with their repeaters. The rest of
+the logic is placed by the timing-driven placer without fences. On the routed slice the line
+buffer's logic centres 35 um from the west edge, the filter 51 um, and the angle unit 72 um, in
+the upper half where the rays enter. All ports are
+on M4 on the east edge, the longer edge, which faces the spine: ray, pixel and configuration ports
+in the upper half (141 ports, 0.48 um apart), the clock port in the middle between reset and scan
+enable, and fill in the lower half (271 ports, 0.24 um apart).
 
 Top
 ~~~
 
 Slices 0 and 2 are placed R0 and slices 1 and 3 MY, so that every slice faces the 40 um spine.
-The channel between the north and south pairs and the gaps to the die edge are at most 10 um.
-The die is 2 x 105.948 + 40.014 + 2 x 5.022 = 261.954 um wide and 2 x 134.460 + 7.044 + 5.040 +
-5.196 = 286.200 um high, 74,971 um^2. The gaps leave room for the edge pins and the supply
-straps, and the pair channel for the clock root.
+The channel between the north and south pairs and the gaps to the die edge are at most 10 um. The
+floorplan script derives the die from the slice outline, with every slice on whole M4 tracks:
+
+   width  = 5.022 + 97.524 + 40.014 + 97.524 + 5.022 = 245.106 um
+   height = 5.040 + 146.070 + 7.002 + 146.070 + 5.238 = 309.420 um
+
+The die is 75,841 um^2. The gaps leave room for the edge pins and the supply straps, and the pair
+channel for the clock root.
 
 The north edge carries 449 pins: the clocks and resets (4), four ray streams (232), both eye
 streams (130) and the register port (83). M5 at two-track spacing (0.096 um) holds 416 pins in
 the 40 um spine, so the north pins alternate between M5 and M7. The south edge carries the fill
-stream (274) and scan (39) on M5.
+stream (274) and scan (39).
 
 The 12 x 12 um keep-out for the thermal sensor and process monitor, with its 2 um halo, is
-centred on the spine a third of the die height from the south edge. It is a placement blockage
-and a routing blockage on M1 to M7, and the spine's buses pass it on both sides.
+centred on the spine a third of the die height from the south edge, at (122.553, 103.140) um. It
+is a placement blockage and a routing blockage on M1 to M7, and the spine's buses pass it on both
+sides.
+
+Rays for the south pair and fill for the north pair cross about 150 um of spine, 25 um more than
+on a slice of aspect 1.27. At placement the worst ray port path has 289 ps of slack, the worst
+fill port path 242 ps, the worst station to slice path 285 ps and the worst eye output 368 ps (the
+top's placed path report), so one station per stream still serves and the latency stays at 45
+cycles.
 
 Slices route on M1 to M6 and the top up to M7, which alone crosses the slices. M8 and M9 carry
 power.
