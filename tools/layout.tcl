@@ -36,3 +36,9 @@ proc count_routing_faults {drc_report} {
   detailed_route -check_only -output_drc $drc_report
   return [list $wiring_faults [drt::detailed_route_num_drvs]]
 }
+
+# Time each input of a gate on its own, as the sign-off timer does
+# The router's timer counts inputs that carry one signal as switching together unless told not to.
+proc time_inputs_one_by_one {} {
+  set_joint_inputs 0
+}
