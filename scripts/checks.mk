@@ -51,7 +51,7 @@ FLAT_INPUTS = --tool '$(PNR)' --platform $(PLATFORM_DIR) --flow-dir flow \
   --top-netlist $(FINAL_TOP_NETLIST) --slice-netlist $(FINAL_SLICE_NETLIST) \
   --top-spef $(FINAL_TOP_SPEF) --slice-spef $(FINAL_SLICE_SPEF)
 check-flat-timing:
-	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/flat_timing
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --layout-steps $(LAYOUT_STEPS) --work $(CHECKS_DIR)/flat_timing
 
 # Clock arrival table of both levels at the slow corner
 ARRIVAL_TABLE ?= $(CHECKS_DIR)/clock_arrivals/clock_arrivals.rst

@@ -15,6 +15,7 @@ def parse_arguments():
     add_flat_arguments(parser)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--layout-steps", required=True, help="the router's procedures, as for the layout")
     parser.add_argument("--work", default="build/checks/flat_timing")
     parser.add_argument("--timeout", type=int, default=1800)
     return parser.parse_args()
@@ -46,6 +47,7 @@ def body(check):
             check.step(f"{mode} mode at the {corner} corner")
             result = os.path.join(arguments.work, f"{name}.txt")
             environment = flat_environment(arguments, mode, corner, result)
+            environment["LAYOUT_STEPS"] = os.path.abspath(need_file(arguments.layout_steps, "router procedures"))
             run(check, flat_command(arguments, "flat_timing.tcl"),
                 os.path.join(arguments.work, f"{name}.log"), arguments.timeout, environment=environment)
             figures = read_figures(result)

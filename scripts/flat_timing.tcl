@@ -1,6 +1,15 @@
 # Flat timing of one mode at one corner
 
 source [file join [file dirname [info script]] flat_load.tcl]
+
+# Time gate inputs one by one, as sign-off does
+# The router's timer otherwise counts inputs that carry one signal as switching together, which
+# makes slice paths slower than their sign-off finds them.
+if {[info procs time_inputs_one_by_one] eq ""} {
+  error "no router steps: LAYOUT_STEPS must name the file that defines time_inputs_one_by_one"
+}
+time_inputs_one_by_one
+
 set result [open $::env(RESULT) w]
 puts $result "unannotated [llength $unannotated]"
 
