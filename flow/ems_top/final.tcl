@@ -30,6 +30,9 @@ foreach {corner name} {slow ss fast ff} {
 }
 file copy -force $final/ems_top_ss.spef $final/ems_top.spef
 
+# Copy the same parasitics under the typical corner's name for flat timing at TT
+file copy -force $final/ems_top_ss.spef $final/ems_top_tt.spef
+
 # Report timing, clock arrivals and cell shares on the extracted wires
 report_corner_timing {slow fast} $results/8_final.timing.rpt
 report_worst_slacks
