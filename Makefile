@@ -71,12 +71,14 @@ endif
 -include scripts/checks.mk
 
 # Rebuild both levels from the RTL to GDS and sign them off, with the own checks
+# RUN names the run in the clock arrival table that is copied to runs/.
 .PHONY: signoff top_layout signoff-figures
 top_layout: top_synth_netlist top_final top_gds top_routed_picture
 signoff: synth-slice slice_layout synth-top top_layout
 	signoff run signoff/ems_slice.toml -j 4
 	signoff run signoff/ems_top.toml -j 4
 	$(MAKE) checks
+	$(MAKE) record-clock-arrivals
 	$(MAKE) signoff-figures
 
 # Record the figures of both levels' last whole sign-off runs in runs/

@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 .PHONY: checks check-four-state check-scan-slice check-scan-top check-flat-timing check-clock-arrivals
-.PHONY: check-layout-shares
+.PHONY: check-layout-shares record-clock-arrivals
 
 CHECKS_DIR := build/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -53,11 +53,28 @@ FLAT_INPUTS = --tool '$(PNR)' --platform $(PLATFORM_DIR) --flow-dir flow \
 check-flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/flat_timing
 
-# Clock arrival table of both levels at the slow corner
+# Clock arrival table of both levels at every corner, judged at the slow one
+# RUN names the run in the table's header.
+RUN ?=
 ARRIVAL_TABLE ?= $(CHECKS_DIR)/clock_arrivals/clock_arrivals.rst
 check-clock-arrivals:
 	@mkdir -p $(dir $(ARRIVAL_TABLE))
-	$(PYTHON) scripts/clock_arrivals.py $(FLAT_INPUTS) --work $(CHECKS_DIR)/clock_arrivals --table $(ARRIVAL_TABLE)
+	$(PYTHON) scripts/clock_arrivals.py $(FLAT_INPUTS) --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF) \
+	  --slice-lef $(FINAL_SLICE_LEF) --run '$(RUN)' --work $(CHECKS_DIR)/clock_arrivals --table $(ARRIVAL_TABLE)
+
+# Copy the arrival table into runs/, saying whether its figures changed
+ARRIVAL_RECORD := runs/clock_arrivals.rst
+ARRIVAL_HEADER := ^\.\. Generated\|^Generated
+record-clock-arrivals:
+	@test -f $(ARRIVAL_TABLE) || { echo "record: no arrival table at $(ARRIVAL_TABLE)"; exit 1; }
+	@touch $(ARRIVAL_RECORD)
+	@grep -v '$(ARRIVAL_HEADER)' $(ARRIVAL_RECORD) > $(ARRIVAL_TABLE).last || true
+	@grep -v '$(ARRIVAL_HEADER)' $(ARRIVAL_TABLE) > $(ARRIVAL_TABLE).new || true
+	@if cmp -s $(ARRIVAL_TABLE).last $(ARRIVAL_TABLE).new; then \
+	  echo "record: arrival figures unchanged since the last record"; \
+	else diff $(ARRIVAL_TABLE).last $(ARRIVAL_TABLE).new | grep '^[<>]' | head -40; \
+	  echo "record: arrival figures changed, see above"; fi
+	cp $(ARRIVAL_TABLE) $(ARRIVAL_RECORD)
 
 # Hold buffer and SLVT shares of both routed levels, and the slice's utilization and aspect
 check-layout-shares:

@@ -5,21 +5,36 @@ import argparse
 import os
 import re
 import statistics
+import subprocess
 
 from checklib import CheckError, add_flat_arguments, flat_command, flat_environment, main, run
+from layout_shares import cell_mix, read_def, read_sizes
 
-SLICES = 4
-SRAMS_PER_SLICE = 8
+CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+KINDS = ("source", "port", "sram", "register", "portreg")
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     add_flat_arguments(parser)
-    parser.add_argument("--corner", default="slow")
+    parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
+    parser.add_argument("--budget-corner", default="slow")
     parser.add_argument("--mode", default="func")
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock", default="clk", help="clock of the slices and SRAMs")
+    parser.add_argument("--port-clocks", nargs="+", default=["clk", "cfg_clk"])
+    parser.add_argument("--shift-ports", default="scan_*", help="ports left out of the port registers")
+    parser.add_argument("--slices", type=int, default=4)
+    parser.add_argument("--sram-master", default="fakeregfile_128x64")
+    parser.add_argument("--sram-clock-pins", nargs="+", default=["rclk", "wclk"])
+    parser.add_argument("--srams-per-slice", type=int, default=8)
     parser.add_argument("--max-insertion", type=float, default=595.0, help="ps")
     parser.add_argument("--max-skew", type=float, default=100.0, help="ps")
+    parser.add_argument("--max-hold-pct", type=float, default=10.0, help="fails at this share or above")
+    parser.add_argument("--hold-name", default=r"hold\d+")
+    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--run", default="", help="name of the run in the run table")
     parser.add_argument("--table", help="also write the table to this file")
     parser.add_argument("--work", default="build/checks/clock_arrivals")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -27,105 +42,256 @@ def parse_arguments():
 
 
 def read_arrivals(path):
-    """{kind: {group: [(pin, late)]}} with the late rise arrival in ps."""
+    """{clock: {kind: {group: [(pin, early, late)]}}} in ps, and {clock: {direction: ports}}."""
     arrivals = {}
+    ports = {}
     with open(path) as handle:
         for line in handle:
-            match = re.fullmatch(r"(source|port|sram|register) (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)\s*", line)
+            match = re.fullmatch(r"(\S+) (\w+) (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)\s*", line)
+            if match and match.group(2) in KINDS:
+                clock, kind, group, pin, early, late = match.groups()
+                arrivals.setdefault(clock, {}).setdefault(kind, {}).setdefault(group, []).append(
+                    (pin, float(early), float(late)))
+                continue
+            match = re.fullmatch(r"(\S+) ports (input|output) (\d+)\s*", line)
             if not match:
                 raise CheckError(f"{path}: unparsed line {line.strip()!r}")
-            kind, group, pin, _, late = match.groups()
-            arrivals.setdefault(kind, {}).setdefault(group, []).append((pin, float(late)))
-    return arrivals
+            ports.setdefault(match.group(1), {})[match.group(2)] = int(match.group(3))
+    return arrivals, ports
 
 
 def list_table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
+        lines.extend(f"     - {cell}" if cell != "" else "     -" for cell in row[1:])
     return "\n".join(lines) + "\n"
+
+
+def commit_of_checkout():
+    """Short commit of the checkout, marked when tracked files differ from it."""
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                                 text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise CheckError(f"no commit of the checkout: {error}")
+    return f"{commit} with uncommitted changes" if changed else commit
+
+
+class Corner:
+    """Arrivals of one corner's session, each referred to its clock pin."""
+
+    def __init__(self, name, arrivals, ports, clock):
+        self.name = name
+        self.arrivals = arrivals
+        self.ports = ports
+        self.clock = clock
+
+    def source(self, clock):
+        pins = self.arrivals.get(clock, {}).get("source", {}).get("top", [])
+        if len(pins) != 1:
+            raise CheckError(f"{self.name}: no arrival at the {clock} pin")
+        return pins[0]
+
+    def delays(self, clock, kind, group=None, edge="late"):
+        """Arrivals from the clock pin: late, or nominal (the mean of early and late, whose derates are even)."""
+        _, source_early, source_late = self.source(clock)
+        groups = self.arrivals.get(clock, {}).get(kind, {})
+        values = []
+        for name in ([group] if group else sorted(groups)):
+            for _, early, late in groups.get(name, []):
+                if edge == "late":
+                    values.append(late - source_late)
+                else:
+                    values.append((early + late) / 2 - (source_early + source_late) / 2)
+        return values
+
+    def sinks(self):
+        return self.delays(self.clock, "register") + self.delays(self.clock, "sram")
+
+
+def check_complete(corner, arguments):
+    """Fail on a missing slice, clock port, SRAM clock pin or register group."""
+    tree = corner.arrivals.get(arguments.clock, {})
+    slices = sorted(tree.get("port", {}))
+    if len(slices) != arguments.slices:
+        raise CheckError(f"{corner.name}: clock ports of {len(slices)} slices, expected {arguments.slices}")
+    expected_pins = set(arguments.sram_clock_pins)
+    for slice_name in slices:
+        pins = {}
+        for pin, _, _ in tree.get("sram", {}).get(slice_name, []):
+            instance, _, pin_name = pin.rpartition("/")
+            pins.setdefault(instance, set()).add(pin_name)
+        if len(pins) != arguments.srams_per_slice:
+            raise CheckError(f"{corner.name}: {slice_name} has {len(pins)} SRAMs with clock pins, "
+                             f"expected {arguments.srams_per_slice}")
+        for instance, names in pins.items():
+            if names != expected_pins:
+                raise CheckError(f"{corner.name}: {instance} clock pins {sorted(names)}, "
+                                 f"expected {sorted(expected_pins)}")
+        if not tree.get("register", {}).get(slice_name):
+            raise CheckError(f"{corner.name}: no registers in {slice_name}")
+    if not tree.get("register", {}).get("top"):
+        raise CheckError(f"{corner.name}: no registers of the top")
+    for clock in arguments.port_clocks:
+        if not corner.delays(clock, "portreg"):
+            raise CheckError(f"{corner.name}: no port registers on {clock}")
+    return slices
+
+
+def fmt(value):
+    return f"{value:.0f}"
 
 
 def body(check):
     arguments = parse_arguments()
     os.makedirs(arguments.work, exist_ok=True)
+    if arguments.budget_corner not in arguments.corners:
+        raise CheckError(f"budget corner {arguments.budget_corner} is not among {arguments.corners}")
+    commit = commit_of_checkout()
 
-    # Report the arrival at every sink
-    result = os.path.join(arguments.work, "arrivals.txt")
-    environment = flat_environment(arguments, arguments.mode, arguments.corner, result)
-    environment["CLOCK"] = arguments.clock
-    log = run(check, flat_command(arguments, "clock_arrivals.tcl"), os.path.join(arguments.work, "arrivals.log"),
-              arguments.timeout, environment=environment)
-    arrivals = read_arrivals(result)
-    annotation = re.search(r"^flat: \d+ drivers without parasitics and \d+ with only part of them, "
-                           r"(\d+) of all these with loads", log, re.M)
-    if not annotation:
-        raise CheckError("no count of drivers without parasitics in the log")
+    # Time each corner in a session of its own, with only that corner's libraries
+    corners = {}
+    for corner_name in arguments.corners:
+        check.step(f"{arguments.mode} mode at the {corner_name} corner")
+        result = os.path.join(arguments.work, f"arrivals_{corner_name}.txt")
+        environment = flat_environment(arguments, arguments.mode, corner_name, result)
+        environment.update({
+            "CLOCK": arguments.clock,
+            "PORT_CLOCKS": " ".join(arguments.port_clocks),
+            "SHIFT_PORTS": arguments.shift_ports,
+            "SRAM_MASTER": arguments.sram_master,
+            "SRAM_CLOCK_PINS": " ".join(arguments.sram_clock_pins),
+        })
+        log = run(check, flat_command(arguments, "clock_arrivals.tcl"),
+                  os.path.join(arguments.work, f"arrivals_{corner_name}.log"), arguments.timeout,
+                  environment=environment)
+        annotation = re.search(r"^flat: \d+ drivers without parasitics and \d+ with only part of them, "
+                               r"(\d+) of all these with loads", log, re.M)
+        if not annotation:
+            raise CheckError(f"{corner_name}: no count of drivers without parasitics in the log")
+        check.verdict(annotation.group(1) == "0",
+                      f"{corner_name}: {annotation.group(1)} loaded drivers without full parasitics")
+        arrivals, ports = read_arrivals(result)
+        corner = Corner(corner_name, arrivals, ports, arguments.clock)
+        slices = check_complete(corner, arguments)
+        corners[corner_name] = corner
+        sram_pins = len(corner.delays(arguments.clock, "sram"))
+        check.step(f"{corner_name}: {len(slices)} slice clock ports, {sram_pins} SRAM clock pins, "
+                   f"{len(corner.sinks())} sinks on {arguments.clock}")
 
-    # Check that every sink was found
-    if len(arrivals.get("source", {}).get("top", [])) != 1:
-        raise CheckError("no arrival at the clock pin")
-    source = arrivals["source"]["top"][0][1]
-    slices = sorted(arrivals.get("port", {}))
-    if len(slices) != SLICES:
-        raise CheckError(f"clock ports of {len(slices)} slices, expected {SLICES}")
-    for slice_name in slices:
-        srams = len(arrivals.get("sram", {}).get(slice_name, []))
-        registers = len(arrivals.get("register", {}).get(slice_name, []))
-        if srams != 2 * SRAMS_PER_SLICE or registers == 0:
-            raise CheckError(f"{slice_name}: {srams} SRAM clock pins and {registers} registers")
-    if not arrivals.get("register", {}).get("top"):
-        raise CheckError("no registers of the top")
-    check.step(f"{sum(len(pins) for groups in arrivals.values() for pins in groups.values())} arrivals read")
-
-    # Refer every arrival to the clock pin
-    def delays(kind, group):
-        return [late - source for _, late in arrivals.get(kind, {}).get(group, [])]
-
-    # Tabulate slices
-    slice_rows = []
-    for slice_name in slices:
-        registers = delays("register", slice_name)
-        srams = delays("sram", slice_name)
-        slice_rows.append([f"``{slice_name}``", f"{min(delays('port', slice_name)):.0f}",
-                           f"{min(registers):.0f}", f"{max(registers):.0f}",
-                           f"{statistics.mean(registers):.0f}", f"{min(srams):.0f}", f"{max(srams):.0f}"])
-    top_registers = delays("register", "top")
-    slice_rows.append(["top", "", f"{min(top_registers):.0f}", f"{max(top_registers):.0f}",
-                       f"{statistics.mean(top_registers):.0f}", "", ""])
-
-    # Tabulate SRAM pins
-    sram_rows = []
-    for slice_name in slices:
-        pins = {}
-        for pin, late in arrivals["sram"][slice_name]:
-            instance, _, pin_name = pin.rpartition("/")
-            pins.setdefault(instance, {})[pin_name] = late - source
-        for instance in sorted(pins):
-            if set(pins[instance]) != {"rclk", "wclk"}:
-                raise CheckError(f"{instance}: clock pins {sorted(pins[instance])}")
-            sram_rows.append([f"``{instance}``", f"{pins[instance]['rclk']:.0f}",
-                              f"{pins[instance]['wclk']:.0f}"])
-
-    # Judge insertion delay and skew over all sinks
-    sinks = []
-    for kind in ("register", "sram"):
-        for group in arrivals.get(kind, {}):
-            sinks += delays(kind, group)
+    # Judge the tree at the budget corner
+    budget = corners[arguments.budget_corner]
+    budget_label = CORNER_NAMES.get(budget.name, budget.name)
+    sinks = budget.sinks()
     insertion = max(sinks)
     skew = max(sinks) - min(sinks)
-    summary_rows = [
-        ["Insertion delay, clock pin to the latest sink", f"{insertion:.0f}", f"{arguments.max_insertion:.0f}"],
-        ["Skew over all sinks of both levels", f"{skew:.0f}", f"{arguments.max_skew:.0f}"],
-    ]
 
-    table = "\n".join([
-        list_table("Clock arrival at the slices (ps)",
-                   ["Slice", "Clock port", "Registers, min", "max", "mean", "SRAM pins, min", "max"],
+    # Measure the hold buffer share of each level
+    sizes, _ = read_sizes(arguments.platform, arguments.slice_lef)
+    hold_shares = []
+    for level, path in (("ems_slice", arguments.slice_def), ("ems_top", arguments.top_def)):
+        check.step(f"read {path}")
+        _, _, components, _ = read_def(path)
+        mix = cell_mix(level, components, sizes, arguments.hold_name)
+        hold_shares.append((level, 100.0 * mix["hold_area"] / mix["area"], mix))
+
+    # Tabulate the targets
+    def result(passed):
+        return "pass" if passed else "FAIL"
+
+    target_rows = [
+        [f"Insertion delay, ``{arguments.clock}`` pin to the latest sink, {budget_label}", fmt(insertion),
+         f"at most {fmt(arguments.max_insertion)}", result(insertion <= arguments.max_insertion)],
+        [f"Skew over all sinks of both levels, SRAM clock pins included, {budget_label}", fmt(skew),
+         f"at most {fmt(arguments.max_skew)}", result(skew <= arguments.max_skew)],
+    ]
+    for level, share, mix in hold_shares:
+        target_rows.append([f"Hold buffers in ``{level}``, share of cell area (%)",
+                            f"{share:.1f} ({mix['hold_cells']} cells, {mix['hold_area']:.1f} um2)",
+                            f"under {arguments.max_hold_pct:.0f}", result(share < arguments.max_hold_pct)])
+
+    # Tabulate the latency at the port registers
+    latency_rows = []
+    for clock in arguments.port_clocks:
+        for corner_name in arguments.corners:
+            corner = corners[corner_name]
+            values = corner.delays(clock, "portreg", edge="nominal")
+            port_count = sum(corner.ports.get(clock, {}).values())
+            latency_rows.append([f"``{clock}``", CORNER_NAMES.get(corner_name, corner_name),
+                                 f"{len(values)} ({port_count} ports)", fmt(statistics.mean(values)),
+                                 fmt(min(values)), fmt(max(values))])
+
+    # Tabulate the tree at each corner
+    corner_rows = []
+    for corner_name in arguments.corners:
+        corner = corners[corner_name]
+        corner_sinks = corner.sinks()
+        corner_rows.append([CORNER_NAMES.get(corner_name, corner_name), str(len(corner_sinks)),
+                            fmt(min(corner_sinks)), fmt(max(corner_sinks)),
+                            fmt(max(corner_sinks) - min(corner_sinks))])
+
+    # Tabulate slices and SRAM pins at the budget corner
+    slice_rows = []
+    for slice_name in sorted(budget.arrivals[arguments.clock]["port"]):
+        registers = budget.delays(arguments.clock, "register", slice_name)
+        srams = budget.delays(arguments.clock, "sram", slice_name)
+        slice_rows.append([f"``{slice_name}``", fmt(min(budget.delays(arguments.clock, "port", slice_name))),
+                           fmt(min(registers)), fmt(max(registers)), fmt(statistics.mean(registers)),
+                           str(len(srams)), fmt(min(srams)), fmt(max(srams))])
+    top_registers = budget.delays(arguments.clock, "register", "top")
+    slice_rows.append(["top", "", fmt(min(top_registers)), fmt(max(top_registers)),
+                       fmt(statistics.mean(top_registers)), "", "", ""])
+
+    sram_rows = []
+    _, _, source_late = budget.source(arguments.clock)
+    for slice_name in sorted(budget.arrivals[arguments.clock]["sram"]):
+        pins = {}
+        for pin, _, late in budget.arrivals[arguments.clock]["sram"][slice_name]:
+            instance, _, pin_name = pin.rpartition("/")
+            pins.setdefault(instance, {})[pin_name] = late - source_late
+        for instance in sorted(pins):
+            sram_rows.append([f"``{instance}``"] + [fmt(pins[instance][name]) for name in arguments.sram_clock_pins])
+
+    # Write the table
+    run_name = arguments.run or "not named"
+    corner_list = ", ".join(CORNER_NAMES.get(name, name) for name in arguments.corners)
+    header = [
+        f".. Generated by scripts/clock_arrivals.py (make check-clock-arrivals), run {run_name}, "
+        f"commit {commit}. Do not edit.",
+        "",
+        "Clock arrival table",
+        "===================",
+        "",
+        f"Generated by ``scripts/clock_arrivals.py`` at commit {commit}, from the final routed netlists and "
+        f"extracted parasitics of both levels in run {run_name} (``{arguments.top_netlist}``, "
+        f"``{arguments.slice_netlist}``), timed flat in {arguments.mode} mode. Each corner ({corner_list}) "
+        "is timed in a session of its own with only that corner's libraries. Times are in ps from the "
+        f"clock pin, with the late arrival under 5% OCV unless a table says otherwise. The hold buffer "
+        f"shares come from the routed DEFs of both levels.",
+        "",
+    ]
+    table = "\n".join(header) + "\n" + "\n".join([
+        list_table(f"Clock tree against its targets", ["Figure", "Measured", "Limit", "Result"], target_rows),
+        ".. port-latency-start",
+        "",
+        list_table("Clock latency at the port registers (ps, nominal)",
+                   ["Clock", "Corner", "Port registers", "Mean", "Min", "Max"], latency_rows),
+        ".. port-latency-end",
+        "",
+        "The port registers are the registers that start or end a path from or to a port with a port "
+        f"budget on that clock, scan ports left out. Their arrival is nominal, the mean of the early and "
+        "late arrival, which carry the 5% derate either way.",
+        "",
+        list_table(f"Clock ``{arguments.clock}`` at every corner (ps)",
+                   ["Corner", "Sinks", "Earliest sink", "Latest sink", "Skew"], corner_rows),
+        list_table(f"Clock arrival at the slices, {budget_label} (ps)",
+                   ["Slice", "Clock port", "Registers, min", "max", "mean", "SRAM clock pins", "min", "max"],
                    slice_rows),
-        list_table("Clock arrival at the SRAM clock pins (ps)", ["SRAM", "rclk", "wclk"], sram_rows),
-        list_table("Clock tree against its targets (ps)", ["Figure", "Measured", "Limit"], summary_rows),
+        list_table(f"Clock arrival at the SRAM clock pins, {budget_label} (ps)",
+                   ["SRAM"] + list(arguments.sram_clock_pins), sram_rows),
     ])
     print(table)
     if arguments.table:
@@ -133,12 +299,9 @@ def body(check):
             handle.write(table)
         check.step(f"table written to {arguments.table}")
 
-    print(f"Late rise arrivals of {arguments.clock} at the {arguments.corner} corner in {arguments.mode} mode, "
-          f"from the clock pin; {len(sinks)} sinks (registers and SRAM clock pins).")
-    check.verdict(annotation.group(1) == "0", f"{annotation.group(1)} loaded drivers without full parasitics")
-    check.verdict(insertion <= arguments.max_insertion,
-                  f"insertion delay {insertion:.0f} ps, at most {arguments.max_insertion:.0f} ps")
-    check.verdict(skew <= arguments.max_skew, f"skew {skew:.0f} ps, at most {arguments.max_skew:.0f} ps")
+    # Judge
+    for row in target_rows:
+        check.verdict(row[3] == "pass", f"{row[0]}: {row[1]}, {row[2]}")
 
 
 if __name__ == "__main__":

@@ -1,20 +1,23 @@
 # Clock arrivals at every sink of both levels
 
 source [file join [file dirname [info script]] flat_load.tcl]
-set clock [get_clocks $::env(CLOCK)]
-set sram_master fakeregfile_128x64
+set tree_clock $::env(CLOCK)
+set port_clocks $::env(PORT_CLOCKS)
+set shift_ports $::env(SHIFT_PORTS)
+set sram_master $::env(SRAM_MASTER)
+set sram_clock_pins $::env(SRAM_CLOCK_PINS)
 set result [open $::env(RESULT) w]
 
-# Write the early and late rise arrival at one pin
-proc write_arrival {result kind group pin} {
+# Write the early and late rise arrival of one clock at one pin
+proc write_arrival {result clock kind group pin} {
   set name [get_full_name $pin]
   with_output_to_variable text [list report_arrival -digits 3 $pin]
-  set head "($::env(CLOCK) ^) r "
+  set head "($clock ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no rise arrival of $::env(CLOCK) at $name: $text"
+    error "no rise arrival of $clock at $name: $text"
   }
-  puts $result "$kind $group $name $early $late"
+  puts $result "$clock $kind $group $name $early $late"
 }
 
 # Find the level that an instance belongs to
@@ -27,16 +30,30 @@ proc level_of {name} {
   return top
 }
 
-# Clock pin
-write_arrival $result source top [get_ports $::env(CLOCK)]
+# Collect the register clock pins of one clock by instance, macros left out
+proc register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ne $::sram_master} {
+      dict set pins [get_full_name $cell] $pin
+    }
+  }
+  return $pins
+}
+
+# Clock pins
+foreach clock [lsort -unique [concat $tree_clock $port_clocks]] {
+  write_arrival $result $clock source top [get_ports $clock]
+}
 
 # Slice clock ports, at the cells that each port drives inside its slice
 foreach slice $slices {
-  set net [get_nets $slice/$::env(CLOCK)]
+  set net [get_nets $slice/$tree_clock]
   set loads 0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     if {[string match $slice/* [get_full_name $pin]] && ![sta::Pin_is_hierarchical $pin]} {
-      write_arrival $result port $slice $pin
+      write_arrival $result $tree_clock port $slice $pin
       incr loads
     }
   }
@@ -50,20 +67,56 @@ puts "arrivals: slice clock ports"
 set srams [get_cells -hierarchical -filter "ref_name == $sram_master" *]
 foreach sram $srams {
   set name [get_full_name $sram]
-  foreach pin_name {rclk wclk} {
-    write_arrival $result sram [level_of $name] [get_pins $name/$pin_name]
+  foreach pin_name $sram_clock_pins {
+    write_arrival $result $tree_clock sram [level_of $name] [get_pins $name/$pin_name]
   }
 }
 puts "arrivals: [llength $srams] SRAMs"
 
-# Register clock pins, macros left out
-set registers 0
-foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
-    continue
+# Register clock pins of every clock
+foreach clock [lsort -unique [concat $tree_clock $port_clocks]] {
+  set registers($clock) [register_pins $clock]
+  dict for {name pin} $registers($clock) {
+    write_arrival $result $clock register [level_of $name] $pin
   }
-  write_arrival $result register [level_of [get_full_name $pin]] $pin
-  incr registers
+  puts "arrivals: [dict size $registers($clock)] registers on $clock"
 }
-puts "arrivals: $registers registers"
+
+# Port registers, which start or end the paths of the ports budgeted on each clock
+# Scan ports carry data only in shift, so they are left out of the functional latency.
+foreach clock $port_clocks {
+  if {![dict exists $budget_ports $clock]} {
+    error "no port budgeted on $clock"
+  }
+  set names {}
+  foreach name [dict keys [dict get $budget_ports $clock]] {
+    if {![string match $shift_ports $name]} {
+      lappend names $name
+    }
+  }
+  set port_registers {}
+  foreach {direction side} {input -from output -to} {
+    set ports [get_ports -quiet -filter "direction == $direction" $names]
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set paths [find_timing_paths $side $ports -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint]
+    foreach path $paths {
+      set pin [expr {$direction eq "input" ? [$path endpoint] : [$path startpoint]}]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set cell [get_full_name [$pin instance]]
+      if {[dict exists $registers($clock) $cell]} {
+        dict set port_registers $cell 1
+      }
+    }
+    puts $result "$clock ports $direction [llength $ports]"
+  }
+  foreach cell [dict keys $port_registers] {
+    write_arrival $result $clock portreg [level_of $cell] [dict get $registers($clock) $cell]
+  }
+  puts "arrivals: [dict size $port_registers] port registers of [llength $names] ports on $clock"
+}
 close $result

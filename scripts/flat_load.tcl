@@ -93,6 +93,7 @@ proc spine_reference {clock} {
 }
 
 # Replace each port delay's reference pin with the spine's
+# The ports so budgeted are kept by clock in budget_ports.
 foreach command {set_input_delay set_output_delay} {
   rename $command ${command}_flat
   proc $command {args} [format {
@@ -103,12 +104,16 @@ foreach command {set_input_delay set_output_delay} {
         set ::spine_pins($clock) [spine_reference $clock]
       }
       lset args [expr {$at + 1}] $::spine_pins($clock)
+      foreach port [lindex $args end] {
+        dict set ::budget_ports $clock [get_full_name $port] 1
+      }
     }
     %s_flat {*}$args
   } $command]
 }
 
 # Read the mode's constraints behind a built tree
+set budget_ports {}
 set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -97,8 +97,9 @@ def area(sizes, master):
     return sizes[master][0] * sizes[master][1]
 
 
-def share(check, level, components, sizes, arguments):
-    hold_name = re.compile(rf"(^|[./]){arguments.hold_name}$")
+def cell_mix(level, components, sizes, hold_name):
+    """Logic cells, their area, and the count and area of hold buffers and the SLVT count among them."""
+    pattern = re.compile(rf"(^|[./]){hold_name}$")
     missing = sorted({master for master in components.values() if master not in sizes})
     if missing:
         raise CheckError(f"{level}: no LEF size of {', '.join(missing[:5])}")
@@ -108,20 +109,40 @@ def share(check, level, components, sizes, arguments):
              if KIT_CELL.search(master) and not PHYSICAL_ONLY.match(master)}
     if not logic:
         raise CheckError(f"{level}: no logic cells")
-    logic_area = sum(area(sizes, master) for master in logic.values())
-    hold = {name: master for name, master in logic.items() if hold_name.search(name)}
-    hold_area = sum(area(sizes, master) for master in hold.values())
-    slvt = sum(1 for master in logic.values() if SLVT.search(master))
-    check.step(f"{level}: {len(components)} components, {len(logic)} logic cells of {logic_area:.1f} um2, "
-               f"{len(hold)} named as hold buffers ({arguments.hold_name})")
+    hold = [master for name, master in logic.items() if pattern.search(name)]
+    return {
+        "cells": len(logic),
+        "area": sum(area(sizes, master) for master in logic.values()),
+        "hold_cells": len(hold),
+        "hold_area": sum(area(sizes, master) for master in hold),
+        "slvt_cells": sum(1 for master in logic.values() if SLVT.search(master)),
+    }
+
+
+def read_sizes(platform, slice_lef):
+    """Sizes of the kit's cells, the SRAM and the slice."""
+    lef_dir = os.path.join(platform, "lef")
+    lefs = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
+    lefs += [os.path.join(lef_dir, f"{SRAM}.lef"), slice_lef]
+    return read_lef_sizes(lefs), lefs
+
+
+def share(check, level, components, sizes, arguments):
+    mix = cell_mix(level, components, sizes, arguments.hold_name)
+    logic_area = mix["area"]
+    hold_area = mix["hold_area"]
+    slvt = mix["slvt_cells"]
+    cells = mix["cells"]
+    check.step(f"{level}: {len(components)} components, {cells} logic cells of {logic_area:.1f} um2, "
+               f"{mix['hold_cells']} named as hold buffers ({arguments.hold_name})")
 
     hold_pct = 100.0 * hold_area / logic_area
     check.verdict(hold_pct < arguments.max_hold_pct,
                   f"{level}: hold buffers {hold_pct:.2f}% of cell area ({hold_area:.1f} um2), "
                   f"under {arguments.max_hold_pct:.0f}%")
-    slvt_pct = 100.0 * slvt / len(logic)
+    slvt_pct = 100.0 * slvt / cells
     check.verdict(slvt_pct <= arguments.max_slvt_pct,
-                  f"{level}: SLVT {slvt_pct:.2f}% of cells ({slvt} of {len(logic)}), "
+                  f"{level}: SLVT {slvt_pct:.2f}% of cells ({slvt} of {cells}), "
                   f"at most {arguments.max_slvt_pct:.0f}%")
 
 
@@ -129,10 +150,7 @@ def body(check):
     arguments = parse_arguments()
 
     # Read cell, SRAM and slice sizes
-    lef_dir = os.path.join(arguments.platform, "lef")
-    lefs = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += [os.path.join(lef_dir, f"{SRAM}.lef"), arguments.slice_lef]
-    sizes = read_lef_sizes(lefs)
+    sizes, lefs = read_sizes(arguments.platform, arguments.slice_lef)
     check.step(f"{len(sizes)} sizes from {len(lefs)} LEF files")
 
     # Slice
