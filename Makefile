@@ -71,8 +71,8 @@ endif
 -include scripts/checks.mk
 
 # Rebuild both levels from the RTL to GDS and sign them off, with the own checks
-# RUN names the run in the clock arrival table that is copied to runs/.
-.PHONY: signoff top_layout signoff-figures
+# RUN names the run in the headers of the clock arrival table and the integration tables.
+.PHONY: signoff top_layout signoff-figures integration-tables
 top_layout: top_synth_netlist top_final top_gds top_routed_picture
 signoff: synth-slice slice_layout synth-top top_layout
 	signoff run signoff/ems_slice.toml -j 4
@@ -80,6 +80,15 @@ signoff: synth-slice slice_layout synth-top top_layout
 	$(MAKE) checks
 	$(MAKE) record-clock-arrivals
 	$(MAKE) signoff-figures
+	$(MAKE) integration-tables
+
+# Write the tables of the integration notes from the routed layout and the last sign-off runs
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --top-def $(FINAL_TOP_DEF) --slice-lef $(FINAL_SLICE_LEF) \
+	  --slice-sdc constraints/ems_slice.func.sdc --top-config signoff/ems_top.toml \
+	  --top-limits signoff/ems_top.limits.toml --slice-limits signoff/ems_slice.limits.toml \
+	  --top-report build/signoff/ems_top/report.json --slice-report build/signoff/ems_slice/report.json \
+	  --top-chains $(TOP_CHAIN_DIR) --slice-chains $(SLICE_CHAIN_DIR) --run '$(RUN)' --out doc/generated
 
 # Record the figures of both levels' last whole sign-off runs in runs/
 signoff-figures:

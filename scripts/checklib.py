@@ -215,3 +215,24 @@ def flat_environment(arguments, mode, corner, result):
     if os.path.exists(result):
         os.remove(result)
     return environment
+
+
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" if cell != "" else "     -" for cell in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def commit_of_checkout():
+    """Short commit of the checkout, marked when tracked files outside doc/ and runs/ differ from it."""
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                                  ":(exclude)doc", ":(exclude)runs"], capture_output=True, text=True,
+                                 check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise CheckError(f"no commit of the checkout: {error}")
+    return f"{commit} with uncommitted changes" if changed else commit

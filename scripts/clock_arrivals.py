@@ -5,9 +5,9 @@ import argparse
 import os
 import re
 import statistics
-import subprocess
 
-from checklib import CheckError, add_flat_arguments, flat_command, flat_environment, main, run
+from checklib import (CheckError, add_flat_arguments, commit_of_checkout, flat_command, flat_environment,
+                      list_table, main, run)
 from layout_shares import cell_mix, read_def, read_sizes
 
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
@@ -58,26 +58,6 @@ def read_arrivals(path):
                 raise CheckError(f"{path}: unparsed line {line.strip()!r}")
             ports.setdefault(match.group(1), {})[match.group(2)] = int(match.group(3))
     return arrivals, ports
-
-
-def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" if cell != "" else "     -" for cell in row[1:])
-    return "\n".join(lines) + "\n"
-
-
-def commit_of_checkout():
-    """Short commit of the checkout, marked when tracked files differ from it."""
-    try:
-        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
-                                check=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
-                                 text=True, check=True).stdout.strip()
-    except (OSError, subprocess.CalledProcessError) as error:
-        raise CheckError(f"no commit of the checkout: {error}")
-    return f"{commit} with uncommitted changes" if changed else commit
 
 
 class Corner:
