@@ -6,6 +6,10 @@ The sampler is delivered as a hardened block, ``ems_top``, with four copies of t
 are given in the interface description, and this note gives what you need to place, clock, power
 and time it.
 
+Every figure here that comes from the layout stands in a table generated from the routed
+databases and the last sign-off run, and changes when the layout is redone. The tables below
+come from run M1.
+
 Views
 -----
 
@@ -38,39 +42,160 @@ cell on the clock port, so that each view holds that corner's clock-to-output.
 Outline and pins
 ----------------
 
-The block is 261.954 um wide and 286.200 um high. The four slices (105.948 x 134.460 um each)
-stand in two mirrored pairs around a 40 um spine, and signals route up to M7 inside the block.
-M8 and M9 carry the block's power straps, and nothing of yours may route over the block on M1 to
-M9.
+The block is a rectangle with the four slices in two mirrored pairs around a vertical spine.
+Slices 0 and 2 are placed unmirrored and slices 1 and 3 mirrored, so that every slice faces the
+spine. The block routes its signals up to M7 and its supply grid up to M9, so you must keep all
+of your own routing off the block.
 
-The clock, reset, ray, register and eye pins lie on the north edge over the spine, on M5 and M7 in
-turn. The fill and scan pins lie on the south edge over the spine, on M5. A keep-out of 16 x 16 um
-(12 um plus a 2 um halo) for the thermal sensor and process monitor is centred on the spine at
-(130.977, 95.400) um. It holds no cell or wire of the block on M1 to M7, and the sensor and
-monitor are placed there at chip level.
+.. include:: generated/block_outline.rst
+
+The keep-out is reserved for the thermal sensor and process monitor, which you place there at
+chip level. It holds no cell and no wire of the block up to M7, and the block's M8 and M9
+supply straps pass over it.
+
+All signal pins lie over the spine: rays, the register port, the eye streams, both clocks and
+both resets on the north edge, and fill and scan on the south edge. The span of a group is the
+range of its pin centres along the edge, measured from the south-west corner, as in every pin
+table of this note.
+
+.. include:: generated/block_ports.rst
 
 Clock
 -----
 
-``clk`` runs at 889 ps and ``cfg_clk`` at 10 ns, asynchronous to each other. The port delays of
-the constraints refer to the mean clock arrival at the block's port registers, not to the clock
-pin. At the slow corner the block's registers see ``clk`` about 380 ps after the pin (406 ps at
-the latest sink) and ``cfg_clk`` about 70 ps after its pin. Your clock tree must deliver ``clk``
-to the pin early by that amount, so that the registers that drive and capture the block's ports
-see the same edge as the block's port registers.
+``clk`` runs at 889 ps and ``cfg_clk`` at 10 ns, asynchronous to each other. The block's port
+delays refer to the mean clock arrival at its port registers, which are the registers that drive
+or capture the block's ports, and not to the clock pin. Your clock tree must therefore deliver
+each clock to its pin earlier, by the latency below, than to the registers at the other end of
+each port, so that both ends see the same edge. The minimum and maximum give the spread over the
+port registers, which the hold and setup margins across the boundary must cover. Use the SS
+latency for setup and the FF latency for hold.
+
+.. include:: ../runs/clock_arrivals.rst
+   :start-after: .. port-latency-start
+   :end-before: .. port-latency-end
+
+The latency is nominal, the mean of the early and late arrival. The insertion delay and skew of
+the whole tree, and the arrival at every slice clock port and SRAM clock pin, are given in the
+clock arrival table of the runs.
+
+Timing
+------
+
+The block's port budgets follow the specification. Each ready output takes its stream's budget,
+and in functional mode the scan ports take the budget of the fill stream or of the register port.
+Each budget is the time taken outside the block, referred to the mean arrival at the port
+registers, and every minimum delay is zero.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``rayN_valid``, ``rayN_data``, ``rayN_ready``
+     - ``clk``
+     - 360
+     - 360
+   * - ``fill_valid``, ``fill_data``, ``fill_ready``
+     - ``clk``
+     - 480
+     - 480
+   * - ``eyeN_valid``, ``eyeN_data``
+     - ``clk``
+     -
+     - 400
+   * - ``reg_*``
+     - ``cfg_clk``
+     - 4,000
+     - 4,000
+   * - ``scan_in``, ``scan_out`` but bit 2
+     - ``clk``
+     - 480
+     - 480
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - ``cfg_clk``
+     - 4,000
+     - 4,000
+
+In scan shift every port has 4,000 ps outside the block on its clock. The
+resets are bounded by one ``clk`` period from their pins and have no hold check, and paths
+between ``clk`` and ``cfg_clk`` end on synchronizers or on handshake data held stable.
+
+To time the block with your design, you read its routed netlists and parasitics (Views) with the
+functional or shift constraints, and the slice's netlist and parasitics under each of the four
+slice instances.
 
 Power
 -----
 
-VDD and VSS enter on the block's M9 straps. Static IR drop inside the slice is at most 0.5% of
-the supply and inside the top at most 1.5%, so your grid may drop the rest of the 2% allowed per
-rail. Sign-off books each SRAM at its Liberty clock energy plus 2 mW.
+``VDD`` and ``VSS`` enter the block on its M9 straps, which are its supply pins. The static IR
+drop of the sign-off rests on a bump array over the block. Each bump is a square pad centred
+between two M9 straps of its own net, and feeds each of them at three points along the pad.
+Your grid must hold every feed point at the nominal supply and deliver its current there. The
+points themselves are listed in the power sources of the top's sign-off configuration
+(``signoff/ems_top.toml``).
+
+.. include:: generated/power_feed.rst
+
+The block takes the whole of the 2% static drop per rail that the specification allows, shared
+between the levels as the last table gives, because the drops of the two levels add. Any drop in
+your grid ahead of the feed points therefore comes on top and must be budgeted at chip level.
+Sign-off books each SRAM at its Liberty clock energy plus 2 mW.
+
+Reset
+-----
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain, as the interface
+description states. Both are active low and asynchronous, and each is synchronized inside the
+block on its own clock. At power-up you bring the block up in this order:
+
+#. Run both clocks and hold both resets low for at least three cycles of each clock.
+#. Release the resets, in either order.
+#. Write ``MAP_WIDTH``, ``MAP_HEIGHT`` and ``FOOTPRINT_SCALE``, then write 1 to ``UPDATE`` and
+   wait for its acknowledge. The core copy of the configuration has no reset, so this update
+   must come before the first ray.
+#. Send fill beats and rays.
+
+Either reset may later be asserted alone, in mid-traffic, with the outcome that the interface
+description gives.
 
 Scan
 ----
 
-The block has 19 scan chains, all shifted with ``scan_en`` high and both clocks at 100 MHz.
-Chains 0 and 1 hold the spine's ``clk`` registers and chain 2 its ``cfg_clk`` registers. Chains
-3 to 18 are the slices' chains, four per slice, slice n on chains 3 + 4n to 6 + 4n, each 1,412
-flops long. The scan flops have only an inverting output, so a chain of odd length returns its
-pattern inverted. ``scan_en`` is not registered anywhere, and must be held low in functional mode.
+The block has 19 scan chains. Each chain stays inside one level and one clock domain, and every
+register of the block is on one of them. You shift the chains with ``scan_en`` high and both
+clocks at 100 MHz. A scan flop has only an inverting output, so a chain of odd length
+returns its pattern inverted, as the last column shows.
+
+.. include:: generated/scan_chains.rst
+
+``scan_en`` is not registered. It is buffered straight to the scan-enable pins and the clock
+gates' test enables, and the block is timed with it held at a constant in each mode (low in
+functional mode, high in shift). You must therefore hold ``scan_en`` low in functional mode,
+keep it high for a whole shift, and change it only while both clocks are stopped.
+
+Reusing the slice
+-----------------
+
+A chip that places ``ems_slice`` on its own uses the slice's abstract and timing views (Views),
+and the slice ports and their protocol in the interface description. Every functional input of
+the slice goes straight into a port register and every functional output comes from one. The
+slice routes on M1 to M6 and obstructs them over its whole outline, so your wires can cross it on
+M7 and above only. All its signal pins lie on one edge, so a slice placed mirrored (FN), as the
+block places slices 1 and 3, has them on the other side.
+
+.. include:: generated/slice_abstract.rst
+
+The slice's ``rst_n`` takes a reset that is already synchronized to ``clk``. Each slice has four
+scan chains of its own, which use the slice's ``scan_in`` and ``scan_out`` bits in order.
+
+Regenerating the tables
+-----------------------
+
+The generated tables name their run and commit in their first line. After a layout run you
+write them again with ``make signoff RUN=name``, which runs the whole flow and sign-off and ends
+by writing both. On databases and sign-off reports that already exist, this writes them alone::
+
+   make check-clock-arrivals record-clock-arrivals integration-tables RUN=name
