@@ -84,7 +84,8 @@ signoff: synth-slice slice_layout synth-top top_layout
 
 # Write the tables of the integration notes from the routed layout and the last sign-off runs
 integration-tables:
-	$(PYTHON) scripts/integration_tables.py --top-def $(FINAL_TOP_DEF) --slice-lef $(FINAL_SLICE_LEF) \
+	$(PYTHON) scripts/integration_tables.py --top-def $(FINAL_TOP_DEF) --slice-def $(FINAL_SLICE_DEF) \
+	  --slice-lef $(FINAL_SLICE_LEF) \
 	  --slice-sdc constraints/ems_slice.func.sdc --top-config signoff/ems_top.toml \
 	  --top-limits signoff/ems_top.limits.toml --slice-limits signoff/ems_slice.limits.toml \
 	  --top-report build/signoff/ems_top/report.json --slice-report build/signoff/ems_slice/report.json \

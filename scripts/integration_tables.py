@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -20,6 +21,7 @@ INVERTERS = re.compile(r"^INV\w*_ASAP7_75t_")
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--slice-def", required=True)
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--slice-sdc", required=True)
     parser.add_argument("--top-config", required=True, help="the top's sign-off configuration")
@@ -265,11 +267,16 @@ def power_tables(arguments, top):
             raise CheckError(f"the feed points of {net} in {arguments.top_config} differ from the routed top: "
                              f"run scripts/bump_sources.py again")
 
-    # Take the power and drops from the last sign-off runs
+    # Take the power and drops from the last sign-off runs, which must have read these layouts
     reports = {}
-    for level, path in (("ems_slice", arguments.slice_report), ("ems_top", arguments.top_report)):
+    for level, path, layout in (("ems_slice", arguments.slice_report, arguments.slice_def),
+                                ("ems_top", arguments.top_report, arguments.top_def)):
         with open(need_file(path, f"{level} sign-off report")) as handle:
             reports[level] = json.load(handle)
+        with open(need_file(layout, f"{level} DEF"), "rb") as handle:
+            digest = hashlib.sha256(handle.read()).hexdigest()
+        if reports[level].get("inputs", {}).get(layout) != digest:
+            raise CheckError(f"{path} was not made from {layout}: run the sign-off of {level} again")
         for figure in ("ir_drop_pct", "ir_drop_mv"):
             if figure not in reports[level].get("figures", {}):
                 raise CheckError(f"{path}: no {figure}")
