@@ -282,6 +282,6 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR
 check_floorplan_slice: $(SLICE_RUN)/4_place_detailed.odb
 	$(CHECK_FLOORPLAN)
 
-check_floorplan: $(SLICE_RUN)/4_place_detailed.odb $(TOP_RUN)/4_place_detailed.odb
-	$(CHECK_FLOORPLAN) --slice-lef $(SLICE_RUN)/ems_slice.lef \
+check_floorplan: $(SLICE_RUN)/4_place_detailed.odb $(TOP_RUN)/4_place_detailed.odb $(SLICE_VIEWS)
+	$(CHECK_FLOORPLAN) --slice-lef $(TOP_VIEWS)/ems_slice.lef \
 	  --top-def $(TOP_RUN)/4_place_detailed.def --top-settings $(FLOW_DIR)/ems_top/settings.tcl

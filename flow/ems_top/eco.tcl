@@ -21,6 +21,7 @@ report_worst_slacks
 if {![eco_misses $eco_setup_margin $eco_hold_margin]} {
   puts "ECO: nothing to repair, the routed top goes on unchanged"
   file copy -force $results/7_route.odb $results/7_eco.odb
+  file mtime $results/7_eco.odb [clock seconds]
   exit
 }
 
