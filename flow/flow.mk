@@ -241,7 +241,8 @@ $(TOP_RUN)/7_eco.odb: $(FLOW_DIR)/ems_top/eco.tcl $(FLOW_DIR)/common/eco.tcl $(T
 	$(call run_layout,$<,$(TOP_RUN),7_eco,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
 # Write the final database, netlist and parasitics
-$(TOP_FINAL)/ems_top.def: $(FLOW_DIR)/ems_top/final.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
+TOP_SPEFS := $(foreach corner,ss tt ff,$(TOP_FINAL)/ems_top_$(corner).spef)
+$(TOP_FINAL)/ems_top.def $(TOP_SPEFS) &: $(FLOW_DIR)/ems_top/final.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
     $(TOP_RUN)/7_eco.odb $(TOP_SDC_FILES)
 	@mkdir -p $(TOP_FINAL)
 	$(call run_layout,$<,$(TOP_RUN),8_final,SDC=$(abspath $(TOP_SDC)) \

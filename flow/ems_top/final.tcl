@@ -21,11 +21,14 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
 # Extract and write the parasitics of each corner
-# The kit has one set of extraction rules, so both corners carry the same
-# parasitics and differ in their cells.
+# The kit has one set of extraction rules, so every corner carries the same
+# parasitics and differs in its cells. The typical file is for the hand-off
+# alone, because this session times the slow and fast corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach {corner name} {slow ss fast ff} {
+foreach name {ss tt ff} {
   write_spef $final/ems_top_$name.spef
+}
+foreach {corner name} {slow ss fast ff} {
   read_spef -corner $corner $final/ems_top_$name.spef
 }
 file copy -force $final/ems_top_ss.spef $final/ems_top.spef
