@@ -73,7 +73,7 @@ endif
 # Rebuild both levels from the RTL to GDS and sign them off, with the own checks
 .PHONY: signoff top_layout signoff-figures
 top_layout: top_synth_netlist top_final top_gds top_routed_picture
-signoff: synth-slice slice_layout synth-top top_layout
+signoff: synth-slice slice_layout synth-top top_layout handoff
 	signoff run signoff/ems_slice.toml -j 4
 	signoff run signoff/ems_top.toml -j 4
 	$(MAKE) checks

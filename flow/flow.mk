@@ -279,3 +279,6 @@ check_floorplan_slice: $(SLICE_RUN)/4_place_detailed.odb
 check_floorplan: $(SLICE_RUN)/4_place_detailed.odb $(TOP_RUN)/4_place_detailed.odb
 	$(CHECK_FLOORPLAN) --slice-lef $(SLICE_RUN)/ems_slice.lef \
 	  --top-def $(TOP_RUN)/4_place_detailed.def --top-settings $(FLOW_DIR)/ems_top/settings.tcl
+
+# Hand-off views of both levels
+include $(FLOW_DIR)/handoff.mk
