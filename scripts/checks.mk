@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 .PHONY: checks check-four-state check-scan-slice check-scan-top check-flat-timing check-clock-arrivals
-.PHONY: check-layout-shares
+.PHONY: check-layout-shares check-handoff
 
 CHECKS_DIR := build/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -25,7 +25,8 @@ TOP_CHAIN_DIR ?= build/flow/ems_top/scan
 # The simulator's command lines come from the tool settings, each with {top} and {files}
 need_simulator = $(if $($(1)),,$(error $(1) is not set: the tool settings must give the simulator's command))
 
-checks: check-four-state check-scan-slice check-scan-top check-flat-timing check-clock-arrivals check-layout-shares
+checks: check-four-state check-scan-slice check-scan-top check-flat-timing check-clock-arrivals check-layout-shares \
+  check-handoff
 
 # Four-state reset simulation of the top RTL
 check-four-state:
@@ -63,3 +64,13 @@ check-clock-arrivals:
 check-layout-shares:
 	$(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
 	  --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
+
+# Place the top's hand-off views in a chip of their own and time its ports against their budgets
+HANDOFF_DIR ?= build/handoff
+HANDOFF_USER_LEF ?= $(HANDOFF_DIR)/ems_top/ems_top.lef
+HANDOFF_USER_DIR ?= $(CHECKS_DIR)/handoff_user
+check-handoff:
+	@mkdir -p $(HANDOFF_USER_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(HANDOFF_DIR)/ems_top) BLOCK_LEF=$(abspath $(HANDOFF_USER_LEF)) \
+	  WORK_DIR=$(abspath $(HANDOFF_USER_DIR)) $(PNR) -exit scripts/handoff_user.tcl > $(HANDOFF_USER_DIR)/check.log 2>&1; \
+	  status=$$?; grep -v "^read \|^\[INFO\|^generated-by\|^wrote " $(HANDOFF_USER_DIR)/check.log; exit $$status
