@@ -203,6 +203,13 @@ set_clock_groups -asynchronous -group {clk clk_chip} -group {cfg_clk cfg_clk_chi
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
+
+# Derate the cells by the 5% OCV of the specification
+# The timing views hold delays without derates. Their clock-to-output arcs
+# take this derate, but their setup and hold checks cannot, so the inputs'
+# figures leave out the OCV inside the block.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
 set data_inputs [delete_from_list [all_inputs] [get_ports {clk cfg_clk}]]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 4 [all_outputs]
