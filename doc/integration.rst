@@ -9,31 +9,51 @@ and time it.
 Views
 -----
 
-``make signoff`` rebuilds every view from the repository and the installed tools. The files are
-written under ``build/`` and are not kept in the repository.
+``make handoff`` writes every view of both levels from their final routed databases into
+``build/handoff/``, one folder for each level, and ``make signoff`` runs it after the layouts. The
+files are not kept in the repository. For ``ems_top`` the folder holds:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-   * - Layout
-     - ``build/ems_top/final/ems_top.gds`` (slices and cells merged, the SRAMs as empty cells)
-   * - Routed database and DEF
-     - ``build/ems_top/final/ems_top.odb``, ``ems_top.def``
+     - File in ``build/handoff/ems_top/``
+   * - Layout, with the slices and cells merged and the SRAMs as empty cells
+     - ``ems_top.gds``
+   * - Abstract, with the supply pins ``VDD`` and ``VSS`` on M9 and M1 to M9 blocked
+     - ``ems_top.lef``
+   * - Timing at SS, TT and FF
+     - ``ems_top_ss.lib``, ``ems_top_tt.lib``, ``ems_top_ff.lib``
+   * - Clock latency that the port budgets refer to, for each timing view
+     - ``ems_top_ss_latency.txt``, ``ems_top_tt_latency.txt``, ``ems_top_ff_latency.txt``
    * - Netlist
-     - ``build/ems_top/final/ems_top.v`` and ``build/ems_slice/final/ems_slice.v``
-   * - Parasitics
-     - ``build/ems_top/final/ems_top_ss.spef``, ``ems_top_ff.spef`` and
-       ``build/ems_slice/views/ems_slice_{ss,tt,ff}.spef``
-   * - Slice abstract and timing
-     - ``build/ems_slice/views/ems_slice.lef`` and ``ems_slice_{ss,tt,ff}.lib``
-   * - Constraints
-     - ``constraints/ems_top.func.sdc`` and ``constraints/ems_top.shift.sdc``, both with
-       ``constraints/ems_top.sdc``
+     - ``ems_top.v``
+   * - Parasitics at SS, TT and FF
+     - ``ems_top_ss.spef``, ``ems_top_tt.spef``, ``ems_top_ff.spef``
+   * - Constraints of the functional and scan shift modes
+     - ``ems_top.func.sdc`` and ``ems_top.shift.sdc``, each with ``ems_top.sdc``, as listed in
+       ``ems_top.modes.txt``
 
-The slice's timing views are written one corner at a time, from constraints without a driving
-cell on the clock port, so that each view holds that corner's clock-to-output.
+``build/handoff/ems_slice/`` holds the same views of the slice under the name ``ems_slice``, with
+its supply pins on M6 and M1 to M6 blocked, and a netlist for LVS (``ems_slice.lvs.v``) beside
+the netlist for simulation. The routed databases and DEF files stay in ``build/ems_top/final/``
+and ``build/ems_slice/final/``.
+
+Each timing view is written at its own corner alone, from the functional constraints without
+their port driving cells, so that its arcs hold that corner's delays from an ideal edge at the
+clock pin. The port budgets, however, refer to the mean clock arrival at the level's registers
+(see Clock). The latency file next to each view gives that arrival for each clock, and you can
+give it to the registers that drive and capture the block's ports when you time the block as a
+macro. The arcs hold no derate, so you must apply your own OCV to them. The three parasitics
+files hold the same wires, because the kit has one set of extraction rules. The constraint files
+take the reference of their port delays from the sign-off tool's SDC procedures, which must be
+loaded where you read them.
+
+``make check-handoff`` reads only the top's LEF, its SS and FF timing views and their latency
+files, places ``ems_top`` in an empty floorplan, connects its supplies and times every port group
+against its budget, as you would at chip level. Note that it fails on the views of the layout at
+f10926c, whose late clock-to-output arcs of ``ray1_ready`` to ``ray3_ready`` are about 320 ps
+slower than the block (see the run record Hand-off views).
 
 Outline and pins
 ----------------
