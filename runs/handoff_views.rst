@@ -1,11 +1,12 @@
 Hand-off views
 ==============
 
-``make handoff`` wrote the views of both levels into ``build/handoff/`` at 10b3839, from the
+``make handoff`` wrote the views of both levels into ``build/handoff/`` at 9012c96, from the
 routed databases of f10926c (the layout before the new floorplan). It rebuilt nothing of the
 layout but the top's final stage, which now also writes the typical parasitics, and the top's GDS
 merge behind it. The top's final timing stayed as it was (setup +47.1 ps at SS, hold +12.8 ps at
-FF). ``make check-handoff`` then placed ``ems_top`` from these views alone and timed its ports.
+FF). ``make check-handoff`` at 10b3839 then placed ``ems_top`` from these views alone and timed
+its ports.
 
 What make handoff wrote
 -----------------------
