@@ -74,7 +74,7 @@ endif
 # RUN names the run in the headers of the clock arrival table and the integration tables.
 .PHONY: signoff top_layout signoff-figures integration-tables
 top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture
-signoff: synth-slice slice_layout synth-top top_layout
+signoff: synth-slice slice_layout synth-top top_layout handoff
 	signoff run signoff/ems_slice.toml -j 4
 	signoff run signoff/ems_top.toml -j 4
 	$(MAKE) checks

@@ -21,17 +21,17 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
 # Extract and write the parasitics of each corner
-# The kit has one set of extraction rules, so both corners carry the same
-# parasitics and differ in their cells.
+# The kit has one set of extraction rules, so every corner carries the same
+# parasitics and differs in its cells. The typical file serves the hand-off
+# and flat timing at TT, because this session times the slow and fast corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach {corner name} {slow ss fast ff} {
+foreach name {ss tt ff} {
   write_spef $final/ems_top_$name.spef
+}
+foreach {corner name} {slow ss fast ff} {
   read_spef -corner $corner $final/ems_top_$name.spef
 }
 file copy -force $final/ems_top_ss.spef $final/ems_top.spef
-
-# Copy the same parasitics under the typical corner's name for flat timing at TT
-file copy -force $final/ems_top_ss.spef $final/ems_top_tt.spef
 
 # Report timing, clock arrivals and cell shares on the extracted wires
 report_corner_timing {slow fast} $results/8_final.timing.rpt
