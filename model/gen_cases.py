@@ -472,6 +472,15 @@ def balanced_words(run, count, tile_id):
     return words
 
 
+# Rays whose latitude is decided in iterations 13 to 16 by a y of 0 or -1, one unit away from
+# the sign change that a carry of x at iteration 11 brings, so that the middle bits of the
+# latitude x are seen at the output. Found by a search over random directions.
+LATE_LATITUDE_RAYS = [
+    (-9837, -1910, -25260), (-25539, -16796, 8425), (3438, 2332, 8053), (-22926, 7138, -2727),
+    (23575, 28245, -26430), (-16799, -5812, 3473), (12010, -2754, -24221), (-21180, 11141, 12899),
+]
+
+
 def build_clamp(run):
     scales = [256, 48, 160, 384, 4095]
     latitudes = [0, 30, 50, 60, 65, 70, 75, 80, 84, 86, 87.5, 88.5, 89.3, 89.8]
@@ -500,6 +509,13 @@ def build_clamp(run):
                     position = run.place(lane, [word], position) + 40
             ends.append(position)
         line = max(ends)
+
+    # Add the late-latitude rays under the last scale, each in its own window
+    for lane in range(run.lanes):
+        position = line + 5 * lane
+        for number, (x, y, z) in enumerate(LATE_LATITUDE_RAYS):
+            word = model.make_ray(x, y, z, 1, int(number == len(LATE_LATITUDE_RAYS) - 1), 40 + lane)
+            position = run.place(lane, [word], position) + 40
     run.fetch()
 
 
