@@ -70,6 +70,9 @@ endif
 # Own checks beside sign-off
 -include scripts/checks.mk
 
+# Proofs for mutants that no bench can catch
+include tb/proofs/proofs.mk
+
 # Rebuild both levels from the RTL to GDS and sign them off, with the own checks
 .PHONY: signoff top_layout signoff-figures
 top_layout: top_synth_netlist top_final top_gds top_routed_picture

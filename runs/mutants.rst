@@ -1,0 +1,118 @@
+Mutant survivors
+================
+
+The sign-off run at f10926c left four mutants that no bench run caught: three at the top and one
+in the slice. Each is listed below with the test that now catches it, or with the proof that it
+cannot change anything that the interface description defines. The mutant records are in the
+sign-off run's ``mutants/mutants.csv``.
+
+Slice: latitude stage 5, bit 6 of x
+-----------------------------------
+
+Mutant 20 of ``ems_slice`` inverts bit 6 of ``in_x + y_shifted`` in ``ems_cordic_step.sv`` line 47
+(the branch taken for y >= 0) of ``u_angle.g_lat[5].u_stage.u_step_first``, which is latitude
+iteration 11. The latitude chain uses x only to update y, so an error of 64 in x reaches y only
+where x crosses a multiple of 2^12 to 2^16 in iterations 12 to 16, and then changes the result only
+where y is 0 or -1 in a later iteration. A search over 10^6 random directions against the model
+with the same fault found eight rays whose row fraction changes by one.
+
+The clamp run of both benches now ends with these eight rays (``LATE_LATITUDE_RAYS`` in the case
+generator). On a copy of the RTL with the fault applied to that one instance, the slice bench fails
+and the unchanged RTL passes::
+
+   signoff run signoff/ems_slice.toml --only bench -j 2 --out build/bench_mut/slice
+   FAIL  bench        12 of 13 items passed, 17 s
+           fail run/test=clamp: BENCH FAIL clamp: line 2309: pix_data miss 0 marks a1 rgb 1ccafdd4,
+           expected miss 0 marks a1 rgb 1c9b09d5 (ray of line 2269)
+
+   signoff run signoff/ems_slice.toml --only bench -j 2 --out build/bench_real/slice
+   PASS  bench        13 of 13 items passed, 17 s
+
+Top: latitude stage 6, bit 6 of the shifted x
+---------------------------------------------
+
+Mutant 0 of ``ems_top`` holds bit 6 of ``x_shifted`` at 0 in ``in_y + x_shifted``
+(``ems_cordic_step.sv`` line 49) of ``u_slice0.u_angle.g_lat[6].u_stage.u_step_first``. That
+operand is x shifted right by 13, so its bit 6 is bit 19 of the latitude x. The longitude chain
+starts at iteration 1, so its gain is 1.1644 and not 1.6468, and the largest latitude x, for a ray
+of (-2, -2, -2), is 307,834, well below 2^19 = 524,288. Every ray component is a 16-bit Q1.14
+value, so no input of any kind sets the bit, and the mutant changes no output.
+
+``make prove-mutants`` proves this on the RTL of ``ems_angle`` with every register clocked on
+every step: 16 steps after any state, for any ray inputs, bits 21 to 19 of
+``g_lat[5].u_stage.out_x`` (the x that enters stage 6) are zero. The solver finishes in about
+45 seconds (``SAT proof finished - no model found: SUCCESS!``). The same proof of bits 21 to 18
+fails with a counterexample, as it must, since the latitude x exceeds 2^18.
+
+Synthesis keeps the bits. The slice's register list of the sign-off netlist shows
+``u_angle/g_lat[5].u_stage/out_x[19]`` to ``[21]`` as kept flip-flops behind the stage's clock
+gate, and likewise in the other latitude stages, because synthesis cannot derive the range of x.
+
+Top: read data cleared after an update
+--------------------------------------
+
+Mutant 90 of ``ems_top`` holds ``state == UPDATE_DONE && !update_sync`` at 1 in
+``ems_reg_file.sv`` line 197, so ``reg_rdata`` is cleared in every cycle in which no access
+captures it. The interface description defines ``reg_rdata`` only in the cycle of ``reg_ack``,
+and every acknowledge is set on the same edge as the read data by the same branch, so the value
+there is unchanged.
+
+``make prove-mutants`` writes the mutant as a second copy of the register file and proves with an
+unbounded property check (``abc pdr``) that both copies give the same ``reg_ack``, the same
+``reg_rdata`` whenever ``reg_ack`` is high, and the same update and counter handshakes, for any
+inputs after a reset. The proof converges in under a second. The same harness fails on a mutant
+that returns the register contents for a write, as it must.
+
+Top: update start in the blocked request
+----------------------------------------
+
+Mutant 92 of ``ems_top`` holds ``update_start`` at 1 in ``update_start && update_sync``
+(``ems_reg_file.sv`` line 94), so every request, not only an update, waits while the synchronized
+update acknowledge is high. In normal operation that acknowledge is low whenever the register
+file is idle, and a configuration reset of at least three cycles drains it.
+
+It is not proved unobservable. A two-clock proof of the register file, the core side of the update
+handshake and both reset synchronizers (clk on every step, each level of cfg_clk at least 11 steps,
+each reset held for three edges of its clock) found a counterexample after 7.5 minutes: a core
+reset during an update lets the core acknowledge the request again after the configuration side
+has completed the update, so ``update_sync`` is high while the register file is idle, and a read
+issued then is answered later by the mutant than the two cycles that the interface description
+gives. This mutant stays a survivor until the top bench times a core reset against an update and
+checks the answer time of a read that follows. The counterexample has not been replayed in the
+bench.
+
+Sign-off mutant counts
+----------------------
+
+The counts come from sign-off's own mutant check on this branch::
+
+   signoff run signoff/ems_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_mut/slice
+   signoff run signoff/ems_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff_mut/top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Survivors at f10926c
+     - Survivors on this branch
+   * - ``ems_slice``
+     - all (30)
+     - 1
+     - 0
+   * - ``ems_slice``
+     - control (20)
+     - 0
+     - 0
+   * - ``ems_top``
+     - all (30)
+     - 1 (mutant 0, unobservable, proved)
+     - 1 (the same)
+   * - ``ems_top``
+     - control (20)
+     - 2 (mutants 90 and 92)
+     - 2 (90 proved unobservable, 92 open)
+
+Both mutant checks pass their bars. The lock group failed in both runs because this branch holds
+an older copy of the locked limits files than the one sign-off compares against. Bench, design and
+coverage passed.
