@@ -70,6 +70,9 @@ endif
 # Own checks beside sign-off
 -include scripts/checks.mk
 
+# Proofs for mutants that no bench can catch
+include tb/proofs/proofs.mk
+
 # Rebuild both levels from the RTL to GDS and sign them off, with the own checks
 # RUN names the run in the headers of the clock arrival table and the integration tables.
 .PHONY: signoff top_layout signoff-figures integration-tables
