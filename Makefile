@@ -74,13 +74,14 @@ endif
 include tb/proofs/proofs.mk
 
 # Rebuild both levels from the RTL to GDS and sign them off, with the own checks
-# RUN names the run in the headers of the clock arrival table and the integration tables.
+# RUN names the run in the headers of the clock arrival table and the integration tables, and
+# RELEASE=1 holds both levels to sign-off's release bars.
 .PHONY: signoff top_layout signoff-figures integration-tables
 top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture
 signoff: synth-slice slice_layout synth-top top_layout handoff
-	signoff run signoff/ems_slice.toml -j 4
-	signoff run signoff/ems_top.toml -j 4
-	$(MAKE) checks
+	signoff run signoff/ems_slice.toml -j 4 $(if $(RELEASE),--release)
+	signoff run signoff/ems_top.toml -j 4 $(if $(RELEASE),--release)
+	$(MAKE) checks prove-mutants
 	$(MAKE) record-clock-arrivals
 	$(MAKE) signoff-figures
 	$(MAKE) integration-tables
@@ -103,7 +104,7 @@ signoff-figures:
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice
 .PHONY: ci ci-bench ci-layout ci-early ci-floorplan
 CI_OUT := build/ci
-ci: ci-bench ci-layout ci-early ci-floorplan
+ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants
 	@echo "ci: every step passed"
 
 ci-bench:

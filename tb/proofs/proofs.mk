@@ -21,6 +21,8 @@ prove-mutants:
 	@echo "prove-mutants: latitude x at stage 6 below 2^18, which must fail"
 	@if $(call PROVE_ANGLE,angle_range_bad,\\g_lat[5].u_stage.out_x[21:18] 4'b0000) 2> /dev/null; then \
 	  echo "prove-mutants: the bound 2^18 passed, so the proof cannot fail"; exit 1; fi
+	@grep -q "model found: FAIL" $(PROOF_DIR)/angle_range_bad.log || \
+	  { echo "prove-mutants: the bound 2^18 ended without a counterexample"; exit 1; }
 	@echo "prove-mutants: read data cleared after an update"
 	$(call register_mutant,s/else if (state == UPDATE_DONE \&\& !update_sync)/else if (1'\''b1)/)
 	sby -f -d $(PROOF_DIR)/rdata tb/proofs/rdata.sby
