@@ -459,17 +459,18 @@ spine. Parity 0 is in the outer column and parity 1 in the inner one, and both p
 sit at the same height, bank 0 at the bottom. The core is 11.7 um taller than four abutted SRAMs
 (134.4 um), so each column is spread over the whole height with three equal gaps of 3.888 um (81
 M4 tracks), which keeps every SRAM pin on an M4 track. The SRAMs block M1 to M4 over their whole
-outline, so the gaps are where the outer column's signals cross the inner column on M2 and M4,
-while M6 crosses over the SRAMs. The gaps carry the M5 straps from one SRAM to the next as well.
-Soft placement blockages keep logic out of the gaps, and the rows through them keep their taps.
+outline, so the signals of the outer column's registers cross the inner column in the gaps on M2
+and M4 (about 170 tracks a gap) or over the SRAMs on M6. The gaps carry the M5 straps from one
+SRAM to the next as well. Soft placement blockages keep logic out of the gaps, and the rows
+through them keep their taps.
 
 An 8 um channel between the columns takes the outer column's pins, and an exclusive region over
 it holds only the registers that drive or capture those pins, with their repeaters. The rest of
 the logic is placed by the timing-driven placer without fences. On the routed slice the line
 buffer's logic centres 35 um from the west edge, the filter 51 um, and the angle unit 72 um, in
 the upper half where the rays enter. All ports are
-on M4 on the east edge, the longer edge, which faces the spine: ray, pixel and configuration ports
-in the upper half (141 ports, 0.48 um apart), the clock port in the middle between reset and scan
+on M4 on the east edge, the longer edge, which faces the spine: ray, pixel, configuration and
+scan ports in the upper half (141 ports, 0.48 um apart), the clock port in the middle between reset and scan
 enable, and fill in the lower half (271 ports, 0.24 um apart).
 
 Top
@@ -491,9 +492,10 @@ the 40 um spine, so the north pins alternate between M5 and M7. The south edge c
 stream (274) and scan (39).
 
 The 12 x 12 um keep-out for the thermal sensor and process monitor, with its 2 um halo, is
-centred on the spine a third of the die height from the south edge, at (122.553, 103.140) um. It
-is a placement blockage and a routing blockage on M1 to M7, and the spine's buses pass it on both
-sides.
+centred on the spine a third of the die height from the south edge, at (122.553, 103.140) um.
+The whole 16 x 16 um square, halo included, is a placement blockage and a routing blockage on M1
+to M7. The spine's buses pass it on both sides in strips of 12 um, beside the upper halves of the
+south slices' edges.
 
 Rays for the south pair and fill for the north pair cross about 150 um of spine, 25 um more than
 on a slice of aspect 1.27. At placement the worst ray port path has 289 ps of slack, the worst
@@ -540,13 +542,15 @@ hold needs one (SRAM hold 50 ps, typical view derated by 10%).
 Hold is repaired with a margin of 10 ps in the slice and 3 ps in the top before detailed routing.
 A timing ECO on each routed level then repairs any endpoint below 5 ps of setup or 10 ps of hold
 on the extracted wires, because flat timing reads hold a few ps worse than a level alone. The
-slice needs none, and the top takes about 500 hold buffers, most of them on the paths from the fill
-and ray ports into their stations.
+slice needs none. The top's ECO mends only the endpoints below the margin, because the repair's
+default also pads endpoints that meet it, which put 1,145 hold buffers into the top for 78
+endpoints.
 
 The port delays refer to the mean clock arrival at the port registers, which is the reference of
-the specification's port budgets. With 550 ps of insertion delay and a port delay referred to the
-clock pin, an eye output would have 12 ps left, so the integration notes state the reference and
-the chip's clock tree must deliver the matching latency.
+the specification's port budgets. An eye output has 889 - 27 - 400 = 462 ps from its register's
+clock edge. Referred to the clock pin, with 550 ps of insertion delay, it would miss by 88 ps
+before any clock-to-output delay, so the integration notes state the reference and the chip's
+clock tree must deliver the matching latency.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
