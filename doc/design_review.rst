@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the
-plan, and a second time after the plan had grown. Each finding below was shown with a failing
+plan, a second time after the plan had grown, and a third time for the floorplan of the slice at
+1.5:1 (DR16 to DR23), before that floorplan was signed off. Each finding below was shown with a failing
 case. The table gives the case, its severity, the fix now in the plan or the interface
 description, and the test or run that covers it.
 
@@ -113,3 +114,54 @@ description, and the test or run that covers it.
      - A rule of the ray port: polar tiles are sent in longitude passes, each after its fills,
        and pixels leave in that order.
      - slice and top bench runs ``poles``, whose rays follow the rule
+   * - DR16
+     - The bump array, laid from the die's corner, gave the 309 um die 18 VDD and 17 VSS bumps and
+       left a band of about 53 um at the north edge without a bump.
+     - serious
+     - The array is centred on the die with as many 43.2 x 40 um rows and columns as fit: 24
+       bumps a rail.
+     - static IR drop at the top's sign-off (run M2)
+   * - DR17
+     - The plan gave an eye output 12 ps if its port delay were referred to the clock pin. It has
+       462 ps from its register's clock, so with 550 ps of insertion it would miss by 88 ps.
+     - minor
+     - The plan gives the arithmetic, and the constraints keep the reference of DR13.
+     - port budgets in sign-off timing at both levels (run M2)
+   * - DR18
+     - The outer column's registers drive and capture 584 SRAM signals, and the three gaps carry
+       about 520 M2 and M4 tracks, so the gaps alone cannot take every route out of the channel.
+     - moderate
+     - The plan states that the routes cross the inner column in the gaps or over the SRAMs on M6.
+     - routed slice with no overflow and no router violation (run M2)
+   * - DR19
+     - The keep-out, 16 um with its halo, stands beside the upper half of the south slices' edges
+       and leaves strips of 12 um, through which the north-bound fill, the south clock branches and
+       the ray stations pass.
+     - moderate
+     - The plan states the blocked square and the strips. The bus routes are judged at global
+       route.
+     - routed top with no overflow and no router violation, floorplan check (run M2)
+   * - DR20
+     - The slice's scan ports were placed but not named in the plan's port order.
+     - minor
+     - Scan ports stand with the ray, pixel and configuration ports in the upper half.
+     - floorplan check of the placed slice (CI)
+   * - DR21
+     - Rays to the south pair and fill to the north pair run 158 to 231 um, not the 150 um the plan
+       gave, and the pixels of the south pair as far.
+     - moderate
+     - The placed top's path report is read before routing. The worst port or station path has
+       242 ps of slack at placement, so one station per stream stays.
+     - placed path report of the top, sign-off timing (run M2)
+   * - DR22
+     - The trunk to the root in the pair channel is about 12 um longer on the taller die, and the
+       south branches pass the keep-out.
+     - minor
+     - None needed: the four branches stay about 96 um long and mirror each other.
+     - clock arrival table, insertion and skew against 595 and 100 ps (run M2)
+   * - DR23
+     - The plan still quoted clock arrivals, placement slacks and hold buffer counts of the
+       previous outline.
+     - minor
+     - The plan's figures come from the runs on the new outline and name them.
+     - run records of the 1.5:1 outline
