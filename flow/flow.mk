@@ -162,15 +162,17 @@ TOP_SETTINGS := $(FLOW_DIR)/ems_top/settings.tcl $(COMMON_TCL)
 TOP_SESSION := $(FLOW_DIR)/ems_top/arrivals.tcl $(FLOW_DIR)/common/clock_tree.tcl
 TOP_FINAL ?= build/ems_top/final
 
-# Slice views at the top: the routed slice's once they exist, else the placed abstract
+# Slice views at the top: the routed slice's, or with SLICE_ABSTRACT=placed the placed abstract
+# The choice does not follow which files exist: from an empty build/ the top would otherwise be
+# laid out on the placed abstract, with no slice merged into its GDS.
 ROUTED_SLICE_VIEWS ?= build/ems_slice/views
 ROUTED_SLICE_GDS ?= build/ems_slice/final/ems_slice.gds
-ifneq ($(wildcard $(ROUTED_SLICE_VIEWS)/ems_slice.lef),)
-SLICE_VIEW_FILES := $(addprefix $(ROUTED_SLICE_VIEWS)/ems_slice,.lef _ss.lib _ff.lib)
-SLICE_GDS := $(ROUTED_SLICE_GDS)
-else
+ifeq ($(SLICE_ABSTRACT),placed)
 SLICE_VIEW_FILES := $(addprefix $(SLICE_RUN)/ems_slice,.lef _slow.lib _fast.lib)
 SLICE_GDS :=
+else
+SLICE_VIEW_FILES := $(addprefix $(ROUTED_SLICE_VIEWS)/ems_slice,.lef _ss.lib _ff.lib)
+SLICE_GDS := $(ROUTED_SLICE_GDS)
 endif
 TOP_VIEWS := $(TOP_RUN)/views
 SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/ems_slice,.lef _slow.lib _fast.lib)
