@@ -239,6 +239,9 @@ check_scan_enable $scan_enable_port
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 buffer_bare_inputs BUFx2_ASAP7_75t_R [concat $clock_ports [list $scan_enable_port]]
 
+# Give each output that also feeds logic a net of its own
+buffer_shared_outputs BUFx2_ASAP7_75t_R
+
 # Join the new cells to the supplies and legalize
 global_connect
 detailed_placement
