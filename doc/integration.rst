@@ -55,9 +55,8 @@ loaded where you read them.
 
 ``make check-handoff`` reads only the top's LEF, its SS and FF timing views and their latency
 files, places ``ems_top`` in an empty floorplan, connects its supplies and times every port group
-against its budget, as you would at chip level. Note that it fails on the views of the layout at
-f10926c, whose late clock-to-output arcs of ``ray1_ready`` to ``ray3_ready`` are about 320 ps
-slower than the block (see the run record Hand-off views).
+against its budget, as you would at chip level. Every group passes at SS and FF (see the run
+record Hand-off views).
 
 Outline and pins
 ----------------
@@ -105,7 +104,9 @@ Timing
 The block's port budgets follow the specification. Each ready output takes its stream's budget,
 and in functional mode the scan ports take the budget of the fill stream or of the register port.
 Each budget is the time taken outside the block, referred to the mean arrival at the port
-registers, and every minimum delay is zero.
+registers, and every minimum delay is zero. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving
+every input and 4 fF on every output, as the constraints do. Drive the inputs through at least
+that buffer's delay, because the ray inputs keep only 5.5 ps of hold at FF with it.
 
 .. list-table:: Port budgets in functional mode
    :header-rows: 1

@@ -580,10 +580,11 @@ The static drop is at most 2% per rail in all, shared as 0.5% in the slice and 1
 because the drops of the two levels add.
 
 The block is fed from a bump array on M9. The bumps are 16 um pads on a checkerboard of columns
-43.2 um apart (four M9 strap pitches) and rows 40 um apart, 21 for each rail, alternating VDD and
-VSS, so that bumps of one rail stand 58.9 um apart on the diagonal. Each pad is centred between
+43.2 um apart (four M9 strap pitches) and rows 40 um apart, alternating VDD and VSS, so that
+bumps of one rail stand 58.9 um apart on the diagonal. The array is centred on the die with as
+many columns and rows as fit inside 4 um of its edge, six by eight, so 24 bumps serve each rail. Each pad is centred between
 two M9 straps of its own net, which take its current at three points each. At about 200 mW for
-the whole block, 290 mA at 0.7 V, each bump carries about 14 mA. ``scripts/bump_sources.py``
+the whole block, 290 mA at 0.7 V, each bump carries about 12 mA. ``scripts/bump_sources.py``
 writes the feed points from the routed top into the top's sign-off configuration.
 
 Accuracy
@@ -623,8 +624,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 4879580. From there on an RTL change needs a reason from a report, a
-review or a failing test. The slice outline (105.948 x 134.460 um) and the die (261.954 x
-286.200 um) follow from the cell area measured on that RTL.
+review or a failing test. The slice outline (97.524 x 146.070 um) and the die (245.106 x
+309.420 um) follow from the cell area measured on that RTL.
 
 Sizes
 -----

@@ -160,6 +160,67 @@ with a record has a file of its own in this folder.
      - 0
      - 5,219 um2 slice, 1,266 um2 spine cells
      - Timing ECO on the routed levels
+   * - C1
+     - both levels flat, 8154748 (layout of M1)
+     - flat timing with parasitics, both modes, gate inputs timed one by one as in sign-off
+     - +15.5 (was +7.5)
+     - 0
+     - +11.4 (+25.0 at SS)
+     -
+     -
+     -
+     - Flat timing against the slice alone
+   * - U1
+     - both levels, a087c9c
+     - bench, coverage and mutants of sign-off, and the mutant proofs
+     -
+     -
+     -
+     -
+     -
+     - slice 30 of 30 mutants caught; top 29 of 30 and 18 of 20 control (one proved unobservable,
+       one open)
+     - Mutant survivors
+   * - H1
+     - both levels, 10b3839 (layout of M1)
+     - hand-off views and the user check of the top's views
+     -
+     -
+     -
+     -
+     -
+     - user check failed: ``ray*_ready`` at SS, a fault of the view writer
+     - Hand-off views
+   * - S4
+     - slice, 8f74715, 97.524 x 146.070 um
+     - whole sign-off: SIGNOFF FAIL (record alone, figures of the old outline)
+     - +14.1 (sign-off +18.8)
+     - 0
+     - +10.9 (sign-off +10.8)
+     - 0
+     - 0
+     - 5,212 um2, 52.9%
+     - Slice at 1.5:1
+   * - S5
+     - slice, 8ef30a3, the same GDS as S4
+     - whole sign-off: SIGNOFF PASS, figures equal to S4's
+     - +14.1 (sign-off +18.8)
+     - 0
+     - +10.9 (sign-off +10.8)
+     - 0
+     - 0
+     - 5,212 um2, 52.9%
+     - Slice at 1.5:1
+   * - H2
+     - both levels, 8ef30a3, from an empty ``build/``
+     - hand-off views and the user check of the top's views
+     -
+     -
+     -
+     -
+     -
+     - user check passes at SS and FF, ``ray_ready`` +212.9 at SS
+     - Hand-off views
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, run M1,
 which equal those of runs S3 and T4. It is written by ``make signoff-figures`` from the runs' reports, and sign-off's record check

@@ -1,15 +1,15 @@
 Hand-off views
 ==============
 
-``make handoff`` wrote the views of both levels into ``build/handoff/`` at 9012c96, from the
-routed databases of f10926c (the layout before the new floorplan). It rebuilt nothing of the
-layout but the top's final stage, which now also writes the typical parasitics, and the top's GDS
-merge behind it. The top's final timing stayed as it was (setup +47.1 ps at SS, hold +12.8 ps at
-FF). ``make check-handoff`` at 10b3839 then placed ``ems_top`` from these views alone and timed
-its ports.
+``make handoff`` writes the views of both levels into ``build/handoff/`` from the final routed
+databases, and ``make check-handoff`` then places ``ems_top`` from these views alone and times its
+ports. Both run in ``make signoff``. The figures below are from run H2, the layout of 8ef30a3 on
+the 1.5:1 slices, built from an empty ``build/``. Run H1 at 10b3839, on the layout before the new
+floorplan, failed the user check on ``ray1_ready`` to ``ray3_ready``, and the last section gives
+its cause and fix.
 
-What make handoff wrote
------------------------
+What make handoff writes
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -17,11 +17,11 @@ What make handoff wrote
    * - File in ``build/handoff/``
      - Source
      - Corner
-   * - ``ems_top/ems_top.gds`` (81.5 MB)
+   * - ``ems_top/ems_top.gds`` (80.1 MB)
      - copy of ``build/ems_top/final/ems_top.gds``, the top merged with the slices' and cells'
        layouts, the SRAMs empty
      -
-   * - ``ems_slice/ems_slice.gds`` (61.2 MB)
+   * - ``ems_slice/ems_slice.gds`` (59.5 MB)
      - copy of ``build/ems_slice/final/ems_slice.gds``
      -
    * - ``ems_top/ems_top.lef``
@@ -59,14 +59,14 @@ The views hold:
      - ``ems_top``
      - ``ems_slice``
    * - LEF size
-     - 261.954 x 286.200 um
-     - 105.948 x 134.460 um
+     - 245.106 x 309.420 um
+     - 97.524 x 146.070 um
    * - Signal pins
-     - 762, 432 on M5 and 330 on M7
+     - 762, 429 on M5 and 333 on M7
      - 415, on M4
    * - Supply pins
-     - ``VDD`` (USE POWER) and ``VSS`` (USE GROUND), 24 M9 straps each
-     - ``VDD`` and ``VSS``, 25 M6 straps each
+     - ``VDD`` (USE POWER) and ``VSS`` (USE GROUND), M9 straps of 1.6 um over the whole height
+     - ``VDD`` and ``VSS``, 87 M6 shapes each
    * - Obstructions over the whole outline
      - M1 to M9 and the Vt layers
      - M1 to M6 and the Vt layers
@@ -74,21 +74,17 @@ The views hold:
      - 762 and 2 supply pins
      - 415 and 2 supply pins
    * - ``clk`` latency at SS, TT, FF
-     - 339.5, 248.0, 196.4 ps
-     - 182.0, 138.2, 114.6 ps
+     - 346.6, 253.9, 201.8 ps
+     - 177.5, 134.3, 110.8 ps
    * - ``cfg_clk`` latency at SS, TT, FF
-     - 49.9, 37.8, 31.2 ps
+     - 51.8, 38.8, 31.6 ps
      -
 
-The supply pins came out of ``write_abstract_lef`` as required, so no step was added for them.
-The top's M9 supply pins reach 9 nm past the outline at the south and north edges, as the straps
-do in the database, and lie inside the M9 obstruction.
+The supply pins come out of ``write_abstract_lef`` as required, so no step was added for them.
 
 The timing views have no option for a comment, so the latency stands in a file next to each view.
 It is the mean register arrival, midway between early and late, after an ideal edge at the clock
-pin. At SS this is 339.5 ps for ``clk``, where the integration notes' Clock section gives about
-380 ps. That figure is the late arrival behind the ``BUFx2`` driver of the constraints, which the
-views leave out.
+pin, and leaves out the ``BUFx2`` driver of the constraints, as the views do.
 
 The user check
 --------------
@@ -96,7 +92,7 @@ The user check
 ``scripts/handoff_user.tcl`` (``make check-handoff``) reads the kit's technology and cell LEFs,
 ``ems_top.lef``, ``ems_top_ss.lib``, ``ems_top_ff.lib`` and their latency files, and the kit's
 ``BUFx2`` Liberty as the port driver. It writes a chip netlist with one port for each signal pin
-of the LEF, makes a die of 361.954 x 386.200 um (50 um round the block), places ``u_sampler`` at
+of the LEF, makes a die of 345.106 x 409.420 um (50 um round the block), places ``u_sampler`` at
 (50, 50) um, and connects ``VDD`` and ``VSS`` with ``add_global_connection`` and
 ``global_connect``. Both supply pins were connected.
 
@@ -106,7 +102,7 @@ own with the latency file's figure as its latency, derated by 5% either way. The
 the specification's budgets (rays 360 ps, fill 480 ps, eye streams 400 ps, register port 4 ns,
 scan ports on the fill or register budget of their chain, 0 ps for hold), with 27 and 8 ps of
 uncertainty, the ``BUFx2`` driver on every input, 4 fF on every output and 5% OCV on the cells.
-The figures below are worst slacks in ps:
+Every group passes. The figures are worst slacks in ps, from run H2:
 
 .. list-table::
    :header-rows: 1
@@ -119,83 +115,87 @@ The figures below are worst slacks in ps:
      - Hold FF
    * - Rays in
      - 228
-     - +215.4
-     - +38.9
-     - +360.9
-     - +15.5
+     - +208.0
+     - +18.5
+     - +356.5
+     - +5.5
    * - ``ray*_ready``
      - 4
-     - **-169.0**
-     - +146.1
-     - +167.8
-     - +88.6
+     - +212.9
+     - +161.4
+     - +333.2
+     - +91.8
    * - Fill in
      - 273
-     - +129.2
-     - +49.2
-     - +251.7
-     - +15.5
+     - +126.9
+     - +42.1
+     - +249.5
+     - +11.9
    * - ``fill_ready``
      - 1
-     - +130.6
-     - +132.9
-     - +228.0
-     - +82.3
+     - +108.7
+     - +148.3
+     - +231.3
+     - +80.1
    * - Eye streams
      - 130
-     - +263.2
-     - +32.9
-     - +367.0
-     - +14.5
+     - +252.0
+     - +26.3
+     - +354.3
+     - +6.3
    * - Register port in
      - 50 (30 timed)
-     - +5858.1
-     - +31.6
-     - +5916.2
-     - +7.7
+     - +5851.7
+     - +18.6
+     - +5913.1
+     - +3.7
    * - Register port out
      - 33
-     - +5787.7
-     - +96.4
-     - +5886.2
-     - +40.7
+     - +5745.4
+     - +96.6
+     - +5867.2
+     - +40.5
    * - Scan in
      - 19
-     - +92.8
-     - +80.2
-     - +232.5
-     - +20.1
+     - +67.2
+     - +54.4
+     - +220.7
+     - +16.9
    * - Scan out
      - 19
-     - +43.4
-     - +62.2
-     - +169.2
-     - +20.8
+     - +25.4
+     - +67.9
+     - +166.3
+     - +24.8
 
-The check fails on ``ray1_ready`` to ``ray3_ready`` at SS::
+::
+
+  handoff user: PASS, every port group meets its budget at ss and ff
+
+The input groups' hold rests on the ``BUFx2`` driver that the constraints assume at every input.
+Run H1 found the top's own hold at ``ray3_data[30]`` 3.8 ps short at SS without that driver, so
+the integration notes ask for at least that driver's delay ahead of each input.
+
+The ray_ready views of run H1
+-----------------------------
+
+Run H1 failed on ``ray1_ready`` to ``ray3_ready`` at SS::
 
   ss     ray_ready         4     4     -169.0  ray1_ready            146.1  ray0_ready       missed
   handoff user: FAIL 1 port groups missed their budgets or were left untimed
 
-The fault is in the view, not in the block. The top's own timing on the final database, with the
-view's constraints, leaves +172.9 ps on ``ray1_ready`` at SS. The view's late clock-to-output arc
-for ``ray1_ready`` to ``ray3_ready`` reads 946 ps at 4 fF, where the block's path takes 629 ps
-before its derate, while ``ray0_ready`` and ``fill_ready``, driven by the same reset synchronizer,
-read right. At FF the same arcs cost 147 ps against the top's own timing and still pass. The
-Tools notes (Timing views) give the figures. No fix is in place, and the check stays failing until
-the view is written correctly.
-
-The other groups agree with the top's own timing, read in sessions set up as the views'. The output groups read
-within 17 ps of it. The input groups' setup reads within 8 ps, and their hold reads 4 to 43 ps
-better, because the views hold their setup and hold checks without the 5% derate and the check
-adds the ``BUFx2`` driver that the view sessions leave out. Without that driver the top's own
-hold at ``ray3_data[30]`` is -3.8 ps at SS and -0.6 ps at FF, so these ports depend on the port
-driver that the constraints assume.
+The top's own timing on that final database left +172.9 ps on ``ray1_ready`` at SS, while the
+view's late clock-to-output arc read 946 ps at 4 fF against the block's 629 ps before its derate.
+In that layout the ``ray0_ready`` port's net also fed the core reset and, through buffers, the
+other three ``ray*_ready`` ports, and the view writer tied the ports together. The scan stage now
+gives every output that also feeds logic a net of its own, driven by a buffer beside the port
+(35 ports, commit 8ef30a3), and run H2 passes with ``ray_ready`` at +212.9 ps. The Tools notes
+(Timing views) give the figures of the old arcs.
 
 Failure on a bad input
 ----------------------
 
-The check was run on two altered copies of ``ems_top.lef``, with
+The check was run at 10b3839 on two altered copies of the ``ems_top.lef`` of that layout, with
 ``make check-handoff HANDOFF_USER_LEF=FILE HANDOFF_USER_DIR=DIR``. With the ``VDD`` pin removed it
 stops before placement::
 

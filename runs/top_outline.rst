@@ -1,0 +1,104 @@
+Top on the 1.5:1 slices
+=======================
+
+The top's floorplan script derives the die from the slice outline, so the 97.524 x 146.070 um
+slices gave a die of 245.106 x 309.420 um (75,841 um2, against the goal of at most 76,500 um2)
+with no change to the script. The spine stays 40.014 um wide, the pair channel 7.002 um and the
+edge gaps 5.022 to 5.238 um. The keep-out moved to (122.553, 103.140) um, a third of the new
+height, and the floorplan check passes on the placed top.
+
+Paths at placement
+------------------
+
+Rays for the south pair and fill for the north pair now cross 158 to 231 um. A report of the port,
+station and eye paths of the placed top (``4_place_paths.rpt``, commit c37ab84) was read before
+routing, at SS with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst endpoint
+     - Slack
+   * - Ray ports to their registers
+     - ``g_ray[2].u_port.out_valid``
+     - +289.3 ps
+   * - Fill ports to their registers
+     - ``u_fill.u_port.out_valid``
+     - +242.4 ps
+   * - Stations to the slices
+     - ``u_slice2/footprint_scale[1]``
+     - +284.9 ps
+   * - Slices to the eye stations
+     - ``g_eye_station[3].u_station.out_data[32]``
+     - +527.1 ps
+   * - Eye stations to the ports
+     - ``eye1_data[0]``
+     - +368.5 ps
+
+So one station per stream still serves, and the latency stays at 45 cycles with no RTL change.
+The placed top's worst slack, -81.3 ps, is on the scan inputs of the north slices, which the
+scan stage stitches and buffers after placement. After the clock tree the top reads -0.6 ps and
+after routing +32.5 ps at SS.
+
+Hold buffers in the ECO
+-----------------------
+
+The first routed top had +4.4 ps of hold at FF on ``u_registers.address[5]``, and 78 endpoints
+below the ECO's margin of 10 ps. The ECO added 1,145 hold buffers, and the top's hold buffers rose
+to 9.1% of its cell area, against the limit of 10%:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 78 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1145 hold buffers.
+   Hold buffers: 1826 cells, 119.6 um2, 9.1 % of cell area
+
+Tracing the new buffers to their endpoints showed them on the ray port, fill and eye station
+registers, whose hold met the margin: the hold repair's default also pads endpoints that meet it.
+A trial with a margin of 6 ps still added 701 buffers for 2 endpoints below it. The ECO now
+repairs the endpoints below the margin alone (commit 61cf24c), as the routing stage already did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Padding every endpoint
+     - Endpoints below the margin
+   * - Hold buffers added by the ECO
+     - 1,145
+     - 79
+   * - Hold WNS at FF, top's extraction
+     - +12.8 ps
+     - +10.1 ps
+   * - Hold WNS at SS
+     - +34.7 ps
+     - +20.2 ps
+   * - Top hold buffers
+     - 9.1% of cell area
+     - 4.6%
+
+Bump array
+----------
+
+The bump array was laid from the die's corner, which gave the 309 um die 18 VDD and 17 VSS bumps
+and no bump in the northernmost 53 um. The array is now centred, with as many 43.2 x 40 um
+columns and rows as fit inside a 4 um edge: 6 x 8, 24 bumps a rail (commit 00df592). The feed
+points in the top's sign-off configuration are written from the routed top.
+
+Clean build on the placed abstract
+----------------------------------
+
+A build of both levels from an empty ``build/`` (``make slice_layout top_layout``) laid the top
+out on the placed slice abstract, because the make include chose the slice views by whether the
+routed ones existed when make started. That abstract is written before the slice's clock tree,
+so its ``clk`` pin carries the slice's clock sinks, and the top's final report showed::
+
+   Pin                                    Limit    Slew   Slack
+   u_slice3/clk                          320.00  382.57  -62.57 (VIOLATED)
+   clk_south_east_port2976/Y             368.64  379.81  -11.17 (VIOLATED)   (max capacitance)
+
+The GDS merge also left the slices out (145 cells under ``ems_top`` against 235). The top now
+takes the routed slice's views in every build, and the placed abstract only with
+``SLICE_ABSTRACT=placed`` (commit a316e3d). Rebuilt on the routed views, the top's final report
+has no slew or capacitance miss, and reads setup +25.0 ps at SS and hold +10.1 ps at FF.
