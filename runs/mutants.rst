@@ -68,18 +68,67 @@ Top: update start in the blocked request
 
 Mutant 92 of ``ems_top`` holds ``update_start`` at 1 in ``update_start && update_sync``
 (``ems_reg_file.sv`` line 94), so every request, not only an update, waits while the synchronized
-update acknowledge is high. In normal operation that acknowledge is low whenever the register
-file is idle, and a configuration reset of at least three cycles drains it.
+update acknowledge is high. That acknowledge is never high when the idle register file can take a
+request. A core reset during an update can make the core copy the same update twice, but the
+second acknowledge falls as soon as the configuration side drops the update request. The next
+request is taken only after ``reg_req`` has been seen low for one cycle, and by then the
+synchronized acknowledge is low again. A configuration reset of at least three cycles drains it
+as well.
 
-It is not proved unobservable. A two-clock proof of the register file, the core side of the update
-handshake and both reset synchronizers (clk on every step, each level of cfg_clk at least 11 steps,
-each reset held for three edges of its clock) found a counterexample after 7.5 minutes: a core
-reset during an update lets the core acknowledge the request again after the configuration side
-has completed the update, so ``update_sync`` is high while the register file is idle, and a read
-issued then is answered later by the mutant than the two cycles that the interface description
-gives. This mutant stays a survivor until the top bench times a core reset against an update and
-checks the answer time of a read that follows. The counterexample has not been replayed in the
-bench.
+``make prove-mutants`` proves this on both clocks for the register file and its mutant, the core
+side of the update handshake and both reset synchronizers. The clock ``clk`` changes on every step
+and each level of ``cfg_clk`` lasts 11 steps or more, which covers every configuration clock
+period of 11 core cycles or more (10 ns against 889 ps is 11.25). Each reset may start at any step
+and is held for three edges of its clock, and the requester holds a request until ``reg_ack``, as
+the register port protocol requires. Both copies give the same ``reg_ack``, the same
+``reg_rdata`` whenever ``reg_ack`` is high, and the same update and counter handshakes. The proof
+(``abc pdr``) passed in 9 to 14 minutes in three runs, which is most of the time of ``make
+prove-mutants``. The same harness fails in under 20 seconds on a mutant that returns the register
+contents for a write, as it must.
+
+No bench can catch the mutant, but the top bench now checks the answer time that it would change.
+The registers run starts a core reset of four cycles 0 to 63 core cycles after an UPDATE request
+rises, in steps of one, and up to 124 in steps of four, which puts the reset in every phase of
+the update handshake and under the reads that follow. After each update's ``reg_ack`` it reads
+``ID`` and ``MAP_WIDTH`` as early as the protocol allows. Every plain read and write of every run
+must now be answered within the two cycles that the interface description gives. Before, a plain
+read was allowed 41 cycles in most checks and three in the timed ones, and a write eleven.
+
+The unchanged RTL and the mutant both pass, as the proof predicts. A copy of the RTL whose plain
+accesses answer one cycle late (``take`` also waits for ``request`` of the cycle before) fails,
+and the bench before this change passed it. The second run below is in a copy with mutant 92
+applied, the third in a copy with the late answer::
+
+   signoff run signoff/ems_top.toml --only bench -j 2 --out build/bench_real/top
+   PASS  bench        15 of 15 items passed, 18 s
+   [top] core resets during an update: plain reads after it in at most 2 cfg cycles
+
+   signoff run signoff/ems_top.toml --only bench -j 2 --out build/bench_mut/top
+   PASS  bench        15 of 15 items passed, 18 s
+   [top] core resets during an update: plain reads after it in at most 2 cfg cycles
+
+   signoff run signoff/ems_top.toml --only bench -j 2 --out build/bench_late/top
+   FAIL  bench        0 of 11 items passed, 17 s
+           fail run/test=registers: BENCH FAIL registers: access to 0x0000 (write 0): no reg_ack
+           within 2 cfg cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Registers run
+     - Bench check
+   * - before
+     - 0.04 s
+     - 17 s
+   * - after
+     - 0.16 s
+     - 18 s
+
+The bench check's time is mostly the simulator's build. The counter read limit is 40
+cycles. The interface description gives about six for a counter read, and every counter read of
+the bench takes five, but a core reset holds a read off for its own length and 48 core cycles more,
+so no exact bound can be checked.
 
 Sign-off mutant counts
 ----------------------
@@ -111,8 +160,10 @@ The counts come from sign-off's own mutant check on this branch::
    * - ``ems_top``
      - control (20)
      - 2 (mutants 90 and 92)
-     - 2 (90 proved unobservable, 92 open)
+     - 2 (90 and 92, both proved unobservable)
 
-Both mutant checks pass their bars. The lock group failed in both runs because this branch holds
-an older copy of the locked limits files than the one sign-off compares against. Bench, design and
-coverage passed.
+Both mutant checks pass their bars. The top's run was repeated after the bench change, with
+``--out build/ci/top_function``, and caught 29 of 30 and 18 of 20, as before. Its lock, design,
+bench and coverage groups passed. Sign-off's own check still lists mutant 92 as a survivor,
+because its proof of about a minute does not decide it. The slice's run was not repeated, since
+nothing of the slice changed.

@@ -28,4 +28,11 @@ prove-mutants:
 	$(call register_mutant,s/reg_rdata <= write ? 32'\''d0 : read_value;/reg_rdata <= read_value;/)
 	@if sby -f -d $(PROOF_DIR)/rdata_bad tb/proofs/rdata.sby > /dev/null; then \
 	  echo "prove-mutants: the read-data proof passed a visible change"; exit 1; fi
+	@echo "prove-mutants: update start in the blocked request, on both clocks"
+	$(call register_mutant,s/assign blocked = (update_start \&\& update_sync)/assign blocked = (1'\''b1 \&\& update_sync)/)
+	sby -f -d $(PROOF_DIR)/blocked tb/proofs/blocked.sby
+	@echo "prove-mutants: read data of a write taken as the register on both clocks, which must fail"
+	$(call register_mutant,s/reg_rdata <= write ? 32'\''d0 : read_value;/reg_rdata <= read_value;/)
+	@if sby -f -d $(PROOF_DIR)/blocked_bad tb/proofs/blocked.sby > /dev/null; then \
+	  echo "prove-mutants: the two-clock proof passed a visible change"; exit 1; fi
 	@echo "prove-mutants: every proof passed, and every check of a visible change failed"
