@@ -529,11 +529,11 @@ registers.
    * - SLVT cells
      - at most 35%
 
-On the routed layout at SS the slice clock ports see the clock 188 to 191 ps after the pin, the
-slices' registers 373 to 406 ps, the SRAM clock pins 376 to 396 ps and the top's registers 371
-to 392 ps, so the insertion delay is 406 ps and the skew 35 ps (the clock arrival table of the
-runs). The trunk was not padded to the planned 300 ps, because added delay would only add
-variation.
+On the routed layout at SS the slice clock ports see the clock 205 to 211 ps after the pin, the
+slices' registers 382 to 422 ps, the SRAM clock pins 398 to 417 ps and the top's registers 380
+to 403 ps, so the insertion delay is 422 ps and the skew 42 ps (the clock arrival table of the
+runs). The taller die added 17 to 20 ps to the trunk and branches. The trunk was not padded to
+the planned 300 ps, because added delay would only add variation.
 
 The SRAM clock pins are balanced with the slice's registers. A planned lead would shrink by half
 at the fast corner and leave no hold margin, so the SRAM inputs take a delay cell where fast-corner

@@ -221,7 +221,18 @@ with a record has a file of its own in this folder.
      -
      - user check passes at SS and FF, ``ray_ready`` +212.9 at SS
      - Hand-off views
+   * - T5
+     - top, 8ef30a3, 245.106 x 309.420 um
+     - whole sign-off: SIGNOFF FAIL (record alone, figures of the old die)
+     - +31.2 (sign-off +28.8)
+     - 0
+     - +10.1 (sign-off +8.6)
+     - 0
+     - 0
+     - 1,257 um2
+     - Top on the 1.5:1 slices
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level, run M1,
-which equal those of runs S3 and T4. It is written by ``make signoff-figures`` from the runs' reports, and sign-off's record check
-holds later runs to it within 2%.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level: the slice's
+from run S5, which equal those of S4, and the top's from run T5. ``make signoff-figures`` writes
+it from the runs' reports, and sign-off's record check holds every later run to it within its
+tolerances.

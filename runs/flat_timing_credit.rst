@@ -130,3 +130,13 @@ Only the worst functional setup paths at SS were compared stage by stage. Hold d
 was not compared path by path. The layout steps also time with inputs switching together, which
 leaves some setup pessimism in repair. Nothing here measures it. Why the two extractions split
 capacitance so differently between ground and coupling was not traced.
+
+On the 1.5:1 layout
+-------------------
+
+On the layout of 8ef30a3 (slices of run S5, top of run T5) the flat check reads setup +14.4 ps at
+SS on ``u_slice1/u_angle.fold_ray_y[13]`` to ``g_lon[0].u_stage.out_side[17]``, the path that is
+worst in the slice alone, where sign-off of the slice reads +18.8 ps (``fold_ray_y[10]`` to the
+same endpoint). Hold at FF is +8.4 ps flat, on ``ray1_data[47]`` into its port register, against
++8.6 ps in sign-off of the top. Shift mode reads +308.8 ps of setup at SS and +615.5 ps at FF.
+These paths were not compared stage by stage.

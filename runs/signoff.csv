@@ -16,14 +16,14 @@ ems_top,bench_steady_start_ns,357.8
 ems_top,bench_steady_end_ns,2179.6
 ems_top,bench_pixels_per_cycle,4
 ems_top,synth_cells,5265
-ems_top,die_area_um2,74971.2
-ems_top,core_area_um2,74971.2
-ems_top,cell_area_um2,1265.92
-ems_top,wire_length_um,144251
-ems_top,power_mw,196.543
+ems_top,die_area_um2,75840.7
+ems_top,core_area_um2,75840.7
+ems_top,cell_area_um2,1257.16
+ems_top,wire_length_um,151725
+ems_top,power_mw,195.675
 ems_top,period_ns,0.889
-ems_top,setup_slack_ns,0.052379
-ems_top,hold_slack_ns,0.013471
+ems_top,setup_slack_ns,0.028786
+ems_top,hold_slack_ns,0.008585
 ems_top,timed_endpoints,11532
 ems_top,exceptions,8
 ems_top,excepted_endpoints,416

@@ -102,3 +102,55 @@ The GDS merge also left the slices out (145 cells under ``ems_top`` against 235)
 takes the routed slice's views in every build, and the placed abstract only with
 ``SLICE_ABSTRACT=placed`` (commit a316e3d). Rebuilt on the routed views, the top's final report
 has no slew or capacitance miss, and reads setup +25.0 ps at SS and hold +10.1 ps at FF.
+
+Sign-off of the top
+-------------------
+
+Run T5 signed off the top of 8ef30a3 on the slices of run S5 (the same GDS as S4), with the 24
+feed points a bump regenerated from the routed top. Every check passed but the record, which
+still held the figures of the old die::
+
+   FAIL  record       17 of 19 items passed, 0 s
+           fail setup_slack_ns: 0.028786, recorded as 0.052379 (within 0.0178)
+           fail wire_length_um: 1.5172e+05, recorded as 1.4425e+05 (within 2.89e+03)
+   SIGNOFF FAIL ems_top (not signed off): 29 passed; failed: record
+
+The top's rows of ``signoff.csv`` were renewed from that run with
+``scripts/signoff_figures.py --new-layout``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Old die (run M1)
+     - 1.5:1 slices (run T5)
+   * - Die
+     - 261.954 x 286.200 um, 74,971 um2
+     - 245.106 x 309.420 um, 75,841 um2 (goal at most 76,500)
+   * - Setup WNS at SS, sign-off
+     - +52.4 ps
+     - +28.8 ps
+   * - Hold WNS, sign-off
+     - +13.5 ps
+     - +8.6 ps
+   * - Top cell area
+     - 1,266 um2
+     - 1,257 um2
+   * - Wire length
+     - 144.3 mm
+     - 151.7 mm
+   * - Power, workload at TT
+     - 196.5 mW
+     - 195.7 mW
+   * - Static drop, VDD and VSS, of the top's 1.5% share
+     - 1.37% and 1.27%
+     - 1.10% and 1.15%
+   * - Hold buffers, top
+     - 6.1% of cell area
+     - 4.5%
+
+The worst setup path is now a scan input in functional mode, ``scan_in[9]`` to
+``u_slice1/scan_in[2]`` (+28.8 ps at SS), which runs from the south edge to a slice scan port on
+the fill stream's budget of 480 ps. The worst hold is ``reg_wdata[8]`` into the register file at
+FF (+8.6 ps). The drop fell although the
+straps are longer. The centred array has 24 bumps a rail, where the old die had 21.

@@ -11,48 +11,49 @@ SystemVerilog to signed-off GDS.
 
 ## Status
 
-The figures below come from the whole `make signoff` at commit 6d0b9f9 (run M1), which equal
-those of runs S3, T4 and F2 at commit 59a1402. Later commits change only documents. The
-slice's layout is byte-identical to that of commit 1ca9f68 (run R2).
-runs/README.rst names each run. The RTL is frozen at commit 4879580 (see the plan's RTL freeze).
+The figures below come from the whole sign-off runs S5 (slice) and T5 (top) and the own checks on
+the layout of commit 8ef30a3, the slice at 1.5:1 and the die around it. `runs/README.rst` names
+each run. The RTL is frozen at commit 4879580 (see the plan's RTL freeze).
 
 - **Closed.** Both levels run from RTL to GDS and hand-off views with `make signoff`, through a
-  scripted timing ECO on each routed level (runs/top_eco.rst). `ems_slice` gives **SIGNOFF
-  PASS** in a whole sign-off run, and `ems_top` gives **SIGNOFF PASS** in a whole sign-off run on
-  those slices. The own checks pass: scan shift through all 19 chains, the four-state reset run,
-  flat timing of both levels in both modes at SS and FF, the clock arrival table and the layout
-  shares. CI passes in about 11 minutes.
-- **Open.** Nothing stands in signoff/pending. Weak points that no check fails on: the top's IR
-  drop is 1.37% of its 1.5% share; the slice's aspect is 1.27 against about 1.5; three mutants
-  survive at the top and one in the slice, within the bars (runs/top_signoff.rst); the SRAM
-  timing and power rest on a typical-only model and are estimates; DRC covers the sampled windows
-  that sign-off draws; sign-off's equivalence of the slice leaves 467 of 18,169 compare points
-  to 20,000 random cycles, where the project's own proof of the placed slice is complete (CI).
+  scripted timing ECO on each routed level. `ems_slice` gives **SIGNOFF PASS** (run S5). `ems_top`
+  passed every sign-off check on those slices but the record of its figures, which still held the
+  old die's (run T5); its rows were renewed from that run. The own checks pass: scan shift through
+  all 19 chains, the four-state reset run, flat timing of both levels in both modes at SS and FF,
+  the clock arrival table, the layout shares, and the user check of the hand-off views, which
+  places `ems_top` from its LEF and Liberty alone and times every port group at SS and FF.
+- **Open.** Nothing stands in signoff/pending. Weak points that no check fails on: the slice's
+  IR drop is 0.46% of its 0.5% share; three top mutants survive sign-off's own mutant check,
+  within its bars, and `make prove-mutants` proves that none of them can change what the
+  interface description defines (runs/mutants.rst); the SRAM timing and power rest on a typical-only model
+  and are estimates; DRC covers the sampled windows that sign-off draws; sign-off's equivalence of
+  the slice leaves 459 of 18,169 compare points to 20,000 random cycles, where the project's own
+  proof of the placed slice is complete (CI).
 
-The design differs from the plan's estimates in two places, both written down in the plan. The
-slice has 31,356 cells at `TAPS` = 3, the nearest value, against the estimated 26,000, and the
-whole block about 130,700 against 114,000. At 53% utilization and a height fixed by the SRAM
-column, the slice's aspect is therefore 1.27, not the 1.5 of the requirements.
+The design differs from the plan's estimates in one place, written down in the plan. The slice
+has 31,356 cells at `TAPS` = 3, the nearest value, against the estimated 26,000, and the whole
+block about 130,700 against 114,000. The slice outline and the die follow from the measured area.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 889 ps, slack >= 0 | slice +21.4 ps, top +52.4 ps, flat +7.5 ps | sign-off S3, sign-off T4, flat F2 |
-| Hold at FF (and SS) | slack >= 0 | slice +11.1 ps, top +13.5 ps, flat +11.4 ps | sign-off S3, T4, flat F2 |
+| Core clock at SS, setup | 889 ps, slack >= 0 | slice +18.8 ps, top +28.8 ps, flat +14.4 ps | sign-off S5, T5, flat timing |
+| Hold at FF (and SS) | slack >= 0 | slice +10.8 ps, top +8.6 ps, flat +8.4 ps | sign-off S5, T5, flat timing |
 | Throughput | 4 pixels per cycle, 4.49 Gpixel/s | 4.00 per cycle, 4.4994 Gpixel/s (slice 1.00) | top and slice bench, `workload` |
 | Latency | at most 56 cycles, constant | 45 cycles, checked on every pixel | both benches |
-| Insertion delay from the `clk` pin, SS | at most 595 ps | 406 ps | clock arrival table (F2) |
-| Skew over both levels, SRAM clock pins included | at most 100 ps | 35 ps | clock arrival table (F2) |
-| Hold buffers | under 10% of cell area | slice 3.9%, top 6.1% | layout shares (F2) |
-| SLVT cells | at most 35% | slice 12.4%, top 3.0% | layout shares (F2) |
-| Static IR drop | slice 0.5%, top 1.5% per rail | slice 0.34%, top 1.37% (VDD) and 1.27% (VSS), fed from the bump array | sign-off S3, T4 |
-| Slice utilization | 53% | 53.0% | layout shares (F2) |
-| Slice aspect | about 1.5 | 1.27 (see above) | layout shares (F2) |
-| Channels between slices and to the die edge | at most 10 um | 5.0 to 7.0 um | floorplan check (T1) |
-| Keep-out | 12 x 12 um, 2 um halo, a third up the spine | centred at (130.98, 95.40) um, 95.40 = 286.2 / 3 | floorplan check (T1) |
+| Insertion delay from the `clk` pin, SS | at most 595 ps | 422 ps | clock arrival table |
+| Skew over both levels, SRAM clock pins included | at most 100 ps | 42 ps | clock arrival table |
+| Hold buffers | under 10% of cell area | slice 3.9%, top 4.5% | layout shares |
+| SLVT cells | at most 35% | slice 11.3%, top 3.7% | layout shares |
+| Static IR drop | slice 0.5%, top 1.5% per rail | slice 0.46% (VDD) and 0.43% (VSS), top 1.10% and 1.15%, fed from the bump array | sign-off S5, T5 |
+| Slice utilization | 53% | 52.9% | layout shares |
+| Slice aspect | about 1.5 | 1.498 (97.524 x 146.070 um) | layout shares |
+| Die area | slice at most 14,400 um2, top at most 76,500 um2 | slice 14,245 um2, top 75,841 um2 (245.106 x 309.420 um) | sign-off S5, T5 |
+| Channels between slices and to the die edge | at most 10 um | 5.0 to 7.0 um | floorplan check |
+| Keep-out | 12 x 12 um, 2 um halo, a third up the spine | centred at (122.553, 103.140) um, 103.140 = 309.420 / 3 | floorplan check |
 | Slice cells | about 26,000 | 31,356 (`TAPS` = 3) | synthesis (S1) |
-| Power, workload at TT | | slice 48.1 mW, top 196.5 mW | sign-off S3, T4 |
+| Power, workload at TT | | slice 47.9 mW, top 195.7 mW | sign-off S5, T5 |
 
 Runs are listed in `runs/README.rst`, with a record of each. Sign-off is the installed `signoff`
 command, configured in `signoff/`; only SIGNOFF PASS counts as signed off.
