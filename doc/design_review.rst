@@ -48,8 +48,10 @@ description, and the test or run that covers it.
    * - DR5
      - Four standing SRAMs did not fit a slice of 53% utilization at an aspect of 1.5.
      - serious
-     - Core height from the abutted SRAM column, width from utilization, aspect about 1.6.
-     - floorplan script's outline derivation and the floorplan check
+     - Outline from the measured cell area, 53% and an aspect of 1.5, with both SRAM columns
+       spread over the height (97.524 x 146.070 um, aspect 1.498).
+     - floorplan script's outline derivation, the floorplan check and the layout shares' aspect
+       check (1.45 to 1.55)
    * - DR6
      - An update of the map size in mid-traffic tore rays between the old and new size.
      - moderate

@@ -3,8 +3,7 @@ Integration notes
 
 The sampler is delivered as a hardened block, ``ems_top``, with four copies of the hardened slice
 ``ems_slice`` inside it. You place ``ems_top`` as one macro. Its ports, protocols and registers
-are given in the interface description, and this note gives what you need to place, clock, power
-and time it.
+are given in the interface description.
 
 Every figure here that comes from the layout stands in a table generated from the routed
 databases and the last sign-off run, and changes when the layout is redone. The tables below

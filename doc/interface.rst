@@ -3,8 +3,7 @@ Environment-map sampler interface
 
 The sampler (``ems_top``) takes four ray streams from the view transform and one fill stream from
 the frame fetch, and returns two eye streams of filtered pixels to the compositor. A register port
-on its own clock sets the map size and the footprint scale and reads counters. This description
-gives what you see at the ports and registers, and is complete enough to verify from.
+on its own clock sets the map size and the footprint scale and reads counters.
 
 Clocks and resets
 -----------------
@@ -242,10 +241,11 @@ Fill visibility
 ~~~~~~~~~~~~~~~
 
 A ray accepted in cycle a sees every fill beat accepted up to cycle a + 30 and none accepted
-later (D = 30). Fill beats overtake rays: a beat that the ray needs may be sent up to 30 cycles
+later (D = 30). Fill beats overtake rays. A beat that the ray needs may be sent up to 30 cycles
 after the ray, and a beat that replaces a row must not be accepted before cycle a + 31, where a
-is the cycle in which the last ray that reads the old row was accepted. A beat accepted in cycle a + 30 is written on the same clock edge on which the ray
-reads the line buffer, and the line buffer forwards it, so the rule holds exactly.
+is the cycle in which the last ray that reads the old row was accepted. A beat accepted in cycle
+a + 30 is written on the same clock edge on which the ray reads the line buffer, and the line
+buffer forwards it, so the rule holds exactly.
 
 Slice ports
 -----------
@@ -454,6 +454,6 @@ Where requests meet
    * - A configuration reset and an update
      - The update is applied whole or not at all
    * - Rays of one slice
-     - In order; the four slices are independent
+     - In order. The four slices are independent of each other.
    * - Fill beats and rays
      - No order between the streams beyond the visibility rule

@@ -8,9 +8,7 @@ the pixels into two eye streams, holds the register file and roots the clock. Th
 hardened partition, placed four times in the top. The core clock ``clk`` runs at 1.125 GHz
 (889 ps) and the configuration clock ``cfg_clk`` at 100 MHz, asynchronous to it.
 
-What is seen at the ports and registers is specified in the interface description. This plan
-gives the arithmetic of every unit, the cycle of every stage, the floorplan and clocking, and the
-derivation of the main sizes and margins.
+What is seen at the ports and registers is specified in the interface description.
 
 Data flow
 ---------
@@ -497,11 +495,10 @@ The whole 16 x 16 um square, halo included, is a placement blockage and a routin
 to M7. The spine's buses pass it on both sides in strips of 12 um, beside the upper halves of the
 south slices' edges.
 
-Rays for the south pair and fill for the north pair cross about 150 um of spine, 25 um more than
-on a slice of aspect 1.27. At placement the worst ray port path has 289 ps of slack, the worst
-fill port path 242 ps, the worst station to slice path 285 ps and the worst eye output 368 ps (the
-top's placed path report), so one station per stream still serves and the latency stays at 45
-cycles.
+Rays for the south pair and fill for the north pair run 158 to 231 um along the spine. At
+placement the worst ray port path has 289 ps of slack, the worst fill port path 242 ps, the worst
+station to slice path 285 ps and the worst eye output 368 ps (the top's placed path report), so
+one station per stream still serves and the latency stays at 45 cycles.
 
 Slices route on M1 to M6 and the top up to M7, which alone crosses the slices. M8 and M9 carry
 power.
@@ -548,9 +545,9 @@ endpoints.
 
 The port delays refer to the mean clock arrival at the port registers, which is the reference of
 the specification's port budgets. An eye output has 889 - 27 - 400 = 462 ps from its register's
-clock edge. Referred to the clock pin, with 550 ps of insertion delay, it would miss by 88 ps
-before any clock-to-output delay, so the integration notes state the reference and the chip's
-clock tree must deliver the matching latency.
+clock edge. Referred to the clock pin, with the planned 550 ps of insertion delay, it would miss
+by 88 ps before any clock-to-output delay, so the integration notes state the reference and the
+chip's clock tree must deliver the matching latency.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -573,8 +570,9 @@ Sign-off books each SRAM at its Liberty clock energy, 1.345 pJ for each clock ed
 a clock pin that runs every cycle, plus the 2 mW of the requirements. With both clocks free
 running an SRAM would draw 8.1 mW, 11.5 mA at 0.7 V. The SRAM wrapper therefore gates the write
 clock to fill beats and the read clock to valid reads of that bank. A bank is read in about 70% of
-cycles at four taps, and written in one cycle of eight at the full fill rate, so an SRAM draws
-about 4.5 mW.
+cycles at four taps, and written in one cycle of eight at the full fill rate, so an SRAM was
+estimated at about 4.5 mW. Under the workload at ``TAPS`` = 3, sign-off books each SRAM at 1.5 to
+1.8 mW of clock energy plus the 2 mW (run R2).
 
 The static drop is at most 2% per rail in all, shared as 0.5% in the slice and 1.5% in the top,
 because the drops of the two levels add.
@@ -632,7 +630,7 @@ Sizes
 
 The first synthesis of the slice, with every register kept, gave these counts. ``TAPS`` = 3 comes
 nearest the planned 26,000 cells, and the estimate is corrected to the measured size. The angle
-unit alone takes about 12,700 cells, because its two chains of 16 iterations are pipelined over
+unit alone takes about 14,400 cells, because its two chains of 16 iterations are pipelined over
 22 stages of 60 to 90 bits each.
 
 .. list-table::

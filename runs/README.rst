@@ -181,6 +181,17 @@ with a record has a file of its own in this folder.
      - slice 30 of 30 mutants caught; top 29 of 30 and 18 of 20 control (one proved unobservable,
        one open)
      - Mutant survivors
+   * - U2
+     - both levels, 9367d5e
+     - bench, coverage and mutants of sign-off, and the mutant proofs
+     -
+     -
+     -
+     -
+     -
+     - slice 30 of 30; top 29 of 30 and 18 of 20, the survivors 0, 90 and 92 each proved
+       unobservable
+     - Mutant survivors
    * - H1
      - both levels, 10b3839 (layout of M1)
      - hand-off views and the user check of the top's views
@@ -221,6 +232,17 @@ with a record has a file of its own in this folder.
      -
      - user check passes at SS and FF, ``ray_ready`` +212.9 at SS
      - Hand-off views
+   * - C2
+     - both levels, 8ef30a3 (layouts of S5 and T5)
+     - own checks: flat timing in both modes, clock arrivals, layout shares, scan shift, four-state
+       reset, user check of the views
+     - +14.4 flat
+     - 0
+     - +8.4 flat
+     -
+     -
+     - hold buffers 3.9% and 4.5%, SLVT 11.3% and 3.7%; insertion 422 ps, skew 42 ps
+     - Flat timing against the slice alone, Clock arrival table
    * - T5
      - top, 8ef30a3, 245.106 x 309.420 um
      - whole sign-off: SIGNOFF FAIL (record alone, figures of the old die)

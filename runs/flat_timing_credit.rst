@@ -11,8 +11,8 @@ and 1.05 late on every cell and net), both have clock reconvergence pessimism re
 The worst flat path, ``u_slice0/u_angle.g_lon[3].u_stage.out_y[21]`` to
 ``u_angle.g_lon[4].u_stage.out_y[19]``, was reported in full (``full_clock_expanded``) in the flat
 session. The same path was reported in the slice alone by sign-off's own timing script for the
-functional mode at SS, run again by hand in a scratch folder, once on sign-off's extraction and
-once on the slice view's SPEF that flat timing reads. All times are in ps, and the capture clock
+functional mode at SS, run again outside the flow in a folder of its own, once on sign-off's
+extraction and once on the slice view's SPEF that flat timing reads. All times are in ps, and the capture clock
 is given without its period.
 
 .. list-table::

@@ -133,7 +133,7 @@ so no exact bound can be checked.
 Sign-off mutant counts
 ----------------------
 
-The counts come from sign-off's own mutant check on this branch::
+The counts come from sign-off's own mutant check at commit 9367d5e::
 
    signoff run signoff/ems_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_mut/slice
    signoff run signoff/ems_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff_mut/top
@@ -144,7 +144,7 @@ The counts come from sign-off's own mutant check on this branch::
    * - Level
      - Group
      - Survivors at f10926c
-     - Survivors on this branch
+     - Survivors at 9367d5e
    * - ``ems_slice``
      - all (30)
      - 1

@@ -81,3 +81,17 @@ them.
 
 The IR drop rose by a third on the taller core, and its margin to the share is now 0.04%. The
 slice's grid was left as it was.
+
+Whole sign-off, run S5
+----------------------
+
+The same GDS, rebuilt from an empty ``build/`` at 8ef30a3, passed the record check against those
+rows and every other check:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ems_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal S4's. The static drop is 0.459% on VDD and 0.433% on VSS against 0.5%, and the
+deck ran on 36 of the die's 150 windows.

@@ -52,8 +52,8 @@ The worst setup path is still a two-iteration stage of the longitude CORDIC chai
 under the workload, plus the 2 mW that the specification assumes, because its clocks run only for
 valid reads and fill beats (DR4).
 
-The aspect of 1.27 stays below the requirements' 1.5. The height is fixed by the SRAM column and
-the width by 53% utilization, so only fewer cells would raise it.
+The aspect of 1.27 was below the requirements' 1.5, because the height was taken from the abutted
+SRAM column. The run record Slice at 1.5:1 gives the outline that replaced it.
 
 Not checked by sign-off and covered by the own checks instead: scan shift, the four-state reset
 run, flat timing and the clock arrival table (all passed on this slice inside the top).

@@ -38,8 +38,8 @@ routing, at SS with placement parasitics:
 
 So one station per stream still serves, and the latency stays at 45 cycles with no RTL change.
 The placed top's worst slack, -81.3 ps, is on the scan inputs of the north slices, which the
-scan stage stitches and buffers after placement. After the clock tree the top reads -0.6 ps and
-after routing +32.5 ps at SS.
+scan stage stitches and buffers after placement. At commit c37ab84 the top read -0.6 ps after the
+clock tree and +32.5 ps at SS after routing.
 
 Hold buffers in the ECO
 -----------------------
@@ -57,7 +57,8 @@ to 9.1% of its cell area, against the limit of 10%:
 Tracing the new buffers to their endpoints showed them on the ray port, fill and eye station
 registers, whose hold met the margin: the hold repair's default also pads endpoints that meet it.
 A trial with a margin of 6 ps still added 701 buffers for 2 endpoints below it. The ECO now
-repairs the endpoints below the margin alone (commit 61cf24c), as the routing stage already did:
+repairs the endpoints below the margin alone (commit 61cf24c), as the routing stage already did.
+The figures are those of 61cf24c:
 
 .. list-table::
    :header-rows: 1
@@ -101,14 +102,17 @@ so its ``clk`` pin carries the slice's clock sinks, and the top's final report s
 The GDS merge also left the slices out (145 cells under ``ems_top`` against 235). The top now
 takes the routed slice's views in every build, and the placed abstract only with
 ``SLICE_ABSTRACT=placed`` (commit a316e3d). Rebuilt on the routed views, the top's final report
-has no slew or capacitance miss, and reads setup +25.0 ps at SS and hold +10.1 ps at FF.
+has no slew or capacitance miss, and read setup +25.0 ps at SS and hold +10.1 ps at FF. At
+8ef30a3, where the input port buffers also keep inside the core's height, the final report reads
+setup +31.2 ps at SS and hold +10.1 ps at FF, after the ECO added 71 hold buffers for 70
+endpoints (743 in all, 4.5% of the top's cell area).
 
 Sign-off of the top
 -------------------
 
-Run T5 signed off the top of 8ef30a3 on the slices of run S5 (the same GDS as S4), with the 24
-feed points a bump regenerated from the routed top. Every check passed but the record, which
-still held the figures of the old die::
+Run T5 was a whole sign-off of the top of 8ef30a3 on the slices of run S5 (the same GDS as S4),
+with 144 feed points a rail (six a bump) written from the routed top. Every check passed but the
+record, which still held the figures of the old die::
 
    FAIL  record       17 of 19 items passed, 0 s
            fail setup_slack_ns: 0.028786, recorded as 0.052379 (within 0.0178)

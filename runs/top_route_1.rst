@@ -43,9 +43,10 @@ and SLVT cells 3.2% of its cells. Global routing ended with no overflow and the 
 violation.
 
 Flat timing of both levels with each slice's parasitics first failed hold on the eye outputs and
-the register port by up to 19.1 ps at FF. The port budget helper, run flat, took its reference
+the register port by up to 19.1 ps at FF. The port budget procedure, run flat, took its reference
 from the mean over every register, the slices' included, about 50 ps later than the spine's own
 registers. The flat check now refers the ports to the spine's registers, as the top's sign-off
 and the interface do, and passes: setup +7.5 ps at SS, hold +4.5 ps at FF, in both modes. The
-setup margin inside a slice is 14 ps smaller flat than alone, because the top's part of the clock
-path takes its 5% derate too.
+setup margin inside a slice is 14 ps smaller flat than alone. This was put down to the derate on
+the top's part of the clock path, which the run record Flat timing against the slice alone later
+traced to the way the flat check timed gate inputs instead.

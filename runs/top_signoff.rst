@@ -17,8 +17,9 @@ No register is wider than 12 bits, so the upper write bits are unread by design 
 listed with that reason. The crossings are the four handshake levels (synchronizers), the
 handshake data held stable under them (qualified) and the two external resets, each now listed.
 The gate-level runs start from all ones, and the top bench judged ``reg_ack`` before the power-up
-reset had acted; it now watches ``reg_ack`` from the end of that reset (commit 0639a1c). The same run also fed IR from every M9 strap end, which shows little, so the second run
-takes the bump array of the plan.
+reset had acted. It now watches ``reg_ack`` from the end of that reset (commit 0639a1c). The same
+run also fed IR from every M9 strap end, which shows little, so the second run takes the bump
+array of the plan.
 
 The second run gave SIGNOFF PASS, 29 checks passed:
 
