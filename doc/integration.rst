@@ -7,7 +7,7 @@ are given in the interface description.
 
 Every figure here that comes from the layout stands in a table generated from the routed
 databases and the last sign-off run, and changes when the layout is redone. The tables below
-come from run M1.
+come from the release run M2 at commit 52ed31b.
 
 Views
 -----
@@ -82,12 +82,19 @@ Clock
 -----
 
 ``clk`` runs at 889 ps and ``cfg_clk`` at 10 ns, asynchronous to each other. The block's port
-delays refer to the mean clock arrival at its port registers, which are the registers that drive
-or capture the block's ports, and not to the clock pin. Your clock tree must therefore deliver
-each clock to its pin earlier, by the latency below, than to the registers at the other end of
-each port, so that both ends see the same edge. The minimum and maximum give the spread over the
-port registers, which the hold and setup margins across the boundary must cover. Use the SS
-latency for setup and the FF latency for hold.
+delays do not refer to the clock pin. The constraints refer them to the register whose clock
+arrival is nearest the mean over the top's own registers of that clock. Your clock tree must
+therefore deliver each clock to its pin earlier, by that latency, than to the registers at the
+other end of each port, so that both ends see the same edge.
+
+The latency files next to the timing views give the mean at each corner after an ideal edge at
+the pin, as the views' arcs count (at SS, 346.6 ps for ``clk`` and 51.8 ps for ``cfg_clk``). The
+table below gives the mean, minimum and maximum over the port registers alone, which drive or
+capture the block's ports, behind the ``BUFx2`` driver that the constraints put on every input,
+the clock pins included. It therefore reads 14 ps (``clk``) and 23 ps (``cfg_clk``) later at SS.
+Use the latency files with the timing views, and the table with the netlists and parasitics. The
+minimum and maximum give the spread that the hold and setup margins across the boundary must
+cover. Use the SS latency for setup and the FF latency for hold.
 
 .. include:: ../runs/clock_arrivals.rst
    :start-after: .. port-latency-start

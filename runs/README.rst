@@ -253,8 +253,18 @@ with a record has a file of its own in this folder.
      - 0
      - 1,257 um2
      - Top on the 1.5:1 slices
+   * - M2
+     - both levels, 52ed31b, fresh clone with an empty ``build/``
+     - release 1.0: ``make signoff RELEASE=1``, SIGNOFF PASS at both levels with the release bars,
+       own checks and mutant proofs pass
+     - slice +18.8, top +28.8 (sign-off); flat +14.4
+     - 0
+     - slice +10.8, top +8.6 (sign-off); flat +8.4
+     - 0
+     - 0
+     - 5,212 um2 slice, 1,257 um2 spine cells
+     - Release 1.0
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level: the slice's
-from run S5, which equal those of S4, and the top's from run T5. ``make signoff-figures`` writes
-it from the runs' reports, and sign-off's record check holds every later run to it within its
-tolerances.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, the release
+run M2, which equal those of runs S5 and T5. ``make signoff-figures`` writes it from the runs'
+reports, and sign-off's record check holds every later run to it within its tolerances.

@@ -11,24 +11,33 @@ SystemVerilog to signed-off GDS.
 
 ## Status
 
-The figures below come from the whole sign-off runs S5 (slice) and T5 (top) and the own checks on
-the layout of commit 8ef30a3, the slice at 1.5:1 and the die around it. `runs/README.rst` names
-each run. The RTL is frozen at commit 4879580 (see the plan's RTL freeze).
+**Release 1.0 is commit 52ed31b, signed off by run M2**: `make signoff RELEASE=1` on a fresh
+clone with an empty `build/` gave **SIGNOFF PASS** at both levels with sign-off's release bars,
+and every project check passed (the run record Release 1.0). The figures below come from that run.
+Later commits change only documents. The RTL is frozen at commit 4879580 (see the plan's RTL
+freeze).
 
-- **Closed.** Both levels run from RTL to GDS and hand-off views with `make signoff`, through a
-  scripted timing ECO on each routed level. `ems_slice` gives **SIGNOFF PASS** (run S5). `ems_top`
-  passed every sign-off check on those slices but the record of its figures, which still held the
-  old die's (run T5); its rows were renewed from that run. The own checks pass: scan shift through
-  all 19 chains, the four-state reset run, flat timing of both levels in both modes at SS and FF,
-  the clock arrival table, the layout shares, and the user check of the hand-off views, which
-  places `ems_top` from its LEF and Liberty alone and times every port group at SS and FF.
-- **Open.** Nothing stands in signoff/pending. Weak points that no check fails on: the slice's
-  IR drop is 0.46% of its 0.5% share; three top mutants survive sign-off's own mutant check,
-  within its bars, and `make prove-mutants` proves that none of them can change what the
-  interface description defines (runs/mutants.rst); the SRAM timing and power rest on a typical-only model
-  and are estimates; DRC covers the sampled windows that sign-off draws; sign-off's equivalence of
-  the slice leaves 459 of 18,169 compare points to 20,000 random cycles, where the project's own
-  proof of the placed slice is complete (CI).
+Closed:
+
+- Both levels run from RTL to GDS and hand-off views with `make signoff`, through a scripted
+  timing ECO on each routed level. `ems_slice` and `ems_top` each give SIGNOFF PASS.
+- The project's checks pass. They are scan shift through all 19 chains, the four-state reset run,
+  flat timing of both levels in both modes at SS and FF, the clock arrival table, the layout
+  shares, the mutant proofs, and the user check of the hand-off views, which places `ems_top`
+  from its LEF and Liberty alone and times every port group at SS and FF.
+- Nothing stands in a pending list.
+
+Open, with no check failing on them:
+
+- The slice's static drop is 0.46% of its 0.5% share.
+- Three top mutants survive sign-off's own mutant check, within its bars. `make prove-mutants`
+  proves that none of them can change what the interface description defines (the run record
+  Mutant survivors).
+- The SRAM timing and power rest on a typical-only model and are estimates.
+- DRC covers only the windows that sign-off samples (36 of 150 in the slice, 155 of 775 in the
+  top).
+- Sign-off's comparison of the slice netlist with its RTL leaves 459 of 18,169 compare points to
+  20,000 random cycles. The project's own equivalence proof of the placed slice is complete (CI).
 
 The design differs from the plan's estimates in one place, written down in the plan. The slice
 has 31,356 cells at `TAPS` = 3, the nearest value, against the estimated 26,000, and the whole
@@ -36,27 +45,30 @@ block about 130,700 against 114,000. The slice outline and the die follow from t
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+All figures are from the release run M2 at commit 52ed31b.
+
+| Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock at SS, setup | 889 ps, slack >= 0 | slice +18.8 ps, top +28.8 ps, flat +14.4 ps | sign-off S5, T5, flat timing |
-| Hold at FF (and SS) | slack >= 0 | slice +10.8 ps, top +8.6 ps, flat +8.4 ps | sign-off S5, T5, flat timing |
+| Core clock at SS, setup | 889 ps, slack >= 0 | slice +18.8 ps, top +28.8 ps, flat +14.4 ps | sign-off, flat timing |
+| Hold at FF (and SS) | slack >= 0 | slice +10.8 ps, top +8.6 ps, flat +8.4 ps | sign-off, flat timing |
 | Throughput | 4 pixels per cycle, 4.49 Gpixel/s | 4.00 per cycle, 4.4994 Gpixel/s (slice 1.00) | top and slice bench, `workload` |
 | Latency | at most 56 cycles, constant | 45 cycles, checked on every pixel | both benches |
 | Insertion delay from the `clk` pin, SS | at most 595 ps | 422 ps | clock arrival table |
 | Skew over both levels, SRAM clock pins included | at most 100 ps | 42 ps | clock arrival table |
 | Hold buffers | under 10% of cell area | slice 3.9%, top 4.5% | layout shares |
 | SLVT cells | at most 35% | slice 11.3%, top 3.7% | layout shares |
-| Static IR drop | slice 0.5%, top 1.5% per rail | slice 0.46% (VDD) and 0.43% (VSS), top 1.10% and 1.15%, fed from the bump array | sign-off S5, T5 |
+| Static IR drop | slice 0.5%, top 1.5% per rail | slice 0.46% (VDD) and 0.43% (VSS), top 1.10% and 1.15%, fed from the bump array | sign-off |
 | Slice utilization | 53% | 52.9% | layout shares |
 | Slice aspect | about 1.5 | 1.498 (97.524 x 146.070 um) | layout shares |
-| Die area | slice at most 14,400 um2, top at most 76,500 um2 | slice 14,245 um2, top 75,841 um2 (245.106 x 309.420 um) | sign-off S5, T5 |
+| Die area | slice at most 14,400 um2, top at most 76,500 um2 | slice 14,245 um2, top 75,841 um2 (245.106 x 309.420 um) | sign-off |
 | Channels between slices and to the die edge | at most 10 um | 5.0 to 7.0 um | floorplan check |
 | Keep-out | 12 x 12 um, 2 um halo, a third up the spine | centred at (122.553, 103.140) um, 103.140 = 309.420 / 3 | floorplan check |
-| Slice cells | about 26,000 | 31,356 (`TAPS` = 3) | synthesis (S1) |
-| Power, workload at TT | | slice 47.9 mW, top 195.7 mW | sign-off S5, T5 |
+| Slice cells | about 26,000 | 31,356 (`TAPS` = 3) | synthesis |
+| Power, workload at TT | | slice 47.9 mW, top 195.7 mW with the slices | sign-off |
+| Hand-off views | every port group within its budget at SS and FF | all 9 groups pass | user check of the views |
 
-Runs are listed in `runs/README.rst`, with a record of each. Sign-off is the installed `signoff`
-command, configured in `signoff/`; only SIGNOFF PASS counts as signed off.
+The table of runs names every run, with a record of each. Sign-off is the installed `signoff`
+command, configured in `signoff/`, and only SIGNOFF PASS counts as signed off.
 
 ## Layout of the repository
 
@@ -82,7 +94,7 @@ OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME/platforms/
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs its packages, runs `make ci` (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case), about 11 minutes |
-| `make signoff` | rebuilds both levels from the RTL to GDS and views, runs a whole sign-off of each and the own checks, and records the figures in `runs/signoff.csv`, about 70 minutes |
-| `make checks` | the own checks on the last build |
+| `bash .ci/run` | the test command: installs its packages, runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the mutant proofs) |
+| `make signoff` | rebuilds both levels from the RTL to GDS and views, runs a whole sign-off of each, the project's checks and the mutant proofs, and records the figures in `runs/signoff.csv`, about 57 minutes; `RELEASE=1` holds both sign-offs to the release bars |
+| `make checks` | the project's checks on the last build |
 | `make cases` | regenerates the bench cases from the model |
