@@ -96,8 +96,8 @@ description, and the test or run that covers it.
        the read and forwards the fill word. D = 30 includes that beat.
      - slice and top bench runs ``visibility``, with an SRAM model that returns X on a collision
    * - DR13
-     - The port delays could not be met if referred to the clock pin, with 550 ps of insertion
-       delay.
+     - The port delays could not be met if referred to the clock pin, with the planned 550 ps of
+       insertion delay.
      - serious
      - The constraints and the interface refer every port delay to the mean clock arrival at the
        port registers, and the integration notes state it.
@@ -125,7 +125,8 @@ description, and the test or run that covers it.
      - static IR drop at the top's sign-off (run M2)
    * - DR17
      - The plan gave an eye output 12 ps if its port delay were referred to the clock pin. It has
-       462 ps from its register's clock, so with 550 ps of insertion it would miss by 88 ps.
+       462 ps from its register's clock, so with the planned 550 ps of insertion it would miss by
+       88 ps.
      - minor
      - The plan gives the arithmetic, and the constraints keep the reference of DR13.
      - port budgets in sign-off timing at both levels (run M2)

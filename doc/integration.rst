@@ -82,19 +82,19 @@ Clock
 -----
 
 ``clk`` runs at 889 ps and ``cfg_clk`` at 10 ns, asynchronous to each other. The block's port
-delays do not refer to the clock pin. The constraints refer them to the register whose clock
-arrival is nearest the mean over the top's own registers of that clock. Your clock tree must
-therefore deliver each clock to its pin earlier, by that latency, than to the registers at the
-other end of each port, so that both ends see the same edge.
+delays refer to the mean clock arrival at its port registers, which are the registers that drive
+or capture the block's ports, and not to the clock pin. Your clock tree must therefore deliver
+each clock to its pin earlier, by that latency, than to the registers at the other end of each
+port, so that both ends see the same edge.
 
-The latency files next to the timing views give the mean at each corner after an ideal edge at
-the pin, as the views' arcs count (at SS, 346.6 ps for ``clk`` and 51.8 ps for ``cfg_clk``). The
-table below gives the mean, minimum and maximum over the port registers alone, which drive or
-capture the block's ports, behind the ``BUFx2`` driver that the constraints put on every input,
-the clock pins included. It therefore reads 14 ps (``clk``) and 23 ps (``cfg_clk``) later at SS.
-Use the latency files with the timing views, and the table with the netlists and parasitics. The
-minimum and maximum give the spread that the hold and setup margins across the boundary must
-cover. Use the SS latency for setup and the FF latency for hold.
+The table below gives the mean, minimum and maximum arrival over the port registers, behind the
+``BUFx2`` driver that the constraints put on every input, the clock pins included. The minimum
+and maximum give the spread that the hold and setup margins across the boundary must cover. Use
+the SS latency for setup and the FF latency for hold. The latency files next to the timing views
+give the mean over all of the top's own registers after an ideal edge at the pin, as the views'
+arcs count (at SS, 346.6 ps for ``clk`` and 51.8 ps for ``cfg_clk``), so they read 14 ps and
+23 ps below the table at SS. Use the files with the timing views, and the table with the netlists
+and parasitics.
 
 .. include:: ../runs/clock_arrivals.rst
    :start-after: .. port-latency-start
@@ -110,7 +110,7 @@ Timing
 The block's port budgets follow the specification. Each ready output takes its stream's budget,
 and in functional mode the scan ports take the budget of the fill stream or of the register port.
 Each budget is the time taken outside the block, referred to the mean arrival at the port
-registers, and every minimum delay is zero. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving
+registers (see Clock), and every minimum delay is zero. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving
 every input and 4 fF on every output, as the constraints do. Drive the inputs through at least
 that buffer's delay, because the ray inputs keep only 5.5 ps of hold at FF with it.
 

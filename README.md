@@ -94,7 +94,7 @@ OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME/platforms/
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs its packages, runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the mutant proofs) |
+| `bash .ci/run` | the test command: installs its packages, runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the mutant proofs), about 11 minutes |
 | `make signoff` | rebuilds both levels from the RTL to GDS and views, runs a whole sign-off of each, the project's checks and the mutant proofs, and records the figures in `runs/signoff.csv`, about 57 minutes; `RELEASE=1` holds both sign-offs to the release bars |
 | `make checks` | the project's checks on the last build |
 | `make cases` | regenerates the bench cases from the model |
