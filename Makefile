@@ -73,6 +73,9 @@ endif
 # Proofs for mutants that no bench can catch
 include tb/proofs/proofs.mk
 
+# ECO 1 on release 1.0
+include eco/eco1/eco.mk
+
 # Rebuild both levels from the RTL to GDS and sign them off, with the own checks
 # RUN names the run in the headers of the clock arrival table and the integration tables, and
 # RELEASE=1 holds both levels to sign-off's release bars.
