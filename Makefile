@@ -76,18 +76,26 @@ include tb/proofs/proofs.mk
 # ECO 1 on release 1.0
 include eco/eco1/eco.mk
 
-# Rebuild both levels from the RTL to GDS and sign them off, with the own checks
-# RUN names the run in the headers of the clock arrival table and the integration tables, and
-# RELEASE=1 holds both levels to sign-off's release bars.
+# Rebuild both levels from the RTL to GDS, apply ECO 1, and sign off the slice, release 1.0's top and
+# the ECO'd top (release 1.1), with the own checks on both tops
+# RUN names the run in the headers of the clock arrival tables and the integration tables, and
+# RELEASE=1 holds every level to sign-off's release bars. The two tops are signed off side by side,
+# each on four threads, once the slice has passed.
 .PHONY: signoff top_layout signoff-figures integration-tables
 top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture
-signoff: synth-slice slice_layout synth-top top_layout handoff
-	signoff run signoff/ems_slice.toml -j 4 $(if $(RELEASE),--release)
-	signoff run signoff/ems_top.toml -j 4 $(if $(RELEASE),--release)
+signoff: synth-slice slice_layout synth-top top_layout eco1-synth eco1-layout handoff
+	$(MAKE) signoff-ems_slice
+	$(MAKE) -j 2 signoff-ems_top signoff-ems_top-eco1
 	$(MAKE) checks prove-mutants
+	$(MAKE) eco1-checks eco1-prove
 	$(MAKE) record-clock-arrivals
+	$(MAKE) record-clock-arrivals ARRIVAL_TABLE=$(ECO1_ARRIVAL_TABLE) ARRIVAL_RECORD=runs/clock_arrivals_eco1.rst
 	$(MAKE) signoff-figures
 	$(MAKE) integration-tables
+
+.PHONY: signoff-ems_slice signoff-ems_top signoff-ems_top-eco1
+signoff-ems_slice signoff-ems_top signoff-ems_top-eco1: signoff-%:
+	signoff run signoff/$*.toml -j 4 $(if $(RELEASE),--release)
 
 # Write the tables of the integration notes from the routed layout and the last sign-off runs
 integration-tables:
@@ -101,7 +109,7 @@ integration-tables:
 # Record the figures of both levels' last whole sign-off runs in runs/
 signoff-figures:
 	$(PYTHON) scripts/signoff_figures.py build/signoff/ems_slice/report.json build/signoff/ems_top/report.json \
-	  --out runs/signoff.csv
+	  build/signoff/ems_top-eco1/report.json --out runs/signoff.csv
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice

@@ -29,9 +29,10 @@ checks: check-four-state check-scan-slice check-scan-top check-flat-timing check
   check-handoff
 
 # Four-state reset simulation of the top RTL
+FOUR_STATE_DESIGN ?= design.json
 check-four-state:
 	$(call need_simulator,SIM_RTL_COMMAND)
-	$(PYTHON) scripts/four_state.py --design design.json --simulator '$(SIM_RTL_COMMAND)' \
+	$(PYTHON) scripts/four_state.py --design $(FOUR_STATE_DESIGN) --simulator '$(SIM_RTL_COMMAND)' \
 	  --cell-models $(CELL_MODELS) --work $(CHECKS_DIR)/four_state
 
 # Scan shift through every chain of the slice alone
