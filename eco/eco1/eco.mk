@@ -32,3 +32,6 @@ $(ECO1_NETLIST): $(ECO1_DESIGN) constraints/ems_top.func.sdc constraints/ems_top
     $(LIBERTY_DIR)/copied
 	$(call synthesize,ems_top,constraints/ems_top.func.sdc,$(ECO1_SYNTH),$(LIBERTY_DIR),\
 	  -reset rst_n -reset cfg_rst_n -blackbox ems_slice $(ECO1_RTL))
+
+# Counter proofs, with the checks that must fail on release 1.0
+include $(ECO1_DIR)/proofs.mk
