@@ -323,8 +323,8 @@ register is 32 bits wide.
    * - 0x0000
      - ``ID``
      - R
-     - 0x454D5301
-     - block identifier
+     - 0x454D5302
+     - block identifier and revision (see Revisions)
    * - 0x0004
      - ``MAP_WIDTH``
      - RW
@@ -359,12 +359,16 @@ register is 32 bits wide.
      - ``MISSES_n``
      - R
      - 0
-     - pixels of slice n with the ring miss bit set
+     - pixels of slice n with the ring miss bit set, saturating
 
 Unused bits read zero and writes to them are ignored. An address that is not listed, a
 misaligned one included, is unmapped: it reads zero, ignores writes and is acknowledged like any
-other. Writes to read-only registers are ignored. Counters are
-32 bits, wrap, and are cleared by a core reset.
+other. Writes to read-only registers are ignored.
+
+Counters are 32 bits and are cleared by a core reset. ``PIXELS_n`` and ``TILES_n`` wrap, and the
+pixel or tile counted at 0xFFFFFFFF takes them to zero. ``MISSES_n`` saturates. Once it reaches
+0xFFFFFFFF it keeps that value under further misses until a core reset clears it, so a reading of
+0xFFFFFFFF means at least that many misses since the last core reset.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -457,3 +461,27 @@ Where requests meet
      - In order. The four slices are independent of each other.
    * - Fill beats and rays
      - No order between the streams beyond the visibility rule
+
+Revisions
+---------
+
+The ``ID`` register tells the revisions apart. This description is of revision 2. Revision 1
+differs from it only in its ``ID`` value and in the miss counters, which wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Delivered as
+     - ``ID``
+     - ``MISSES_n`` at 0xFFFFFFFF
+   * - 1
+     - release 1.0
+     - 0x454D5301
+     - wraps to zero on the next miss, like the other counters
+   * - 2
+     - ECO 1 on release 1.0
+     - 0x454D5302
+     - keeps 0xFFFFFFFF until a core reset
+
+Ports, clocks, resets, addresses, latency and throughput are the same in both revisions.
