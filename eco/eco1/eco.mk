@@ -77,3 +77,6 @@ eco1-checks: $(ECO1_FINAL)/ems_top.def $(ECO1_DESIGN)
 	  FINAL_TOP_SPEF='$(ECO1_FINAL)/ems_top_{suffix}.spef' CHECKS_DIR=$(ECO1_CHECKS_DIR) ARRIVAL_TABLE=$(ECO1_ARRIVAL_TABLE) \
 	  FOUR_STATE_DESIGN=$(ECO1_DESIGN)
 	@echo "eco1-checks: every check passed on the ECO'd top"
+
+# Counter proofs, with the checks that must fail on release 1.0
+include $(ECO1_DIR)/proofs.mk
