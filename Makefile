@@ -112,11 +112,16 @@ signoff-figures:
 	  build/signoff/ems_top-eco1/report.json --out runs/signoff.csv
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
-# early sign-off at both levels and the floorplan check, which must also reject a bad slice
-.PHONY: ci ci-bench ci-layout ci-early ci-floorplan
+# early sign-off at both levels and the floorplan check, which must also reject a bad slice,
+# and ECO 1's bench, mutants and counter proofs on the synthesized netlists
+.PHONY: ci ci-bench ci-layout ci-early ci-floorplan ci-eco1
 CI_OUT := build/ci
-ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants
+ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants ci-eco1
 	@echo "ci: every step passed"
+
+ci-eco1: eco1-source eco1-synth synth-top
+	signoff run signoff/ems_top-eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/eco1_function
+	$(MAKE) eco1-prove ECO1_PROVE_NETLIST=$(ECO1_NETLIST) ECO1_RELEASE_NETLIST=$(TOP_NETLIST)
 
 ci-bench:
 	signoff run signoff/ems_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
