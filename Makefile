@@ -87,6 +87,7 @@ signoff: synth-slice slice_layout synth-top top_layout eco1-synth eco1-layout ha
 	$(MAKE) signoff-ems_slice
 	$(MAKE) -j 2 signoff-ems_top signoff-ems_top-eco1
 	$(MAKE) checks prove-mutants
+	$(MAKE) handoff check-handoff HANDOFF_RELEASE=1.0
 	$(MAKE) eco1-checks eco1-prove
 	$(MAKE) record-clock-arrivals
 	$(MAKE) record-clock-arrivals ARRIVAL_TABLE=$(ECO1_ARRIVAL_TABLE) ARRIVAL_RECORD=runs/clock_arrivals_eco1.rst

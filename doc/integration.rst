@@ -12,9 +12,11 @@ come from the release run M2 at commit 52ed31b.
 Views
 -----
 
-``make handoff`` writes every view of both levels from their final routed databases into
-``build/handoff/``, one folder for each level, and ``make signoff`` runs it after the layouts. The
-files are not kept in the repository. For ``ems_top`` the folder holds:
+``make handoff`` writes every view of release 1.1 into ``build/handoff/``, one folder for each
+level, from the ECO'd top in ``build/ems_top-eco1/final/`` and the slice's final routed database.
+``make handoff HANDOFF_RELEASE=1.0`` writes the views of release 1.0 into ``build/handoff-1.0/``,
+from the top in ``build/ems_top/final/``. ``make signoff`` writes both. The files are not kept in
+the repository. Both folders hold the same files, and for ``ems_top`` these are:
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +35,14 @@ files are not kept in the repository. For ``ems_top`` the folder holds:
      - ``ems_top.v``
    * - Parasitics at SS, TT and FF
      - ``ems_top_ss.spef``, ``ems_top_tt.spef``, ``ems_top_ff.spef``
-   * - Constraints of the functional and scan shift modes
-     - ``ems_top.func.sdc`` and ``ems_top.shift.sdc``, each with ``ems_top.sdc``, as listed in
-       ``ems_top.modes.txt``
+   * - Constraints of the functional and scan shift modes, one file for each mode and corner
+     - ``ems_top_ss.func.sdc`` to ``ems_top_ff.shift.sdc``, as listed in ``ems_top.modes.txt``
 
 ``build/handoff/ems_slice/`` holds the same views of the slice under the name ``ems_slice``, with
 its supply pins on M6 and M1 to M6 blocked, and a netlist for LVS (``ems_slice.lvs.v``) beside
-the netlist for simulation. The routed databases and DEF files stay in ``build/ems_top/final/``
-and ``build/ems_slice/final/``.
+the netlist for simulation. The routed databases and DEF files stay in
+``build/ems_top-eco1/final/`` (release 1.1), ``build/ems_top/final/`` (release 1.0) and
+``build/ems_slice/final/``.
 
 Each timing view is written at its own corner alone, from the functional constraints without
 their port driving cells, so that its arcs hold that corner's delays from an ideal edge at the
@@ -48,14 +50,79 @@ clock pin. The port budgets, however, refer to the mean clock arrival at the lev
 (see Clock). The latency file next to each view gives that arrival for each clock, and you can
 give it to the registers that drive and capture the block's ports when you time the block as a
 macro. The arcs hold no derate, so you must apply your own OCV to them. The three parasitics
-files hold the same wires, because the kit has one set of extraction rules. The constraint files
-take the reference of their port delays from the sign-off tool's SDC procedures, which must be
-loaded where you read them.
+files hold the same wires, because the kit has one set of extraction rules.
 
-``make check-handoff`` reads only the top's LEF, its SS and FF timing views and their latency
+Constraints
+~~~~~~~~~~~
+
+You read each constraint file alone, with the level's netlist and the parasitics of its corner.
+It holds the clocks, which it propagates through the routed tree, the mode's case analysis, the
+derates, drivers, loads and exceptions, and the port budgets. Its first line says that it was
+generated, by which script and from which file of ``constraints/``.
+
+The port budgets count from the mean clock arrival at the level's registers. Sign-off finds that
+reference in its timing session of each corner and gives every port delay the clock pin of the
+register nearest the mean. Each file names that pin in its port delays, with a comment that gives
+the mean. The pin differs between the corners, and for the top between the releases, so you must
+read the file of the corner that you time. The functional and shift files of one corner name the
+same pin.
+
+Two settings of your timer matter besides the files:
+
+- The kit's sequential Liberty puts a condition on ENA and SE on the falling clock-to-output arc
+  of every ICG cell. With it, OpenSTA passes no edge through a clock gate whose test enable is
+  held high, so in the shift mode every register behind a gate is left unclocked, some reference
+  pins among them. Sign-off times that arc without the condition, and so must you.
+  ``make handoff`` writes such copies of the kit's files into ``build/flow/handoff-cells/``.
+- The parasitics files come from the layout's own extraction, which gives the vias no resistance.
+  Sign-off extracts with the kit's via resistance, and ``make handoff`` does the same in
+  ``build/flow/handoff-1.1/`` (and ``handoff-1.0/``) to find the pins. On the hand-off parasitics
+  the clock arrivals move by a few ps, and the reference of release 1.1 at SS lies 5.4 ps below
+  the mean of the registers (see the run record Hand-off views).
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` checks the views of release 1.1, and with ``HANDOFF_RELEASE=1.0`` those of
+release 1.0. It first reads only the top's LEF, its SS and FF timing views and their latency
 files, places ``ems_top`` in an empty floorplan, connects its supplies and times every port group
-against its budget, as you would at chip level. Every group passes at SS and FF (see the run
-record Hand-off views).
+against its budget, as you would at chip level. It then reads every constraint file alone with
+its level's hand-off netlist and the parasitics that sign-off extracts, without anything of the
+sign-off tool. Each reference pin must be the register nearest the mean arrival within 0.1 ps,
+and each mode and corner must leave no endpoint unconstrained and no negative slack. Every check
+passes on both releases (see the run record Hand-off views).
+
+Releases
+--------
+
+Release 1.1 is release 1.0 with ECO 1 applied to the routed top, which makes the miss counters
+saturate and gives the ``ID`` register revision 2, as the interface description sets out under
+Revisions. The slice is the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x454D5301
+     - 0x454D5302
+   * - ``MISSES_n`` at 0xFFFFFFFF
+     - wraps to zero on the next miss
+     - keeps its value until a core reset
+   * - Routed top
+     - ``build/ems_top/final/``
+     - ``build/ems_top-eco1/final/``
+   * - Views
+     - ``build/handoff-1.0/``
+     - ``build/handoff/``
+
+The top's layout, netlist, parasitics, timing views and constraint files differ between the
+releases, and you must take all of them from one folder. The top's LEF and all of the slice's
+views are the same files in both. The outline, the pins, the port budgets and the clock tree do
+not change, and the latency files differ only in ``cfg_clk`` at SS (51.9 ps in release 1.1
+against 51.8 ps). The tables of this note come from release 1.0.
 
 Outline and pins
 ----------------

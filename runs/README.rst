@@ -264,6 +264,17 @@ with a record has a file of its own in this folder.
      - 0
      - 5,212 um2 slice, 1,257 um2 spine cells
      - Release 1.0
+   * - H3
+     - both levels, layouts of M2 (release 1.0) and of ECO 1 (release 1.1)
+     - hand-off views of both releases with plain constraint files, the user check and the
+       constraints check
+     - top +22.0 (1.0), +23.9 (1.1)
+     -
+     - top +8.6 (both)
+     -
+     -
+     - every reference pin equals sign-off's; all 12 constraint files of each release pass
+     - Hand-off views
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, the release
 run M2, which equal those of runs S5 and T5. ``make signoff-figures`` writes it from the runs'

@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 .PHONY: checks check-four-state check-scan-slice check-scan-top check-flat-timing check-clock-arrivals
-.PHONY: check-layout-shares record-clock-arrivals check-handoff
+.PHONY: check-layout-shares record-clock-arrivals check-handoff check-handoff-user check-handoff-constraints
 
 CHECKS_DIR := build/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -83,12 +83,58 @@ check-layout-shares:
 	$(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
 	  --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
 
-# Place the top's hand-off views in a chip of their own and time its ports against their budgets
+# Hand-off views of one release, HANDOFF_RELEASE as for make handoff
 HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECKS_DIR := $(CHECKS_DIR)/handoff-$(HANDOFF_RELEASE)
+check-handoff: check-handoff-user check-handoff-constraints
+
+# Place the top's hand-off views in a chip of their own and time its ports against their budgets
 HANDOFF_USER_LEF ?= $(HANDOFF_DIR)/ems_top/ems_top.lef
-HANDOFF_USER_DIR ?= $(CHECKS_DIR)/handoff_user
-check-handoff:
+HANDOFF_USER_DIR ?= $(HANDOFF_CHECKS_DIR)/user
+check-handoff-user:
 	@mkdir -p $(HANDOFF_USER_DIR)
 	@PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(HANDOFF_DIR)/ems_top) BLOCK_LEF=$(abspath $(HANDOFF_USER_LEF)) \
 	  WORK_DIR=$(abspath $(HANDOFF_USER_DIR)) $(PNR) -exit scripts/handoff_user.tcl > $(HANDOFF_USER_DIR)/check.log 2>&1; \
 	  status=$$?; grep -v "^read \|^\[INFO\|^generated-by\|^wrote " $(HANDOFF_USER_DIR)/check.log; exit $$status
+
+# Time each level from its hand-off netlist and plain constraints alone
+# The parasitics are the ones that make handoff extracts as sign-off does,
+# because the hand-off files leave the vias without resistance, which moves
+# the clock arrivals by a few ps. Each reference must be the register nearest
+# the mean arrival, give or take the tolerance in ps. HANDOFF_CHECK_SDC reads
+# another file in place of the views' own, for one level, mode and corner.
+HANDOFF_TIMER ?= $(PNR)
+ifeq ($(HANDOFF_TIMER),$(PNR))
+HANDOFF_TIMER_STEPS := $(abspath $(LAYOUT_STEPS))
+endif
+HANDOFF_CHECK_LEVELS ?= ems_top ems_slice
+HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_CHECK_SDC ?=
+HANDOFF_REFERENCE_TOLERANCE ?= 0.1
+handoff_macro_liberty = $(if $(filter ems_top,$(1)),$(HANDOFF_DIR)/ems_slice/ems_slice_$(2).lib) \
+  $(HANDOFF_KIT_LIBS)/fakeregfile_128x64.lib
+
+# Time one level, mode and corner and count the result
+# $(1) level, $(2) mode, $(3) corner
+define time_handoff_constraints
+	log=$(HANDOFF_CHECKS_DIR)/constraints/$(1)_$(3).$(2).log; \
+	if LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEWS_DIR=$(HANDOFF_DIR)/$(1) SDC=$(HANDOFF_CHECK_SDC) \
+	  CELL_LIBERTY="$(call handoff_cell_liberty,$(call upper,$(3)))" \
+	  MACRO_LIBERTY="$(call handoff_macro_liberty,$(1),$(3))" TOLERANCE=$(HANDOFF_REFERENCE_TOLERANCE) \
+	  SPEF=$(HANDOFF_RUN)/$(1)/$(1).spef WORK_DIR=$(HANDOFF_CHECKS_DIR)/constraints PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(HANDOFF_TIMER_STEPS),LAYOUT_STEPS=$(HANDOFF_TIMER_STEPS)) \
+	  $(HANDOFF_TIMER) -exit scripts/handoff_timing.tcl > $$log 2>&1 \
+	  && grep -q "^handoff timing: .* PASS$$" $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	grep -h "^handoff timing" $$log || tail -n 5 $$log;
+endef
+
+check-handoff-constraints: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_cell_liberty,$(call upper,$(corner)))) \
+    $(foreach level,$(HANDOFF_CHECK_LEVELS),$(HANDOFF_RUN)/$(level)/$(level).spef)
+	@mkdir -p $(HANDOFF_CHECKS_DIR)/constraints
+	@echo "handoff timing: release $(HANDOFF_RELEASE) in $(HANDOFF_DIR)"
+	@passed=0; failed=0; \
+	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+	$(call time_handoff_constraints,$(level),$(mode),$(corner))))) \
+	echo "handoff timing: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

@@ -97,4 +97,6 @@ OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME/platforms/
 | `bash .ci/run` | the test command: installs its packages, runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the mutant proofs), about 11 minutes |
 | `make signoff` | rebuilds both levels from the RTL to GDS and views, runs a whole sign-off of each, the project's checks and the mutant proofs, and records the figures in `runs/signoff.csv`, about 57 minutes; `RELEASE=1` holds both sign-offs to the release bars |
 | `make checks` | the project's checks on the last build |
+| `make handoff` | writes the hand-off views of release 1.1 into `build/handoff/`; with `HANDOFF_RELEASE=1.0`, those of release 1.0 into `build/handoff-1.0/` |
+| `make check-handoff` | places the top from its views and times every hand-off constraint file alone, for the release that `HANDOFF_RELEASE` names (1.1 by default) |
 | `make cases` | regenerates the bench cases from the model |
