@@ -67,7 +67,7 @@ the mean. The pin differs between the corners, and for the top between the relea
 read the file of the corner that you time. The functional and shift files of one corner name the
 same pin.
 
-Two settings of your timer matter besides the files:
+Two things outside the files matter when you time with them:
 
 - The kit's sequential Liberty puts a condition on ENA and SE on the falling clock-to-output arc
   of every ICG cell. With it, OpenSTA passes no edge through a clock gate whose test enable is
