@@ -29,3 +29,20 @@ ems_top,exceptions,8
 ems_top,excepted_endpoints,416
 ems_top,max_delays_ns,0.889
 ems_top,gpixel_per_s,4.49944
+ems_top-eco1,bench_steady_start_ns,357.8
+ems_top-eco1,bench_steady_end_ns,2179.6
+ems_top-eco1,bench_pixels_per_cycle,4
+ems_top-eco1,synth_cells,5388
+ems_top-eco1,die_area_um2,75840.7
+ems_top-eco1,core_area_um2,75840.7
+ems_top-eco1,cell_area_um2,1262.76
+ems_top-eco1,wire_length_um,152359
+ems_top-eco1,power_mw,195.676
+ems_top-eco1,period_ns,0.889
+ems_top-eco1,setup_slack_ns,0.03033
+ems_top-eco1,hold_slack_ns,0.008621
+ems_top-eco1,timed_endpoints,11532
+ems_top-eco1,exceptions,8
+ems_top-eco1,excepted_endpoints,416
+ems_top-eco1,max_delays_ns,0.889
+ems_top-eco1,gpixel_per_s,4.49944

@@ -30,11 +30,11 @@ def main():
         pass
 
     # Keep only passed whole runs, so that a partial or failed run is never recorded
-    # A new layout changes the figures, so its first whole run fails the record
-    # check alone. With --new-layout that run is taken, and the next whole run
-    # must pass against it.
+    # A new layout changes the figures, and a new configuration has no row yet, so
+    # its first whole run fails the record check alone. With --new-layout that run
+    # is taken, and the next whole run must pass against it.
     for path, report in reports:
-        failed = sorted(name for name, check in report["checks"].items() if check.get("status") == "fail")
+        failed = sorted(name for name, check in report["checks"].items() if check.get("status") in ("fail", "error"))
         print(f"signoff-figures: {report['name']} {report['verdict']} in {path}")
         passed = report["verdict"] == "PASS" or (arguments.new_layout and failed == ["record"])
         if not passed or report.get("not_run"):
