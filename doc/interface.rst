@@ -480,7 +480,7 @@ differs from it only in its ``ID`` value and in the miss counters, which wrap.
      - 0x454D5301
      - wraps to zero on the next miss, like the other counters
    * - 2
-     - ECO 1 on release 1.0
+     - release 1.1 (ECO 1 on release 1.0)
      - 0x454D5302
      - keeps 0xFFFFFFFF until a core reset
 

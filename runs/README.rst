@@ -264,6 +264,26 @@ with a record has a file of its own in this folder.
      - 0
      - 5,212 um2 slice, 1,257 um2 spine cells
      - Release 1.0
+   * - E1
+     - top, ECO 1 stage on the routed database of M2, 944b7de
+     - ECO layout: 57 gates placed and 212 nets routed, no repair
+     - +31.2 (first gate choice +0.4 at ``misses[63]``, margin 5)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,263 um2, 83 fillers made way
+     - ECO 1
+   * - E2
+     - ECO 1 top, 2aeb2a5
+     - whole sign-off: SIGNOFF FAIL (record alone, no row yet)
+     - +31.2 (sign-off +30.3)
+     - 0
+     - +10.0 (sign-off +8.6)
+     - 0
+     - 0
+     - 1,263 um2
+     - ECO 1
    * - H3
      - both levels, layouts of M2 (release 1.0) and of ECO 1 (release 1.1)
      - hand-off views of both releases with plain constraint files, the user check and the
