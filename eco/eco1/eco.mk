@@ -41,7 +41,7 @@ ECO1_SPEFS := $(foreach corner,ss tt ff,$(ECO1_FINAL)/ems_top_$(corner).spef)
 .PHONY: eco1-layout eco1-gds eco1-picture
 eco1-layout: $(ECO1_FINAL)/ems_top.def eco1-gds eco1-picture
 eco1-gds: $(ECO1_FINAL)/ems_top.gds
-eco1-picture: $(ECO1_RUN)/ems_top_routed.png
+eco1-picture: $(ECO1_RUN)/ems_top_routed.png $(ECO1_RUN)/ems_top_eco1_gates.png
 
 $(ECO1_RUN)/7_eco.odb: $(ECO1_DIR)/layout.tcl $(ECO1_DIR)/gates.tcl $(TOP_FINAL)/ems_top.def \
     $(FLOW_DIR)/common/eco.tcl $(TOP_SESSION) $(TOP_SETTINGS) $(TOP_SDC_FILES) $(SLICE_VIEWS)
@@ -66,6 +66,14 @@ $(ECO1_FINAL)/ems_top.gds: $(ECO1_FINAL)/ems_top.def $(FLOW_DIR)/common/merge_gd
 
 $(ECO1_RUN)/ems_top_routed.png: $(ECO1_FINAL)/ems_top.def $(FLOW_DIR)/common/picture.tcl
 	$(call draw_layout,$<,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
+
+# Draw the new gates, highlighted, in the north end of the spine that holds the counters and registers
+ECO1_PICTURE_AREA := 102 270 138 312
+$(ECO1_RUN)/ems_top_eco1_gates.png: $(ECO1_FINAL)/ems_top.def $(ECO1_DIR)/picture.tcl
+	@echo "layout: picture $@"
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(abspath $(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef)" \
+	  DEF=$(abspath $<) RESOLUTION=0.04 AREA="$(ECO1_PICTURE_AREA)" IMAGE=$(abspath $@) \
+	  $(PICTURE) -gui -exit -no_init $(ECO1_DIR)/picture.tcl > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
 
 # Project checks on the ECO'd top: flat timing, clock arrivals, layout shares, scan shift and the four-state run
 ECO1_CHECKS_DIR := build/checks/ems_top-eco1
