@@ -52,6 +52,12 @@ their own names wherever the new gates leave room. 83 of them made way, and 109 
 pins changed. After extraction, the stage stops if any endpoint is below the release's margins
 (5 ps setup, 10 ps hold). Nothing was below them, so nothing was repaired.
 
+.. figure:: ../doc/images/ems_top_eco1_gates.png
+   :width: 420
+
+   The 57 gates of ECO 1 (highlighted) in the north end of the spine, 102 to 138 um across and
+   270 um up to the die's north edge, among the counters and the register file.
+
 The stage's log, ``build/flow/ems_top-eco1/7_eco.changes.log``, lists every scan input moved, gate
 added, filler removed or added and net rerouted. Some of its lines:
 
