@@ -7,7 +7,7 @@ are given in the interface description.
 
 Every figure here that comes from the layout stands in a table generated from the routed
 databases and the last sign-off run, and changes when the layout is redone. The tables below
-come from the release run M2 at commit 52ed31b.
+come from the release run M3 at commit 432f727.
 
 Views
 -----

@@ -295,7 +295,20 @@ with a record has a file of its own in this folder.
      -
      - every reference pin equals sign-off's; all 12 constraint files of each release pass
      - Hand-off views
+   * - M3
+     - both levels and ECO 1, 432f727, fresh clone with an empty ``build/``
+     - releases 1.0 and 1.1: ``make signoff RELEASE=1``, SIGNOFF PASS on the slice and both tops
+       with the release bars, own checks on both tops, hand-off checks of both releases, mutant
+       and counter proofs pass
+     - slice +18.8, top +28.8 (1.0) and +30.3 (1.1) (sign-off); flat +14.4 (both)
+     - 0
+     - slice +10.8, top +8.6 (both) (sign-off); flat +8.4 (both)
+     - 0
+     - 0
+     - 5,212 um2 slice, 1,257 (1.0) and 1,263 um2 (1.1) spine cells
+     - Release 1.1
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level, the release
-run M2, which equal those of runs S5 and T5. ``make signoff-figures`` writes it from the runs'
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level and of the
+ECO'd top. The release run M3 gave the same figures as M2 (and S5 and T5) for the slice and
+release 1.0's top, and as E2 for the ECO'd top. ``make signoff-figures`` writes it from the runs'
 reports, and sign-off's record check holds every later run to it within its tolerances.

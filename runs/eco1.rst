@@ -158,7 +158,8 @@ left to the bench's counter reads, which stop far below it.
 Before and after
 ----------------
 
-Sign-off figures of release 1.0's top (run M2) and of the ECO'd top (run E2):
+Sign-off figures of release 1.0's top (run M2) and of the ECO'd top (run E2). The release run M3 gave
+the same figures for both.
 
 .. list-table::
    :header-rows: 1
