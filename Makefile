@@ -70,33 +70,28 @@ endif
 # Own checks beside sign-off
 -include scripts/checks.mk
 
-# Proofs for mutants that no bench can catch
+# Proofs for mutants that no bench can catch, and of the counters
 include tb/proofs/proofs.mk
+include tb/proofs/counters.mk
 
-# ECO 1 on release 1.0
-include eco/eco1/eco.mk
-
-# Rebuild both levels from the RTL to GDS, apply ECO 1, and sign off the slice, release 1.0's top and
-# the ECO'd top (release 1.1), with the own checks on both tops
+# Rebuild both levels from the RTL to GDS, sign off the slice and then the top, and run the own checks
 # RUN names the run in the headers of the clock arrival tables and the integration tables, and
-# RELEASE=1 holds every level to sign-off's release bars. The two tops are signed off side by side,
-# each on four threads, once the slice has passed.
+# RELEASE=1 holds every level to sign-off's release bars.
 .PHONY: signoff top_layout signoff-figures integration-tables
 top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture
-signoff: synth-slice slice_layout synth-top top_layout eco1-synth eco1-layout handoff
+signoff: synth-slice slice_layout synth-top top_layout handoff
 	$(MAKE) signoff-ems_slice
-	$(MAKE) -j 2 signoff-ems_top signoff-ems_top-eco1
+	$(MAKE) signoff-ems_top
 	$(MAKE) checks prove-mutants
-	$(MAKE) handoff check-handoff HANDOFF_RELEASE=1.0
-	$(MAKE) eco1-checks eco1-prove
+	$(MAKE) prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
+	$(MAKE) check-handoff
 	$(MAKE) record-clock-arrivals
-	$(MAKE) record-clock-arrivals ARRIVAL_TABLE=$(ECO1_ARRIVAL_TABLE) ARRIVAL_RECORD=runs/clock_arrivals_eco1.rst
 	$(MAKE) signoff-figures
 	$(MAKE) integration-tables
 
-.PHONY: signoff-ems_slice signoff-ems_top signoff-ems_top-eco1
-signoff-ems_slice signoff-ems_top signoff-ems_top-eco1: signoff-%:
-	signoff run signoff/$*.toml -j 4 $(if $(RELEASE),--release)
+.PHONY: signoff-ems_slice signoff-ems_top
+signoff-ems_slice signoff-ems_top: signoff-%:
+	signoff run signoff/$*.toml -j 8 $(if $(RELEASE),--release)
 
 # Write the tables of the integration notes from the routed layout and the last sign-off runs
 integration-tables:
@@ -110,19 +105,15 @@ integration-tables:
 # Record the figures of both levels' last whole sign-off runs in runs/
 signoff-figures:
 	$(PYTHON) scripts/signoff_figures.py build/signoff/ems_slice/report.json build/signoff/ems_top/report.json \
-	  build/signoff/ems_top-eco1/report.json --out runs/signoff.csv
+	  --out runs/signoff.csv
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice,
-# and ECO 1's bench, mutants and counter proofs on the synthesized netlists
-.PHONY: ci ci-bench ci-layout ci-early ci-floorplan ci-eco1
+# and the counter proofs on the RTL and the synthesized top
+.PHONY: ci ci-bench ci-layout ci-early ci-floorplan
 CI_OUT := build/ci
-ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants ci-eco1
+ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters
 	@echo "ci: every step passed"
-
-ci-eco1: eco1-source eco1-synth synth-top
-	signoff run signoff/ems_top-eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/eco1_function
-	$(MAKE) eco1-prove ECO1_PROVE_NETLIST=$(ECO1_NETLIST) ECO1_RELEASE_NETLIST=$(TOP_NETLIST)
 
 ci-bench:
 	signoff run signoff/ems_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function

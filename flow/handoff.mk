@@ -1,17 +1,9 @@
 # Hand-off views
 
-# Release 1.1 is release 1.0 with ECO 1 on the routed top. The slice is the
-# same in both, and release 1.0's views go to a folder of their own.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
+# HANDOFF_RELEASE names the release in the views' folders and messages.
+HANDOFF_RELEASE ?= 1.2
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_FINAL ?= build/ems_top-eco1/final
-else ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_DIR ?= build/handoff-1.0
 HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
-else
-$(error HANDOFF_RELEASE must be 1.0 or 1.1, not $(HANDOFF_RELEASE))
-endif
 HANDOFF_RUN ?= build/flow/handoff-$(HANDOFF_RELEASE)
 HANDOFF_TOP := $(HANDOFF_DIR)/ems_top
 HANDOFF_SLICE := $(HANDOFF_DIR)/ems_slice

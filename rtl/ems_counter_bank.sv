@@ -22,7 +22,7 @@ module ems_counter_bank (
   logic             hold_clk;
   logic [31:0]      selected;
 
-  // Count per slice
+  // Count per slice, misses saturating at all ones
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
       if (!reset_n) begin
@@ -34,7 +34,7 @@ module ems_counter_bank (
           pixels[n] <= pixels[n] + 32'd1;
         if (pixel_valid[n] && tile_last[n])
           tiles[n] <= tiles[n] + 32'd1;
-        if (pixel_valid[n] && miss[n])
+        if (pixel_valid[n] && miss[n] && misses[n] != '1)
           misses[n] <= misses[n] + 32'd1;
       end
     end

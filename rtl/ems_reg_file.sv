@@ -21,7 +21,7 @@ module ems_reg_file (
   input  logic [31:0] counter_hold
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h454D5301;
+  localparam logic [31:0] BLOCK_ID = 32'h454D5302;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_WIDTH = 16'h0004;

@@ -83,7 +83,7 @@ check-layout-shares:
 	$(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
 	  --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
 
-# Hand-off views of one release, HANDOFF_RELEASE as for make handoff
+# Hand-off views of the release
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECKS_DIR := $(CHECKS_DIR)/handoff-$(HANDOFF_RELEASE)
 check-handoff: check-handoff-user check-handoff-constraints

@@ -1,4 +1,4 @@
-# Counter proofs at the top of the count
+# Counter proofs
 
 lassign $argv kind miss_count miss_reset work
 set sources [lrange $argv 4 end]
@@ -40,7 +40,7 @@ if {$kind eq "netlist"} {
       dict set state_nets $register $net
     }
   }
-  puts "eco1-prove: [dict size $state_nets] registers in $netlist"
+  puts "prove-counters: [dict size $state_nets] registers in $netlist"
 
   # Keep only the counters and the logic from the registers that feed them, so that each proof is quick.
   # The outputs of deleted cells become free, which can make a proof fail but never pass.
@@ -161,7 +161,7 @@ foreach group {pixels tiles misses} {
       clears [expr {$reset eq "clear"}] $in_reset [level $value 0 32] \
       keeps [expr {$reset eq "keep"}] [concat $in_reset [list [level $value $all_ones 32]]] \
         [level $value $all_ones 32]]
-    set line [format "eco1-prove:   %-10s" "$group\[$n\]"]
+    set line [format "prove-counters:   %-10s" "$group\[$n\]"]
     set faults {}
     foreach {name holds assumptions goal} $checks {
       lassign [prove "$group\[$n\] $name" $assumptions $goal] outcome log
@@ -173,7 +173,7 @@ foreach group {pixels tiles misses} {
     }
     puts [string trimright $line]
     foreach fault $faults {
-      puts "eco1-prove:     $fault"
+      puts "prove-counters:     $fault"
     }
   }
 }
@@ -181,4 +181,4 @@ foreach group {pixels tiles misses} {
 if {$failures > 0} {
   error "$failures proofs ended otherwise than expected"
 }
-puts "eco1-prove:   every proof ended as expected"
+puts "prove-counters:   every proof ended as expected"
