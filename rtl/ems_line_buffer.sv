@@ -177,6 +177,7 @@ module ems_line_buffer #(
   // SRAM banks
   ems_sram u_bank_p0_b0 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable[0]),
     .read_address  (read_word[0]),
@@ -188,6 +189,7 @@ module ems_line_buffer #(
 
   ems_sram u_bank_p0_b1 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable[1]),
     .read_address  (read_word[1]),
@@ -199,6 +201,7 @@ module ems_line_buffer #(
 
   ems_sram u_bank_p0_b2 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable[2]),
     .read_address  (read_word[2]),
@@ -210,6 +213,7 @@ module ems_line_buffer #(
 
   ems_sram u_bank_p0_b3 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable[3]),
     .read_address  (read_word[3]),
@@ -221,6 +225,7 @@ module ems_line_buffer #(
 
   ems_sram u_bank_p1_b0 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable[4]),
     .read_address  (read_word[4]),
@@ -232,6 +237,7 @@ module ems_line_buffer #(
 
   ems_sram u_bank_p1_b1 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable[5]),
     .read_address  (read_word[5]),
@@ -243,6 +249,7 @@ module ems_line_buffer #(
 
   ems_sram u_bank_p1_b2 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable[6]),
     .read_address  (read_word[6]),
@@ -254,6 +261,7 @@ module ems_line_buffer #(
 
   ems_sram u_bank_p1_b3 (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_enable   (read_enable[7]),
     .read_address  (read_word[7]),
