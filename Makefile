@@ -74,6 +74,9 @@ endif
 include tb/proofs/proofs.mk
 include tb/proofs/counters.mk
 
+# Power estimates ahead of layout
+include tb/power/power.mk
+
 # Rebuild both levels from the RTL to GDS, sign off the slice and then the top, and run the own checks
 # RUN names the run in the headers of the clock arrival tables and the integration tables, and
 # RELEASE=1 holds every level to sign-off's release bars.
