@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Derive the outline from the area at the target utilization and aspect
+# Take the frozen outline, and estimate the routed utilization that this netlist gives in it
 set site [find_site $site_name]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
@@ -55,26 +55,22 @@ set sram_master [[lindex [dict values $srams] 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set column_height [expr {$srams_per_column * $sram_height}]
+set core_height [expr {$outline_rows * $row_height}]
+set core_width [expr {$outline_sites * $site_width}]
 set placed_area [expr {$cell_area * $cell_area_growth + $sram_area}]
-set core_area_needed [expr {$placed_area / ($target_utilization / 100.0)}]
-set row_count [expr {int(round(sqrt($core_area_needed * $target_aspect) / $row_height))}]
-set core_height [expr {$row_count * $row_height}]
-set site_count [expr {int(ceil($core_area_needed / $core_height / $site_width))}]
-set core_width [expr {$site_count * $site_width}]
 set utilization [expr {100.0 * $placed_area / ($core_width * $core_height)}]
 if {$core_height < $column_height} {
   error "core height $core_height um is below the SRAM column's $column_height um"
 }
 
-puts "Outline derivation"
+puts "Outline"
 puts [format "  standard cells        %9.1f um2 (flops at scan size), growth %.2f" $cell_area $cell_area_growth]
 puts [format "  SRAMs                 %9.1f um2 (%d x %.2f x %.2f um)" $sram_area [dict size $srams] $sram_width $sram_height]
-puts [format "  core area at %.0f%%     %9.1f um2" $target_utilization $core_area_needed]
-puts [format "  core height           %9.3f um (%d rows of %.3f at an aspect of %.2f)" $core_height $row_count $row_height $target_aspect]
-puts [format "  core width            %9.3f um (%d sites of %.3f)" $core_width $site_count $site_width]
+puts [format "  core height           %9.3f um (%d rows of %.3f)" $core_height $outline_rows $row_height]
+puts [format "  core width            %9.3f um (%d sites of %.3f)" $core_width $outline_sites $site_width]
 puts [format "  core area             %9.1f um2" [expr {$core_width * $core_height}]]
 puts [format "  aspect                %9.3f" [expr {$core_height / $core_width}]]
-puts [format "  utilization           %9.1f %%" $utilization]
+puts [format "  utilization estimate  %9.1f %% (target %.0f%%)" $utilization $target_utilization]
 
 # Make the die, rows and tracks
 initialize_floorplan -site $site_name \

@@ -5,9 +5,14 @@ set top_module ems_slice
 set target_utilization 53.0
 set utilization_tolerance 1.0
 
-set target_aspect 1.5
 set aspect_min 1.45
 set aspect_max 1.55
+
+# Outline in rows and sites, frozen at release 1.0's derivation (97.524 x 146.070 um)
+# The outline is part of the slice abstract, so a later netlist keeps it and is held
+# to the routed utilization band instead.
+set outline_rows 541
+set outline_sites 1806
 
 # Routed cell area over the netlist's, with flops at scan size (first routed slice)
 set cell_area_growth 1.11
