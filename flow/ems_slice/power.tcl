@@ -19,6 +19,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Close the east edge with one more M5 pair
+# The straps above end 5.4 um short of the east edge, where the output
+# registers and their clock buffers stand beside the ports. The M2 rails alone
+# fed that strip, and it held the slice's worst drop (0.61% of VDD at the
+# release 1.2 netlist). The pair keeps 0.7 um clear of the M4 port pins.
+set east_strap_offset [expr {[[$block getDieArea] xMax] / double([$block getDefUnits]) - 1.224}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $east_strap_offset -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
