@@ -39,11 +39,11 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 pdngen
 keep_supply_pins_on $supply_pin_layer
 
-# Place the ports over the spine, clear of the straps
-# The north edge has 449 ports, more than M5 alone holds in the spine at two
-# tracks apart, so they share M5 and M7. A port on a strap's track would
-# touch the strap where it meets the die edge, so every M5 and M7 strap
-# that reaches the north or south edge is kept clear by a margin.
+# Place the ports where release 1.1 has them
+# The pin table is taken from release 1.1's LEF, so that the block stays a drop-in
+# replacement. Those places were chosen over the spine on M5 and M7, clear of every
+# strap that reaches the north or south edge (the north edge has 449 ports, more
+# than M5 alone holds at two tracks apart).
 proc ports_of {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -55,7 +55,30 @@ proc ports_of {patterns} {
 }
 set north [ports_of $north_ports]
 set south [ports_of $south_ports]
-foreach bterm [[ord::get_db_block] getBTerms] {
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die_top [[$block getDieArea] yMax]
+set pin_table [open $flow_dir/ems_top/pins.txt]
+set placed 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line name layer x_low y_low x_high y_high
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "the pin table names $name, which is no port"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  set box [lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $dbu)}}]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}$box
+  $pin setPlacementStatus PLACED
+  incr placed
+}
+close $pin_table
+
+# Check that every port is placed, on its own edge
+foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
@@ -63,45 +86,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {($name in $north) == ($name in $south)} {
     error "port $name must be on exactly one of the north and south edges"
   }
-}
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set die_top [[$block getDieArea] yMax]
-set strap_margin 0.15
-set excluded {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M5 M7}} {
-        continue
-      }
-      if {[$wire yMin] > 0 && [$wire yMax] < $die_top} {
-        continue
-      }
-      lappend excluded [format "%.3f-%.3f" [expr {[$wire xMin] / double($dbu) - $strap_margin}] \
-        [expr {[$wire xMax] / double($dbu) + $strap_margin}]]
-    }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port $name is not in the pin table"
+  }
+  set box [$bterm getBBox]
+  if {($name in $north) != ([$box yMax] == $die_top) || ($name in $south) != ([$box yMin] == 0)} {
+    error "port $name is not on its edge"
   }
 }
-set exclusions {}
-foreach interval [lsort -unique $excluded] {
-  lappend exclusions -exclude top:$interval -exclude bottom:$interval
-}
-set slice_boxes [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  $inst getBBox
-}]
-set spine_left [tcl::mathfunc::max {*}[lmap box $slice_boxes {
-  expr {[$box xMax] < [[$block getDieArea] xMax] / 2 ? [$box xMax] : 0}
-}]]
-set spine_right [tcl::mathfunc::min {*}[lmap box $slice_boxes {
-  expr {[$box xMin] > [[$block getDieArea] xMax] / 2 ? [$box xMin] : [[$block getDieArea] xMax]}
-}]]
-set pin_span [format "%.3f-%.3f" [expr {$spine_left / double($dbu) + 0.5}] [expr {$spine_right / double($dbu) - 0.5}]]
-set_io_pin_constraint -pin_names $north -region top:$pin_span
-set_io_pin_constraint -pin_names $south -region bottom:$pin_span
-place_pins -hor_layers M4 -ver_layers [lsort -unique [concat $north_pin_layers $south_pin_layers]] {*}$exclusions
-puts "Ports: [llength $north] north, [llength $south] south, [llength $excluded] strap tracks kept clear"
+puts "Ports: $placed placed from the pin table, [llength $north] north, [llength $south] south"
 
 # Check that every rail and slice pin reaches the grid
 check_supplies
