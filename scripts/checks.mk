@@ -138,3 +138,38 @@ check-handoff-constraints: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ce
 	$(call time_handoff_constraints,$(level),$(mode),$(corner))))) \
 	echo "handoff timing: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Release 1.1 rebuilt from its own commit, layout and views only, with the SHA-256 of its GDS
+# The clone runs at the commit's own thread count, so that its layouts repeat.
+RELEASE_1_1_COMMIT := 432f727
+RELEASE_1_1_DIR := build/release-1.1
+RELEASE_1_1_GDS := ems_slice/final/ems_slice.gds ems_top/final/ems_top.gds ems_top-eco1/final/ems_top.gds
+.PHONY: release-1.1-views check-release-views
+release-1.1-views:
+	@rm -rf $(RELEASE_1_1_DIR)
+	@mkdir -p $(RELEASE_1_1_DIR)/build
+	@echo "release 1.1: clone at $(RELEASE_1_1_COMMIT) in $(RELEASE_1_1_DIR)/src"
+	@git clone --quiet --no-checkout . $(RELEASE_1_1_DIR)/src
+	@git -C $(RELEASE_1_1_DIR)/src checkout --quiet $(RELEASE_1_1_COMMIT)
+	@ln -sfn ../build $(RELEASE_1_1_DIR)/src/build
+	$(MAKE) -C $(RELEASE_1_1_DIR)/src synth-slice slice_layout synth-top top_layout eco1-synth eco1-layout handoff \
+	  > $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_1_DIR)/build.log; exit 1; }
+	@cd $(RELEASE_1_1_DIR)/build && sha256sum $(RELEASE_1_1_GDS) | tee ../gds.sha256
+
+# This release's views against release 1.1's: outlines, pins, port budgets and clock latency
+# A copy of release 1.1's views with one slice pin moved and the top's latency 15 ps later must fail.
+RELEASE_VIEWS_DIR := $(CHECKS_DIR)/release_views
+check-release-views:
+	$(PYTHON) scripts/compare_release.py --views $(HANDOFF_DIR) --reference $(RELEASE_1_1_DIR)/build/handoff
+	@rm -rf $(RELEASE_VIEWS_DIR)
+	@mkdir -p $(RELEASE_VIEWS_DIR)
+	@cp -r $(RELEASE_1_1_DIR)/build/handoff $(RELEASE_VIEWS_DIR)/changed
+	@sed -i '0,/RECT  97.44 73.008 97.524 73.032 ;/s//RECT  97.44 73.2 97.524 73.224 ;/' \
+	  $(RELEASE_VIEWS_DIR)/changed/ems_slice/ems_slice.lef
+	@awk '$$1 == "clk" { $$2 = sprintf("%.1f", $$2 + 15) } { print }' $(RELEASE_1_1_DIR)/build/handoff/ems_top/ems_top_ss_latency.txt \
+	  > $(RELEASE_VIEWS_DIR)/changed/ems_top/ems_top_ss_latency.txt
+	@if $(PYTHON) scripts/compare_release.py --views $(RELEASE_VIEWS_DIR)/changed --reference $(RELEASE_1_1_DIR)/build/handoff \
+	  > $(RELEASE_VIEWS_DIR)/changed.log 2>&1; then \
+	  echo "release views: a moved pin and a later clock passed"; exit 1; fi
+	@grep FAIL $(RELEASE_VIEWS_DIR)/changed.log
+	@echo "release views: the changed copy fails, as it must"

@@ -42,3 +42,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Release 1.2: a tenth below release 1.1's 47.9 mW
+[[goal]]
+figure = "power_mw"
+max = 43.1
