@@ -10,6 +10,16 @@ LAYOUT_STEPS := tools/layout.tcl
 SIM := poppy
 SIM_RTL_COMMAND := $(SIM) sim --seed 1 --top {top} -f {files}
 SIM_GATE_COMMAND := $(SIM) sim --seed 1 -nospecify --top {top} -f {files}
+
+# Long runs: build a program once in {folder}, then run {folder}/{program} with the run options.
+# Registers and memories that no reset sets start from values drawn from {seed}.
+SIM_FAST_COMMAND := $(SIM) verilate --binary --timing -O3 --timescale 1ns/1ps --x-assign unique --x-initial unique \
+  -Wno-fatal --build-jobs 4 --top-module {top} -f {files} --Mdir {folder} -o {program}
+SIM_FAST_RUN_OPTIONS := +verilator+rand+reset+2 +verilator+seed+{seed}
+
+# A four-state run on at most two simulation threads
+SIM_FOUR_STATE_COMMAND := $(SIM) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --seed {seed} --top {top} -f {files}
+
 EQ := eqcheck
 PYTHON ?= python3
 
