@@ -73,6 +73,9 @@ endif
 # Proofs for mutants that no bench can catch
 include tb/proofs/proofs.mk
 
+# Cycle-for-cycle comparison of the slice with a reference commit
+include tb/compare/compare.mk
+
 # ECO 1 on release 1.0
 include eco/eco1/eco.mk
 
