@@ -112,7 +112,7 @@ command, configured in `signoff/`, and only SIGNOFF PASS counts as signed off.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact reference model, accuracy report and case generator |
 | `tests/cases/` | generated bench cases (`make cases`) |
-| `tb/` | slice and top testbenches, and the models of the SRAM and the clock gate cell |
+| `tb/` | slice and top testbenches, the bench that compares the slice with a reference commit, and the models of the SRAM and the clock gate cell |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and hand-off scripts (`flow/flow.mk`) |
 | `eco/` | ECO 1: the RTL and bench patches, the layout stage on release 1.0's routed top and the counter proofs (`eco/eco1/eco.mk`) |
@@ -138,3 +138,4 @@ OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME/platforms/
 | `make handoff` | writes the hand-off views of release 1.1 into `build/handoff/`; with `HANDOFF_RELEASE=1.0`, those of release 1.0 into `build/handoff-1.0/` |
 | `make check-handoff` | places the top from its views and times every hand-off constraint file alone, for the release that `HANDOFF_RELEASE` names (1.1 by default) |
 | `make cases` | regenerates the bench cases from the model |
+| `make compare-slice` | runs the slice RTL beside the slice RTL of a reference commit (`COMPARE_REFERENCE`, 432f727 by default) for 8,000,000 random cycles and fails on the first difference at its ports, then checks that a broken copy fails, about 10 seconds (`runs/slice_compare.rst`) |
