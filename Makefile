@@ -112,6 +112,16 @@ signoff-figures:
 	$(PYTHON) scripts/signoff_figures.py build/signoff/ems_slice/report.json build/signoff/ems_top/report.json \
 	  build/signoff/ems_top-eco1/report.json --out runs/signoff.csv
 
+# Break the workload power of each level's last whole sign-off run down by unit, clock gate and idle load
+# The pixel counts are those that the workload runs expect, 2048 a slice.
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p build/power
+	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_slice --pixels 2048 --output build/power/ems_slice.rst
+	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_top --pixels 8192 --output build/power/ems_top.rst
+	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_top-eco1 --pixels 8192 \
+	  --output build/power/ems_top-eco1.rst
+
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice,
 # and ECO 1's bench, mutants and counter proofs on the synthesized netlists
