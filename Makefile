@@ -117,8 +117,6 @@ power-breakdown:
 	mkdir -p build/power
 	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_slice --pixels 2048 --output build/power/ems_slice.rst
 	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_top --pixels 8192 --output build/power/ems_top.rst
-	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_top-eco1 --pixels 8192 \
-	  --output build/power/ems_top-eco1.rst
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice,
