@@ -12,8 +12,7 @@ import sys
 from checklib import CheckError, list_table, need_file
 
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
-           "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns", "workload_energy_nj",
-           "period_ns"]
+           "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns", "workload_energy_nj"]
 SRAM = "fakeregfile_128x64"
 FLOP = re.compile(r"^(DFF|SDF|ASYNC)")
 LATCH = re.compile(r"^(DHL|DLL)")
@@ -30,13 +29,14 @@ COMMON = [("fillers, taps and decaps", "cell", r"^(FILLER|TAPCELL|DECAP)"),
           ("SRAM wrapper clock gates", "name", r"^u_line_buffer\.u_bank_\w+\.u_(read|write)_gate\.u_icg$"),
           ("clock gates", "cell", r"^ICG"), ("hold buffers", "name", r"^hold\d+$"),
           ("repair buffers", "name", r"^(rebuffer|load_slew|split|wire)\d+$"),
+          ("gates remapped by timing repair", "name", r"^remap\d+$"),
           ("port buffers", "name", r"^port_buffer_"), ("scan enable tree", "name", r"^scan_enable_")]
 UNITS = {
     "ems_slice": [("angle: longitude chain", r"^u_angle\.g_lon\["), ("angle: latitude chain", r"^u_angle\.g_lat\["),
                   ("angle: octant fold and seed", r"^u_angle\."), ("footprint", r"^u_footprint\."),
                   ("weights", r"^u_weights\."), ("address", r"^u_address\."),
                   ("line buffer: SRAMs", r"^u_line_buffer\.u_bank_\w+\.u_memory$"),
-                  ("line buffer: SRAM wrapper ties", r"^u_line_buffer\.u_bank_\w+\."),
+                  ("line buffer: SRAM wrappers", r"^u_line_buffer\.u_bank_\w+\."),
                   ("line buffer: data registers", r"^u_line_buffer\.data_word\["),
                   ("line buffer: fill path", r"^u_line_buffer\.(write_|hold_|g_ring\[)"),
                   ("line buffer: read and check registers", r"^u_line_buffer\.(read|check|data|out)_\w+(\[\d+\])?\$"),
@@ -261,6 +261,8 @@ def main():
     parser.add_argument("--pixels", type=int, help="pixels that the workload makes")
     parser.add_argument("--sram-extra-mw", type=float, default=2.0, help="booked per SRAM beside its Liberty power")
     parser.add_argument("--output", help="file for the tables; standard output by default")
+    parser.add_argument("--period-ns", type=float, help="the workload's clock period, where the report has none "
+                        "(a run of the power check alone)")
     arguments = parser.parse_args()
     if len(arguments.paths) not in (1, 4):
         raise CheckError("give a sign-off folder or its four files")
@@ -276,7 +278,9 @@ def main():
     absent = [name for name in logic if name not in pins] + [name for name in pins if name not in instances]
     if absent:
         raise CheckError(f"{len(absent)} instances are not in both the power table and the netlist, e.g. {absent[0]}")
-    period, power = figures["period_ns"], figures["power_mw"]
+    period, power = figures.get("period_ns", arguments.period_ns), figures["power_mw"]
+    if period is None:
+        raise CheckError(f"{paths[0]} has no period_ns, and no --period-ns was given")
 
     # Book the SRAM surcharge, and the rest of the level's power at its blocks
     booked = {name: mw for name, (_, mw) in instances.items()}
