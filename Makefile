@@ -77,6 +77,9 @@ include tb/proofs/counters.mk
 # Power estimates ahead of layout
 include tb/power/power.mk
 
+# Cycle-for-cycle comparison of the slice with a reference commit
+include tb/compare/compare.mk
+
 # Rebuild both levels from the RTL to GDS, sign off the slice and then the top, and run the own checks
 # RUN names the run in the headers of the clock arrival tables and the integration tables, and
 # RELEASE=1 holds every level to sign-off's release bars.
@@ -109,6 +112,14 @@ integration-tables:
 signoff-figures:
 	$(PYTHON) scripts/signoff_figures.py build/signoff/ems_slice/report.json build/signoff/ems_top/report.json \
 	  --out runs/signoff.csv
+
+# Break the workload power of each level's last whole sign-off run down by unit, clock gate and idle load
+# The pixel counts are those that the workload runs expect, 2048 a slice.
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p build/power
+	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_slice --pixels 2048 --output build/power/ems_slice.rst
+	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_top --pixels 8192 --output build/power/ems_top.rst
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice,
