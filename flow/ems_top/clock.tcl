@@ -123,11 +123,12 @@ foreach half {north south} {
 }
 
 # Hang the top's own sinks on heads behind one top head
-# The clock gates get a head of their own and the ungated registers one
-# head for each half of the spine, so that delay can be added to either.
-# The top and gate heads sit either side of the root in the pair channel,
-# and the delay that balances the top against the slices goes between the
-# root and the top head.
+# The clock gates and the ungated registers each get one head for each half
+# of the spine, so that delay can be added to either. A single gate head in
+# the pair channel left the tree builder a 250 um span of gates to balance,
+# which it did with one level more in some layouts (40 ps). The top head sits
+# beside the root in the pair channel, and the delay that balances the top
+# against the slices goes between the root and the top head.
 set own_sinks [get_pins -of_objects $root_net -filter "direction == input"]
 set own_sinks [lmap pin $own_sinks {
   if {[string match clk_* [get_full_name [get_cells -of_objects $pin]]]} continue
@@ -153,19 +154,23 @@ proc head_for {pins name x y} {
   puts [format "Head %s: %d sinks, at y %.1f" $name [llength $pins] $y]
   return [get_full_name [get_nets -of_objects [get_pins [get_full_name $head]/Y]]]
 }
-set head_nets [list [head_for $gate_pins clk_gate_head [expr {$spine_x + 4.0}] $root_y]]
-foreach half {north south} {
-  set pins {}
-  set sum_y 0.0
-  foreach pin $register_pins {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set y [microns [lindex [$inst getLocation] 1]]
-    if {($y >= $root_y) == ($half eq "north")} {
-      lappend pins $pin
-      set sum_y [expr {$sum_y + $y}]
+set head_nets {}
+foreach {kind sinks x} [list gate $gate_pins [expr {$spine_x + 4.0}] register $register_pins $spine_x] {
+  foreach half {north south} {
+    set pins {}
+    set sum_y 0.0
+    foreach pin $sinks {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set y [microns [lindex [$inst getLocation] 1]]
+      if {($y >= $root_y) == ($half eq "north")} {
+        lappend pins $pin
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $pins] > 0} {
+      lappend head_nets [head_for $pins clk_${kind}_$half $x [expr {$sum_y / [llength $pins]}]]
     }
   }
-  lappend head_nets [head_for $pins clk_register_$half $spine_x [expr {$sum_y / [llength $pins]}]]
 }
 
 # Build the trees below the heads, behind the clock gates and for cfg_clk
@@ -243,7 +248,9 @@ proc group_arrivals {} {
 
 set balance_tolerance 9.0
 set delay_cell BUFx4f_ASAP7_75t_L
-set target [tcl::mathfunc::max {*}[dict values [group_arrivals]]]
+# The target is never below group_arrival_floor, so that the block's clock
+# latency stays where the integrator has balanced it.
+set target [tcl::mathfunc::max $group_arrival_floor {*}[dict values [group_arrivals]]]
 for {set round 0} {$round < 30} {incr round} {
   set arrivals [group_arrivals]
   set values [dict values $arrivals]
@@ -267,17 +274,20 @@ for {set round 0} {$round < 30} {incr round} {
 
 # Balance the top's registers against the slices' registers
 # A slice register sees its clock port's arrival plus the slice's own
-# insertion. The early side gets one buffer per round: the top head, or
-# each slice branch ahead of its port buffer.
+# insertion. The slices end between none and two tolerances ahead of the top,
+# never behind it, because the top's tightest paths run from slice outputs to
+# the eye stations and the scan outputs. A slice 7 ps behind the top left
+# them 0.7 ps at the router's timer. Each round adds one buffer: ahead of the
+# top head, or in each slice branch ahead of its port buffer.
 for {set round 0} {$round < 30} {incr round} {
   set port_arrival [mean [lmap pin $slice_clock_pins {late_arrival $pin slow}]]
   set slice_registers [expr {$port_arrival + [slow_insertion]}]
   set top_registers [mean [lmap pin $register_clock_pins {late_arrival $pin slow}]]
   puts [format "Level round %d: slice ports %.1f, slice registers %.1f, top registers %.1f ps" \
     $round $port_arrival $slice_registers $top_registers]
-  if {$slice_registers > $top_registers + $balance_tolerance} {
+  if {$slice_registers > $top_registers} {
     add_delay [pin_of $top_head A] clk_delay_top_$round
-  } elseif {$top_registers > $slice_registers + $balance_tolerance} {
+  } elseif {$top_registers > $slice_registers + 2 * $balance_tolerance} {
     dict for {slice port_buffer} $port_buffers {
       add_delay [pin_of $port_buffer A] clk_delay_${slice}_$round
     }
