@@ -86,11 +86,11 @@ include tb/compare/compare.mk
 .PHONY: signoff top_layout signoff-figures integration-tables
 top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture
 signoff: synth-slice slice_layout synth-top top_layout handoff
-	$(MAKE) signoff-ems_slice
+	$(MAKE) -j 2 signoff-ems_slice release-1.1-views
 	$(MAKE) signoff-ems_top
-	$(MAKE) checks prove-mutants
+	$(MAKE) checks prove-mutants compare-slice estimate-sram-reads
 	$(MAKE) prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
-	$(MAKE) check-handoff
+	$(MAKE) check-release-views
 	$(MAKE) record-clock-arrivals
 	$(MAKE) signoff-figures
 	$(MAKE) integration-tables
@@ -123,10 +123,10 @@ power-breakdown:
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice,
-# and the counter proofs on the RTL and the synthesized top
+# the counter proofs on the RTL and the synthesized top, and the slice compared with release 1.1's
 .PHONY: ci ci-bench ci-layout ci-early ci-floorplan
 CI_OUT := build/ci
-ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters
+ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters compare-slice
 	@echo "ci: every step passed"
 
 ci-bench:

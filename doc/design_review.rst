@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the
 plan, a second time after the plan had grown, and a third time for the floorplan of the slice at
-1.5:1 (DR16 to DR23), before that floorplan was signed off. Each finding below was shown with a failing
+1.5:1 (DR16 to DR23), before that floorplan was signed off. The plan of the power recovery for
+release 1.2 had a review of its own (PR1 to PR5). Each finding below was shown with a failing
 case. The table gives the case, its severity, the fix now in the plan or the interface
 description, and the test or run that covers it.
 
@@ -168,3 +169,43 @@ description, and the test or run that covers it.
      - minor
      - The plan's figures come from the runs on the new outline and name them.
      - run records of the 1.5:1 outline
+   * - PR1
+     - The record holds 47.9 mW for the slice and allows 2%, so a slice at 43.1 mW fails the
+       record check of a clean release run, and a run with the release bars cannot record.
+     - serious
+     - A whole run with a new record at both levels is committed first, and the release run
+       follows on that commit.
+     - release record of release 1.2, which names both runs
+   * - PR2
+     - The layout shares hold the routed slice to 52 to 54% of its outline at 52.9%, so removing
+       about 128 um2 of cells leaves the band.
+     - serious
+     - The outline and the band stay. The levers have about -125 to +150 um2 of cell area per
+       slice, tracked run by run. The slice outline is now fixed in its settings, where it used
+       to follow the netlist's area.
+     - layout shares in every routed run of the power record and in the release run
+   * - PR3
+     - A recovery stage that stops at zero slack leaves flat setup and hold at FF negative, since
+       flat timing reads several ps worse than each level alone.
+     - serious
+     - Any recovery stops at the ECO margins (5 ps setup, 10 ps hold) on the sign-off timer, and
+       flat timing runs again after it. Release 1.2 has no recovery or downsizing stage.
+     - flat timing of both levels in both modes at SS and FF in every routed run and in the
+       release run
+   * - PR4
+     - A clock-tree lever that removes a buffer level moves the block's clock latency by 20 to
+       30 ps while every check passes, and an integrator balanced to release 1.1 loses that
+       margin at the ports.
+     - serious
+     - The latency at SS and FF stays within 10 ps of release 1.1's, or the new latency is
+       declared as the one change at the interface.
+     - ``make check-release-views`` against release 1.1's views rebuilt from commit 432f727
+   * - PR5
+     - Narrowing a register between units or moving work from one unit to the next changes a
+       unit's port values while the pixels stay the same, so a proof at each unit's ports rules
+       such levers out.
+     - serious
+     - The check is at the hardened level's ports, cycle for cycle: the slice's pixel data where
+       pixel valid is set, and the top's outputs in full.
+     - ``make compare-slice``, a random comparison of the slice RTL with that of release 1.1's
+       function (runs: Slice comparison)

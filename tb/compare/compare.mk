@@ -1,9 +1,9 @@
 # Slice comparison with a reference commit
 
-.PHONY: compare-slice compare-slice-runs compare-slice-four-state compare-slice-broken
+.PHONY: compare-slice compare-slice-runs compare-slice-four-state compare-slice-broken compare-slice-mutant
 
-# The reference is a commit whose slice RTL is known good. Its slice RTL equals that of release 1.1.
-COMPARE_REFERENCE ?= 432f727
+# The reference is the commit whose sources first carried release 1.1's function.
+COMPARE_REFERENCE ?= 9c7e0fe
 COMPARE_CYCLES ?= 8000000
 COMPARE_SEEDS ?= 1 2 3 4
 COMPARE_FOUR_STATE_CYCLES ?= 250000
@@ -17,9 +17,9 @@ COMPARE_TOP := ems_slice_compare_tb
 COMPARE_BENCH := tb/compare/ems_slice_compare_tb.sv
 COMPARE_MODELS := tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 
-# The broken copy reads bank 2 of the odd rows from another ring row
-COMPARE_BROKEN_FILE ?= ems_line_buffer.sv
-COMPARE_BROKEN_EDIT ?= s/\.read_address  (read_word\[6\]),/.read_address  ({read_word[6][6:5], ~read_word[6][4], read_word[6][3:0]}),/
+# The broken copy keeps an SRAM's held word after a write has changed it
+COMPARE_BROKEN_FILE ?= ems_sram.sv
+COMPARE_BROKEN_EDIT ?= s/write_enable \&\& write_address == held_address/write_enable \&\& write_address != write_address/
 
 # Bench file list: the new slice, the renamed reference, the shared cell models and the bench
 # $(1) folder, $(2) sources of the new slice
@@ -48,7 +48,8 @@ compare-slice:
 	@$(MAKE) --no-print-directory compare-slice-runs
 	@$(MAKE) --no-print-directory compare-slice-four-state
 	@$(MAKE) --no-print-directory compare-slice-broken
-	@echo "compare-slice: the slice matches $(COMPARE_REFERENCE) in every run, and the broken copy fails"
+	@$(MAKE) --no-print-directory compare-slice-mutant
+	@echo "compare-slice: the slice matches $(COMPARE_REFERENCE) in every run, and the broken copy and the mutant fail"
 
 # Resolve the reference, and rewrite the record only when the commit changes
 $(COMPARE_DIR)/reference.commit: compare-force
@@ -121,3 +122,30 @@ compare-slice-broken: $(COMPARE_SOURCES)
 	  tail -n 20 $(COMPARE_DIR)/broken/run.log; echo "compare: the broken copy was not caught"; exit 1; fi
 	@grep '^COMPARE FAIL' $(COMPARE_DIR)/broken/run.log
 	@echo "compare: the broken copy fails, as it must"
+
+# Sign-off's mutant 6 of release 1.2, which the benches miss: the SRAM wrapper of bank p1_b2 alone
+# drops its held word on a cycle without a write, and keeps it through a write of that word
+COMPARE_MUTANT_DIR := $(COMPARE_DIR)/mutant
+COMPARE_MUTANT_EDIT := s/end else if (write_enable \&\& write_address == held_address)/end else if (!write_enable \&\& write_address == held_address)/
+compare-slice-mutant: $(COMPARE_SOURCES)
+	@rm -rf $(COMPARE_MUTANT_DIR)
+	@mkdir -p $(COMPARE_MUTANT_DIR)/rtl
+	@cp $(SLICE_RTL) $(COMPARE_MUTANT_DIR)/rtl/
+	@sed -e 's/^module ems_sram (/module ems_sram_mutant (/' -e '$(COMPARE_MUTANT_EDIT)' rtl/ems_sram.sv \
+	  > $(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv
+	@sed -i 's/^  ems_sram u_bank_p1_b2 (/  ems_sram_mutant u_bank_p1_b2 (/' $(COMPARE_MUTANT_DIR)/rtl/ems_line_buffer.sv
+	@if [ $$(diff rtl/ems_sram.sv $(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv | grep -c '^>') -ne 2 ] || \
+	  [ $$(diff rtl/ems_line_buffer.sv $(COMPARE_MUTANT_DIR)/rtl/ems_line_buffer.sv | grep -c '^>') -ne 1 ]; then \
+	  echo "compare: the mutant did not apply"; exit 1; fi
+	@echo "compare: mutant in bank p1_b2 with"; diff rtl/ems_sram.sv $(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv | grep '^>' | tail -n 1
+	$(call compare_files,$(COMPARE_MUTANT_DIR),$(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv \
+	  $(addprefix $(COMPARE_MUTANT_DIR)/,$(SLICE_RTL)))
+	$(call compare_build,$(COMPARE_MUTANT_DIR))
+	@seed=1; $(COMPARE_MUTANT_DIR)/bench/compare_bench \
+	  $(call compare_options,$(COMPARE_BROKEN_CYCLES),$(COMPARE_BROKEN_CYCLES)) > $(COMPARE_MUTANT_DIR)/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status = 0 ] || ! grep -q '^COMPARE FAIL seed 1: mismatch' $(COMPARE_MUTANT_DIR)/run.log; then \
+	  tail -n 20 $(COMPARE_MUTANT_DIR)/run.log; echo "compare: the mutant was not caught"; exit 1; fi
+	@grep '^COMPARE FAIL' $(COMPARE_MUTANT_DIR)/run.log
+	@echo "compare: the mutant fails, as it must"
+
