@@ -12,11 +12,9 @@ come from the release run M3 at commit 432f727.
 Views
 -----
 
-``make handoff`` writes every view of release 1.1 into ``build/handoff/``, one folder for each
-level, from the ECO'd top in ``build/ems_top-eco1/final/`` and the slice's final routed database.
-``make handoff HANDOFF_RELEASE=1.0`` writes the views of release 1.0 into ``build/handoff-1.0/``,
-from the top in ``build/ems_top/final/``. ``make signoff`` writes both. The files are not kept in
-the repository. Both folders hold the same files, and for ``ems_top`` these are:
+``make handoff`` writes every view of release 1.2 into ``build/handoff/``, one folder for each
+level, from the final routed databases of both levels. ``make signoff`` writes them too. The files are not kept in
+the repository. For ``ems_top`` they are:
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +38,8 @@ the repository. Both folders hold the same files, and for ``ems_top`` these are:
 
 ``build/handoff/ems_slice/`` holds the same views of the slice under the name ``ems_slice``, with
 its supply pins on M6 and M1 to M6 blocked, and a netlist for LVS (``ems_slice.lvs.v``) beside
-the netlist for simulation. The routed databases and DEF files stay in
-``build/ems_top-eco1/final/`` (release 1.1), ``build/ems_top/final/`` (release 1.0) and
-``build/ems_slice/final/``.
+the netlist for simulation. The routed databases and DEF files stay in ``build/ems_top/final/``
+and ``build/ems_slice/final/``.
 
 Each timing view is written at its own corner alone, from the functional constraints without
 their port driving cells, so that its arcs hold that corner's delays from an ideal edge at the
@@ -76,53 +73,57 @@ Two things outside the files matter when you time with them:
   ``make handoff`` writes such copies of the kit's files into ``build/flow/handoff-cells/``.
 - The parasitics files come from the layout's own extraction, which gives the vias no resistance.
   Sign-off extracts with the kit's via resistance, and ``make handoff`` does the same in
-  ``build/flow/handoff-1.1/`` (and ``handoff-1.0/``) to find the pins. On the hand-off parasitics
-  the clock arrivals move by a few ps, and the reference of release 1.1 at SS lies 5.4 ps below
-  the mean of the registers (see the run record Hand-off views).
+  ``build/flow/handoff-1.2/`` to find the pins. On the hand-off parasitics the clock arrivals
+  move by a few ps (see the run record Hand-off views).
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
-``make check-handoff`` checks the views of release 1.1, and with ``HANDOFF_RELEASE=1.0`` those of
-release 1.0. It first reads only the top's LEF, its SS and FF timing views and their latency
+``make check-handoff`` checks the views. It first reads only the top's LEF, its SS and FF timing views and their latency
 files, places ``ems_top`` in an empty floorplan, connects its supplies and times every port group
 against its budget, as you would at chip level. It then reads every constraint file alone with
 its level's hand-off netlist and the parasitics that sign-off extracts, without anything of the
 sign-off tool. Each reference pin must be the register nearest the mean arrival within 0.1 ps,
-and each mode and corner must leave no endpoint unconstrained and no negative slack. Every check
-passes on both releases (see the run record Hand-off views).
+and each mode and corner must leave no endpoint unconstrained and no negative slack.
+
+``make check-release-views`` holds the views to those of release 1.1, which
+``make release-1.1-views`` rebuilds from commit 432f727 in ``build/release-1.1/``. The outlines,
+every pin of both LEFs, the slice's obstructions and the port budgets of every constraint file
+must be equal, and the clock latency at SS and FF must lie within 10 ps of release 1.1's.
 
 Releases
 --------
 
-Release 1.1 is release 1.0 with ECO 1 applied to the routed top, which makes the miss counters
-saturate and gives the ``ID`` register revision 2, as the interface description sets out under
-Revisions. The slice is the same in both releases.
+Release 1.2 is a drop-in replacement for release 1.1, which is release 1.0 with ECO 1 (the
+``ID`` register at revision 2 and saturating miss counters, as the interface description sets out
+under Revisions). Release 1.2 has the same function, cycle for cycle, and draws 22% less power in
+the workload. Its RTL skips SRAM reads of words that an SRAM already holds, and both levels were
+laid out again.
 
 .. list-table::
    :header-rows: 1
 
    * -
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - ``ID``
-     - 0x454D5301
      - 0x454D5302
-   * - ``MISSES_n`` at 0xFFFFFFFF
-     - wraps to zero on the next miss
-     - keeps its value until a core reset
-   * - Routed top
-     - ``build/ems_top/final/``
-     - ``build/ems_top-eco1/final/``
-   * - Views
-     - ``build/handoff-1.0/``
-     - ``build/handoff/``
+     - 0x454D5302
+   * - Power in the workload at TT, slice
+     - 47.9 mW
+     - 37.2 mW
+   * - Power in the workload at TT, block
+     - 195.7 mW
+     - TOPMW mW
+   * - Clock latency of ``clk`` at SS and FF
+     - 346.6 and 201.8 ps
+     - 348.2 and 209.3 ps
 
-The top's layout, netlist, parasitics, timing views and constraint files differ between the
-releases, and you must take all of them from one folder. The top's LEF and all of the slice's
-views are the same files in both. The outline, the pins, the port budgets and the clock tree do
-not change, and the latency files differ only in ``cfg_clk`` at SS (51.9 ps in release 1.1
-against 51.8 ps). The tables of this note come from release 1.0.
+The outlines, the pins of both levels, the bump array, the port budgets and the constraint files'
+clocks are the same in both releases, and the latency moves by less than 10 ps. Every other view
+(layout, netlists, parasitics, timing views, and the reference pins of the constraint files) comes
+from the new layout, and you must take all of them from one release. The tables of this note come
+from release 1.2.
 
 Outline and pins
 ----------------

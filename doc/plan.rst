@@ -366,6 +366,19 @@ suppressed and the registered fill word is forwarded, and the tag and written bi
 they are after that write. The fill is thus seen by the read in every case, which fixes the
 visibility distance D of the interface description.
 
+Reads of a held word
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM output keeps the last word read until the next read, and neighbouring rays of a tile
+read the same words again and again. Each SRAM wrapper therefore keeps the address of its last
+read and whether that word is still unchanged, and it clocks the array only for a word that it
+does not hold. A write of the held word, and a core reset, drop the hold. A read and a write of
+one word on one edge never reach the wrapper, because the line buffer forwards the beat in place
+of that read (see above), so the word that the output holds is always the one that a read would
+return. In the slice workload this leaves 465 of 8,192 reads, and the read clocks draw 0.65 mW
+in place of 11.48 mW (the power record of the runs). The wrapper's logic is eight 7-bit
+comparators and 64 registers.
+
 Filter
 ------
 
@@ -441,7 +454,7 @@ Slice
 ~~~~~
 
 The slice is 1.5 times as tall as wide at 53% utilization, counting cells, taps and SRAMs over the
-core of the routed slice. The floorplan script derives the outline from the synthesized netlist's
+core of the routed slice. The outline was derived at RTL freeze from the synthesized netlist's
 cell area, with each flop at the size of its scan twin, times the growth from netlist to routed
 layout that the first routed slice showed (1.11, for hold buffers, the clock tree and repair)::
 
@@ -449,8 +462,9 @@ layout that the first routed slice showed (1.11, for hold buffers, the clock tre
    height = sqrt(1.5 x area) = 146.16 um, rounded to 541 rows of 0.27 um = 146.070 um
    width  = area / height = 97.49 um, rounded up to 1,806 sites of 0.054 um = 97.524 um
 
-The slice is therefore 97.524 x 146.070 um (14,245 um^2, aspect 1.498), and the routed slice
-fills 52.9% of it.
+The slice is therefore 97.524 x 146.070 um (14,245 um^2, aspect 1.498). The outline is part of
+the slice abstract, so the slice settings fix it in rows and sites, and a later netlist is held to
+the routed utilization band of 52 to 54% instead. Release 1.2's routed slice fills 53.1% of it.
 
 The eight SRAMs stand in two columns of four on the outer (west) edge, with their pins facing the
 spine. Parity 0 is in the outer column and parity 1 in the inner one, and both parities of a bank
@@ -509,8 +523,12 @@ Clocks
 The ``clk`` pin is at the north edge above the spine. A trunk of placed buffers runs down the
 spine to a root in the channel between the pairs, and four branches reach the slice clock ports.
 The south branches split above the keep-out and pass it on opposite sides, so that mirrored
-slices see mirror-image wiring. The top's own registers hang on leaves balanced to the slices'
-registers.
+slices see mirror-image wiring. The top's clock gates and its ungated registers hang on a head
+for each half of the spine, and the tree builder grows leaves below them. The groups behind the
+gates and heads are then padded to a common arrival, never below the one that gives the block's
+clock latency of releases 1.0 and 1.1 (346.6 ps at SS), because the integrator's clock balance
+rests on it. Last, the slice branches are padded until the slices' registers stand up to 18 ps
+ahead of the top's, never behind, because the top's tightest paths run from the slice outputs.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +579,10 @@ port wire, the input buffer and the register setup.
 Power
 -----
 
-Slices have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. M5 straps run densely
-over each SRAM so that each rail reaches the SRAM's M4 supply pins through at least 30 via cuts.
+Slices have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. The M5 straps repeat
+every 5.4 um from the west edge, and one more pair stands 1.2 um inside the east edge, where the
+output registers and their clock buffers sit beside the ports. M5 straps run densely over each
+SRAM so that each rail reaches the SRAM's M4 supply pins through at least 30 via cuts.
 The top's M8 and M9 straps cover the die and join the slices' M6 pins and the spine's grid
 through M7.
 
@@ -571,8 +591,10 @@ a clock pin that runs every cycle, plus the 2 mW of the requirements. With both 
 running an SRAM would draw 8.1 mW, 11.5 mA at 0.7 V. The SRAM wrapper therefore gates the write
 clock to fill beats and the read clock to valid reads of that bank. A bank is read in about 70% of
 cycles at four taps, and written in one cycle of eight at the full fill rate, so an SRAM was
-estimated at about 4.5 mW. Under the workload at ``TAPS`` = 3, sign-off books each SRAM at 1.5 to
-1.8 mW of clock energy plus the 2 mW (run R2).
+estimated at about 4.5 mW. Under the workload at ``TAPS`` = 3, sign-off booked each SRAM of
+release 1.1 at 1.5 to 1.8 mW of Liberty power plus the 2 mW (run R2). Release 1.2 reads only the
+words that an SRAM does not already hold (see Line buffer), and sign-off books each SRAM at 0.28
+to 0.35 mW plus the 2 mW (run S6).
 
 The static drop is at most 2% per rail in all, shared as 0.5% in the slice and 1.5% in the top,
 because the drops of the two levels add.

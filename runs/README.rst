@@ -308,7 +308,87 @@ with a record has a file of its own in this folder.
      - 5,212 um2 slice, 1,257 (1.0) and 1,263 um2 (1.1) spine cells
      - Release 1.1
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level and of the
-ECO'd top. The release run M3 gave the same figures as M2 (and S5 and T5) for the slice and
-release 1.0's top, and as E2 for the ECO'd top. ``make signoff-figures`` writes it from the runs'
-reports, and sign-off's record check holds every later run to it within its tolerances.
+   * - P0
+     - both levels, 9c7e0fe (release 1.1's function in the sources)
+     - routed, sign-off's power check alone: slice 47.89 mW, spine 4.12 mW
+     - slice +14.1, top +15.6
+     - 0
+     - slice +10.9, top +10.1
+     - 0
+     - 0
+     - 5,212 um2 slice, top pins moved from release 1.1's
+     - Power recovery
+   * - P2
+     - slice, a890825 (reads of held words skipped, outline fixed)
+     - whole sign-off: SIGNOFF FAIL, ``ir`` 0.61% of VDD against 0.5%
+     - +13.3 (sign-off +21.9)
+     - 0
+     - +10.0 (sign-off +9.9)
+     - 0
+     - 0
+     - 53.0%, 37.17 mW
+     - Power recovery
+   * - P3
+     - slice, a66a159 (east M5 pair)
+     - routed, ``--only power,ir``: 0.34% and 0.33%
+     - +15.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 5,242 um2, 53.1%, 37.24 mW
+     - Power recovery
+   * - P4
+     - top, f91b3c7 (pins from release 1.1's LEF)
+     - routed, views: latency 46.7 ps late at SS
+     - +46.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - all 764 pins equal to release 1.1's
+     - Power recovery
+   * - P5, P6
+     - top, d0f0fac before its last change (gate heads per half, floor 430.9 and 441.0 ps)
+     - routed, views: latency -10.3 and +1.4 ps
+     - +3.9, +0.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - scan outputs of the slices the worst paths
+     - Power recovery
+   * - P7
+     - top, d0f0fac
+     - routed, views, own checks pass: latency +1.6 ps at SS, +7.5 ps at FF
+     - +23.2; flat +18.4
+     - 0
+     - +10.3; flat +7.7
+     - 0
+     - 0
+     - 1,292 um2
+     - Power recovery
+   * - S6
+     - slice, d0f0fac
+     - whole sign-off with a new record: SIGNOFF PASS, 37.24 mW (goal 43.1)
+     - +15.5 (sign-off +23.3)
+     - 0
+     - +10.8 (sign-off +10.6)
+     - 0
+     - 0
+     - 5,242 um2, 53.1%
+     - Power recovery
+   * - T6
+     - top, d0f0fac, on the slice of S6
+     - whole sign-off with a new record: SIGNOFF PASS, 153.24 mW (goal 176.1)
+     - +23.2 (sign-off +46.1)
+     - 0
+     - +10.3 (sign-off +5.6)
+     - 0
+     - 0
+     - 1,292 um2
+     - Power recovery
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S6 and T6,
+which renewed it with ``--record``. ``make signoff-figures`` writes it from the runs' reports, and
+sign-off's record check holds every later run to it within its tolerances.

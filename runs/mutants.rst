@@ -167,3 +167,15 @@ Both mutant checks pass their bars. The top's run was repeated after the bench c
 bench and coverage groups passed. Sign-off's own check still lists mutant 92 as a survivor,
 because its proof of about a minute does not decide it. The slice's run was not repeated, since
 nothing of the slice changed.
+
+Slice, release 1.2: held SRAM word kept through a write
+-------------------------------------------------------
+
+Mutant 6 of ``ems_slice`` in the whole sign-off run S6 inverts ``write_enable`` in
+``write_enable && write_address == held_address`` (``ems_sram.sv`` line 32) of
+``u_line_buffer.u_bank_p1_b2``. That wrapper then keeps its held word when a fill beat rewrites
+it, and a later read of the word returns the old texels, so the mutant does change the pixels. No
+run of the benches, which are fixed at release 1.1, catches it. The comparison bench reads a held
+word after a beat has rewritten it 627,790 times in 8,000,320 cycles, and ``make compare-slice`` runs this mutant, in that bank alone, as a copy that
+must fail. It fails in cycle 52 (the record Slice comparison). Sign-off's mutant check passes its
+bars with the survivor: 29 of 30 caught in all and 20 of 20 in control logic.

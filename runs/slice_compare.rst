@@ -7,7 +7,8 @@ which their ports differ. You use it to show that a change that must not alter t
 behaviour at its ports, such as a line buffer that skips an SRAM read when the SRAM output already
 holds the word, really leaves it unchanged, cycle for cycle.
 
-The reference is taken from git at ``COMPARE_REFERENCE`` (432f727 by default). Every file that the
+The reference is taken from git at ``COMPARE_REFERENCE`` (9c7e0fe by default, the first commit whose
+sources carry release 1.1's function; its slice RTL equals that of releases 1.0 and 1.1). Every file that the
 slice's design description of that commit lists under ``rtl/`` is written to
 ``build/compare/reference/``, and every module that those files define gets the prefix
 ``reference_``, so that both slices compile into one bench. The SRAM model and the clock gate cell
@@ -36,7 +37,7 @@ mismatch. A mismatch prints the cycle, the port and both values, and fails the r
 Running it
 ----------
 
-``make compare-slice`` runs three steps, one after another:
+``make compare-slice`` runs four steps, one after another:
 
 1. ``compare-slice-runs`` builds the bench once and runs the seeds side by side, one thread each,
    for ``COMPARE_CYCLES`` in all. Registers and memories that no reset sets start from random
@@ -44,6 +45,8 @@ Running it
 2. ``compare-slice-four-state`` runs one more seed in four states.
 3. ``compare-slice-broken`` edits one line of a copy of the work tree's slice, builds the bench
    with it and fails unless that run reports a mismatch.
+4. ``compare-slice-mutant`` does the same with sign-off's mutant 6 of release 1.2, in the SRAM
+   wrapper of bank p1_b2 alone (see below).
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +55,7 @@ Running it
      - Default
      - Meaning
    * - ``COMPARE_REFERENCE``
-     - 432f727
+     - 9c7e0fe
      - commit whose slice RTL is the reference
    * - ``COMPARE_CYCLES``
      - 8,000,000
@@ -64,7 +67,7 @@ Running it
      - 250,000, 5
      - the four-state run
    * - ``COMPARE_BROKEN_FILE``, ``COMPARE_BROKEN_EDIT``
-     - ``ems_line_buffer.sv``, a sed edit
+     - ``ems_sram.sv``, a sed edit
      - the broken copy
    * - ``COMPARE_BROKEN_CYCLES``
      - 200,000
@@ -144,6 +147,31 @@ banks in it.
    * - Tag change
      - a beat takes a ring row that holds written groups of another padded row
 
+Release 1.2's slice
+-------------------
+
+Release 1.2's SRAM wrapper skips the read of a word that the SRAM output already holds (the
+plan, Line buffer). ``make compare-slice`` at e7dcca2 compares that slice with 9c7e0fe and passes,
+in 10.7 seconds. The stimulus and the counts are those of the run at c32adf4 below, seed for seed,
+because they come from the bench's generator and the reference slice. The broken copy keeps a
+held word through a write of that word, in every bank, and the mutant copy does the same in bank
+p1_b2 alone, as sign-off's surviving mutant 6 does::
+
+   compare: every seed passed, in 8 s
+   compare: 250000 cycles in four states, seed 5
+   COMPARE PASS seed 5
+   compare: broken copy with
+   >     end else if (write_enable && write_address != write_address) begin
+   COMPARE FAIL seed 1: mismatch in cycle 52 on pix_data: new 001e57c155 (miss 0 marks 00 rgb 1e57c155), reference 0035ec398c (miss 0 marks 00 rgb 35ec398c)
+   compare: the broken copy fails, as it must
+   compare: mutant in bank p1_b2 with
+   >     end else if (!write_enable && write_address == held_address) begin
+   COMPARE FAIL seed 1: mismatch in cycle 52 on pix_data: new 0033ccc199 (miss 0 marks 00 rgb 33ccc199), reference 0035ec398c (miss 0 marks 00 rgb 35ec398c)
+   compare: the mutant fails, as it must
+
+In all, 8,250,400 cycles were compared, with 5,933,791 pixels, and 5,491,608 of the reads were of
+a word that the SRAM output held, 627,790 of them after a beat had rewritten it.
+
 Run at c32adf4
 --------------
 
@@ -212,7 +240,8 @@ that the resets dropped. The totals of seeds 1 to 4 are printed at the end of st
    compare: 5491608 reads of a held word, 627790 rewritten since, 476 across a core reset, 349587 tag changes
    compare: every seed passed, in 6 s
 
-The broken copy reads bank 2 of the odd rows from another ring row, and fails on the first pixel::
+At c32adf4 the broken copy read bank 2 of the odd rows from another ring row, and failed on the
+first pixel::
 
    compare: broken copy with
    >     .read_address  ({read_word[6][6:5], ~read_word[6][4], read_word[6][3:0]}),
@@ -239,10 +268,9 @@ Four more edits of the line buffer at c32adf4, each given to ``compare-slice-bro
    * - the written bit and tag left out of the residency check
      - cycle 46, a miss read as a hit
 
-A trial line buffer that skips the read of a held word, written only to try the bench and not
-part of the design, passed four seeds of 2,000,000 cycles. A copy of it that never clears the held
-word on a beat failed in cycle 52 of seed 1, and one that clears it one edge late, which misses
-the beat written on the edge before the read, failed in cycle 52 as well.
+Before release 1.2's wrapper existed, a trial line buffer that skips the read of a held word
+passed four seeds of 2,000,000 cycles, and copies of it that never clear the held word on a beat,
+or clear it one edge late, failed in cycle 52 of seed 1.
 
 What is not covered
 -------------------
