@@ -88,7 +88,8 @@ top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_pictu
 signoff: synth-slice slice_layout synth-top top_layout handoff
 	$(MAKE) -j 2 signoff-ems_slice release-1.1-views
 	$(MAKE) signoff-ems_top
-	$(MAKE) checks prove-mutants compare-slice estimate-sram-reads
+	$(MAKE) checks ci-floorplan prove-mutants compare-slice estimate-sram-reads
+	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v
 	$(MAKE) prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
 	$(MAKE) check-release-views
 	$(MAKE) record-clock-arrivals
