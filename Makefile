@@ -117,10 +117,14 @@ signoff-figures:
 # Break the workload power of each level's last whole sign-off run down by unit, clock gate and idle load
 # The pixel counts are those that the workload runs expect, 2048 a slice.
 .PHONY: power-breakdown
+# POWER_RUN names the run and commit in the tables' header, and POWER_OUT is their folder.
+POWER_OUT ?= build/power
 power-breakdown:
-	mkdir -p build/power
-	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_slice --pixels 2048 --output build/power/ems_slice.rst
-	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_top --pixels 8192 --output build/power/ems_top.rst
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_slice --pixels 2048 $(if $(POWER_RUN),--run '$(POWER_RUN)') \
+	  --output $(POWER_OUT)/ems_slice.rst
+	$(PYTHON) scripts/power_breakdown.py build/signoff/ems_top --pixels 8192 $(if $(POWER_RUN),--run '$(POWER_RUN)') \
+	  --output $(POWER_OUT)/ems_top.rst
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice,

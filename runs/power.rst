@@ -145,10 +145,69 @@ exactly one row, and the rows add up to the level's power. In the slice:
      - 1.17
      -
 
-In the spine, the clock tree draws 1.14 mW, the ray stations 0.69 mW (456 registers), the counters
-0.55 mW (419), the eye merge 0.48 mW (258), the fill stations 0.32 mW (547), the eye stations
-0.19 mW (136), repair, hold and port buffers 0.70 mW, the clock gates 0.03 mW, and the register file,
-configuration core and reset synchronizers 0.04 mW together.
+In the spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - mW
+     - uW per register
+   * - clock tree (buffers)
+     - 196
+     -
+     - 1.14
+     -
+   * - ray stations
+     - 920
+     - 456
+     - 0.69
+     - 1.51
+   * - counters
+     - 1,838
+     - 419
+     - 0.55
+     - 1.31
+   * - eye merge
+     - 650
+     - 258
+     - 0.48
+     - 1.84
+   * - fill stations
+     - 1,102
+     - 547
+     - 0.32
+     - 0.58
+   * - eye stations
+     - 147
+     - 136
+     - 0.19
+     - 1.39
+   * - register file
+     - 495
+     - 144
+     - 0.02
+     - 0.12
+   * - configuration core and reset synchronizers
+     - 191
+     - 83
+     - 0.02
+     - 0.24
+   * - clock gates
+     - 21
+     -
+     - 0.03
+     -
+   * - hold, repair and port buffers, gates remapped by repair
+     - 2,480
+     -
+     - 0.70
+     -
+
+The generated tables of run P0 (``make power-breakdown``) give every unit, and every clock gate
+with its enable duty, the registers and SRAM clock pins that it drives and their power.
 
 The 29.37 mW of the SRAMs are 16 mW booked, about 1 mW of leakage and 11.46 mW of read clock:
 1.345 pJ on each edge of ``rclk`` (2.69 pJ a cycle), at 0.42 to 0.53 reads a cycle in each bank.
