@@ -140,7 +140,8 @@ check-handoff-constraints: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ce
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Release 1.1 rebuilt from its own commit, layout and views only, with the SHA-256 of its GDS
-# The clone runs at the commit's own thread count, so that its layouts repeat.
+# The clone runs at the commit's own thread count, so that its layouts repeat, and one step at a
+# time, because that commit's hand-off targets need the ECO's database built first.
 RELEASE_1_1_COMMIT := 432f727
 RELEASE_1_1_DIR := build/release-1.1
 RELEASE_1_1_GDS := ems_slice/final/ems_slice.gds ems_top/final/ems_top.gds ems_top-eco1/final/ems_top.gds
@@ -152,8 +153,10 @@ release-1.1-views:
 	@git clone --quiet --no-checkout . $(RELEASE_1_1_DIR)/src
 	@git -C $(RELEASE_1_1_DIR)/src checkout --quiet $(RELEASE_1_1_COMMIT)
 	@ln -sfn ../build $(RELEASE_1_1_DIR)/src/build
-	$(MAKE) -C $(RELEASE_1_1_DIR)/src synth-slice slice_layout synth-top top_layout eco1-synth eco1-layout handoff \
+	$(MAKE) -j 1 -C $(RELEASE_1_1_DIR)/src synth-slice slice_layout synth-top top_layout eco1-synth eco1-layout \
 	  > $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_1_DIR)/build.log; exit 1; }
+	$(MAKE) -j 1 -C $(RELEASE_1_1_DIR)/src handoff \
+	  >> $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_1_DIR)/build.log; exit 1; }
 	@cd $(RELEASE_1_1_DIR)/build && sha256sum $(RELEASE_1_1_GDS) | tee ../gds.sha256
 
 # This release's views against release 1.1's: outlines, pins, port budgets and clock latency

@@ -33,8 +33,9 @@ the interface:
   constraint files) comes from the new layout of both levels, so take all of them from one
   release (the integration notes, Releases).
 
-The power workload is the benches' run `workload`, whole, at TT with extracted parasitics at
-889 ps, with each SRAM booked at 2 mW on top of its Liberty power, as in release 1.1.
+The benches, their cases, the bench runs and their plusargs in the design descriptions are those
+of release 1.1. Sign-off's power workload is the run `workload`, whole, at TT with extracted
+parasitics at 889 ps, with each SRAM booked at 2 mW on top of its Liberty power, as in release 1.1.
 
 Earlier releases stay buildable from their own commits:
 
