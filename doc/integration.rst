@@ -7,7 +7,7 @@ are given in the interface description.
 
 Every figure here that comes from the layout stands in a table generated from the routed
 databases and the last sign-off run, and changes when the layout is redone. The tables below
-come from the release run M3 at commit 432f727.
+come from the release run M5 at commit 1dec5ff.
 
 Views
 -----
@@ -114,7 +114,7 @@ laid out again.
      - 37.2 mW
    * - Power in the workload at TT, block
      - 195.7 mW
-     - TOPMW mW
+     - 153.2 mW
    * - Clock latency of ``clk`` at SS and FF
      - 346.6 and 201.8 ps
      - 348.2 and 209.3 ps

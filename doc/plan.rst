@@ -544,11 +544,11 @@ ahead of the top's, never behind, because the top's tightest paths run from the 
    * - SLVT cells
      - at most 35%
 
-On the routed layout at SS the slice clock ports see the clock 205 to 211 ps after the pin, the
-slices' registers 382 to 422 ps, the SRAM clock pins 398 to 417 ps and the top's registers 380
-to 403 ps, so the insertion delay is 422 ps and the skew 42 ps (the clock arrival table of the
-runs). The taller die added 17 to 20 ps to the trunk and branches. The trunk was not padded to
-the planned 300 ps, because added delay would only add variation.
+On release 1.2's routed layout at SS the slice clock ports see the clock 205 to 209 ps after the
+pin, the slices' registers 383 to 418 ps, the SRAM clock pins 384 to 416 ps and the top's
+registers 376 to 399 ps, so the insertion delay is 418 ps and the skew 42 ps (the clock arrival
+table of the runs, run M5). The taller die added 17 to 20 ps to the trunk and branches. The trunk
+was not padded to the planned 300 ps, because added delay would only add variation.
 
 The SRAM clock pins are balanced with the slice's registers. A planned lead would shrink by half
 at the fast corner and leave no hold margin, so the SRAM inputs take a delay cell where fast-corner
@@ -682,3 +682,6 @@ unit alone takes about 14,400 cells, because its two chains of 16 iterations are
    * - Whole
      - 130,693
      - 32
+
+Release 1.2's synthesis gives 31,653 slice cells, with the SRAM wrappers' comparators and held
+addresses, and 5,388 in the top, 131,968 in all.

@@ -389,6 +389,31 @@ with a record has a file of its own in this folder.
      - 1,292 um2
      - Power recovery
 
+   * - M4
+     - both levels, abe79ed, fresh clone with an empty ``build/``
+     - release 1.2, first start: slice SIGNOFF PASS with the release bars, then stopped in the
+       rebuild of release 1.1 (its hand-off targets ran ahead of the ECO under two jobs)
+     - slice +23.3 (sign-off)
+     - 0
+     - slice +10.6 (sign-off)
+     - 0
+     - 0
+     - 5,242 um2 slice
+     - Release 1.2
+   * - M5
+     - both levels, 1dec5ff, fresh clone with an empty ``build/``
+     - release 1.2: ``make signoff RELEASE=1``, SIGNOFF PASS at both levels with the release bars
+       and the power goals, every own check, proof, comparison and check of the views passes;
+       release 1.1 rebuilt from 432f727 with M3's GDS
+     - slice +23.3, top +46.1 (sign-off); flat +18.4
+     - 0
+     - slice +10.6, top +5.6 (sign-off); flat +7.7
+     - 0
+     - 0
+     - 5,242 um2 slice (53.1%), 1,292 um2 spine cells; 37.24 and 153.24 mW
+     - Release 1.2
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S6 and T6,
-which renewed it with ``--record``. ``make signoff-figures`` writes it from the runs' reports, and
-sign-off's record check holds every later run to it within its tolerances.
+which renewed it with ``--record``. The release run M5 gave the same figures. ``make signoff-figures``
+writes it from the runs' reports, and sign-off's record check holds every later run to it within
+its tolerances.

@@ -397,3 +397,7 @@ Flat timing, the clock arrival table, the layout shares, scan shift, the four-st
 check of the views all pass on this layout (``make checks``): flat setup +18.4 ps at SS and hold
 +7.7 ps at FF (release 1.1: +14.4 and +8.4 ps), insertion 418 ps and skew 42 ps. Release 1.2 has
 no recovery or downsizing stage, so no margin was given up for power.
+
+The release run M5 at commit 1dec5ff rebuilt both levels from a fresh clone, byte for byte the
+layouts of S6 and T6, and gave the same figures with the release bars (the run record
+Release 1.2). Its generated power tables stand beside those of P0.

@@ -11,10 +11,11 @@ SystemVerilog to signed-off GDS.
 
 ## Status
 
-**Release 1.2 candidate**: the whole sign-off runs S6 and T6 at commit d0f0fac gave **SIGNOFF
-PASS** on `ems_slice` and `ems_top` with the power goals of release 1.2 and renewed
-`runs/signoff.csv`, and every project check passed on that layout (the run record Power
-recovery). The release run, one `make signoff RELEASE=1` on a fresh clone, follows on this commit.
+**Release 1.2 is commit 1dec5ff, signed off by run M5**: `make signoff RELEASE=1` on a fresh
+clone with an empty `build/` gave **SIGNOFF PASS** with sign-off's release bars on `ems_slice` and
+on `ems_top`, the power goals of release 1.2 among them, and every project check passed (the run
+records Power recovery and Release 1.2). The whole runs S6 and T6 renewed `runs/signoff.csv`
+before it, and M5 gave the same figures. Later commits change documents and records only.
 
 Release 1.2 is a drop-in replacement for release 1.1 that draws 22% less power in the workload:
 37.2 mW for each slice and 153.2 mW for the block, against 47.9 and 195.7 mW and goals of 43.1
@@ -80,8 +81,7 @@ RTL freeze and are kept since.
 
 ## Targets and results
 
-All figures are from runs S6, T6 and the checks of P7 at commit d0f0fac, and release 1.1's from
-run M3.
+All figures are from the release run M5 at commit 1dec5ff, and release 1.1's from run M3.
 
 | Target | Limit | Release 1.2 | Release 1.1 | From |
 |---|---|---|---|---|
