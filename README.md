@@ -60,6 +60,9 @@ Open, with no check failing on them:
 
 - The SRAM timing and power rest on a typical-only model and are estimates. The read lever also
   rests on the SRAM output holding its last word until the next read, as the model does.
+- Sign-off counts no glitch power. The read lever's comparators add at most about 0.26 mW a slice
+  by a bound, not a simulation with delays (the run record Power recovery).
+- The slice comparison runs the RTL at `TAPS` = 3 with `scan_en` at 0, not the netlists.
 - DRC covers only the windows that sign-off samples.
 - Sign-off's comparison of the slice netlist with its RTL leaves 466 of 18,361 compare points to
   20,000 random cycles. The project's own equivalence proof of the placed slice is complete (CI).
