@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.740,
+      "target_ns": 0.740
     },
     {
       "port": "cfg_clk",

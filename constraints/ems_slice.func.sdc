@@ -1,7 +1,7 @@
 # Slice constraints, functional mode
 
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 740 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -16,6 +16,6 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
 set_input_delay {*}$outside -min 0 $inputs
-set_input_delay {*}$outside -max 489 $inputs
+set_input_delay {*}$outside -max 407 $inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
-set_output_delay {*}$outside -max 489 [all_outputs]
+set_output_delay {*}$outside -max 407 [all_outputs]

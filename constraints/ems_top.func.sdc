@@ -1,7 +1,7 @@
 # Spine constraints, functional mode
 
 # Core and configuration clocks
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 740 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -16,27 +16,27 @@ source [file join [file dirname [info script]] ems_top.sdc]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -min 0 [get_ports {ray*_valid ray*_data}]
-set_input_delay {*}$outside -max 360 [get_ports {ray*_valid ray*_data}]
+set_input_delay {*}$outside -max 300 [get_ports {ray*_valid ray*_data}]
 set_output_delay {*}$outside -min 0 [get_ports ray*_ready]
-set_output_delay {*}$outside -max 360 [get_ports ray*_ready]
+set_output_delay {*}$outside -max 300 [get_ports ray*_ready]
 
 # Fill port
 set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_data}]
-set_input_delay {*}$outside -max 480 [get_ports {fill_valid fill_data}]
+set_input_delay {*}$outside -max 400 [get_ports {fill_valid fill_data}]
 set_output_delay {*}$outside -min 0 [get_ports fill_ready]
-set_output_delay {*}$outside -max 480 [get_ports fill_ready]
+set_output_delay {*}$outside -max 400 [get_ports fill_ready]
 
 # Eye ports
 set_output_delay {*}$outside -min 0 [get_ports {eye*_valid eye*_data}]
-set_output_delay {*}$outside -max 400 [get_ports {eye*_valid eye*_data}]
+set_output_delay {*}$outside -max 333 [get_ports {eye*_valid eye*_data}]
 
-# Core scan chains, beside fill on the south edge
+# Core scan chains, beside fill on the south edge, on the eye budget
 set core_scan_in [delete_from_list [get_ports scan_in[*]] [get_ports scan_in[2]]]
 set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[2]]]
 set_input_delay {*}$outside -min 0 $core_scan_in
-set_input_delay {*}$outside -max 480 $core_scan_in
+set_input_delay {*}$outside -max 333 $core_scan_in
 set_output_delay {*}$outside -min 0 $core_scan_out
-set_output_delay {*}$outside -max 480 $core_scan_out
+set_output_delay {*}$outside -max 333 $core_scan_out
 
 # Register port
 set outside [at_mean_arrival cfg_clk]

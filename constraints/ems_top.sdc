@@ -17,8 +17,8 @@ set_load 4 [all_outputs]
 
 # clk and cfg_clk are asynchronous. Every path between them ends on a two-flop synchronizer or on
 # handshake data held stable while the request is up, so it is bounded by one core period and has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 740 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
@@ -28,5 +28,5 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # is a timed endpoint, which the bound then replaces.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay 740 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -141,15 +141,15 @@ foreach iterm [$sampler getITerms] {
 # Scan ports get the budgets of both clocks. The clocks are asynchronous, so
 # each scan port is timed only on the clock of its own chain.
 set port_groups {
-  rays          {ray*_valid ray*_data}              in  {clk 360}
-  ray_ready     {ray*_ready}                        out {clk 360}
-  fill          {fill_valid fill_data}              in  {clk 480}
-  fill_ready    {fill_ready}                        out {clk 480}
-  eyes          {eye*_valid eye*_data}              out {clk 400}
+  rays          {ray*_valid ray*_data}              in  {clk 300}
+  ray_ready     {ray*_ready}                        out {clk 300}
+  fill          {fill_valid fill_data}              in  {clk 400}
+  fill_ready    {fill_ready}                        out {clk 400}
+  eyes          {eye*_valid eye*_data}              out {clk 333}
   register_in   {reg_req reg_we reg_addr reg_wdata} in  {cfg_clk 4000}
   register_out  {reg_ack reg_rdata}                 out {cfg_clk 4000}
-  scan_in       {scan_in}                           in  {clk 480 cfg_clk 4000}
-  scan_out      {scan_out}                          out {clk 480 cfg_clk 4000}
+  scan_in       {scan_in}                           in  {clk 333 cfg_clk 4000}
+  scan_out      {scan_out}                          out {clk 333 cfg_clk 4000}
 }
 set untimed_ports {
   clk       {clock}
@@ -191,13 +191,13 @@ proc port_object {name} {
 }
 
 # Clock the block's pins straight from the chip's clock pins
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 740 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_propagated_clock [get_clocks {clk cfg_clk}]
 
 # Clock the chip's registers at each port's side on clocks of their own
 # Their latency, set for each corner below, is the reference of the budgets.
-create_clock -name clk_chip -period 889
+create_clock -name clk_chip -period 740
 create_clock -name cfg_clk_chip -period 10000
 set_clock_groups -asynchronous -group {clk clk_chip} -group {cfg_clk cfg_clk_chip}
 set_clock_uncertainty -setup 27 [all_clocks]

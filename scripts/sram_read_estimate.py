@@ -31,7 +31,7 @@ def main():
     parser.add_argument("--log", required=True, help="simulator log with the SRAM count lines")
     parser.add_argument("--info", required=True, help="the workload's info file")
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--period-ns", type=float, default=0.889)
+    parser.add_argument("--period-ns", type=float, default=0.740)
     args = parser.parse_args()
 
     # Read the run's length

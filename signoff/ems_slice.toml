@@ -19,8 +19,8 @@ sdc = ["constraints/ems_slice.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.489]
-output_ns = [0.0, 0.489]
+input_ns = [0.0, 0.407]
+output_ns = [0.0, 0.407]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -43,7 +43,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# Release 1.2: a tenth below release 1.1's 47.9 mW
+# Release 2.0: within release 1.1's envelope
 [[goal]]
 figure = "power_mw"
-max = 43.1
+max = 47.9

@@ -11,7 +11,7 @@ estimate-sram-reads:
 	  echo tb/power/sram_reads.sv; } > $(ESTIMATE_DIR)/files.f
 	@echo "estimate: slice workload with the SRAM access counts"
 	@$(subst {files},$(ESTIMATE_DIR)/files.f,$(subst {top},ems_slice_tb,$(SIM_RTL_COMMAND))) \
-	  +test=workload +period_ns=0.889 > $(ESTIMATE_DIR)/workload.log 2>&1 \
+	  +test=workload +period_ns=0.740 > $(ESTIMATE_DIR)/workload.log 2>&1 \
 	  || { tail -n 20 $(ESTIMATE_DIR)/workload.log; exit 1; }
 	$(PYTHON) scripts/sram_read_estimate.py --log $(ESTIMATE_DIR)/workload.log \
 	  --info tests/cases/slice/workload.info.hex --liberty $(KIT_LIB_DIR)/fakeregfile_128x64.lib
