@@ -109,6 +109,23 @@ integration-tables:
 	  --top-report build/signoff/ems_top/report.json --slice-report build/signoff/ems_slice/report.json \
 	  --top-chains $(TOP_CHAIN_DIR) --slice-chains $(SLICE_CHAIN_DIR) --run '$(RUN)' --out doc/generated
 
+# Table of endpoints by path class at placement, global route and routing of both levels, and flat
+# TITLE heads the table.
+PATH_CLASSES ?= build/checks/path_classes.rst
+TITLE ?= Endpoints by path class
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(dir $(PATH_CLASSES))
+	$(PYTHON) scripts/path_classes.py --title '$(TITLE)' \
+	  --column "slice placed=slice:$(SLICE_RUN)/4_place_detailed.timing.paths.rpt" \
+	  --column "slice global route=slice:$(SLICE_RUN)/6_route_global.timing.paths.rpt" \
+	  --column "slice routed=slice:$(SLICE_RUN)/7_eco.timing.paths.rpt" \
+	  --column "top placed=top:$(TOP_RUN)/5_scan.timing.paths.rpt" \
+	  --column "top global route=top:$(TOP_RUN)/7_route.global.paths.rpt" \
+	  --column "top routed=top:$(TOP_RUN)/8_final.timing.paths.rpt" \
+	  --column "flat routed=flat:build/checks/flat_timing/func_slow.txt.setup.paths.rpt+build/checks/flat_timing/func_fast.txt.hold.paths.rpt" \
+	  --out $(PATH_CLASSES)
+
 # Record the figures of both levels' last whole sign-off runs in runs/
 signoff-figures:
 	$(PYTHON) scripts/signoff_figures.py build/signoff/ems_slice/report.json build/signoff/ems_top/report.json \

@@ -24,5 +24,6 @@ foreach {check side} {setup max hold min} {
   puts $result "${check}_wns $wns"
   puts $result "${check}_tns $tns"
   report_checks -path_delay $side -group_path_count 10 -sort_by_slack -digits 1 > $::env(RESULT).$check.rpt
+  write_path_summary $::env(RESULT).$check.paths.rpt [list $side {}]
 }
 close $result

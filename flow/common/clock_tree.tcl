@@ -128,6 +128,11 @@ proc report_corner_timing {corners report_file} {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+  set sides {}
+  foreach corner $corners {
+    lappend sides max $corner min $corner
+  }
+  write_path_summary [regsub {\.rpt$} $report_file .paths.rpt] $sides
 }
 
 # Report a stage: clock arrivals, timing at each corner, cell mix and area

@@ -173,4 +173,20 @@ proc report_placed_timing {report_file} {
   report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report_file
   report_checks -path_delay max -format end -group_path_count 20 -digits 1 >> $report_file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+  write_path_summary [regsub {\.rpt$} $report_file .paths.rpt] {max {}}
+}
+
+# Write the worst path to every endpoint, one line each, for the table of path classes
+# sides: pairs of max or min and a corner, or {} for the loaded one
+proc write_path_summary {file sides} {
+  set handle [open $file w]
+  close $handle
+  foreach {side corner} $sides {
+    set scene [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+    set label [expr {$side eq "max" ? "setup" : "hold"}]
+    set handle [open $file a]
+    puts $handle "# $label [expr {$corner eq {} ? {loaded} : $corner}]"
+    close $handle
+    report_checks -path_delay $side {*}$scene -format summary -group_path_count 1000000 -digits 1 >> $file
+  }
 }

@@ -22,6 +22,7 @@ foreach corner $repair_corners {
 if {![eco_misses $eco_setup_margin $eco_hold_margin]} {
   puts "ECO: nothing to repair, the routed slice goes on unchanged"
   file copy -force $results/7_route.odb $results/7_eco.odb
+  file copy -force $results/7_route.timing.paths.rpt $results/7_eco.timing.paths.rpt
   file mtime $results/7_eco.odb [clock seconds]
   exit
 }
