@@ -194,10 +194,10 @@ proc check_scan_enable {port_name} {
       }
       set cell [$iterm getInst]
       set master_name [[$cell getMaster] getName]
-      if {[regexp {^(BUF|INV)x} $master_name -> kind]} {
+      if {[regexp {^(BUF|INV|CKINVDC)x} $master_name -> kind]} {
         set next [[$cell findITerm Y] getNet]
         if {$next ne "NULL"} {
-          lappend pending [list $next [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+          lappend pending [list $next [expr {$kind eq "BUF" ? $inverted : !$inverted}]]
         }
       } else {
         dict set reached "[$cell getName]/[[$iterm getMTerm] getName]" $inverted

@@ -8,14 +8,15 @@ set utilization_tolerance 1.0
 set aspect_min 1.45
 set aspect_max 1.55
 
-# Outline in rows and sites, frozen at release 1.0's derivation (97.524 x 146.070 um)
-# The outline is part of the slice abstract, so a later netlist keeps it and is held
-# to the routed utilization band instead.
-set outline_rows 541
+# Outline in rows and sites, 97.524 x 150.120 um
+# Derived for the 740 ps grade from the routed slice of run G0 (7,759 um2 of cells,
+# taps and SRAMs) at 53%. The width stays at release 1.2's so that the spine and
+# the top's pins keep their places, and the height takes the growth (aspect 1.54).
+set outline_rows 556
 set outline_sites 1806
 
-# Routed cell area over the netlist's, with flops at scan size (first routed slice)
-set cell_area_growth 1.11
+# Routed cell area over the netlist's, with flops at scan size (run G0)
+set cell_area_growth 1.09
 set srams_per_column 4
 set sram_channel_width 8.0
 set sram_halo 1.0

@@ -248,9 +248,7 @@ proc group_arrivals {} {
 
 set balance_tolerance 9.0
 set delay_cell BUFx4f_ASAP7_75t_L
-# The target is never below group_arrival_floor, so that the block's clock
-# latency stays where the integrator has balanced it.
-set target [tcl::mathfunc::max $group_arrival_floor {*}[dict values [group_arrivals]]]
+set target [tcl::mathfunc::max {*}[dict values [group_arrivals]]]
 for {set round 0} {$round < 30} {incr round} {
   set arrivals [group_arrivals]
   set values [dict values $arrivals]

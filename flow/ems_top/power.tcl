@@ -59,12 +59,27 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die_top [[$block getDieArea] yMax]
 set pin_table [open $flow_dir/ems_top/pins.txt]
-set placed 0
+set rows {}
 while {[gets $pin_table line] >= 0} {
-  if {[string match "#*" $line]} {
-    continue
+  if {![string match "#*" $line]} {
+    lappend rows $line
   }
+}
+close $pin_table
+
+# Move the north pins up to this die's top edge
+# A taller slice makes a taller die. The pins keep their x, so they stay on
+# their tracks and clear of the straps.
+set table_top [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 5}]]
+set north_shift [expr {$die_top / double($dbu) - $table_top}]
+puts [format "Pin table: north edge at %.3f um, moved up %.3f um to the die top" $table_top $north_shift]
+set placed 0
+foreach line $rows {
   lassign $line name layer x_low y_low x_high y_high
+  if {$y_high == $table_top} {
+    set y_low [expr {$y_low + $north_shift}]
+    set y_high [expr {$y_high + $north_shift}]
+  }
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "the pin table names $name, which is no port"
@@ -75,7 +90,6 @@ while {[gets $pin_table line] >= 0} {
   $pin setPlacementStatus PLACED
   incr placed
 }
-close $pin_table
 
 # Check that every port is placed, on its own edge
 foreach bterm [$block getBTerms] {

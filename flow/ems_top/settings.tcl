@@ -36,13 +36,6 @@ set supply_pin_layer M9
 # Placement
 set place_density 0.55
 
-# Clock tree
-# Least late arrival at the top's registers at the slow corner once the tree
-# is built, before routing. It holds the routed clock latency at release 1.0's
-# 346.6 ps at SS: release 1.0 reached 430.9 ps here, but with the gate heads
-# split by half a floor of 430.9 ps gave 336.3 ps once routed.
-set group_arrival_floor 441.0
-
 # Fill in each Vt
 set filler_masters {}
 foreach vt {R L SL} {
