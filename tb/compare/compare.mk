@@ -2,8 +2,8 @@
 
 .PHONY: compare-slice compare-slice-runs compare-slice-four-state compare-slice-broken compare-slice-mutant
 
-# The reference is the commit whose sources first carried release 1.1's function.
-COMPARE_REFERENCE ?= 9c7e0fe
+# The reference is release 1.2's commit, whose function the 740 ps grade keeps cycle for cycle.
+COMPARE_REFERENCE ?= 1dec5ff
 COMPARE_CYCLES ?= 8000000
 COMPARE_SEEDS ?= 1 2 3 4
 COMPARE_FOUR_STATE_CYCLES ?= 250000
