@@ -80,6 +80,9 @@ include tb/power/power.mk
 # Cycle-for-cycle comparison of the slice with a reference commit
 include tb/compare/compare.mk
 
+# Aim of the core reset in the counter read at 740 ps
+include tb/reset_aim/reset_aim.mk
+
 # Rebuild both levels from the RTL to GDS, sign off the slice and then the top, and run the own checks
 # RUN names the run in the headers of the clock arrival tables and the integration tables, and
 # RELEASE=1 holds every level to sign-off's release bars.
@@ -88,7 +91,7 @@ top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_pictu
 signoff: synth-slice slice_layout synth-top top_layout handoff
 	$(MAKE) -j 2 signoff-ems_slice release-1.1-views
 	$(MAKE) signoff-ems_top
-	$(MAKE) checks ci-floorplan prove-mutants compare-slice estimate-sram-reads
+	$(MAKE) checks ci-floorplan prove-mutants compare-slice check-reset-aim estimate-sram-reads
 	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v
 	$(MAKE) prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
 	$(MAKE) check-release-views
@@ -145,10 +148,11 @@ power-breakdown:
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice,
-# the counter proofs on the RTL and the synthesized top, and the slice compared with release 1.1's
+# the counter proofs on the RTL and the synthesized top, the slice compared with release 1.2's, and the
+# aim of the reset case at 740 ps
 .PHONY: ci ci-bench ci-layout ci-early ci-floorplan
 CI_OUT := build/ci
-ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters compare-slice
+ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters compare-slice check-reset-aim
 	@echo "ci: every step passed"
 
 ci-bench:

@@ -69,6 +69,7 @@
       "+test=misses",
       "+test=update",
       "+test=resets",
+      "+test=resets_740",
       "+test=workload",
       "+test=registers"
     ]

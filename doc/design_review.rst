@@ -37,7 +37,7 @@ description, and the test or run that covers it.
      - serious
      - Only request, acknowledge and state are reset. The data registers of both handshakes and
        the core copy of the configuration keep their values.
-     - top bench run ``resets``
+     - top bench runs ``resets``, aimed at 889 ps, and ``resets_740``, aimed at 740 ps
    * - DR4
      - Sign-off books up to 8 mW per SRAM, which drops nearly twice the slice's IR budget through
        stock straps.
@@ -107,9 +107,11 @@ description, and the test or run that covers it.
      - A core reset during a counter read let the core reload the hold register while the
        configuration side captured it.
      - moderate
-     - After a core reset the core ignores both handshakes for 48 cycles, more than four
-       configuration clock periods.
-     - top bench run ``resets``
+     - After a core reset the core ignores both handshakes for 48 cycles (42.7 ns at 889 ps,
+       35.5 ns at 740 ps). The hold register changes at least 49 cycles (36.3 ns at 740 ps)
+       after the reset clears the acknowledge, and the configuration side captures it at most
+       20 ns after.
+     - top bench runs ``resets`` and ``resets_740``, and ``make check-reset-aim``
    * - DR15
      - The frame fetch was told to split polar tiles, but the rays and their order come from the
        view transform.

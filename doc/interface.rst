@@ -418,9 +418,12 @@ that cycle and processed normally.
 - Kept: the core copy of the configuration. The slices load it again at the end of the reset, so
   rays after a core reset use the last configuration applied.
 - Register port: unaffected. A counter read in progress completes with one whole copy, taken
-  before or after the reset. After a core reset the core ignores handshake requests for 48 cycles, so that a hold
-  register that the configuration side may still be sampling never changes under it. An update
-  in progress completes once the core leaves reset.
+  before or after the reset. After a core reset the core ignores handshake requests for 48
+  cycles (42.7 ns at a ``clk`` period of 889 ps, 35.5 ns at 740 ps), so the hold register
+  changes no earlier than 49 cycles (36.3 ns at 740 ps) after the reset clears the acknowledge.
+  A configuration side that sampled the acknowledge before the reset cleared it captures the
+  hold register at most 20 ns after the acknowledge falls, so the register never changes under
+  that capture. An update in progress completes once the core leaves reset.
 
 Configuration reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

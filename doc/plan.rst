@@ -443,9 +443,12 @@ with an older copy.
 
 The register file, the configuration handshake and the counter handshake follow the interface
 description. Only their request, acknowledge and state registers are reset. After a core reset
-the core side ignores both handshakes for 48 cycles, which is more than four ``cfg_clk``
-periods, so that an acknowledge raised before the reset has been used or has gone before the
-hold register can change.
+the core side ignores both handshakes for 48 cycles, which is 42.7 ns at 889 ps and 35.5 ns at
+740 ps. The hold register therefore changes no earlier than 49 cycles (36.3 ns at 740 ps) after
+a core reset clears the acknowledge. A configuration side that sampled the acknowledge before it
+was cleared captures the hold register two ``cfg_clk`` edges after that sample, at most 20 ns
+after the acknowledge falls, so an acknowledge raised before the reset has been used or has gone
+before the hold register can change.
 
 Floorplan
 ---------

@@ -771,7 +771,7 @@ def build_misses(run):
         line = run.place(lane, shifted, line)
 
 
-def build_resets(run):
+def build_resets(run, counter_lead=40):
     config = Config(2048, 1022, 256)
     line = run.start(config)
 
@@ -812,11 +812,12 @@ def build_resets(run):
         run.fill_rows(resume + 4 * lane, lane, (trace.p0 + 1,), start, config, groups)
 
     if run.top:
-        # Start the counter reads 40 lines before the core reset. The request rises up to 11 lines
-        # after the event, the configuration side samples the acknowledge 28 lines and captures
-        # the copy 51 lines after the request, and the reset clears the acknowledge 3 lines after
-        # rst_n falls, so it lands between that sample and the capture.
-        run.events[reset_line - 40] = 3
+        # Start the counter reads counter_lead lines before the core reset. At 889 ps and a lead
+        # of 40, the request rises up to 11 lines after the event, the configuration side samples
+        # the acknowledge 28 lines and captures the copy 51 lines after the request, and the reset
+        # clears the acknowledge 3 lines after rst_n falls, so it lands between that sample and
+        # the capture.
+        run.events[reset_line - counter_lead] = 3
 
         # Configuration reset alone once the twelve reads are back, then one during an update
         last = max(l for l, _ in run.rays)
@@ -826,6 +827,18 @@ def build_resets(run):
         run.events[resume + 1201] = 4
         run.may_lose_update = 1
     run.fetch()
+
+
+def build_resets_740(run):
+    # Aim the first counter read of resets at a 740 ps clock. The bench raises reg_req on the
+    # first falling cfg_clk edge after the event, up to 13.5 lines later. The port register and
+    # the take add 15 ns and the core's request synchronizer and acknowledge flop at most 3
+    # lines, so the first acknowledge synchronizer flop samples it 25 ns (33.8 lines) after the
+    # request, and the hold register is captured two cfg_clk edges later, 45 ns (60.8 lines)
+    # after the request. The reset synchronizer clears the acknowledge 2.5 lines after rst_n
+    # falls. A lead of 52 puts that clear 54.5 lines after the event, 7.2 lines after the latest
+    # sample (47.3) and 6.3 lines before the earliest capture (60.8).
+    build_resets(run, counter_lead=52)
 
 
 BUILDERS = {
@@ -839,7 +852,11 @@ BUILDERS = {
     "update": build_update,
     "resets": build_resets,
     "workload": build_workload,
+    "resets_740": build_resets_740,
 }
+
+# Runs of the register port, which only the top has
+TOP_ONLY = {"resets_740"}
 
 
 # Files
@@ -1015,6 +1032,8 @@ def main():
         os.makedirs(folder, exist_ok=True)
         for name, builder in BUILDERS.items():
             if arguments.only and name not in arguments.only:
+                continue
+            if name in TOP_ONLY and not top:
                 continue
             run = Run(name, top, arguments.taps, arguments.seed)
             builder(run)
