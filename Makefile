@@ -89,7 +89,7 @@ include tb/reset_aim/reset_aim.mk
 .PHONY: signoff top_layout signoff-figures integration-tables
 top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture
 signoff: synth-slice slice_layout synth-top top_layout handoff
-	$(MAKE) -j 2 signoff-ems_slice release-1.1-views
+	$(MAKE) -j 2 signoff-ems_slice release-1.2-views
 	$(MAKE) signoff-ems_top
 	$(MAKE) checks ci-floorplan prove-mutants compare-slice check-reset-aim estimate-sram-reads
 	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v

@@ -145,7 +145,7 @@ check-handoff-constraints: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ce
 RELEASE_1_1_COMMIT := 432f727
 RELEASE_1_1_DIR := build/release-1.1
 RELEASE_1_1_GDS := ems_slice/final/ems_slice.gds ems_top/final/ems_top.gds ems_top-eco1/final/ems_top.gds
-.PHONY: release-1.1-views check-release-views
+.PHONY: release-1.1-views release-1.2-views check-release-views
 release-1.1-views:
 	@rm -rf $(RELEASE_1_1_DIR)
 	@mkdir -p $(RELEASE_1_1_DIR)/build
@@ -159,20 +159,71 @@ release-1.1-views:
 	  >> $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_1_DIR)/build.log; exit 1; }
 	@cd $(RELEASE_1_1_DIR)/build && sha256sum $(RELEASE_1_1_GDS) | tee ../gds.sha256
 
-# This release's views against release 1.1's: outlines, pins, port budgets and clock latency
-# A copy of release 1.1's views with one slice pin moved and the top's latency 15 ps later must fail.
+# Release 1.2 rebuilt from its own commit, both levels from the RTL to GDS and views, with the SHA-256 of its GDS
+# The clone's make gets none of this make's command-line variables, so that the commit's own
+# settings hold, the thread count among them, on which its layouts depend.
+RELEASE_1_2_COMMIT := 1dec5ff
+RELEASE_1_2_DIR := build/release-1.2
+RELEASE_1_2_GDS := ems_slice/final/ems_slice.gds ems_top/final/ems_top.gds
+release-1.2-views: MAKEOVERRIDES :=
+release-1.2-views:
+	@rm -rf $(RELEASE_1_2_DIR)
+	@mkdir -p $(RELEASE_1_2_DIR)/build
+	@echo "release 1.2: clone at $(RELEASE_1_2_COMMIT) in $(RELEASE_1_2_DIR)/src"
+	@git clone --quiet --no-checkout . $(RELEASE_1_2_DIR)/src
+	@git -C $(RELEASE_1_2_DIR)/src checkout --quiet $(RELEASE_1_2_COMMIT)
+	@ln -sfn ../build $(RELEASE_1_2_DIR)/src/build
+	@echo "release 1.2: layouts of both levels, log in $(RELEASE_1_2_DIR)/build.log"
+	$(MAKE) -j 1 -C $(RELEASE_1_2_DIR)/src synth-slice slice_layout synth-top top_layout \
+	  > $(RELEASE_1_2_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_2_DIR)/build.log; exit 1; }
+	@echo "release 1.2: hand-off views"
+	$(MAKE) -j 1 -C $(RELEASE_1_2_DIR)/src handoff \
+	  >> $(RELEASE_1_2_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_2_DIR)/build.log; exit 1; }
+	@cd $(RELEASE_1_2_DIR)/build && sha256sum $(RELEASE_1_2_GDS) | tee ../gds.sha256
+
+# This release's views against the grade's declaration, with release 1.2's views for the pins
+# The clocks, bounds and port budgets come from the sign-off limits and configurations, the latency
+# and the ports on another group's budget from the declaration.
 RELEASE_VIEWS_DIR := $(CHECKS_DIR)/release_views
+RELEASE_DECLARATION := flow/handoff_declaration.toml
+RELEASE_REFERENCE = $(RELEASE_1_2_DIR)/build/handoff
+RELEASE_VIEW_FILES := */*.lef */*.sdc */*_latency.txt
+COMPARE_RELEASE = $(PYTHON) scripts/compare_release.py --declaration $(RELEASE_DECLARATION) --signoff signoff \
+  --reference $(RELEASE_REFERENCE)
+
+# Copy the views that the check reads, change one file and require the check to fail on that change
+# $(1) change, $(2) file, $(3) filter that changes it, $(4) start of the failure it must give
+define changed_release_views
+	@rm -rf $(RELEASE_VIEWS_DIR)/$(1)
+	@mkdir -p $(RELEASE_VIEWS_DIR)/$(1)
+	@cd $(HANDOFF_DIR) && cp --parents $(RELEASE_VIEW_FILES) $(abspath $(RELEASE_VIEWS_DIR)/$(1))
+	@cd $(RELEASE_VIEWS_DIR)/$(1) && $(3) < $(2) > $(2).changed && mv $(2).changed $(2)
+	@if cmp -s $(HANDOFF_DIR)/$(2) $(RELEASE_VIEWS_DIR)/$(1)/$(2); then \
+	  echo "release views: the change '$(1)' left $(2) as it was"; exit 1; fi
+	@if $(COMPARE_RELEASE) --views $(RELEASE_VIEWS_DIR)/$(1) > $(RELEASE_VIEWS_DIR)/$(1).log 2>&1; then \
+	  echo "release views: the copy with the change '$(1)' passed"; exit 1; fi
+	@grep "FAIL $(4)" $(RELEASE_VIEWS_DIR)/$(1).log || { grep FAIL $(RELEASE_VIEWS_DIR)/$(1).log; \
+	  echo "release views: the copy with the change '$(1)' failed, but not on it"; exit 1; }
+	@echo "release views: the copy with the change '$(1)' fails, as it must"
+endef
+
+# Swap the slice's clk and cfg_load pins, so that both move in the order along their edge
+SWAP_SLICE_PINS := sed -e 's/^\( *\(PIN\|END\) \)clk$$/\1@/' -e 's/^\( *\(PIN\|END\) \)cfg_load$$/\1clk/' \
+  -e 's/^\( *\(PIN\|END\) \)@$$/\1cfg_load/'
+
+# Put the top's clk pin on M6
+LOWER_TOP_CLOCK_PIN := sed -e '/^ *PIN clk$$/,/^ *END clk$$/s/LAYER M7 ;/LAYER M6 ;/'
+
+# Add 3 ps to the first input budget of the top's slow functional view
+WIDEN_TOP_BUDGET := awk '!changed && $$1 == "set_input_delay" && / -max / { \
+  for (field = 1; field < NF; field++) if ($$field == "-max") { $$(field + 1) += 3; changed = 1 } } { print }'
+
+# Make the slice's clk 25 ps later at FF, more than twice the tolerance, so that it leaves the band from any passing value
+DELAY_SLICE_CLOCK := awk '$$1 == "clk" { $$2 = sprintf("%.1f"$(comma) $$2 + 25) } { print }'
+
 check-release-views:
-	$(PYTHON) scripts/compare_release.py --views $(HANDOFF_DIR) --reference $(RELEASE_1_1_DIR)/build/handoff
-	@rm -rf $(RELEASE_VIEWS_DIR)
-	@mkdir -p $(RELEASE_VIEWS_DIR)
-	@cp -r $(RELEASE_1_1_DIR)/build/handoff $(RELEASE_VIEWS_DIR)/changed
-	@sed -i '0,/RECT  97.44 73.008 97.524 73.032 ;/s//RECT  97.44 73.2 97.524 73.224 ;/' \
-	  $(RELEASE_VIEWS_DIR)/changed/ems_slice/ems_slice.lef
-	@awk '$$1 == "clk" { $$2 = sprintf("%.1f", $$2 + 15) } { print }' $(RELEASE_1_1_DIR)/build/handoff/ems_top/ems_top_ss_latency.txt \
-	  > $(RELEASE_VIEWS_DIR)/changed/ems_top/ems_top_ss_latency.txt
-	@if $(PYTHON) scripts/compare_release.py --views $(RELEASE_VIEWS_DIR)/changed --reference $(RELEASE_1_1_DIR)/build/handoff \
-	  > $(RELEASE_VIEWS_DIR)/changed.log 2>&1; then \
-	  echo "release views: a moved pin and a later clock passed"; exit 1; fi
-	@grep FAIL $(RELEASE_VIEWS_DIR)/changed.log
-	@echo "release views: the changed copy fails, as it must"
+	$(COMPARE_RELEASE) --views $(HANDOFF_DIR)
+	$(call changed_release_views,pin-order,ems_slice/ems_slice.lef,$(SWAP_SLICE_PINS),ems_slice pins on the)
+	$(call changed_release_views,pin-layer,ems_top/ems_top.lef,$(LOWER_TOP_CLOCK_PIN),ems_top pin clk: layers)
+	$(call changed_release_views,port-budget,ems_top/ems_top_ss.func.sdc,$(WIDEN_TOP_BUDGET),ems_top/ems_top_ss.func.sdc)
+	$(call changed_release_views,clock-latency,ems_slice/ems_slice_ff_latency.txt,$(DELAY_SLICE_CLOCK),ems_slice/ems_slice_ff_latency.txt)
