@@ -239,6 +239,14 @@ check_scan_enable $scan_enable_port
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 buffer_bare_inputs BUFx2_ASAP7_75t_R [concat $clock_ports [list $scan_enable_port]]
 
+# Keep every buffered input net as it is
+# Repair otherwise moves a critical load, such as the fill port's clock gate
+# enable, from behind its buffer onto the port net, which leaves that port
+# meeting logic with no buffer between.
+foreach {bterm net} [signal_port_nets INPUT [concat $clock_ports [list $scan_enable_port]]] {
+  $net setDoNotTouch 1
+}
+
 # Give each output that also feeds logic a net of its own
 buffer_shared_outputs BUFx2_ASAP7_75t_R
 
