@@ -1,4 +1,4 @@
-// Counter read and core reset timing probe
+// Core reset timing probe
 
 `timescale 1ns/1ps
 
@@ -9,8 +9,14 @@ module ems_reset_aim (
   input logic        reg_req,
   input logic        counter_request,
   input logic        counter_acknowledge,
-  input logic [31:0] counter_hold
+  input logic [31:0] counter_hold,
+  input logic        update_acknowledge,
+  input logic        update_load,
+  input logic        counter_copy,
+  input logic        handshake_open
 );
+
+  localparam int QUIET_CYCLES = 48;
 
   real     period_ns = 0.889;
   realtime request_time;
@@ -80,6 +86,79 @@ module ems_reset_aim (
     cleared = 1'b0;
   end
 
+  // Quiet time after each core reset
+  realtime release_time;
+  bit      quiet_started = 1'b0;
+  bit      quiet_reported = 1'b1;
+  bit      quiet_failed = 1'b0;
+  int      release_cycles = 0;
+  int      open_count = -1;
+
+  // Start counting at the edge that releases the core reset
+  always @(posedge core_reset_n) begin
+    release_time = $realtime;
+    quiet_started = 1'b1;
+    quiet_reported = 1'b0;
+    quiet_failed = 1'b0;
+    release_cycles = 0;
+    open_count = -1;
+  end
+
+  always @(negedge core_reset_n) begin
+    if (quiet_started && !quiet_reported)
+      $display("QUIET core reset released at %0.3f ns, handshakes open after %0d cycles, no acknowledge before the next core reset",
+               release_time, open_count);
+    quiet_started = 1'b0;
+  end
+
+  final begin
+    if (quiet_started && !quiet_reported)
+      $display("QUIET core reset released at %0.3f ns, handshakes open after %0d cycles, no acknowledge by the end of the run",
+               release_time, open_count);
+  end
+
+  // Check loads against the quiet time
+  // The values read here are those before the edge, so a load seen at cycle n takes effect at
+  // that edge and its acknowledge rises after it.
+  always @(posedge clk) begin
+    if (quiet_started) begin
+      release_cycles++;
+      if (handshake_open === 1'b1 && open_count < 0)
+        open_count = release_cycles - 1;
+      if (release_cycles <= QUIET_CYCLES && update_load !== 1'b0)
+        quiet_fail("update load", release_cycles);
+      if (release_cycles <= QUIET_CYCLES && counter_copy !== 1'b0)
+        quiet_fail("counter copy", release_cycles);
+    end
+  end
+
+  always @(posedge update_acknowledge)
+    if (quiet_started)
+      quiet_acknowledge("update", release_cycles);
+
+  always @(posedge counter_acknowledge)
+    if (quiet_started)
+      quiet_acknowledge("counter", release_cycles);
+
+  task automatic quiet_acknowledge(string handshake, int cycles);
+    if (cycles <= QUIET_CYCLES)
+      quiet_fail({handshake, " acknowledge"}, cycles);
+    if (!quiet_reported)
+      $display("QUIET core reset released at %0.3f ns, handshakes open after %0d cycles, first acknowledge after %0d cycles (%s)",
+               release_time, open_count, cycles, handshake);
+    quiet_reported = 1'b1;
+  endtask
+
+  // Report the first violation after each release
+  task automatic quiet_fail(string event_name, int cycles);
+    if (quiet_failed)
+      return;
+    quiet_failed = 1'b1;
+    $display("QUIET FAIL core reset released at %0.3f ns: %s after %0d cycles, inside the %0d quiet cycles",
+             release_time, event_name, cycles, QUIET_CYCLES);
+    $error("handshake inside the quiet time after a core reset");
+  endtask
+
 endmodule
 
 bind ems_top ems_reset_aim u_reset_aim (
@@ -89,5 +168,9 @@ bind ems_top ems_reset_aim u_reset_aim (
   .reg_req             (reg_req),
   .counter_request     (counter_request),
   .counter_acknowledge (counter_acknowledge),
-  .counter_hold        (counter_hold)
+  .counter_hold        (counter_hold),
+  .update_acknowledge  (update_acknowledge),
+  .update_load         (u_config.load),
+  .counter_copy        (u_counters.copy),
+  .handshake_open      (handshake_open)
 );
