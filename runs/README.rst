@@ -413,7 +413,59 @@ with a record has a file of its own in this folder.
      - 5,242 um2 slice (53.1%), 1,292 um2 spine cells; 37.24 and 153.24 mW
      - Release 1.2
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S6 and T6,
-which renewed it with ``--record``. The release run M5 gave the same figures. ``make signoff-figures``
+   * - G0
+     - both levels, f5f7077 (release 1.2's RTL and flow at the 740 ps constraints)
+     - routed through the ECO stage, flat timing, arrival table, layout shares: slice utilization
+       54.47% fails the band of 52 to 54%
+     - slice +13.9, top +32.7; flat +14.1
+     - 0
+     - slice +10.9, top +10.1; flat +10.1
+     - 0
+     - 0
+     - 5,434 um2 slice (54.47%), 1,304 um2 spine cells
+     - Baseline at 740 ps
+   * - G1
+     - both levels, 3436086: slice outline 97.524 x 150.120 um, no latency floor
+     - routed, views, own checks pass; sign-off then fails the top's fill port buffer
+     - slice +18.1, top +49.1; flat +19.5
+     - 0
+     - slice +11.1, top +10.2; flat +9.2
+     - 0
+     - 0
+     - 5,479 um2 slice (53.32%)
+     - Release 2.0
+   * - G2
+     - top, 2aef5a1, on the slice of G1: the buffered input nets kept from repair
+     - routed, views, own checks pass
+     - top +47.4; flat +19.5
+     - 0
+     - top +10.2; flat +10.5
+     - 0
+     - 0
+     - 1,267 um2 spine cells
+     - Release 2.0
+   * - S7
+     - slice, 2aef5a1 (the slice of G1)
+     - whole sign-off with a new record: SIGNOFF PASS, 42.71 mW (goal 47.9)
+     - +18.1 (sign-off +22.8)
+     - 0
+     - +11.1 (sign-off +10.9)
+     - 0
+     - 0
+     - 5,479 um2, 53.3%
+     - Release 2.0
+   * - T7
+     - top, 2aef5a1, on the slice of S7
+     - whole sign-off with a new record: SIGNOFF PASS, 175.54 mW (goal 195.7), 5.4054 Gpixel/s
+     - +47.4 (sign-off +41.8)
+     - 0
+     - +10.2 (sign-off +9.1)
+     - 0
+     - 0
+     - 1,267 um2
+     - Release 2.0
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S7 and T7,
+which renewed it with ``--record`` at 740 ps. ``make signoff-figures``
 writes it from the runs' reports, and sign-off's record check holds every later run to it within
 its tolerances.

@@ -179,3 +179,26 @@ run of the benches, which are fixed at release 1.1, catches it. The comparison b
 word after a beat has rewritten it 627,790 times in 8,000,320 cycles, and ``make compare-slice`` runs this mutant, in that bank alone, as a copy that
 must fail. It fails in cycle 52 (the record Slice comparison). Sign-off's mutant check passes its
 bars with the survivor: 29 of 30 caught in all and 20 of 20 in control logic.
+
+Top: quiet time after a core reset, release 2.0
+-----------------------------------------------
+
+The sign-off run T7 at 740 ps left one more control mutant at the top. Mutant 110 holds bit 5 of
+``quiet_count - 6'd1`` at 0 (``ems_config_core.sv`` line 43), so the count drops from 48 to 15 at
+its first step and the core opens both handshakes 16 cycles after a core reset instead of 48. The
+interface description states the 48 cycles. In the locked runs the shorter quiet time changes the
+hold register only after the configuration side has captured it (1.27 ns after, in
+``resets_740``), so no bench run fails.
+
+The probe of ``make check-reset-aim`` checks the stated quiet time: after each core reset neither
+acknowledge may rise and neither handshake may load within 48 cycles. The target runs
+``resets_740`` on the RTL, which passes with the handshakes opening after 48 cycles, and on a copy
+with mutant 110, which must fail the check::
+
+   reset-aim: resets_740 at 0.740 ns on a copy whose handshakes open 16 cycles after a core reset
+   QUIET FAIL core reset released at 786.990 ns: counter copy after 17 cycles, inside the 48 quiet cycles
+
+Mutants 0, 90 and 92 survive T7 as they did before, with the proofs above. A quiet time between 18
+and 47 cycles would pass ``resets_740``, because the next request of that run comes later. The
+locked ``registers`` run catches a quiet time of 47 cycles when the probe is bound into it, but
+``make check-reset-aim`` runs ``resets_740`` alone.
