@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the
 plan, a second time after the plan had grown, and a third time for the floorplan of the slice at
 1.5:1 (DR16 to DR23), before that floorplan was signed off. The plan of the power recovery for
-release 1.2 had a review of its own (PR1 to PR5). Each finding below was shown with a failing
+release 1.2 had a review of its own (PR1 to PR5), and so had the plan of the 1.35 GHz speed grade,
+release 2.0 (SG1 to SG5). Each finding below was shown with a failing
 case. The table gives the case, its severity, the fix now in the plan or the interface
 description, and the test or run that covers it.
 
@@ -211,3 +212,40 @@ description, and the test or run that covers it.
        pixel valid is set, and the top's outputs in full.
      - ``make compare-slice``, a random comparison of the slice RTL with that of release 1.1's
        function (runs: Slice comparison)
+   * - SG1
+     - In the functional mode the core scan ports are the top's tightest paths and run the length
+       of the spine. At 740 ps, 480 ps outside the block leaves them -96.8 and -125.8 ps by
+       release 1.2's layout, and 400 ps still -16.8 and -45.8 ps.
+     - serious
+     - The core scan ports get a budget from the measured spine paths, at most 333 ps, stated in
+       the integration notes. They take the eye stream's 333 ps and use up to 338 ps inside the block.
+     - path classes of runs G0 and G1 (core scan ports), sign-off's port budgets at both corners
+       and flat timing in the release run
+   * - SG2
+     - A 300 ps latency target at the eye registers, against slice registers at 383 to 418 ps,
+       breaks the skew limit, and trimming the slice branches instead leaves the slices up to
+       100 ps behind the top, which costs hold on each of the 1,448 bits from the top into them.
+     - serious
+     - No absolute latency target. The slices stand up to two tolerances ahead of the top, never
+       behind, as in release 1.2, and the latency that results is declared per corner.
+     - the clock arrival table and the hold-buffer shares in the release run
+   * - SG3
+     - The release run's check of the views against release 1.1 requires equal outlines, pins,
+       budgets and latency, all of which release 2.0 changes on purpose.
+     - serious
+     - The check holds the views to release 2.0's declaration: pin names, order, edges and layers
+       as in release 1.2, the grade's budgets, and the latency declared per corner.
+     - ``make check-release-views`` with its four changed copies, in the release run
+   * - SG4
+     - The plan named one near-critical path class, and three sit within a few ps of each other:
+       the y-gain sum after the fold, the scale multiplier and a CORDIC stage.
+     - minor
+     - The plan names a lever for each class, and every run tables the endpoints by class.
+     - ``make path-classes`` in runs G0 and G1
+   * - SG5
+     - The locked reset case aims its core reset at a counter read in lines counted at 889 ps, and
+       at 740 ps it can miss the window between the configuration side's sample and its capture.
+     - minor
+     - A case of the project's own, ``resets_740``, aims it at 740 ps, and the quiet time after a
+       core reset is stated for both periods.
+     - top bench run ``resets_740`` and ``make check-reset-aim``

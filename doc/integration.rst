@@ -7,12 +7,12 @@ are given in the interface description.
 
 Every figure here that comes from the layout stands in a table generated from the routed
 databases and the last sign-off run, and changes when the layout is redone. The tables below
-come from the release run M5 at commit 1dec5ff.
+come from the release run of release 2.0 (the README names the run and commit).
 
 Views
 -----
 
-``make handoff`` writes every view of release 1.2 into ``build/handoff/``, one folder for each
+``make handoff`` writes every view of release 2.0 into ``build/handoff/``, one folder for each
 level, from the final routed databases of both levels. ``make signoff`` writes them too. The files are not kept in
 the repository. For ``ems_top`` they are:
 
@@ -86,13 +86,51 @@ its level's hand-off netlist and the parasitics that sign-off extracts, without 
 sign-off tool. Each reference pin must be the register nearest the mean arrival within 0.1 ps,
 and each mode and corner must leave no endpoint unconstrained and no negative slack.
 
-``make check-release-views`` holds the views to those of release 1.1, which
-``make release-1.1-views`` rebuilds from commit 432f727 in ``build/release-1.1/``. The outlines,
-every pin of both LEFs, the slice's obstructions and the port budgets of every constraint file
-must be equal, and the clock latency at SS and FF must lie within 10 ps of release 1.1's.
+``make check-release-views`` holds the views to release 2.0's own declaration, against those of
+release 1.2, which ``make release-1.2-views`` rebuilds from commit 1dec5ff in
+``build/release-1.2/``. Every pin of both LEFs must keep its name, direction, use, layer, edge and
+place in the order along its edge. The clocks and port budgets of every constraint file must be
+those of the grade (``clk`` at 740 ps and the budgets of the table under Timing), and the clock
+latency of each level at each corner must lie within 10 ps of the value declared in
+``flow/handoff_declaration.toml``. A copy of the views with one pin, one budget or one latency
+changed must fail the check.
 
 Releases
 --------
+
+Release 2.0 is the 1.35 GHz speed grade: the same function as release 1.2, cycle for cycle, with
+``clk`` at 740 ps. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 1.2
+     - Release 2.0
+   * - ``clk`` period
+     - 889 ps
+     - 740 ps
+   * - Ray, fill and eye budgets outside the block
+     - 360, 480 and 400 ps
+     - 300, 400 and 333 ps
+   * - Core scan ports in the functional mode
+     - 480 ps
+     - 333 ps
+   * - Slice outline
+     - 97.524 x 146.070 um
+     - 97.524 x 150.120 um
+   * - Block outline
+     - 245.106 x 309.420 um
+     - 245.106 x 317.520 um
+   * - Clock latency of ``clk`` at SS, TT and FF
+     - 348.2, 259.7 and 209.3 ps
+     - 331.9, 247.6 and 200.1 ps
+
+The pins keep their names, layers and edges. South pins keep their places, and north pins move
+up with the north edge by 8.1 um at the same x. The bump array keeps its pitch and count and is
+centred on the taller die. The latency of release 2.0 is its own and is declared per corner
+rather than held to release 1.1's. Every view comes from the new layout, so you must take all of
+them from one release. The tables of this note come from release 2.0.
 
 Release 1.2 is a drop-in replacement for release 1.1, which is release 1.0 with ECO 1 (the
 ``ID`` register at revision 2 and saturating miss counters, as the interface description sets out
@@ -122,8 +160,7 @@ laid out again.
 The outlines, the pins of both levels, the bump array, the port budgets and the constraint files'
 clocks are the same in both releases, and the latency moves by less than 10 ps. Every other view
 (layout, netlists, parasitics, timing views, and the reference pins of the constraint files) comes
-from the new layout, and you must take all of them from one release. The tables of this note come
-from release 1.2.
+from the new layout, and you must take all of them from one release.
 
 Outline and pins
 ----------------
@@ -149,7 +186,7 @@ table of this note.
 Clock
 -----
 
-``clk`` runs at 889 ps and ``cfg_clk`` at 10 ns, asynchronous to each other. The block's port
+``clk`` runs at 740 ps and ``cfg_clk`` at 10 ns, asynchronous to each other. The block's port
 delays refer to the mean clock arrival at its port registers, which are the registers that drive
 or capture the block's ports, and not to the clock pin. Your clock tree must therefore deliver
 each clock to its pin earlier, by that latency, than to the registers at the other end of each
@@ -160,8 +197,8 @@ The table below gives the mean, minimum and maximum arrival over the port regist
 and maximum give the spread that the hold and setup margins across the boundary must cover. Use
 the SS latency for setup and the FF latency for hold. The latency files next to the timing views
 give the mean over all of the top's own registers after an ideal edge at the pin, as the views'
-arcs count (at SS, 346.6 ps for ``clk`` and 51.8 ps for ``cfg_clk``), so they read 14 ps and
-23 ps below the table at SS. Use the files with the timing views, and the table with the netlists
+arcs count (at SS, 331.9 ps for ``clk`` and 50.7 ps for ``cfg_clk``), so they read 13 ps and
+19 ps below the table at SS. Use the files with the timing views, and the table with the netlists
 and parasitics.
 
 .. include:: ../runs/clock_arrivals.rst
@@ -175,8 +212,11 @@ clock arrival table of the runs.
 Timing
 ------
 
-The block's port budgets follow the specification. Each ready output takes its stream's budget,
-and in functional mode the scan ports take the budget of the fill stream or of the register port.
+The block's port budgets follow the specification, each the same share of the 740 ps period as
+of release 1.2's 889 ps. Each ready output takes its stream's budget. In the functional mode the
+core scan ports take the eye stream's 333 ps, and ``scan_in[2]`` and ``scan_out[2]`` the register
+port's. The core scan ports run the length of the spine to the slices, and their paths use up to
+338 ps inside the block at SS, so 333 ps outside leaves them +41.8 ps at sign-off (run T7).
 Each budget is the time taken outside the block, referred to the mean arrival at the port
 registers (see Clock), and every minimum delay is zero. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving
 every input and 4 fF on every output, as the constraints do. Drive the inputs through at least
@@ -191,24 +231,24 @@ that buffer's delay, because the ray inputs keep only 5.5 ps of hold at FF with 
      - Output delay (ps)
    * - ``rayN_valid``, ``rayN_data``, ``rayN_ready``
      - ``clk``
-     - 360
-     - 360
+     - 300
+     - 300
    * - ``fill_valid``, ``fill_data``, ``fill_ready``
      - ``clk``
-     - 480
-     - 480
+     - 400
+     - 400
    * - ``eyeN_valid``, ``eyeN_data``
      - ``clk``
      -
-     - 400
+     - 333
    * - ``reg_*``
      - ``cfg_clk``
      - 4,000
      - 4,000
    * - ``scan_in``, ``scan_out`` but bit 2
      - ``clk``
-     - 480
-     - 480
+     - 333
+     - 333
    * - ``scan_in[2]``, ``scan_out[2]``
      - ``cfg_clk``
      - 4,000

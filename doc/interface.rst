@@ -15,7 +15,7 @@ Clocks and resets
      - Period
      - Ports
    * - ``clk``
-     - 889 ps
+     - 740 ps (release 2.0), 889 ps (release 1.2)
      - rays, fill, eye streams
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``clk``

@@ -5,8 +5,9 @@ The sampler turns view rays into filtered pixels from an equirectangular environ
 eyes of the headset. Four identical slices (``ems_slice``) each take one ray stream and make one
 pixel per cycle. A vertical spine between them (``ems_top``) carries rays and fill data in, merges
 the pixels into two eye streams, holds the register file and roots the clock. The slice is a
-hardened partition, placed four times in the top. The core clock ``clk`` runs at 1.125 GHz
-(889 ps) and the configuration clock ``cfg_clk`` at 100 MHz, asynchronous to it.
+hardened partition, placed four times in the top. The core clock ``clk`` runs at 1.351 GHz
+(740 ps) in release 2.0 and the configuration clock ``cfg_clk`` at 100 MHz, asynchronous to it.
+Release 1.2 is the same design at 1.125 GHz (889 ps).
 
 What is seen at the ports and registers is specified in the interface description.
 
@@ -456,23 +457,31 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is 1.5 times as tall as wide at 53% utilization, counting cells, taps and SRAMs over the
-core of the routed slice. The outline was derived at RTL freeze from the synthesized netlist's
-cell area, with each flop at the size of its scan twin, times the growth from netlist to routed
-layout that the first routed slice showed (1.11, for hold buffers, the clock tree and repair)::
+The slice is about 1.5 times as tall as wide at 53% utilization, counting cells, taps and SRAMs
+over the core of the routed slice. Releases 1.0 to 1.2 took the outline from the synthesized
+netlist's cell area, with each flop at the size of its scan twin, times the growth from netlist to
+routed layout (1.11, for hold buffers, the clock tree and repair), at an aspect of 1.5. That gave
+97.524 x 146.070 um (541 rows by 1,806 sites, 14,245 um^2, aspect 1.498), which release 1.2's
+routed slice fills to 53.1%.
 
-   area   = (4,775 um^2 x 1.11 + 8 x 280.9 um^2) / 0.53 = 14,241 um^2
-   height = sqrt(1.5 x area) = 146.16 um, rounded to 541 rows of 0.27 um = 146.070 um
-   width  = area / height = 97.49 um, rounded up to 1,806 sites of 0.054 um = 97.524 um
+At 740 ps synthesis builds faster, larger arithmetic, and the routed slice of run G0 filled 54.47%
+of that outline, above the band of 52 to 54%. The outline of release 2.0 is derived from that
+routed slice's measured area (7,759 um^2 of cells, taps and SRAMs). The width stays at 1,806
+sites, so that the spine, the top's pins and its straps keep their places, and the height takes
+the growth::
 
-The slice is therefore 97.524 x 146.070 um (14,245 um^2, aspect 1.498). The outline is part of
-the slice abstract, so the slice settings fix it in rows and sites, and a later netlist is held to
-the routed utilization band of 52 to 54% instead. Release 1.2's routed slice fills 53.1% of it.
+   area   = 7,759 um^2 / 0.53 = 14,640 um^2
+   height = area / 97.524 um = 150.12 um, 556 rows of 0.27 um = 150.120 um
+
+The slice is therefore 97.524 x 150.120 um (14,640 um^2, aspect 1.539), within the 15,400 um^2 of
+the specification. The outline is part of the slice abstract, so the slice settings fix it in
+rows and sites, and a later netlist is held to the routed utilization band of 52 to 54% instead.
+Release 2.0's routed slice fills 53.3% of it.
 
 The eight SRAMs stand in two columns of four on the outer (west) edge, with their pins facing the
 spine. Parity 0 is in the outer column and parity 1 in the inner one, and both parities of a bank
-sit at the same height, bank 0 at the bottom. The core is 11.7 um taller than four abutted SRAMs
-(134.4 um), so each column is spread over the whole height with three equal gaps of 3.888 um (81
+sit at the same height, bank 0 at the bottom. The core is 15.7 um taller than four abutted SRAMs
+(134.4 um), so each column is spread over the whole height with three equal gaps of 5.232 um (109
 M4 tracks), which keeps every SRAM pin on an M4 track. The SRAMs block M1 to M4 over their whole
 outline, so the signals of the outer column's registers cross the inner column in the gaps on M2
 and M4 (about 170 tracks a gap) or over the SRAMs on M6. The gaps carry the M5 straps from one
@@ -496,9 +505,10 @@ The channel between the north and south pairs and the gaps to the die edge are a
 floorplan script derives the die from the slice outline, with every slice on whole M4 tracks:
 
    width  = 5.022 + 97.524 + 40.014 + 97.524 + 5.022 = 245.106 um
-   height = 5.040 + 146.070 + 7.002 + 146.070 + 5.238 = 309.420 um
+   height = 5.040 + 150.120 + 7.032 + 150.120 + 5.208 = 317.520 um
 
-The die is 75,841 um^2. The gaps leave room for the edge pins and the supply straps, and the pair
+The die is 77,826 um^2, within the 82,000 um^2 of the specification (release 1.2: 309.420 um tall,
+75,841 um^2). The gaps leave room for the edge pins and the supply straps, and the pair
 channel for the clock root.
 
 The north edge carries 449 pins: the clocks and resets (4), four ray streams (232), both eye
@@ -507,15 +517,15 @@ the 40 um spine, so the north pins alternate between M5 and M7. The south edge c
 stream (274) and scan (39).
 
 The 12 x 12 um keep-out for the thermal sensor and process monitor, with its 2 um halo, is
-centred on the spine a third of the die height from the south edge, at (122.553, 103.140) um.
+centred on the spine a third of the die height from the south edge, at (122.553, 105.840) um.
 The whole 16 x 16 um square, halo included, is a placement blockage and a routing blockage on M1
 to M7. The spine's buses pass it on both sides in strips of 12 um, beside the upper halves of the
 south slices' edges.
 
-Rays for the south pair and fill for the north pair run 158 to 231 um along the spine. At
-placement the worst ray port path has 289 ps of slack, the worst fill port path 242 ps, the worst
-station to slice path 285 ps and the worst eye output 368 ps (the top's placed path report), so
-one station per stream still serves and the latency stays at 45 cycles.
+Rays for the south pair and fill for the north pair run 160 to 235 um along the spine. At
+placement and 740 ps the worst ray port path has 199 ps of slack, the worst fill port path 136 ps,
+the worst station to slice path 180 ps and the worst eye output 261 ps (the top's placed path
+report, run G1), so one station per stream still serves and the latency stays at 45 cycles.
 
 Slices route on M1 to M6 and the top up to M7, which alone crosses the slices. M8 and M9 carry
 power.
@@ -528,10 +538,13 @@ spine to a root in the channel between the pairs, and four branches reach the sl
 The south branches split above the keep-out and pass it on opposite sides, so that mirrored
 slices see mirror-image wiring. The top's clock gates and its ungated registers hang on a head
 for each half of the spine, and the tree builder grows leaves below them. The groups behind the
-gates and heads are then padded to a common arrival, never below the one that gives the block's
-clock latency of releases 1.0 and 1.1 (346.6 ps at SS), because the integrator's clock balance
-rests on it. Last, the slice branches are padded until the slices' registers stand up to 18 ps
-ahead of the top's, never behind, because the top's tightest paths run from the slice outputs.
+gates and heads are then padded to the latest group's arrival. Releases 1.0 to 1.2 padded them to
+no less than the arrival that gave release 1.0's clock latency (346.6 ps at SS). Release 2.0 has
+no such floor: its latency is its own, declared per corner, because the port budgets count from
+the mean arrival at the port registers and need no absolute latency. Last, the slice branches are
+padded until the slices' registers stand up to 18 ps (two tolerances) ahead of the top's, never
+behind, on the placement estimate, because the top's tightest paths run from the slice outputs
+and a slice behind the top would cost hold on every bit from the top into it.
 
 .. list-table::
    :header-rows: 1
@@ -547,11 +560,13 @@ ahead of the top's, never behind, because the top's tightest paths run from the 
    * - SLVT cells
      - at most 35%
 
-On release 1.2's routed layout at SS the slice clock ports see the clock 205 to 209 ps after the
-pin, the slices' registers 383 to 418 ps, the SRAM clock pins 384 to 416 ps and the top's
-registers 376 to 399 ps, so the insertion delay is 418 ps and the skew 42 ps (the clock arrival
-table of the runs, run M5). The taller die added 17 to 20 ps to the trunk and branches. The trunk
-was not padded to the planned 300 ps, because added delay would only add variation.
+On release 2.0's routed layout at SS the slice clock ports see the clock 186 to 192 ps after the
+pin, the slices' registers 378 to 406 ps, the SRAM clock pins 383 to 404 ps and the top's
+registers 367 to 386 ps, so the insertion delay is 406 ps and the skew 39 ps (the clock arrival
+table of the runs, run G2). Release 1.2 had 418 and 42 ps. On the routed wires the slices'
+registers read 17 to 23 ps after the top's mean, as they did in release 1.2, where the placement
+estimate had them ahead. The trunk was not padded to the planned 300 ps, because added delay would
+only add variation.
 
 The SRAM clock pins are balanced with the slice's registers. A planned lead would shrink by half
 at the fast corner and leave no hold margin, so the SRAM inputs take a delay cell where fast-corner
@@ -565,10 +580,11 @@ default also pads endpoints that meet it, which put 1,145 hold buffers into the 
 endpoints.
 
 The port delays refer to the mean clock arrival at the port registers, which is the reference of
-the specification's port budgets. An eye output has 889 - 27 - 400 = 462 ps from its register's
+the specification's port budgets. An eye output has 740 - 27 - 333 = 380 ps from its register's
 clock edge. Referred to the clock pin, with the planned 550 ps of insertion delay, it would miss
-by 88 ps before any clock-to-output delay, so the integration notes state the reference and the
-chip's clock tree must deliver the matching latency.
+by 170 ps before any clock-to-output delay, so the integration notes state the reference and the
+chip's clock tree must deliver the matching latency. The block's latency at each corner is in the
+latency file beside each timing view.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -576,8 +592,16 @@ Slice port budgets
 Every slice input goes straight into a port register and every output comes from one, so a
 slice port needs little time inside the slice. The spine's station registers drive the slice
 ports across a channel of at most 10 um. The slice constraints give 55% of the period outside the
-slice, an input and an output delay of 489 ps, and leave 400 ps - 27 ps of uncertainty for the
-port wire, the input buffer and the register setup.
+slice, an input and an output delay of 407 ps at 740 ps (489 ps at 889 ps), and leave 333 ps - 27
+ps of uncertainty for the port wire, the input buffer and the register setup. Run G1 measured the
+slice side at +33.2 ps against that budget and run G2 the top side, flat, at +151.5 ps, so the
+share stays at 55%.
+
+The core scan ports are timed in the functional mode too, from the mean arrival at the slices'
+scan registers, and they run the length of the spine. Run G0 measured them at 346 ps inside the
+block at 740 ps, so neither the fill stream's 400 ps nor release 1.2's 480 ps outside would leave
+them room. Their budget is the eye stream's 333 ps, which leaves +41.8 ps at sign-off and +48.0 ps
+flat (runs T7 and G2).
 
 Power
 -----
@@ -647,8 +671,14 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 4879580. From there on an RTL change needs a reason from a report, a
-review or a failing test. The slice outline (97.524 x 146.070 um) and the die (245.106 x
-309.420 um) follow from the cell area measured on that RTL.
+review or a failing test. The outline of releases 1.0 to 1.2 (97.524 x 146.070 um) and their die
+(245.106 x 309.420 um) follow from the cell area measured on that RTL.
+
+The 740 ps grade, release 2.0, keeps release 1.2's RTL unchanged. Run G0 met 740 ps with it at
+every stage from global route on and flat, because synthesis builds faster arithmetic for the
+shorter clock, so no lever of the grade's plan was needed. The grade's RTL is frozen as it stands
+at commit 1dec5ff, and ``rtl/`` has no change since. Its outline (97.524 x 150.120 um) and die
+(245.106 x 317.520 um) follow from the cell area measured on it at 740 ps.
 
 Sizes
 -----
@@ -687,4 +717,5 @@ unit alone takes about 14,400 cells, because its two chains of 16 iterations are
      - 32
 
 Release 1.2's synthesis gives 31,653 slice cells, with the SRAM wrappers' comparators and held
-addresses, and 5,388 in the top, 131,968 in all.
+addresses, and 5,388 in the top, 131,968 in all. At 740 ps the same RTL synthesizes to 33,361
+slice cells and 5,359 in the top, 138,803 in all.
