@@ -465,7 +465,20 @@ with a record has a file of its own in this folder.
      - 1,267 um2
      - Release 2.0
 
+   * - M6
+     - both levels, d559dc3, fresh clone with an empty ``build/``
+     - release 2.0: ``make signoff RELEASE=1``, SIGNOFF PASS at both levels at 740 ps with the
+       release bars and the power goals, every own check, proof, comparison and check of the views
+       passes; release 1.2 rebuilt from 1dec5ff
+     - slice +22.8, top +41.8 (sign-off); flat +19.5
+     - 0
+     - slice +10.9, top +9.1 (sign-off); flat +10.5
+     - 0
+     - 0
+     - 5,479 um2 slice (53.3%), 1,267 um2 spine cells; 42.71 and 175.54 mW
+     - Release 2.0
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S7 and T7,
-which renewed it with ``--record`` at 740 ps. ``make signoff-figures``
+which renewed it with ``--record`` at 740 ps. The release run M6 gave the same figures. ``make signoff-figures``
 writes it from the runs' reports, and sign-off's record check holds every later run to it within
 its tolerances.

@@ -5,10 +5,60 @@ Release 2.0 is the 1.35 GHz speed grade of the sampler: ``clk`` at 740 ps, the f
 1.2 cycle for cycle, and every other target of the requirements held. Release 1.2 (commit 1dec5ff,
 run M5) stays the 1.125 GHz grade.
 
-The whole sign-off runs S7 and T7 at commit 2aef5a1 gave SIGNOFF PASS at both levels with the
-power goals of the grade and renewed ``runs/signoff.csv``. The release run, one clean ``make
-signoff RELEASE=1`` on a fresh clone of the commit that holds that record, is recorded below when
-it has run.
+Release 2.0 is commit d559dc3, signed off by run M6. The whole sign-off runs S7 and T7 renewed
+``runs/signoff.csv`` before it, at 740 ps. The release run was made on a fresh clone of d559dc3
+beside the locked limits, with ``build/`` a link to an empty folder::
+
+   git clone -b grade main m6
+   ln -s /var/cache/ems/m6/build build
+   make signoff RELEASE=1 RUN=M6
+
+It rebuilt both levels from the RTL through synthesis, layout, the timing ECO stages and the
+hand-off views, and ran a whole sign-off of the slice with the release bars. Beside it, it
+rebuilt release 1.2 from commit 1dec5ff in a clone of its own. Then came the whole sign-off of
+the top with the release bars, the project's checks, the floorplan check, the mutant proofs, the
+slice comparison with release 1.2, the aim of the reset case, the SRAM read estimate, the slice's
+equivalence proof, the counter proofs, the check of the views against the grade's declaration,
+the clock arrival table, the figures record and the integration tables. It took 41 minutes and
+56 seconds on 15 cores. Its GDS of both levels is byte-identical to that of S7 and T7, and its
+figures equal their record.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS ems_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ems_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  goals        3 of 3 items passed (slice: power_mw 42.71, at most 47.9)
+   PASS  goals        4 of 4 items passed (top: power_mw 175.54, at most 195.7)
+   PASS  record       15 of 15 items passed (slice), 19 of 19 (top)
+   four-state: PASS
+   scan-shift: PASS (slice, 4 chains of 1,428 flops; top, 19 chains)
+   flat-timing: PASS (func slow +19.5, func fast hold +10.5, shift slow +174.9, shift fast hold +10.5)
+   clock-arrivals: PASS (insertion 406 ps, skew 39 ps, hold buffers 3.8% and 4.5%)
+   layout-shares: PASS (slice utilization 53.32%, aspect 1.539)
+   handoff user: PASS, every port group meets its budget at ss and ff
+   handoff timing: 12 passed, 0 failed
+   ci: the floorplan check rejects a rotated SRAM, as it must
+   prove-mutants: every proof passed, and every check of a visible change failed
+   compare-slice: the slice matches 1dec5ff in every run, and the broken copy and the mutant fail
+   reset-aim: the RTL passes with the reset inside the window and a full quiet time, and both copies fail
+   equivalence: ems_slice exit 0 (the placed slice against its RTL)
+   prove-counters: every proof passed, and both changed copies failed
+   release views: every item is as declared, and the pins are release 1.2's
+   sram estimate: read clocks 13.79 mW before, 0.78 mW after, 13.01 mW saved per slice
+
+Both reports carry ``"release": true``, and nothing stands in a pending list. Sign-off's worst
+paths at SS:
+
+.. code-block:: text
+
+   ems_slice setup/func/SS : 0.022843 ns, u_angle.g_lon[6].u_stage.out_z[2] to u_angle.g_lon[7].u_stage.out_z[19]
+   ems_slice drop/VDD : 0.38129 % (at most 0.5), drop/VSS : 0.40929 % (at most 0.5)
+   ems_top   setup/func/SS : 0.041763 ns, scan_in[8] to u_slice1/scan_in[1]
+   ems_top   output_setup/func/SS : 0.08695 ns, u_slice1/scan_out[2] to scan_out[9]
+   ems_top   drop/VDD : 0.92843 % (at most 1.5), drop/VSS : 0.99743 % (at most 1.5)
 
 How it closed
 -------------
@@ -34,14 +84,15 @@ but the top's sign-off then failed one item:
 The top's repair at the clock tree stage had moved the fill port's clock gate enable from behind
 its buffer onto the port net. Run G2 laid the top out again with every buffered input net kept
 from repair (commit 2aef5a1), and the runs S7 and T7 then gave SIGNOFF PASS at both levels and
-renewed ``runs/signoff.csv``. The tables of endpoints by path class are in the run records of G0,
+renewed ``runs/signoff.csv``. The power tables by unit are Power of ems_slice and Power of ems_top
+of S7 and T7 (``make power-breakdown``). The tables of endpoints by path class are in the run records of G0,
 G1 and G2 (``make path-classes``).
 
 Release 1.2 against 2.0
 -----------------------
 
-Release 1.2's figures are from its release run M5, release 2.0's from S7, T7 and the project's
-checks on the layout of G2. Setup is at SS, hold at FF, and slack is sign-off's unless a row says
+Release 1.2's figures are from its release run M5, release 2.0's from M6, whose figures equal S7
+and T7, and the project's checks on that layout (G2). Setup is at SS, hold at FF, and slack is sign-off's unless a row says
 flat.
 
 .. list-table::
@@ -238,8 +289,8 @@ Release 1.2 rebuilt
 -------------------
 
 ``make release-1.2-views`` clones commit 1dec5ff, builds both levels and their hand-off views
-one step at a time at that commit's own thread count, and prints the SHA-256 of the GDS files. A
-build of it on this machine gave:
+one step at a time at that commit's own thread count, and prints the SHA-256 of the GDS files. In
+M6, and in an earlier build on this machine, it gave:
 
 .. code-block:: text
 

@@ -12,10 +12,12 @@ release 2.0, from SystemVerilog to signed-off GDS. Release 1.2 is the same desig
 
 ## Status
 
-**Release 2.0 candidate**: the whole sign-off runs S7 and T7 gave **SIGNOFF PASS** on
-`ems_slice` and `ems_top` at 740 ps with the power goals of release 2.0 and renewed
-`runs/signoff.csv`, and every project check passed on that layout (the run record Release 2.0).
-The release run, one clean `make signoff RELEASE=1` on the commit that holds that record, follows.
+**Release 2.0 is commit d559dc3, signed off by run M6**: `make signoff RELEASE=1` on a fresh
+clone with an empty `build/` gave **SIGNOFF PASS** at 740 ps with sign-off's release bars on
+`ems_slice` and on `ems_top`, the power goals of release 2.0 among them, and every project check
+passed (the run record Release 2.0). The whole runs S7 and T7 renewed `runs/signoff.csv` before it,
+and M6 gave the same figures and the same GDS. Later commits change documents, records and the
+tool list only.
 
 Release 2.0 is the sampler for two 4,320 x 4,320 panels at 144 Hz: each slice makes 1.35
 Gpixel/s, so `clk` runs at 740 ps. Its function is release 1.2's, cycle for cycle, and its RTL is
@@ -48,7 +50,8 @@ What changes for the integrator (the integration notes, Releases):
 
 Release 1.2 stays signed off against the 889 ps limits of its own commit, 1dec5ff (run M5).
 `make release-1.2-views` rebuilds its layouts and views from that commit in `build/release-1.2/`
-and prints the SHA-256 of its GDS. Earlier releases stay buildable from their own commits:
+and prints the SHA-256 of its GDS, the same in M6 as in an earlier build (the run record Release
+2.0). Earlier releases stay buildable from their own commits:
 
 - Release 1.1 is commit 432f727 (run M3): release 1.0 with ECO 1 on its routed top. In a clone
   at that commit, `make top_layout eco1-layout handoff` builds it. `make release-1.1-views` does
@@ -108,8 +111,8 @@ the plan's 114,000.
 
 ## Targets and results
 
-All figures of release 2.0 are from the sign-off runs S7 and T7 and the project's checks on their
-layout (commit 2aef5a1), and release 1.2's from its release run M5 at commit 1dec5ff.
+All figures of release 2.0 are from the release run M6 at commit d559dc3, and release 1.2's from
+its release run M5 at commit 1dec5ff.
 
 | Target | Limit (release 2.0) | Release 2.0 | Release 1.2 | From |
 |---|---|---|---|---|
