@@ -163,7 +163,7 @@ OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME/platforms/
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs its packages and runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the mutant and counter proofs, the slice comparison and the aim of the reset case), about 20 minutes |
+| `bash .ci/run` | the test command: installs its packages and runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the mutant and counter proofs, the slice comparison and the aim of the reset case), about 12 minutes (679 s at 4fbe80b) |
 | `make signoff` | rebuilds both levels from the RTL to GDS and their hand-off views, rebuilds release 1.2 from its commit, runs a whole sign-off of the slice and the top, the project's checks and proofs, the slice comparison, the aim of the reset case, the SRAM read estimate and the check of the views against the grade's declaration and release 1.2's pins, and records the figures in `runs/signoff.csv`, about 80 minutes; `RELEASE=1` holds every sign-off to the release bars |
 | `make top_layout` | both levels from the RTL to the routed top in `build/ems_top/final/` |
 | `make checks` | the project's checks on the build, the check of the hand-off views among them |
