@@ -19,6 +19,7 @@
     "rtl/ems_config_core.sv",
     "rtl/ems_counter_bank.sv",
     "rtl/ems_eye_merge.sv",
+    "rtl/ems_tie_pair.sv",
     "rtl/ems_reg_file.sv",
     "rtl/ems_top.sv"
   ],

@@ -21,7 +21,8 @@ module ems_reg_file (
   input  logic [31:0] counter_hold
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h454D5302;
+  localparam logic [23:0] BLOCK_TYPE = 24'h454D53;
+  localparam logic [7:0] REVISION = 8'h02;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_WIDTH = 16'h0004;
@@ -53,6 +54,7 @@ module ems_reg_file (
   logic        blocked;
   logic        take;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   // Port registers
   always_ff @(posedge cfg_clk) begin
@@ -94,9 +96,18 @@ module ems_reg_file (
   assign blocked = (update_start && update_sync) || (counter_start && counter_sync);
   assign take = state == IDLE && request && armed && !blocked;
 
+  // Read the revision from tie pairs, so that it can change in metal alone
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    ems_tie_pair #(
+      .VALUE (REVISION[bit_index])
+    ) u_tie (
+      .value (revision[bit_index])
+    );
+  end
+
   always_comb begin
     case (address)
-      ADDRESS_ID:     read_value = BLOCK_ID;
+      ADDRESS_ID:     read_value = {BLOCK_TYPE, revision};
       ADDRESS_WIDTH:  read_value = {20'd0, map_width};
       ADDRESS_HEIGHT: read_value = {22'd0, map_height};
       ADDRESS_SCALE:  read_value = {20'd0, footprint_scale};

@@ -8,7 +8,8 @@ RESET_AIM_DIR ?= build/reset_aim
 RESET_AIM_RUN ?= resets_740
 RESET_AIM_PERIOD ?= 0.740
 RESET_AIM_FILES := .files[], .bench.files[], (.macros[] | .model // [] | .[])
-RESET_AIM_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/reset_aim/ems_reset_aim.sv
+RESET_AIM_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/cells/TIEHIx1_ASAP7_75t_R.sv tb/cells/TIELOx1_ASAP7_75t_R.sv \
+  tb/reset_aim/ems_reset_aim.sv
 
 # The broken copy resets the counter hold register with the core, as before the fix of DR3
 RESET_AIM_BROKEN_FILE := ems_counter_bank.sv
