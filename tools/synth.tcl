@@ -67,6 +67,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep both ties of every revision pair, also the one left unconnected
+set ties [get_cells -hierarchical {*u_tie_high *u_tie_low}]
+puts "synthesis: [llength $ties] revision ties kept"
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 # Read the constraints
 read_sdc -read_dir /opt/signoff [dict get $settings -sdc]
 
