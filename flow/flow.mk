@@ -72,7 +72,8 @@ $(SLICE_RUN)/3_place_global.odb: $(FLOW_DIR)/common/place_global.tcl $(SLICE_SET
     $(SLICE_RUN)/2_pdn.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),3_place_global,LEVEL=ems_slice SDC=$(abspath $(SLICE_SDC)))
 
-$(SLICE_RUN)/3_scan.odb: $(FLOW_DIR)/ems_slice/scan.tcl $(FLOW_DIR)/common/scan_chains.tcl $(SLICE_SETTINGS) \
+$(SLICE_RUN)/3_scan.odb: $(FLOW_DIR)/ems_slice/scan.tcl $(FLOW_DIR)/common/scan_chains.tcl $(FLOW_DIR)/common/spares.tcl \
+    $(SLICE_SETTINGS) \
     $(SLICE_RUN)/3_place_global.odb
 	$(call run_layout,$<,$(SLICE_RUN),3_scan)
 
@@ -126,7 +127,8 @@ slice_gds: $(SLICE_FINAL)/ems_slice.gds
 slice_routed_picture: $(SLICE_RUN)/ems_slice_routed.png
 slice_layout: slice_final slice_views slice_gds slice_routed_picture
 
-$(SLICE_FINAL)/ems_slice.odb $(SLICE_FINAL)/ems_slice.def $(SLICE_FINAL)/ems_slice.v $(SLICE_SPEFS) &: \
+$(SLICE_FINAL)/ems_slice.odb $(SLICE_FINAL)/ems_slice.def $(SLICE_FINAL)/ems_slice.v $(SLICE_FINAL)/port_registers.txt \
+    $(SLICE_SPEFS) &: \
     $(FLOW_DIR)/ems_slice/final.tcl $(FLOW_DIR)/common/scan_chains.tcl $(SLICE_SETTINGS) $(SLICE_RUN)/7_eco.odb
 	$(call run_layout,$<,$(SLICE_RUN),8_final,$(SLICE_HANDOFF_ENV))
 
@@ -178,7 +180,7 @@ TOP_VIEWS := $(TOP_RUN)/views
 SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/ems_slice,.lef _slow.lib _fast.lib)
 TOP_VIEW_ENV = BLOCK_VIEWS=$(abspath $(TOP_VIEWS)/ems_slice)
 
-.PHONY: top_place_paths top_scan top_cts top_route top_eco top_final top_gds top_routed_picture top_synth_netlist
+.PHONY: top_place_paths top_scan top_cts top_route top_balance top_eco top_final top_gds top_routed_picture top_synth_netlist
 
 top_floorplan: $(TOP_RUN)/1_floorplan.odb
 top_pdn: $(TOP_RUN)/2_pdn.odb
@@ -187,6 +189,7 @@ top_picture: $(TOP_RUN)/ems_top_placed.png
 top_scan: $(TOP_RUN)/5_scan.odb
 top_cts: $(TOP_RUN)/6_cts.odb
 top_route: $(TOP_RUN)/7_route.odb
+top_balance: $(TOP_RUN)/7_balance.odb
 top_eco: $(TOP_RUN)/7_eco.odb
 top_final: $(TOP_FINAL)/ems_top.def
 top_gds: $(TOP_FINAL)/ems_top.gds
@@ -228,7 +231,7 @@ $(TOP_RUN)/ems_top_placed.png: $(TOP_RUN)/4_place_detailed.odb $(FLOW_DIR)/commo
 	$(call draw_layout,$(TOP_RUN)/4_place_detailed.def,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
 
 # Stitch the scan chains and build the scan enable tree
-$(TOP_RUN)/5_scan.odb: $(FLOW_DIR)/ems_top/scan.tcl $(FLOW_DIR)/common/scan_chains.tcl \
+$(TOP_RUN)/5_scan.odb: $(FLOW_DIR)/ems_top/scan.tcl $(FLOW_DIR)/common/scan_chains.tcl $(FLOW_DIR)/common/spares.tcl \
     $(FLOW_DIR)/common/port_buffers.tcl $(TOP_SETTINGS) \
     $(TOP_RUN)/4_place_detailed.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),5_scan,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
@@ -244,14 +247,40 @@ $(TOP_RUN)/7_route.odb: $(FLOW_DIR)/ems_top/route.tcl $(TOP_SESSION) $(TOP_SETTI
     $(TOP_RUN)/6_cts.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),7_route,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
-# Repair what the routed top still misses, or pass it on unchanged
-$(TOP_RUN)/7_eco.odb: $(FLOW_DIR)/ems_top/eco.tcl $(FLOW_DIR)/common/eco.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
+# Time the slices' port registers against the top's flat at one corner
+# $(1) top netlist, $(2) corner, $(3) SPEF suffix, $(4) result
+define slice_lag
+	$(call run_layout,$(FLOW_DIR)/ems_top/slice_lag.tcl,$(TOP_RUN),$(basename $(notdir $(4))),\
+	  CORNER=$(2) TOP_NETLIST=$(abspath $(1)) TOP_SPEF=$(abspath $(TOP_RUN)/7_route.spef) \
+	  SLICE_NETLIST=$(abspath $(SLICE_FINAL)/ems_slice.v) SLICE_SPEF=$(abspath $(SLICE_VIEWS_DIR)/ems_slice_$(3).spef) \
+	  PORT_REGISTERS=$(abspath $(SLICE_FINAL)/port_registers.txt) SDC=$(abspath $(TOP_SDC)) RESULT=$(abspath $(4)))
+endef
+
+# Balance the top's clock against the slices' port registers, timed flat before and after
+SLICE_LAG_INPUTS := $(FLOW_DIR)/ems_top/slice_lag.tcl scripts/flat_load.tcl $(SLICE_FINAL)/ems_slice.v \
+  $(SLICE_FINAL)/port_registers.txt $(SLICE_SPEFS)
+$(TOP_RUN)/7_balance.odb: $(FLOW_DIR)/ems_top/balance.tcl $(SLICE_LAG_INPUTS) $(TOP_SESSION) $(TOP_SETTINGS) \
     $(TOP_RUN)/7_route.odb $(TOP_SDC_FILES)
+	$(call slice_lag,$(TOP_RUN)/7_route.v,slow,ss,$(TOP_RUN)/7_balance.before_slow.txt)
+	$(call slice_lag,$(TOP_RUN)/7_route.v,fast,ff,$(TOP_RUN)/7_balance.before_fast.txt)
+	$(call run_layout,$<,$(TOP_RUN),7_balance,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV) \
+	  LAG_BEFORE_SLOW=$(abspath $(TOP_RUN)/7_balance.before_slow.txt) \
+	  LAG_BEFORE_FAST=$(abspath $(TOP_RUN)/7_balance.before_fast.txt))
+	$(call slice_lag,$(TOP_RUN)/7_balance.v,slow,ss,$(TOP_RUN)/7_balance.after_slow.txt)
+	$(call slice_lag,$(TOP_RUN)/7_balance.v,fast,ff,$(TOP_RUN)/7_balance.after_fast.txt)
+	@for corner in slow fast; do echo "layout: slice lag after the balance, $$corner"; \
+	  awk '$$1 == "top" {top = $$2} $$1 != "top" {printf "  %s %.1f ps\n", $$1, $$2 - top}' \
+	  $(TOP_RUN)/7_balance.after_$$corner.txt; done
+
+# Repair what the balanced top still misses, or pass it on unchanged
+$(TOP_RUN)/7_eco.odb: $(FLOW_DIR)/ems_top/eco.tcl $(FLOW_DIR)/common/eco.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
+    $(TOP_RUN)/7_balance.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),7_eco,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
 # Write the final database, netlist and parasitics
 TOP_SPEFS := $(foreach corner,ss tt ff,$(TOP_FINAL)/ems_top_$(corner).spef)
-$(TOP_FINAL)/ems_top.def $(TOP_SPEFS) &: $(FLOW_DIR)/ems_top/final.tcl $(TOP_SESSION) $(TOP_SETTINGS) \
+$(TOP_FINAL)/ems_top.def $(TOP_SPEFS) &: $(FLOW_DIR)/ems_top/final.tcl $(FLOW_DIR)/ems_top/revision.tcl \
+    $(TOP_SESSION) $(TOP_SETTINGS) \
     $(TOP_RUN)/7_eco.odb $(TOP_SDC_FILES)
 	@mkdir -p $(TOP_FINAL)
 	$(call run_layout,$<,$(TOP_RUN),8_final,SDC=$(abspath $(TOP_SDC)) \

@@ -299,7 +299,8 @@ def check_slice(report, design, settings, sizes, limits):
     report.check(0 <= die[3] - column_top < (columns - 1) * pitch + 1e-6,
                  f"column top {column_top:.3f} um within {columns - 1} track pitches of the core top {die[3]:.3f} um")
 
-    # Pin channel holds only the outer column's registers, with their repeaters and ties
+    # Pin channel holds only the outer column's registers, with their repeaters and ties, and spare groups
+    # The spare groups there serve those registers, which no group east of the SRAMs reaches.
     if len(inner) == 1:
         channel_box = [die[0] + sram_width, die[1], min(inner), die[3]]
         allowed = outer_column_cells(design, srams)
@@ -307,9 +308,11 @@ def check_slice(report, design, settings, sizes, limits):
         for name, component in design.components.items():
             if component[0] in settings["sram_masters"] or component[0].startswith(("TAPCELL", "FILLER", "DECAP")):
                 continue
+            if name.startswith("spare_g"):
+                continue
             if overlaps(component_box(component, sizes), channel_box) and name not in allowed:
                 strangers.append(name)
-        report.check(not strangers, f"pin channel holds only the outer column's registers, repeaters and ties "
+        report.check(not strangers, f"pin channel holds only the outer column's registers, repeaters, ties and spares "
                                     f"({len(strangers)} others{': ' + strangers[0] if strangers else ''})")
 
     # Ports on the east edge, in their halves

@@ -51,6 +51,11 @@ set place_density 0.62
 set scan_chain_count 4
 set scan_strip_height 4.0
 
+# Spare groups
+set spare_columns 4
+set spare_rows 5
+set spare_reach 30.0
+
 # Clock tree
 set repair_corners {slow fast}
 set clock_estimate_layer M5

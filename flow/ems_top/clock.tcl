@@ -67,8 +67,8 @@ puts [format "Clock plan: spine %.2f to %.2f, root at (%.2f, %.2f), keep-out top
 # Buffer the clock from the pin down the spine to the root
 # The trunk buffers stand at most trunk_step apart on the spine's centre
 # line, and the last is the root in the pair channel.
-set trunk_cell BUFx12f_ASAP7_75t_L
-set branch_cell BUFx12f_ASAP7_75t_L
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set branch_cell BUFx12f_ASAP7_75t_SL
 set trunk_step 70.0
 set clock_port_net [get_nets -of_objects [get_ports clk]]
 set trunk_top [expr {[microns [[$block getDieArea] yMax]] - 3.0}]
@@ -87,15 +87,20 @@ set root_net $net
 puts "Clock trunk: [llength $trunk_cells] buffers from the pin to the root"
 
 # Build the four slice branches
-# Each branch has a split, a middle and a port buffer. The south split
-# stands just above the keep-out and its branches pass it on either side,
-# and the north branches mirror them about the pair channel.
+# Each branch has a split and a port buffer. The south split stands just
+# above the keep-out and its branches pass it on either side, and the north
+# branches mirror them about the pair channel. The clock cells are SLVT like
+# the slices' own trees, so that both levels' arrivals move alike from SS to
+# FF. An LVT tree at the top spread 5 ps more between the corners than the
+# slices did. The split and port buffers and the top head are LVT instead,
+# so that the routed stage can trim each branch either way by their
+# threshold voltage alone, without a new wire.
+set tuned_cell BUFx12f_ASAP7_75t_L
 # Mirror a height about the pair channel
 proc mirror_y {y} {
   return [expr {2 * $::root_y - $y}]
 }
 set south_split_y [expr {$keepout_top + 3.0}]
-set south_middle_y $keepout_middle
 set branch_x(west) [expr {$spine_left + 2.5}]
 set branch_x(east) [expr {$spine_right - 2.5}]
 set port_buffers {}
@@ -106,19 +111,16 @@ foreach inst $slice_insts {
   set pin_x [microns [$pin_box xMin]]
   set side [expr {$pin_x < $spine_x ? "west" : "east"}]
   set half [expr {$pin_y < $root_y ? "south" : "north"}]
-  set middle_y [expr {$half eq "south" ? $south_middle_y : [mirror_y $south_middle_y]}]
   set name clk_${half}_${side}
-  set port_buffer [insert_buffer -buffer_cell $branch_cell -load_pins [get_pins [$inst getName]/clk] \
+  set port_buffer [insert_buffer -buffer_cell $tuned_cell -load_pins [get_pins [$inst getName]/clk] \
     -location [list $branch_x($side) $pin_y] -buffer_name ${name}_port -net_name ${name}_port_net]
-  set middle_buffer [insert_buffer -buffer_cell $branch_cell -load_pins [get_pins [get_full_name $port_buffer]/A] \
-    -location [list $branch_x($side) $middle_y] -buffer_name ${name}_middle -net_name ${name}_middle_net]
-  dict lappend branch_heads $half [get_pins [get_full_name $middle_buffer]/A]
+  dict lappend branch_heads $half [get_pins [get_full_name $port_buffer]/A]
   dict set port_buffers [$inst getName] $port_buffer
-  lappend trunk_cells $port_buffer $middle_buffer
+  lappend trunk_cells $port_buffer
 }
 foreach half {north south} {
   set y [expr {$half eq "south" ? $south_split_y : [mirror_y $south_split_y]}]
-  lappend trunk_cells [insert_buffer -buffer_cell $branch_cell -load_pins [dict get $branch_heads $half] \
+  lappend trunk_cells [insert_buffer -buffer_cell $tuned_cell -load_pins [dict get $branch_heads $half] \
     -location [list $spine_x $y] -buffer_name clk_${half}_split -net_name clk_${half}_split_net]
 }
 
@@ -134,7 +136,7 @@ set own_sinks [lmap pin $own_sinks {
   if {[string match clk_* [get_full_name [get_cells -of_objects $pin]]]} continue
   set pin
 }]
-set top_head [insert_buffer -buffer_cell $branch_cell -load_pins $own_sinks \
+set top_head [insert_buffer -buffer_cell $tuned_cell -load_pins $own_sinks \
   -location [list [expr {$spine_x - 4.0}] $root_y] -buffer_name clk_top_head -net_name clk_top_head_net]
 lappend trunk_cells $top_head
 set gate_pins {}
@@ -182,7 +184,7 @@ foreach inst [get_cells -filter "ref_name =~ ICG*"] {
 }
 set config_net [get_full_name [get_nets -of_objects [get_ports cfg_clk]]]
 build_clock_tree 20 -clk_nets [concat $head_nets $gated_nets [list $config_net]] \
-  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 puts "Clock gates: [llength $gated_nets] gated nets built"
 
 # Legalize the trunk and the trees
@@ -247,7 +249,7 @@ proc group_arrivals {} {
 }
 
 set balance_tolerance 9.0
-set delay_cell BUFx4f_ASAP7_75t_L
+set delay_cell BUFx4f_ASAP7_75t_SL
 set target [tcl::mathfunc::max {*}[dict values [group_arrivals]]]
 for {set round 0} {$round < 30} {incr round} {
   set arrivals [group_arrivals]
@@ -276,10 +278,13 @@ for {set round 0} {$round < 30} {incr round} {
 # never behind it, because the top's tightest paths run from slice outputs to
 # the eye stations and the scan outputs. A slice 7 ps behind the top left
 # them 0.7 ps at the router's timer. Each round adds one buffer: ahead of the
-# top head, or in each slice branch ahead of its port buffer.
+# top head, or in each slice branch ahead of its port buffer. The slices are
+# aimed clock_estimate_lead further ahead, because on routed wires, timed
+# flat, the top's registers come out that much earlier against the slices
+# than this estimate has them.
 for {set round 0} {$round < 30} {incr round} {
   set port_arrival [mean [lmap pin $slice_clock_pins {late_arrival $pin slow}]]
-  set slice_registers [expr {$port_arrival + [slow_insertion]}]
+  set slice_registers [expr {$port_arrival + [slow_insertion] + $clock_estimate_lead}]
   set top_registers [mean [lmap pin $register_clock_pins {late_arrival $pin slow}]]
   puts [format "Level round %d: slice ports %.1f, slice registers %.1f, top registers %.1f ps" \
     $round $port_arrival $slice_registers $top_registers]

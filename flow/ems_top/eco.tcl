@@ -9,7 +9,7 @@ source $flow_dir/ems_top/settings.tcl
 source $flow_dir/ems_top/arrivals.tcl
 set results $::env(RESULTS_DIR)
 
-load_clocked_stage $results/7_route.odb
+load_clocked_stage $results/7_balance.odb
 
 # Time the routed top on its extracted wires
 foreach corner {slow fast} {
@@ -19,8 +19,8 @@ report_worst_slacks
 
 # Keep the routed top as it is unless an endpoint misses its margin
 if {![eco_misses $eco_setup_margin $eco_hold_margin]} {
-  puts "ECO: nothing to repair, the routed top goes on unchanged"
-  file copy -force $results/7_route.odb $results/7_eco.odb
+  puts "ECO: nothing to repair, the balanced top goes on unchanged"
+  file copy -force $results/7_balance.odb $results/7_eco.odb
   file mtime $results/7_eco.odb [clock seconds]
   exit
 }

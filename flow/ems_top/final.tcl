@@ -10,6 +10,10 @@ set final $::env(FINAL_DIR)
 
 load_clocked_stage $results/7_eco.odb
 
+# Route the revision ties to their via sites
+source $flow_dir/ems_top/revision.tcl
+stub_revision_ties $results/8_final.revision.rpt
+
 # Write the database, DEF and netlist before extraction
 write_db $final/ems_top.odb
 write_def $final/ems_top.def

@@ -39,6 +39,7 @@ finish_routing $filler_masters $results/7_route.drc.rpt
 
 write_db $results/7_route.odb
 write_def $results/7_route.def
+write_verilog -remove_cells [list $tap_master FILLER* DECAP*] $results/7_route.v
 
 # Extract the routed wires for the ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

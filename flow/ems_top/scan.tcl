@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/scan_chains.tcl
 source $flow_dir/common/port_buffers.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/ems_top/settings.tcl
 set results $::env(RESULTS_DIR)
 
@@ -17,6 +18,124 @@ set dbu [$block getDefUnits]
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find the spine between the slices and the keep-out
+set spine_left 0
+set spine_right [[$block getDieArea] xMax]
+set die_middle [expr {$spine_right / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < $die_middle} {
+    set spine_left [expr {max($spine_left, [$box xMax])}]
+  } else {
+    set spine_right [expr {min($spine_right, [$box xMin])}]
+  }
+}
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set keepout_box [lmap value [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] {spare_microns $value}]
+
+# Place the spare groups in two staggered columns down the spine
+# Each column steps spare_pitch, the east one offset by half a step, so a
+# register at either edge of the spine has a group within about 30 um. Each
+# column also gets a group near either end of the die where its steps stop
+# short, so that the corners are reached. Points at the keep-out move above
+# or below it, and a point with no register within reach is left out, which
+# leaves the empty stretch around the keep-out with few groups.
+set column_x [list [expr {[spare_microns $spine_left] + $spare_column_inset}] \
+  [expr {[spare_microns $spine_right] - $spare_column_inset}]]
+set die_height [spare_microns [[$block getDieArea] yMax]]
+set register_centres {}
+foreach register [all_registers -edge_triggered] {
+  set inst [$block findInst [get_full_name $register]]
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend register_centres [list [spare_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [spare_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+proc reaches_a_register {x y} {
+  foreach centre $::register_centres {
+    if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) <= $::spare_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+set points {}
+foreach x $column_x offset [list 0.0 [expr {$spare_pitch / 2}]] {
+  set heights {}
+  for {set y [expr {$spare_pitch / 4 + $offset}]} {$y < $die_height} {set y [expr {$y + $spare_pitch}]} {
+    lappend heights $y
+  }
+  if {[lindex $heights 0] > $spare_pitch / 2} {
+    set heights [linsert $heights 0 [expr {$spare_pitch / 4}]]
+  }
+  if {[lindex $heights end] < $die_height - $spare_pitch / 2} {
+    lappend heights [expr {$die_height - $spare_pitch / 4}]
+  }
+  foreach y $heights {
+    lassign [spare_point_clear_of $x $y $keepout_box $spare_keepout_margin] point_x point_y
+    if {[reaches_a_register $point_x $point_y]} {
+      lappend points [list [format "spare_g%02d" [llength $points]] $point_x $point_y clk]
+    }
+  }
+}
+
+# Add a configuration group at the register file and one more at the eye merge
+# The register file's group carries cfg_clk flops for a fix on that side.
+proc cells_centre {pattern} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no cells match $pattern"
+  }
+  return [list [spare_microns [expr {$sum_x / $count}]] [spare_microns [expr {$sum_y / $count}]]]
+}
+lassign [cells_centre u_registers.*] x y
+lappend points [list [format "spare_g%02d" [llength $points]] $x $y cfg_clk]
+lassign [cells_centre u_eye*] x y
+lappend points [list [format "spare_g%02d" [llength $points]] $x $y clk]
+set clock_nets [dict create \
+  clk [[$block findBTerm clk] getNet] \
+  cfg_clk [[$block findBTerm cfg_clk] getNet]]
+add_spare_groups $points $clock_nets [[$block findBTerm $scan_enable_port] getNet] $results/spares.tsv
+
+# Set each revision tie beside its partner
+# The tie that gives the bit stays where placement put it, next to its load,
+# and the other one is moved against it, so that a later metal change can
+# take the other tie without moving a cell.
+set revision_ties {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set high [$block findInst "u_registers.g_revision\[$bit\].u_tie.u_tie_high"]
+  set low [$block findInst "u_registers.g_revision\[$bit\].u_tie.u_tie_low"]
+  if {$high eq "NULL" || $low eq "NULL"} {
+    error "revision bit $bit has no tie pair"
+  }
+  set high_net [[$high findITerm H] getNet]
+  set low_net [[$low findITerm L] getNet]
+  set high_used [expr {$high_net ne "NULL" && [llength [$high_net getITerms]] > 1}]
+  set low_used [expr {$low_net ne "NULL" && [llength [$low_net getITerms]] > 1}]
+  if {$high_used == $low_used} {
+    error "revision bit $bit: exactly one tie must have a load"
+  }
+  lassign [expr {$high_used ? [list $high $low] : [list $low $high]}] used other
+  lassign [$used getLocation] x y
+  $other setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+  $other setOrient [$used getOrient]
+  lappend revision_ties [list $bit $used $other]
 }
 
 # Sort registers into the chains
@@ -254,6 +373,75 @@ buffer_shared_outputs BUFx2_ASAP7_75t_R
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Set each revision pair side by side in the nearest free gap and hold it
+# The legalizer may part the pair, so both cells go into a gap of their row,
+# or of a row nearby, that is wide enough for the two.
+proc place_pair {used other} {
+  set block [ord::get_db_block]
+  set width [expr {[[$used getMaster] getWidth] + [[$other getMaster] getWidth]}]
+  lassign [$used getLocation] used_x used_y
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    if {abs($row_y - $used_y) > 4 * [$row_box dy]} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set spans {}
+    foreach inst [$block getInsts] {
+      if {$inst eq $used || $inst eq $other} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMin] < $row_y + [$row_box dy] && [$box yMax] > $row_y && [$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax]} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    lappend spans [list [$row_box xMax] [$row_box xMax]]
+    set free_from [$row_box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span left right
+      set x [expr {max($free_from, min($used_x, $left - $width))}]
+      set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+      if {$x + $width <= $left} {
+        set cost [expr {abs($x - $used_x) + abs($row_y - $used_y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $row_y [$row getOrient]]
+        }
+      }
+      set free_from [expr {max($free_from, $right)}]
+    }
+  }
+  if {$best eq ""} {
+    error "no free gap for the revision pair of [$used getName]"
+  }
+  lassign $best cost x y orient
+  $used setOrient $orient
+  $used setLocation $x $y
+  $other setOrient $orient
+  $other setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+  foreach inst [list $used $other] {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  return [spare_microns $cost]
+}
+foreach tie $revision_ties {
+  lassign $tie bit used other
+  set moved [place_pair $used $other]
+  puts [format "Revision bit %d: %s and %s side by side, moved %.2f um" $bit [$used getName] [$other getName] $moved]
+}
+check_placement -verbose
+puts "Revision ties: [llength $revision_ties] pairs side by side"
+
+# Report how far the registers stand from the spare groups
+set registers [lmap inst [concat $core_flops $config_flops] {
+  if {[string match spare_g* [$inst getName]]} continue
+  set inst
+}]
+report_spare_reach $registers $spare_reach
 
 report_placed_timing $results/5_scan.timing.rpt
 write_db $results/5_scan.odb

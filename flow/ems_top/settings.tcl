@@ -36,6 +36,12 @@ set supply_pin_layer M9
 # Placement
 set place_density 0.55
 
+# Spare groups
+set spare_column_inset 10.0
+set spare_pitch 40.0
+set spare_keepout_margin 4.0
+set spare_reach 30.0
+
 # Fill in each Vt
 set filler_masters {}
 foreach vt {R L SL} {
@@ -43,6 +49,14 @@ foreach vt {R L SL} {
     lappend filler_masters ${cell}_ASAP7_75t_$vt
   }
 }
+
+# Clock balance on routed wires
+# Each slice's port registers must stand 0 to 18 ps ahead of the top's mean.
+# The tree aims at the window's middle, and the estimate of the placed tree
+# has the slices 19 ps further ahead than the routed top timed flat (run
+# B1), so the tree aims that much further ahead.
+set clock_lead_window 18.0
+set clock_estimate_lead 28.0
 
 # ECO on the routed top
 # Hold at the eye outputs ends a few ps above zero after routing, and flat
