@@ -55,14 +55,44 @@ FLAT_INPUTS = --tool '$(PNR)' --platform $(PLATFORM_DIR) --flow-dir flow \
 check-flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --layout-steps $(LAYOUT_STEPS) --work $(CHECKS_DIR)/flat_timing
 
-# Clock arrival table of both levels at every corner, judged at the slow one
+# Clock arrival table of both levels at every corner, judged at the slow one, with the lead
+# of each slice's port registers on the top's registers judged at SS and FF
 # RUN names the run in the table's header.
 RUN ?=
 ARRIVAL_TABLE ?= $(CHECKS_DIR)/clock_arrivals/clock_arrivals.rst
+CLOCK_ARRIVALS = $(PYTHON) scripts/clock_arrivals.py $(FLAT_INPUTS) --slice-def $(FINAL_SLICE_DEF) \
+  --top-def $(FINAL_TOP_DEF) --slice-lef $(FINAL_SLICE_LEF) --run '$(RUN)'
 check-clock-arrivals:
 	@mkdir -p $(dir $(ARRIVAL_TABLE))
-	$(PYTHON) scripts/clock_arrivals.py $(FLAT_INPUTS) --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF) \
-	  --slice-lef $(FINAL_SLICE_LEF) --run '$(RUN)' --work $(CHECKS_DIR)/clock_arrivals --table $(ARRIVAL_TABLE)
+	$(CLOCK_ARRIVALS) --work $(CHECKS_DIR)/clock_arrivals --table $(ARRIVAL_TABLE)
+	$(late_slice_arrivals)
+
+# Judge a copy of the arrival data with every arrival of one slice 25 ps later, which must
+# fail the lead window at SS and FF, since the window is 18 ps wide
+.PHONY: check-clock-arrivals-late-slice
+LATE_SLICE := u_slice2
+LATE_ARRIVALS_DIR = $(CHECKS_DIR)/clock_arrivals_late
+DELAY_SLICE_ARRIVALS := awk '$$3 == "$(LATE_SLICE)" && $$2 ~ /^(port|sram|register|sliceport)$$/ \
+  { $$5 += 25; $$6 += 25 } { print }'
+define late_slice_arrivals
+	@rm -rf $(LATE_ARRIVALS_DIR)
+	@mkdir -p $(LATE_ARRIVALS_DIR)
+	@for arrivals in $(CHECKS_DIR)/clock_arrivals/arrivals_*.txt; do \
+	  copy=$(LATE_ARRIVALS_DIR)/$$(basename $$arrivals); \
+	  $(DELAY_SLICE_ARRIVALS) $$arrivals > $$copy && cp $${arrivals%.txt}.log $(LATE_ARRIVALS_DIR)/ || exit 1; \
+	  if cmp -s $$arrivals $$copy; then echo "clock arrivals: no arrival of $(LATE_SLICE) in $$arrivals"; exit 1; fi; \
+	done
+	@if $(CLOCK_ARRIVALS) --arrivals $(LATE_ARRIVALS_DIR) --work $(LATE_ARRIVALS_DIR) \
+	  --table $(LATE_ARRIVALS_DIR)/clock_arrivals.rst > $(LATE_ARRIVALS_DIR)/check.log 2>&1; then \
+	  echo "clock arrivals: the copy with $(LATE_SLICE) 25 ps later passed"; exit 1; fi
+	@grep "FAIL  $(LATE_SLICE) at \(SS\|FF\): " $(LATE_ARRIVALS_DIR)/check.log
+	@test $$(grep -c "FAIL  $(LATE_SLICE) at \(SS\|FF\): " $(LATE_ARRIVALS_DIR)/check.log) -eq 2 || { \
+	  grep FAIL $(LATE_ARRIVALS_DIR)/check.log; \
+	  echo "clock arrivals: the copy with $(LATE_SLICE) 25 ps later failed, but not on its lead at SS and FF"; exit 1; }
+	@echo "clock arrivals: the copy with $(LATE_SLICE) 25 ps later fails the window, as it must"
+endef
+check-clock-arrivals-late-slice:
+	$(late_slice_arrivals)
 
 # Copy the arrival table into runs/, saying whether its figures changed
 ARRIVAL_RECORD := runs/clock_arrivals.rst
@@ -78,10 +108,39 @@ record-clock-arrivals:
 	  echo "record: arrival figures changed, see above"; fi
 	cp $(ARRIVAL_TABLE) $(ARRIVAL_RECORD)
 
-# Hold buffer and SLVT shares of both routed levels, and the slice's utilization and aspect
-check-layout-shares:
-	$(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
-	  --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
+# Hold buffer, SLVT and spare shares of both routed levels, the slice's utilization and aspect,
+# the spare groups against the flow's plans, and the revision tie pairs of the top
+SLICE_SPARES ?= build/flow/ems_slice/spares.tsv
+TOP_SPARES ?= build/flow/ems_top/spares.tsv
+REVISION_RTL ?= rtl/ems_reg_file.sv
+LAYOUT_SHARES = $(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
+  --slice-spares $(SLICE_SPARES) --top-spares $(TOP_SPARES) --revision-rtl $(REVISION_RTL)
+check-layout-shares: check-layout-shares-removed-group check-layout-shares-folded-pair
+	$(LAYOUT_SHARES) --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
+
+# Copy one level's DEF without some cells and require the check to fail on them
+# $(1) change, $(2) level (SLICE or TOP), $(3) cells (regular expression), $(4) start of the failure it must give
+.PHONY: check-layout-shares-removed-group check-layout-shares-folded-pair
+LAYOUT_CHANGES_DIR = $(CHECKS_DIR)/layout_shares
+define changed_layout
+	@mkdir -p $(LAYOUT_CHANGES_DIR)
+	@$(PYTHON) scripts/def_without_cells.py --def $(FINAL_$(2)_DEF) --cells '$(3)' --out $(LAYOUT_CHANGES_DIR)/$(1).def
+	@if $(LAYOUT_SHARES) $(if $(filter SLICE,$(2)),--slice-def $(LAYOUT_CHANGES_DIR)/$(1).def --top-def $(FINAL_TOP_DEF),\
+	  --slice-def $(FINAL_SLICE_DEF) --top-def $(LAYOUT_CHANGES_DIR)/$(1).def) > $(LAYOUT_CHANGES_DIR)/$(1).log 2>&1; then \
+	  echo "layout shares: the copy with the change '$(1)' passed"; exit 1; fi
+	@grep "FAIL  $(4)" $(LAYOUT_CHANGES_DIR)/$(1).log || { grep FAIL $(LAYOUT_CHANGES_DIR)/$(1).log; \
+	  echo "layout shares: the copy with the change '$(1)' failed, but not on it"; exit 1; }
+	@echo "layout shares: the copy with the change '$(1)' fails, as it must"
+endef
+
+# Take one spare group out of the slice, its components and their pins on the nets
+REMOVED_SPARE_GROUP := spare_g03
+check-layout-shares-removed-group:
+	$(call changed_layout,removed-group,SLICE,$(REMOVED_SPARE_GROUP)_.*,ems_slice: every planned group in the DEF.*$(REMOVED_SPARE_GROUP))
+
+# Fold the top's revision pair of bit 0 by taking out its tie-high, which release 2.1 leaves unused
+check-layout-shares-folded-pair:
+	$(call changed_layout,folded-pair,TOP,u_registers\.g_revision\[0\]\.u_tie\.u_tie_high,ems_top: revision bit 0: tie-high missing)
 
 # Hand-off views of the release
 HANDOFF_DIR ?= build/handoff
@@ -145,7 +204,7 @@ check-handoff-constraints: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ce
 RELEASE_1_1_COMMIT := 432f727
 RELEASE_1_1_DIR := build/release-1.1
 RELEASE_1_1_GDS := ems_slice/final/ems_slice.gds ems_top/final/ems_top.gds ems_top-eco1/final/ems_top.gds
-.PHONY: release-1.1-views release-1.2-views check-release-views
+.PHONY: release-1.1-views release-1.2-views release-2.0-views check-release-views
 release-1.1-views:
 	@rm -rf $(RELEASE_1_1_DIR)
 	@mkdir -p $(RELEASE_1_1_DIR)/build
@@ -181,12 +240,44 @@ release-1.2-views:
 	  >> $(RELEASE_1_2_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_2_DIR)/build.log; exit 1; }
 	@cd $(RELEASE_1_2_DIR)/build && sha256sum $(RELEASE_1_2_GDS) | tee ../gds.sha256
 
-# This release's views against the grade's declaration, with release 1.2's views for the pins
+# Release 2.0 rebuilt from its own commit, both levels from the RTL to GDS and views, with the SHA-256 of its GDS
+# Run M6 recorded no hashes of its own, so the rebuilt views are also held to that commit's declaration
+# and sign-off configurations, whose latency and budgets are M6's figures. RELEASE_2_0_THREADS, where
+# set, gives the clone's tools that thread count in place of the commit's own.
+RELEASE_2_0_COMMIT := d559dc3
+RELEASE_2_0_DIR := build/release-2.0
+RELEASE_2_0_GDS := ems_slice/final/ems_slice.gds ems_top/final/ems_top.gds
+RELEASE_2_0_THREADS ?=
+RELEASE_2_0_MAKE = $(MAKE) -j 1 -C $(RELEASE_2_0_DIR)/src $(if $(RELEASE_2_0_THREADS),TOOL_THREADS=$(RELEASE_2_0_THREADS))
+release-2.0-views: MAKEOVERRIDES :=
+release-2.0-views:
+	@rm -rf $(RELEASE_2_0_DIR)
+	@mkdir -p $(RELEASE_2_0_DIR)/build
+	@echo "release 2.0: clone at $(RELEASE_2_0_COMMIT) in $(RELEASE_2_0_DIR)/src"
+	@git clone --quiet --no-checkout . $(RELEASE_2_0_DIR)/src
+	@git -C $(RELEASE_2_0_DIR)/src checkout --quiet $(RELEASE_2_0_COMMIT)
+	@ln -sfn ../build $(RELEASE_2_0_DIR)/src/build
+	@echo "release 2.0: layouts of both levels$(if $(RELEASE_2_0_THREADS), at $(RELEASE_2_0_THREADS) threads), log in $(RELEASE_2_0_DIR)/build.log"
+	$(RELEASE_2_0_MAKE) synth-slice slice_layout synth-top top_layout \
+	  > $(RELEASE_2_0_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_2_0_DIR)/build.log; exit 1; }
+	@echo "release 2.0: hand-off views"
+	$(RELEASE_2_0_MAKE) handoff \
+	  >> $(RELEASE_2_0_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_2_0_DIR)/build.log; exit 1; }
+	@cd $(RELEASE_2_0_DIR)/build && sha256sum $(RELEASE_2_0_GDS) | tee ../gds.sha256
+	@echo "release 2.0: rebuilt views against the declaration and sign-off configurations of $(RELEASE_2_0_COMMIT)"
+	$(PYTHON) scripts/compare_release.py --views $(RELEASE_2_0_DIR)/build/handoff \
+	  --reference $(RELEASE_2_0_DIR)/build/handoff --declaration $(RELEASE_2_0_DIR)/src/flow/handoff_declaration.toml \
+	  --signoff $(RELEASE_2_0_DIR)/src/signoff > $(RELEASE_2_0_DIR)/figures.log 2>&1; \
+	  status=$$?; grep "latency\|FAIL" $(RELEASE_2_0_DIR)/figures.log; exit $$status
+
+# This release's views against its declaration, with release 2.0's rebuilt views for the outline and pins
 # The clocks, bounds and port budgets come from the sign-off limits and configurations, the latency
-# and the ports on another group's budget from the declaration.
+# and the ports on another group's budget from the declaration. Every pin keeps release 2.0's
+# name, order, edge, layer and shapes, and both outlines keep its size. RELEASE_REFERENCE may
+# name another folder of release 2.0's views.
 RELEASE_VIEWS_DIR := $(CHECKS_DIR)/release_views
 RELEASE_DECLARATION := flow/handoff_declaration.toml
-RELEASE_REFERENCE = $(RELEASE_1_2_DIR)/build/handoff
+RELEASE_REFERENCE = $(RELEASE_2_0_DIR)/build/handoff
 RELEASE_VIEW_FILES := */*.lef */*.sdc */*_latency.txt
 COMPARE_RELEASE = $(PYTHON) scripts/compare_release.py --declaration $(RELEASE_DECLARATION) --signoff signoff \
   --reference $(RELEASE_REFERENCE)
@@ -221,9 +312,18 @@ WIDEN_TOP_BUDGET := awk '!changed && $$1 == "set_input_delay" && / -max / { \
 # Make the slice's clk 25 ps later at FF, more than twice the tolerance, so that it leaves the band from any passing value
 DELAY_SLICE_CLOCK := awk '$$1 == "clk" { $$2 = sprintf("%.1f"$(comma) $$2 + 25) } { print }'
 
+# Move the slice's rst_n pin up one M4 track of 0.048 um, which keeps its edge, layer and order
+MOVE_SLICE_PIN := awk '/^ *PIN rst_n$$/ { inside = 1 } inside && $$1 == "RECT" { \
+  $$3 = sprintf("%.3f"$(comma) $$3 + 0.048); $$5 = sprintf("%.3f"$(comma) $$5 + 0.048) } /^ *END rst_n$$/ { inside = 0 } { print }'
+
+# Widen the top by one placement site of 0.054 um, which leaves its pins on their north and south edges
+WIDEN_TOP_OUTLINE := awk '$$1 == "SIZE" { $$2 = sprintf("%.3f"$(comma) $$2 + 0.054) } { print }'
+
 check-release-views:
 	$(COMPARE_RELEASE) --views $(HANDOFF_DIR)
 	$(call changed_release_views,pin-order,ems_slice/ems_slice.lef,$(SWAP_SLICE_PINS),ems_slice pins on the)
 	$(call changed_release_views,pin-layer,ems_top/ems_top.lef,$(LOWER_TOP_CLOCK_PIN),ems_top pin clk: layers)
 	$(call changed_release_views,port-budget,ems_top/ems_top_ss.func.sdc,$(WIDEN_TOP_BUDGET),ems_top/ems_top_ss.func.sdc)
 	$(call changed_release_views,clock-latency,ems_slice/ems_slice_ff_latency.txt,$(DELAY_SLICE_CLOCK),ems_slice/ems_slice_ff_latency.txt)
+	$(call changed_release_views,pin-place,ems_slice/ems_slice.lef,$(MOVE_SLICE_PIN),ems_slice pin places)
+	$(call changed_release_views,die-size,ems_top/ems_top.lef,$(WIDEN_TOP_OUTLINE),ems_top outline)

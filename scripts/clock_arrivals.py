@@ -7,11 +7,11 @@ import re
 import statistics
 
 from checklib import (CheckError, add_flat_arguments, commit_of_checkout, flat_command, flat_environment,
-                      list_table, main, run)
+                      list_table, main, need_file, run)
 from layout_shares import cell_mix, read_def, read_sizes
 
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
-KINDS = ("source", "port", "sram", "register", "portreg")
+KINDS = ("source", "port", "sram", "register", "portreg", "sliceport")
 
 
 def parse_arguments():
@@ -23,6 +23,11 @@ def parse_arguments():
     parser.add_argument("--clock", default="clk", help="clock of the slices and SRAMs")
     parser.add_argument("--port-clocks", nargs="+", default=["clk", "cfg_clk"])
     parser.add_argument("--shift-ports", default="scan_*", help="ports left out of the port registers")
+    parser.add_argument("--slice-other-ports", nargs="+", default=["clk", "scan_*", "rst_n"],
+                        help="slice ports that are not data ports (patterns)")
+    parser.add_argument("--window", type=float, nargs=2, default=[0.0, 18.0],
+                        help="ps by which the slice port registers must stand ahead of the top's mean")
+    parser.add_argument("--window-corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--slices", type=int, default=4)
     parser.add_argument("--sram-master", default="fakeregfile_128x64")
     parser.add_argument("--sram-clock-pins", nargs="+", default=["rclk", "wclk"])
@@ -37,15 +42,19 @@ def parse_arguments():
     parser.add_argument("--run", default="", help="name of the run in the run table")
     parser.add_argument("--table", help="also write the table to this file")
     parser.add_argument("--work", default="build/checks/clock_arrivals")
+    parser.add_argument("--arrivals", help="judge the arrival files already in this folder, without timing")
     parser.add_argument("--timeout", type=int, default=1800)
     return parser.parse_args()
 
 
 def read_arrivals(path):
-    """{clock: {kind: {group: [(pin, early, late)]}}} in ps, and {clock: {direction: ports}}."""
+    """Arrivals {clock: {kind: {group: [(pin, early, late)]}}} in ps, {clock: {direction: ports}},
+    {slice: (data inputs, data outputs)} and {slice: (start, end, hold slack)}."""
     arrivals = {}
     ports = {}
-    with open(path) as handle:
+    data_ports = {}
+    holds = {}
+    with open(need_file(path, "arrival file")) as handle:
         for line in handle:
             match = re.fullmatch(r"(\S+) (\w+) (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)\s*", line)
             if match and match.group(2) in KINDS:
@@ -53,20 +62,30 @@ def read_arrivals(path):
                 arrivals.setdefault(clock, {}).setdefault(kind, {}).setdefault(group, []).append(
                     (pin, float(early), float(late)))
                 continue
+            match = re.fullmatch(r"\S+ dataports (\S+) (\d+) (\d+)\s*", line)
+            if match:
+                data_ports[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+                continue
+            match = re.fullmatch(r"\S+ hold (\S+) (\S+) (\S+) (-?[\d.]+)\s*", line)
+            if match:
+                holds[match.group(1)] = (match.group(2), match.group(3), float(match.group(4)))
+                continue
             match = re.fullmatch(r"(\S+) ports (input|output) (\d+)\s*", line)
             if not match:
                 raise CheckError(f"{path}: unparsed line {line.strip()!r}")
             ports.setdefault(match.group(1), {})[match.group(2)] = int(match.group(3))
-    return arrivals, ports
+    return arrivals, ports, data_ports, holds
 
 
 class Corner:
     """Arrivals of one corner's session, each referred to its clock pin."""
 
-    def __init__(self, name, arrivals, ports, clock):
+    def __init__(self, name, arrivals, ports, data_ports, holds, clock):
         self.name = name
         self.arrivals = arrivals
         self.ports = ports
+        self.data_ports = data_ports
+        self.holds = holds
         self.clock = clock
 
     def source(self, clock):
@@ -113,6 +132,10 @@ def check_complete(corner, arguments):
                                  f"expected {sorted(expected_pins)}")
         if not tree.get("register", {}).get(slice_name):
             raise CheckError(f"{corner.name}: no registers in {slice_name}")
+        if not tree.get("sliceport", {}).get(slice_name) or slice_name not in corner.data_ports:
+            raise CheckError(f"{corner.name}: no port registers or data ports of {slice_name}")
+        if slice_name not in corner.holds:
+            raise CheckError(f"{corner.name}: no hold path into {slice_name}")
     if not tree.get("register", {}).get("top"):
         raise CheckError(f"{corner.name}: no registers of the top")
     for clock in arguments.port_clocks:
@@ -130,32 +153,40 @@ def body(check):
     os.makedirs(arguments.work, exist_ok=True)
     if arguments.budget_corner not in arguments.corners:
         raise CheckError(f"budget corner {arguments.budget_corner} is not among {arguments.corners}")
+    if not set(arguments.window_corners) <= set(arguments.corners):
+        raise CheckError(f"window corners {arguments.window_corners} are not all among {arguments.corners}")
     commit = commit_of_checkout()
 
     # Time each corner in a session of its own, with only that corner's libraries
     corners = {}
     for corner_name in arguments.corners:
-        check.step(f"{arguments.mode} mode at the {corner_name} corner")
-        result = os.path.join(arguments.work, f"arrivals_{corner_name}.txt")
-        environment = flat_environment(arguments, arguments.mode, corner_name, result)
-        environment.update({
-            "CLOCK": arguments.clock,
-            "PORT_CLOCKS": " ".join(arguments.port_clocks),
-            "SHIFT_PORTS": arguments.shift_ports,
-            "SRAM_MASTER": arguments.sram_master,
-            "SRAM_CLOCK_PINS": " ".join(arguments.sram_clock_pins),
-        })
-        log = run(check, flat_command(arguments, "clock_arrivals.tcl"),
-                  os.path.join(arguments.work, f"arrivals_{corner_name}.log"), arguments.timeout,
-                  environment=environment)
+        if arguments.arrivals:
+            check.step(f"{corner_name} corner from {arguments.arrivals}, not timed again")
+            result = os.path.join(arguments.arrivals, f"arrivals_{corner_name}.txt")
+            with open(need_file(os.path.join(arguments.arrivals, f"arrivals_{corner_name}.log"), "log")) as handle:
+                log = handle.read()
+        else:
+            check.step(f"{arguments.mode} mode at the {corner_name} corner")
+            result = os.path.join(arguments.work, f"arrivals_{corner_name}.txt")
+            environment = flat_environment(arguments, arguments.mode, corner_name, result)
+            environment.update({
+                "CLOCK": arguments.clock,
+                "PORT_CLOCKS": " ".join(arguments.port_clocks),
+                "SHIFT_PORTS": arguments.shift_ports,
+                "SLICE_OTHER_PORTS": " ".join(arguments.slice_other_ports),
+                "SRAM_MASTER": arguments.sram_master,
+                "SRAM_CLOCK_PINS": " ".join(arguments.sram_clock_pins),
+            })
+            log = run(check, flat_command(arguments, "clock_arrivals.tcl"),
+                      os.path.join(arguments.work, f"arrivals_{corner_name}.log"), arguments.timeout,
+                      environment=environment)
         annotation = re.search(r"^flat: \d+ drivers without parasitics and \d+ with only part of them, "
                                r"(\d+) of all these with loads", log, re.M)
         if not annotation:
             raise CheckError(f"{corner_name}: no count of drivers without parasitics in the log")
         check.verdict(annotation.group(1) == "0",
                       f"{corner_name}: {annotation.group(1)} loaded drivers without full parasitics")
-        arrivals, ports = read_arrivals(result)
-        corner = Corner(corner_name, arrivals, ports, arguments.clock)
+        corner = Corner(corner_name, *read_arrivals(result), arguments.clock)
         slices = check_complete(corner, arguments)
         corners[corner_name] = corner
         sram_pins = len(corner.delays(arguments.clock, "sram"))
@@ -203,6 +234,32 @@ def body(check):
             latency_rows.append([f"``{clock}``", CORNER_NAMES.get(corner_name, corner_name),
                                  f"{len(values)} ({port_count} ports)", fmt(statistics.mean(values)),
                                  fmt(min(values)), fmt(max(values))])
+
+    # Tabulate the lead of each slice's port registers on the top's own registers
+    low, high = arguments.window
+    balance_rows = []
+    balance_verdicts = []
+    for slice_name in sorted(budget.arrivals[arguments.clock]["port"]):
+        for corner_name in arguments.corners:
+            corner = corners[corner_name]
+            label = CORNER_NAMES.get(corner_name, corner_name)
+            slice_mean = statistics.mean(corner.delays(arguments.clock, "sliceport", slice_name, edge="nominal"))
+            top_values = corner.delays(arguments.clock, "register", "top", edge="nominal")
+            top_mean = statistics.mean(top_values)
+            lead = top_mean - slice_mean
+            inputs, outputs = corner.data_ports[slice_name]
+            registers = len(corner.arrivals[arguments.clock]["sliceport"][slice_name])
+            result = "reported"
+            if corner_name in arguments.window_corners:
+                passed = low <= lead <= high
+                result = "pass" if passed else "FAIL"
+                balance_verdicts.append((passed, f"{slice_name} at {label}: port registers lead the top's mean by "
+                                                 f"{lead:.1f} ps ({slice_mean:.1f} against {top_mean:.1f}), "
+                                                 f"window {low:g} to {high:g} ps"))
+            balance_rows.append([f"``{slice_name}``", label, f"{registers} ({inputs} in, {outputs} out)",
+                                 f"{slice_mean:.1f}", f"{top_mean:.1f}", f"{lead:.1f}",
+                                 f"{corner.holds[slice_name][2]:.1f}", result])
+    top_registers_count = len(budget.delays(arguments.clock, "register", "top"))
 
     # Tabulate the tree at each corner
     corner_rows = []
@@ -265,6 +322,21 @@ def body(check):
         f"budget on that clock, scan ports left out. Their arrival is nominal, the mean of the early and "
         "late arrival, which carry the 5% derate either way.",
         "",
+        ".. slice-balance-start",
+        "",
+        list_table("Lead of the slice port registers on the top's registers (ps, nominal)",
+                   ["Slice", "Corner", "Port registers (data ports)", "Slice mean", "Top mean", "Lead",
+                    "Hold into the slice", "Result"], balance_rows),
+        ".. slice-balance-end",
+        "",
+        "A slice's port registers are the registers inside it that start or end a path through one of its "
+        "data ports, so its clock, scan and reset ports are left out. The top's mean is taken over its own "
+        f"{top_registers_count} registers on ``{arguments.clock}``. The lead is the top's mean less the slice's, "
+        f"and must lie within {low:g} to {high:g} ps at "
+        f"{' and '.join(CORNER_NAMES.get(name, name) for name in arguments.window_corners)}. The hold column "
+        "gives the worst flat hold slack at that corner on paths from the top's registers into the slice's "
+        "data inputs, and is not judged here.",
+        "",
         list_table(f"Clock ``{arguments.clock}`` at every corner (ps)",
                    ["Corner", "Sinks", "Earliest sink", "Latest sink", "Skew"], corner_rows),
         list_table(f"Clock arrival at the slices, {budget_label} (ps)",
@@ -282,6 +354,8 @@ def body(check):
     # Judge
     for row in target_rows:
         check.verdict(row[3] == "pass", f"{row[0]}: {row[1]}, {row[2]}")
+    for passed, text in balance_verdicts:
+        check.verdict(passed, text)
 
 
 if __name__ == "__main__":

@@ -6,6 +6,7 @@ set port_clocks $::env(PORT_CLOCKS)
 set shift_ports $::env(SHIFT_PORTS)
 set sram_master $::env(SRAM_MASTER)
 set sram_clock_pins $::env(SRAM_CLOCK_PINS)
+set slice_other_ports $::env(SLICE_OTHER_PORTS)
 set result [open $::env(RESULT) w]
 
 # Write the early and late rise arrival of one clock at one pin
@@ -118,5 +119,62 @@ foreach clock $port_clocks {
     write_arrival $result $clock portreg [level_of $cell] [dict get $registers($clock) $cell]
   }
   puts "arrivals: [dict size $port_registers] port registers of [llength $names] ports on $clock"
+}
+
+# Port registers of each slice, which start or end a path through its data ports
+# Paths out of a slice are taken up to 100 per endpoint in the top, so that a
+# register behind a worse one on the same endpoint is found too.
+set top_clock_pins [dict values [dict filter $registers($tree_clock) script {name pin} {
+  expr {[level_of $name] eq "top"}
+}]]
+foreach slice $slices {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins $slice/*] {
+    set port [string range [get_full_name $pin] [string length $slice/] end]
+    set other 0
+    foreach pattern $slice_other_ports {
+      if {[string match $pattern $port]} {
+        set other 1
+      }
+    }
+    if {$other} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+    error "no data ports on $slice"
+  }
+  set port_registers {}
+  foreach {pins side} [list $inputs endpoint $outputs startpoint] {
+    set paths [find_timing_paths -through $pins -group_path_count 1000000 -endpoint_path_count 100 \
+      -unique_paths_to_endpoint]
+    foreach path $paths {
+      set cell [get_full_name [[$path $side] instance]]
+      if {[string match $slice/* $cell] && [dict exists $registers($tree_clock) $cell]} {
+        dict set port_registers $cell 1
+      }
+    }
+  }
+  puts $result "$tree_clock dataports $slice [llength $inputs] [llength $outputs]"
+  foreach cell [dict keys $port_registers] {
+    write_arrival $result $tree_clock sliceport $slice [dict get $registers($tree_clock) $cell]
+  }
+
+  # Find the worst hold from the top's registers into the slice
+  set paths [find_timing_paths -path_delay min -from $top_clock_pins -through $inputs -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no hold path from the top's registers into $slice"
+  }
+  set path [lindex $paths 0]
+  puts $result [format "%s hold %s %s %s %.3f" $tree_clock $slice [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  puts "arrivals: [dict size $port_registers] port registers of [llength $inputs] inputs and [llength $outputs] outputs of $slice"
 }
 close $result

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release views against the grade's declaration"""
+"""Release views against the declaration and the reference release"""
 
 import argparse
 import collections
@@ -14,6 +14,7 @@ CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 
 failures = []
+REFERENCE = "release 2.0"
 
 
 def report(ok, message):
@@ -45,7 +46,11 @@ def glob_matches(pattern, name):
 
 # Pins of a LEF view
 
-Pin = collections.namedtuple("Pin", "direction use layers rects")
+Pin = collections.namedtuple("Pin", "direction use layers rects shapes")
+
+
+def nanometres(values):
+    return tuple(round(value * 1000) for value in values)
 
 
 @functools.cache
@@ -57,7 +62,7 @@ def read_lef(path):
     pins = {}
     for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
         direction = use = layer = None
-        layers, rects = set(), []
+        layers, rects, shapes = set(), [], []
         for line in body.splitlines():
             fields = line.replace(";", " ").split()
             if not fields or fields[0] in ("PORT", "END"):
@@ -71,11 +76,12 @@ def read_lef(path):
                 layers.add(layer)
             elif fields[0] == "RECT" and len(fields) == 5 and layer:
                 rects.append(tuple(float(value) for value in fields[1:]))
+                shapes.append((layer, nanometres(rects[-1])))
             else:
                 raise Unreadable(f"cannot read '{line.strip()}' in pin {name} of {path}")
         if not direction or not use or not rects:
             raise Unreadable(f"pin {name} of {path} lacks a direction, use or shape")
-        pins[name] = Pin(direction, use, tuple(sorted(layers)), rects)
+        pins[name] = Pin(direction, use, tuple(sorted(layers)), rects, tuple(sorted(shapes)))
     if not pins:
         raise Unreadable(f"no PIN in {path}")
     return (float(size.group(1)), float(size.group(2))), pins
@@ -109,8 +115,17 @@ def edge_orders(size, pins, path):
     return {edge: [name for _, _, name in sorted(places)] for edge, places in orders.items()}
 
 
+def shift_of(new, old):
+    """Returns the move in um of the middle of a pin's shapes, east and north."""
+    def middle(rects):
+        return (sum(rect[0] + rect[2] for rect in rects) / (2 * len(rects)),
+                sum(rect[1] + rect[3] for rect in rects) / (2 * len(rects)))
+    (new_x, new_y), (old_x, old_y) = middle(new.rects), middle(old.rects)
+    return new_x - old_x, new_y - old_y
+
+
 def compare_pins(level, views, reference):
-    """Holds the pins to release 1.2's: names, direction, use, layers, edges and order along each edge."""
+    """Holds the outline and pins to the reference: names, direction, use, layers, edges, order and shapes."""
     new_path, old_path = f"{views}/{level}/{level}.lef", f"{reference}/{level}/{level}.lef"
     try:
         new_size, new_pins = read_lef(new_path)
@@ -120,12 +135,14 @@ def compare_pins(level, views, reference):
     except Unreadable as problem:
         report(False, f"{level} pins: {problem}")
         return ports_of_pins({})
-    print(f"release views: {level} outline {new_size[0]:g} x {new_size[1]:g} um, release 1.2 "
-          f"{old_size[0]:g} x {old_size[1]:g} um (the outline is free, the pins are held by order)")
+
+    # Outline
+    report(nanometres(new_size) == nanometres(old_size),
+           f"{level} outline {new_size[0]:g} x {new_size[1]:g} um, {REFERENCE} {old_size[0]:g} x {old_size[1]:g} um")
 
     # Names
     missing, extra = sorted(set(old_pins) - set(new_pins)), sorted(set(new_pins) - set(old_pins))
-    report(not missing and not extra, f"{level} pin names: {len(new_pins)} here, {len(old_pins)} in release 1.2"
+    report(not missing and not extra, f"{level} pin names: {len(new_pins)} here, {len(old_pins)} in {REFERENCE}"
            + (f", missing {' '.join(missing[:5])}" if missing else "") + (f", new {' '.join(extra[:5])}" if extra else ""))
 
     # Direction, use and layers of each pin
@@ -133,23 +150,41 @@ def compare_pins(level, views, reference):
         new, old = new_pins[name], old_pins[name]
         for item in ("direction", "use", "layers"):
             if getattr(new, item) != getattr(old, item):
-                report(False, f"{level} pin {name}: {item} {getattr(new, item)}, release 1.2 {getattr(old, item)}")
+                report(False, f"{level} pin {name}: {item} {getattr(new, item)}, {REFERENCE} {getattr(old, item)}")
     differing = [name for name in set(new_pins) & set(old_pins)
                  if new_pins[name][:3] != old_pins[name][:3]]
     if not differing:
-        report(True, f"{level} pin directions, uses and layers equal release 1.2's")
+        report(True, f"{level} pin directions, uses and layers equal {REFERENCE}'s")
 
     # Edges and order along each edge
     for edge in sorted(set(new_orders) | set(old_orders)):
         new, old = new_orders.get(edge, []), old_orders.get(edge, [])
         if new == old:
-            report(True, f"{level} pins on the {edge} edge: {len(new)} in release 1.2's order")
+            report(True, f"{level} pins on the {edge} edge: {len(new)} in {REFERENCE}'s order")
             continue
         place = next((index for index, (a, b) in enumerate(zip(new, old)) if a != b), min(len(new), len(old)))
         here = new[place] if place < len(new) else "none"
         before = old[place] if place < len(old) else "none"
-        report(False, f"{level} pins on the {edge} edge: {len(new)} here, {len(old)} in release 1.2, "
-                      f"first difference at place {place + 1}: {here} here, {before} in release 1.2")
+        report(False, f"{level} pins on the {edge} edge: {len(new)} here, {len(old)} in {REFERENCE}, "
+                      f"first difference at place {place + 1}: {here} here, {before} in {REFERENCE}")
+
+    # Shapes of every pin, supplies included, to the nanometre
+    common = sorted(set(new_pins) & set(old_pins))
+    moved = [name for name in common if new_pins[name].shapes != old_pins[name].shapes]
+    supplies = sum(new_pins[name].use in ("POWER", "GROUND") for name in common)
+    if moved:
+        new, old = new_pins[moved[0]], old_pins[moved[0]]
+        if len(new.rects) != len(old.rects):
+            how = f"{len(new.rects)} shapes here, {len(old.rects)} in {REFERENCE}"
+        elif sorted(new.rects) == sorted(old.rects):
+            how = "the same rectangles on other layers"
+        else:
+            how = "moved by {:+.3f} {:+.3f} um".format(*shift_of(new, old))
+        report(False, f"{level} pin places: {len(moved)} of {len(common)} pins differ from {REFERENCE}'s, "
+                      f"first {moved[0]}, {how}")
+    else:
+        report(True, f"{level} pin places: {len(common) - supplies} signal and {supplies} supply pins "
+                     f"on {REFERENCE}'s shapes")
     return ports_of_pins(new_pins)
 
 
@@ -324,6 +359,7 @@ class Declaration:
     def __init__(self, level, signoff, declaration):
         self.level = level
         self.clock_entries, self.port_entries, self.max_delay_ns = [], [], None
+        self.root = os.path.dirname(os.path.abspath(signoff))
         self.take_config(f"{signoff}/{level}.toml")
         self.groups = declaration.get("budget_group", {}).get(level, {})
         latency = declaration.get("latency", {})
@@ -333,8 +369,9 @@ class Declaration:
     def take_config(self, path):
         config = tomllib.loads(read(path))
         includes = config.get("include", [])
+        # Includes name their file from the project's top folder
         for include in [includes] if isinstance(includes, str) else includes:
-            self.take_config(include)
+            self.take_config(os.path.join(self.root, include))
         timing = config.get("timing", {})
         if "max_delay_ns" in timing:
             self.max_delay_ns = timing["max_delay_ns"]
@@ -379,10 +416,10 @@ def check_constraints(level, corner, mode, views, reference, declaration, ports)
         return
     problems = []
 
-    # Clocks: names and ports as in release 1.2, period and uncertainty as declared
+    # Clocks: names and ports as in the reference, period and uncertainty as declared
     if {clock: sources for clock, (_, sources) in new.clocks.items()} != \
             {clock: sources for clock, (_, sources) in old.clocks.items()}:
-        problems.append(f"clocks {sorted(new.clocks)}, release 1.2 {sorted(old.clocks)}")
+        problems.append(f"clocks {sorted(new.clocks)}, {REFERENCE} {sorted(old.clocks)}")
     for clock, (period, sources) in sorted(new.clocks.items()):
         declared = declaration.clock(clock, sources, mode, "period_ns")
         if declared is None or abs(period - declared * 1000) > 0.001:
@@ -399,7 +436,7 @@ def check_constraints(level, corner, mode, views, reference, declaration, ports)
         if declaration.max_delay_ns is None or abs(value - declaration.max_delay_ns * 1000) > 0.001:
             problems.append(f"bound {between} {value:g} ps, declared {picoseconds(declaration.max_delay_ns)} ps")
     if sorted(between for _, between in new.bounds) != sorted(between for _, between in old.bounds):
-        problems.append("the bounds do not cover what release 1.2's cover")
+        problems.append(f"the bounds do not cover what {REFERENCE}'s cover")
 
     # Port delays: every signal port is a clock, held by case analysis, asynchronous or budgeted
     for pattern, group in declaration.groups.get(mode, {}).items():
@@ -435,13 +472,13 @@ def check_constraints(level, corner, mode, views, reference, declaration, ports)
             if not delay.referenced:
                 problems.append(f"{port} {' '.join(key)} does not count from a register clock pin")
             if {delay.clock} != old_clocks:
-                problems.append(f"{port} counts on {delay.clock}, in release 1.2 on {' '.join(sorted(old_clocks))}")
+                problems.append(f"{port} counts on {delay.clock}, in {REFERENCE} on {' '.join(sorted(old_clocks))}")
         found = [delays[(direction, limit)].value for limit in ("min", "max")]
         groups[f"{group} {direction} {found[0]:g}/{found[1]:g}"] += 1
 
-    # Every other line as in release 1.2
+    # Every other line as in the reference
     for line in sorted((new.other - old.other) + (old.other - new.other)):
-        side = "here" if new.other[line] > old.other[line] else "in release 1.2"
+        side = "here" if new.other[line] > old.other[line] else f"in {REFERENCE}"
         problems.append(f"'{line}' only {side}")
 
     clocks = ", ".join(f"{clock} {period:g}" for clock, (period, _) in sorted(new.clocks.items()))
@@ -487,11 +524,17 @@ def check_latency(level, corner, views, declaration):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="this release's hand-off folder")
-    parser.add_argument("--reference", required=True, help="release 1.2's hand-off folder")
-    parser.add_argument("--declaration", required=True, help="the grade's declaration of latency and port groups")
+    parser.add_argument("--reference", default="build/release-2.0/build/handoff",
+                        help="release 2.0's hand-off folder, as make release-2.0-views builds it")
+    parser.add_argument("--declaration", required=True, help="the release's declaration of latency and port groups")
     parser.add_argument("--signoff", default="signoff", help="folder of the sign-off configurations and limits")
     args = parser.parse_args()
-    print(f"release views: {args.views} against {args.declaration}, {args.signoff}/ and release 1.2 in {args.reference}")
+    print(f"release views: {args.views} against {args.declaration}, {args.signoff}/ and {REFERENCE} in {args.reference}")
+
+    # Stop at once without the reference views, which only a rebuild gives
+    if not os.path.isdir(args.reference):
+        print(f"release views: FAIL no views of {REFERENCE} in {args.reference}, see make release-2.0-views")
+        sys.exit(1)
 
     try:
         declaration_text = tomllib.loads(read(args.declaration))
@@ -510,9 +553,9 @@ def main():
             check_latency(level, corner, args.views, declarations[level])
 
     if failures:
-        print(f"release views: FAIL {len(failures)} items differ from the declaration or from release 1.2")
+        print(f"release views: FAIL {len(failures)} items differ from the declaration or from {REFERENCE}")
         sys.exit(1)
-    print("release views: every item is as declared, and the pins are release 1.2's")
+    print(f"release views: every item is as declared, and the outlines and pins are {REFERENCE}'s")
 
 
 if __name__ == "__main__":
