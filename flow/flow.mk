@@ -302,6 +302,20 @@ $(TOP_FINAL)/ems_top.gds: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/merge_gds.
 $(TOP_RUN)/ems_top_routed.png: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/picture.tcl
 	$(call draw_layout,$<,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
 
+# Draw both routed levels with their spare groups and revision ties highlighted
+# $(1) DEF, $(2) macro LEFs, $(3) image, $(4) width in pixels
+define draw_spares
+	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/common/spares_picture.py --def $(1) --width $(4) --out $(3) \
+	  $(foreach lef,$(CELL_LEFS) $(2),--lef $(lef)) > $(3).log 2>&1 || { tail -n 30 $(3).log; exit 1; }
+	@grep "^spares picture: wrote" $(3).log
+endef
+.PHONY: spare_pictures
+spare_pictures: $(TOP_RUN)/ems_top_spares.png $(SLICE_RUN)/ems_slice_spares.png
+$(TOP_RUN)/ems_top_spares.png: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/spares_picture.py
+	$(call draw_spares,$<,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,1000)
+$(SLICE_RUN)/ems_slice_spares.png: $(SLICE_FINAL)/ems_slice.def $(FLOW_DIR)/common/spares_picture.py
+	$(call draw_spares,$<,$(SRAM_LEF),$@,600)
+
 # Netlist that sign-off compares with the RTL
 build/ems_top/synth/ems_top.v: $(TOP_NETLIST)
 	@mkdir -p $(@D)

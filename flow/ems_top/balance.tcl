@@ -100,10 +100,11 @@ proc set_flavour {name flavour} {
 # Price every choice against the flat lag
 # A choice gives the top head, each of the two splits and each port buffer
 # a flavour. The predicted lag is the flat lag plus what the choice moves a
-# slice's clock port, less what it moves the top's mean. The aim is the
-# middle of the window, and a slice counts by its worse corner.
+# slice's clock port, less what it moves the top's mean. A slice counts by
+# its worse corner, and a lag within the guard of the window's edges or
+# beyond them rules a choice out.
 set flavours {SL L R}
-set aim [expr {-$clock_lead_window / 2.0}]
+set aim [expr {-$clock_lead_aim}]
 set base_ports [measure_ports]
 set base_top [measure_top]
 set top_means {}
@@ -141,6 +142,11 @@ foreach head $flavours {
           set arrivals [dict get $port_arrivals "$first $second $flavour"]
           set lags [lmap corner {slow fast} {predicted_lag $slice $corner $arrivals [dict get $top_means $head]}]
           set cost [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag - $aim)}}]]
+          foreach lag $lags {
+            if {$lag > -$clock_lead_guard || $lag < $clock_lead_guard - $clock_lead_window} {
+              set cost [expr {$cost + 1000.0}]
+            }
+          }
           if {$pick eq "" || $cost < [lindex $pick 0]} {
             set pick [list $cost $flavour {*}$lags]
           }

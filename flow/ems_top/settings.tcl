@@ -52,11 +52,15 @@ foreach vt {R L SL} {
 
 # Clock balance on routed wires
 # Each slice's port registers must stand 0 to 18 ps ahead of the top's mean.
-# The tree aims at the window's middle, and the estimate of the placed tree
-# has the slices 19 ps further ahead than the routed top timed flat (run
-# B1), so the tree aims that much further ahead.
+# Every ps of lead comes off the paths from the top into the slices, the core
+# scan ports' functional paths among them, so the balance aims at 5 ps ahead
+# and keeps 1 ps from either edge. The estimate of the placed tree has the
+# slices 19 ps further ahead than the routed top timed flat (run B1), so the
+# tree aims that much further ahead.
 set clock_lead_window 18.0
-set clock_estimate_lead 28.0
+set clock_lead_aim 5.0
+set clock_lead_guard 1.0
+set clock_estimate_lead 24.0
 
 # ECO on the routed top
 # Hold at the eye outputs ends a few ps above zero after routing, and flat
