@@ -87,9 +87,9 @@ include tb/reset_aim/reset_aim.mk
 # RUN names the run in the headers of the clock arrival tables and the integration tables, and
 # RELEASE=1 holds every level to sign-off's release bars.
 .PHONY: signoff top_layout signoff-figures integration-tables
-top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture
+top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture spare_pictures
 signoff: synth-slice slice_layout synth-top top_layout handoff
-	$(MAKE) -j 2 signoff-ems_slice release-1.2-views
+	$(MAKE) -j 2 signoff-ems_slice release-2.0-views RELEASE_2_0_THREADS=4
 	$(MAKE) signoff-ems_top
 	$(MAKE) checks ci-floorplan prove-mutants compare-slice check-reset-aim estimate-sram-reads
 	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v

@@ -30,7 +30,8 @@ COMMON = [("fillers, taps and decaps", "cell", r"^(FILLER|TAPCELL|DECAP)"),
           ("clock gates", "cell", r"^ICG"), ("hold buffers", "name", r"^hold\d+$"),
           ("repair buffers", "name", r"^(rebuffer|load_slew|split|wire)\d+$"),
           ("gates remapped by timing repair", "name", r"^remap\d+$"),
-          ("port buffers", "name", r"^port_buffer_"), ("scan enable tree", "name", r"^scan_enable_")]
+          ("port buffers", "name", r"^port_buffer_"), ("scan enable tree", "name", r"^scan_enable_"),
+          ("spare groups", "name", r"^spare_g\d+_")]
 UNITS = {
     "ems_slice": [("angle: longitude chain", r"^u_angle\.g_lon\["), ("angle: latitude chain", r"^u_angle\.g_lat\["),
                   ("angle: octant fold and seed", r"^u_angle\."), ("footprint", r"^u_footprint\."),
