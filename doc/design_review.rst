@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
 plan, a second time after the plan had grown, and a third time for the floorplan of the slice at
 1.5:1 (DR16 to DR23), before that floorplan was signed off. The plan of the power recovery for
 release 1.2 had a review of its own (PR1 to PR5), and so had the plan of the 1.35 GHz speed grade,
-release 2.0 (SG1 to SG5). Each finding below was shown with a failing
+release 2.0 (SG1 to SG5), and the spare-cell plan of release 2.1 (SC1 to SC5). Each finding below was shown with a failing
 case. The table gives the case, its severity, the fix now in the plan or the interface
 description, and the test or run that covers it.
 
@@ -249,3 +249,52 @@ description, and the test or run that covers it.
      - A case of the project's own, ``resets_740``, aims it at 740 ps, and the quiet time after a
        core reset is stated for both periods.
      - top bench run ``resets_740`` and ``make check-reset-aim``
+   * - SC1
+     - The top's tree already reads the routed slice's views, and the slices still land 17 to 23
+       ps behind the top's mean on routed wires, because the top's own tree is balanced on
+       placement parasitics at SS only. Delay added at the top's head shrinks to about 60% at FF
+       and takes the core scan ports' margin from +41.8 ps to about +13 ps.
+     - serious
+     - The routed top's stage ``7_balance`` times the slices' port registers flat at SS and FF
+       with the slices' parasitics and sets the threshold voltage of the top head, the splits and
+       the port buffers until each slice stands 0 to 18 ps ahead at both corners. The top's clock
+       cells are SLVT like the slices' own, so that both levels track from SS to FF.
+     - the clock arrival table's window per slice and corner, with a copy that has a slice 25 ps
+       later failing it, and flat FF hold on the slice ports, in runs B1 and the release run
+   * - SC2
+     - The router moves neighbouring wires and clock trunks when it reroutes a net, whatever
+       their wire type, so a reroute on the database is not metal-only in effect, and a revision
+       bit needs more than a via while the unused tie's pin is on M1.
+     - serious
+     - The metal-only ECO stage routes the changed nets in a scratch session from the DEF with
+       every other net held as special wiring and splices the wiring back. Both ties of a pair
+       reach one V1 site, so a revision bit moves one via.
+     - each rehearsal's frozen check with every layer outside the change listed, its clock
+       arrival table and its flat hold
+   * - SC3
+     - A rehearsal judged by the frozen check alone uses no spare and skips what an ECO must pass:
+       the patch in ``eco/``, equivalence against the patched RTL and the patched bench. The
+       database refuses to disconnect a pin of a kept spare, and a group without delay cells
+       leaves one buffer to mend hold.
+     - serious
+     - Each level's rehearsal is an ECO in full, with its own sign-off configuration, the stage
+       clears ``dont_touch`` on the spares it uses, and every group has two delay cells.
+     - the rehearsals' sign-off runs and records
+   * - SC4
+     - One column of groups on the spine's centre line leaves a station register at the spine's
+       edge about 35 um from a group, and every spare flop on ``clk`` leaves a configuration fix
+       no flop of its clock.
+     - serious
+     - Two staggered columns at a 40 um step each, with end groups and a ``cfg_clk`` group at
+       the register file, reach every spine register within 30 um, and spare flops sit in the
+       chains of their clock.
+     - the layout shares' reach on the placed and routed levels, and scan shift through every
+       chain with the spares in
+   * - SC5
+     - A spare clock gate with its enable tied and its output open stops the scan stage and the
+       top's clock script, and a spare flop with its scan enable tied stops the scan stage's
+       check.
+     - serious
+     - There are no spare clock gates, and spare flops have their scan enables on the scan
+       enable tree.
+     - the spare inventory in the layout shares, and the scan stages of both levels

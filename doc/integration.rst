@@ -7,12 +7,12 @@ are given in the interface description.
 
 Every figure here that comes from the layout stands in a table generated from the routed
 databases and the last sign-off run, and changes when the layout is redone. The tables below
-come from the release run of release 2.0 (the README names the run and commit).
+come from the release run of release 2.1 (the README names the run and commit).
 
 Views
 -----
 
-``make handoff`` writes every view of release 2.0 into ``build/handoff/``, one folder for each
+``make handoff`` writes every view of release 2.1 into ``build/handoff/``, one folder for each
 level, from the final routed databases of both levels. ``make signoff`` writes them too. The files are not kept in
 the repository. For ``ems_top`` they are:
 
@@ -98,8 +98,48 @@ changed must fail the check.
 Releases
 --------
 
+Release 2.1 is release 2.0 laid out again as the base for later changes in metal alone. The
+function, the grade, the budgets, the outlines and every pin's name, order, edge, layer and place
+are release 2.0's, so the slice abstract and the block are drop-in replacements. The only change
+at the interface is the clock latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 2.0
+     - Release 2.1
+   * - Clock latency of ``clk`` at the top, SS, TT and FF
+     - 331.9, 247.6 and 200.1 ps
+     - 341.4, 262.2 and 220.2 ps
+   * - Clock latency of ``clk`` in the slice, SS, TT and FF
+     - 186.9, 143.2 and 120.4 ps
+     - 197.5, 150.6 and 125.7 ps
+   * - Clock latency of ``cfg_clk`` at the top, SS, TT and FF
+     - 50.7, 38.5 and 31.7 ps
+     - 49.7, 38.3 and 31.9 ps
+   * - ``ID``
+     - 0x454D5302
+     - 0x454D5302, its bits 7:0 from tie pairs
+
+The latency grew because the top's clock cells are now SLVT, like the slices' own, and the slices
+stand a few ps ahead of the top on routed wires at SS and FF instead of behind. Balance your
+clock to the new figures, given in the latency file beside each timing view. Every view comes from
+the new layout, so take all of them from one release.
+
+Metal changes
+~~~~~~~~~~~~~
+
+Both levels carry spare groups (the plan, Spare cells and metal changes): 25 in each slice and 19
+in the spine, each with four inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a BUFx4,
+two delay cells and two scan flops, the spine's group at the register file with its flops on
+``cfg_clk``. A later release that changes only metal keeps every cell in place, so its views
+change in the routing layers it lists, and its ``ID`` revision field tells it apart. Such a change
+is made by the metal-only ECO stage and judged by a sign-off configuration of its own with this
+release's limits and a frozen table of the layers it must leave alone.
+
 Release 2.0 is the 1.35 GHz speed grade: the same function as release 1.2, cycle for cycle, with
-``clk`` at 740 ps. What changes for you:
+``clk`` at 740 ps. What changes for you against release 1.2:
 
 .. list-table::
    :header-rows: 1

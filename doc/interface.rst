@@ -483,8 +483,13 @@ differs from it only in its ``ID`` value and in the miss counters, which wrap.
      - 0x454D5301
      - wraps to zero on the next miss, like the other counters
    * - 2
-     - release 1.1 (ECO 1 on release 1.0)
+     - releases 1.1 (ECO 1 on release 1.0), 1.2, 2.0 and 2.1
      - 0x454D5302
      - keeps 0xFFFFFFFF until a core reset
 
 Ports, clocks, resets, addresses, latency and throughput are the same in both revisions.
+
+Bits 31:8 of ``ID`` are the block type, 0x454D53. Bits 7:0 are the revision. From release 2.1 on
+they come from a pair of tie cells per bit, so that a later revision can change them by a change
+of one via per bit, with no new cell. A metal revision that changes the function also changes
+this field.

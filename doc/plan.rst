@@ -541,10 +541,24 @@ for each half of the spine, and the tree builder grows leaves below them. The gr
 gates and heads are then padded to the latest group's arrival. Releases 1.0 to 1.2 padded them to
 no less than the arrival that gave release 1.0's clock latency (346.6 ps at SS). Release 2.0 has
 no such floor: its latency is its own, declared per corner, because the port budgets count from
-the mean arrival at the port registers and need no absolute latency. Last, the slice branches are
-padded until the slices' registers stand up to 18 ps (two tolerances) ahead of the top's, never
-behind, on the placement estimate, because the top's tightest paths run from the slice outputs
-and a slice behind the top would cost hold on every bit from the top into it.
+the mean arrival at the port registers and need no absolute latency. Last, delay is added ahead
+of the top's head until the slices' registers stand ahead of the top's on the placement estimate.
+
+The slices' port registers must stand 0 to 18 ps (two tolerances) ahead of the top's mean
+arrival, never behind, at SS and at FF, because the top's tightest paths run from the slice
+outputs and a slice behind the top would cost hold on every bit from the top into it. Each ps of
+lead comes off the paths from the top into the slices, so release 2.1 aims at 5 ps. Two things
+kept release 2.0's slices behind on routed wires. The placement estimate had them 19 ps further
+ahead than the routed top timed flat, and the top's tree was LVT while the slices' own trees are
+SLVT, so the top's arrival fell 5 ps more from SS to FF than the slices' did. A change of one
+buffer moves FF by 0.4 to 0.6 of what it moves SS, so no trim could then bring both corners into
+the window. In release 2.1 the top's clock cells are SLVT, and the slice branches have a split
+and a port buffer only. The top head, the two splits and the four port buffers are LVT, so that
+the routed stage ``7_balance`` can move each of them either way by its threshold voltage alone.
+That stage times the slices' port registers flat at SS and FF, with the slices' netlist and
+parasitics, prices each choice of SLVT, LVT or RVT for these seven cells on the routed top's
+extracted wires, and takes the choice nearest 5 ps ahead at the worse corner with 1 ps kept from
+either edge. The flavours share one footprint and pin shapes, so the wiring stands.
 
 .. list-table::
    :header-rows: 1
@@ -560,13 +574,10 @@ and a slice behind the top would cost hold on every bit from the top into it.
    * - SLVT cells
      - at most 35%
 
-On release 2.0's routed layout at SS the slice clock ports see the clock 186 to 192 ps after the
-pin, the slices' registers 378 to 406 ps, the SRAM clock pins 383 to 404 ps and the top's
-registers 367 to 386 ps, so the insertion delay is 406 ps and the skew 39 ps (the clock arrival
-table of the runs, run G2). Release 1.2 had 418 and 42 ps. On the routed wires the slices'
-registers read 17 to 23 ps after the top's mean, as they did in release 1.2, where the placement
-estimate had them ahead. The trunk was not padded to the planned 300 ps, because added delay would
-only add variation.
+The clock arrival table of the runs gives the routed figures of the release. In release 2.0 the
+insertion delay was 406 ps and the skew 39 ps, with the slices' port registers 16 to 21 ps behind
+the top's mean at SS and 20 to 25 ps at FF. The trunk was not padded to the planned 300 ps,
+because added delay would only add variation.
 
 The SRAM clock pins are balanced with the slice's registers. A planned lead would shrink by half
 at the fast corner and leave no hold margin, so the SRAM inputs take a delay cell where fast-corner
@@ -600,8 +611,10 @@ share stays at 55%.
 The core scan ports are timed in the functional mode too, from the mean arrival at the slices'
 scan registers, and they run the length of the spine. Run G0 measured them at 346 ps inside the
 block at 740 ps, so neither the fill stream's 400 ps nor release 1.2's 480 ps outside would leave
-them room. Their budget is the eye stream's 333 ps, which leaves +41.8 ps at sign-off and +48.0 ps
-flat (runs T7 and G2).
+them room. Their budget is the eye stream's 333 ps, which left +41.8 ps at sign-off in release
+2.0 (run T7). The slices' lead of release 2.1 and their shorter branches take that margin down to
+about +9 ps, on ``scan_in[7]`` into ``u_slice1``, whose path is a wire from the south edge to the
+north slice and gains nothing from repair.
 
 Power
 -----
@@ -667,6 +680,42 @@ significant bits and the footprint is clamped wide in any case. For the same u, 
 the filter is within 3.7 LSB of double precision (rms 0.9 LSB). The weights sum to 256 within one
 unit, so a flat field comes out between 4 LSB below and 2 LSB above its level.
 
+Spare cells and metal changes
+-----------------------------
+
+Release 2.1 is the base for changes in metal alone, so both levels carry spare groups placed
+after global placement. A group holds four inverters (INVx1 and INVx2), two NAND2, two NOR2, one
+AOI22, one OAI22, one XOR2, one BUFx4, two HB1 delay cells and two SDFHx1 scan flops, with a
+tie-high and a tie-low for their inputs, about 2.06 um2 in all. The inverters, NAND, NOR and the
+AND-OR pairs rebuild a decode, an enable or a handshake term, the XOR a counter bit or a compare,
+the buffer a long or heavy net, and the delay cells mend hold on a changed path. The two flops
+take a register fix. There is no spare clock gate, because a gate added in metal would change the
+clock tree and the scan stage requires every gate's test enable on ``scan_en``.
+
+Gate inputs and the flops' D are tied low, gate outputs are open, and the gates are kept from
+repair. The flops are left free for the tree builder, clocked from the ungated tree of their
+domain, with their scan enables on the scan enable tree and their scan path in their domain's
+chains, so that a flop taken by a change is still scanned. The slice has 25 groups on a grid of
+five columns and five rows, one column in the SRAM pin channel, about 0.9% of its cells' area.
+The spine has two staggered columns at a 40 um step each, 10 um in from either slice edge, with
+end groups, a ``cfg_clk`` group at the register file and one more at the eye merge, 19 groups in
+all and at most 3% of its cells' area. Every register of a level has a group within 30 um,
+Manhattan between cell centres.
+
+The revision field of ``ID``, bits 7:0, comes from eight tie pairs in the register file, a
+tie-high and a tie-low per bit, side by side in one row and held there. The bit's net reaches the
+tie it uses through one V1 on that tie's M1 output, its M2 runs on over the other tie's output,
+and the other tie's output is carried in M1 to the same height. A revision then changes by
+moving one V1 per bit.
+
+A change in metal is an RTL and bench patch in ``eco/`` with a list of spare reconnections. The
+stage clears ``dont_touch`` on the spares it takes, reconnects them on a copy of the routed
+database, routes only the changed nets in a session opened from the DEF with every other net
+held as special wiring, and splices that wiring back, because the router moves neighbouring
+wires and clock trunks when it reroutes on the database. Each change has its own sign-off
+configuration with the release's limits and a frozen table that lists every layer outside the
+change.
+
 RTL freeze
 ----------
 
@@ -677,8 +726,10 @@ review or a failing test. The outline of releases 1.0 to 1.2 (97.524 x 146.070 u
 The 740 ps grade, release 2.0, keeps release 1.2's RTL unchanged. Run G0 met 740 ps with it at
 every stage from global route on and flat, because synthesis builds faster arithmetic for the
 shorter clock, so no lever of the grade's plan was needed. The grade's RTL is frozen as it stands
-at commit 1dec5ff, and ``rtl/`` has no change since. Its outline (97.524 x 150.120 um) and die
-(245.106 x 317.520 um) follow from the cell area measured on it at 740 ps.
+at commit 1dec5ff. Its outline (97.524 x 150.120 um) and die (245.106 x 317.520 um) follow
+from the cell area measured on it at 740 ps. Release 2.1 changes one thing in the RTL: the
+revision bits of ``ID`` come from the tie pairs of ``ems_tie_pair`` instead of a constant, with
+the same value.
 
 Sizes
 -----
