@@ -477,8 +477,62 @@ with a record has a file of its own in this folder.
      - 0
      - 5,479 um2 slice (53.3%), 1,267 um2 spine cells; 42.71 and 175.54 mW
      - Release 2.0
+   * - B1
+     - both levels, fb78a0c: spare groups, revision tie pairs, SLVT clock cells at the top, routed
+       clock balance aimed at 9 ps
+     - routed, views, own checks pass; the top's sign-off passes timing with +3.3 ps on a core scan
+       port into a slice
+     - slice +15.9, top +8.6; flat +12.5
+     - 0
+     - slice +10.9, top +10.2; flat +9.7
+     - 0
+     - 0
+     - 5,508 um2 slice (53.52%), 1,313 um2 spine cells
+     - Runs B1 and B2
+   * - B2
+     - top, 5530af2, on the slice of B1: the balance aimed at 5 ps
+     - routed, views, own checks pass
+     - top +14.3; flat +10.5
+     - 0
+     - top +10.2; flat +9.7
+     - 0
+     - 0
+     - 1,313 um2 spine cells
+     - Runs B1 and B2
+   * - S8
+     - slice, 5530af2 (the slice of B1)
+     - whole sign-off with a new record: SIGNOFF PASS, 42.58 mW (goal 47.9)
+     - +15.9 (sign-off +20.3)
+     - 0
+     - +10.9 (sign-off +10.6)
+     - 0
+     - 0
+     - 5,508 um2, 53.5%
+     - Release 2.1
+   * - T8
+     - top, 5530af2 (B2), on the slice of S8
+     - whole sign-off with a new record: SIGNOFF PASS, 175.12 mW (goal 195.7), 5.4054 Gpixel/s
+     - +14.3 (sign-off +9.0)
+     - 0
+     - +10.2 (sign-off +8.5)
+     - 0
+     - 0
+     - 1,313 um2
+     - Release 2.1
+   * - M7
+     - both levels, ea66bdf, fresh clone with an empty ``build/``
+     - release 2.1: ``make signoff RELEASE=1``, SIGNOFF PASS at both levels with the release bars
+       and the power goals, every own check, proof, comparison and check of the views passes;
+       release 2.0 rebuilt from d559dc3 with M6's GDS
+     - slice +20.3, top +9.0 (sign-off); flat +10.5
+     - 0
+     - slice +10.6, top +8.5 (sign-off); flat +9.7
+     - 0
+     - 0
+     - 5,508 um2 slice (53.52%), 1,313 um2 spine cells; 42.58 and 175.12 mW
+     - Release 2.1
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S7 and T7,
-which renewed it with ``--record`` at 740 ps. The release run M6 gave the same figures. ``make signoff-figures``
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S8 and T8,
+which renewed it with ``--record`` for release 2.1. The release run M7 gave the same figures. ``make signoff-figures``
 writes it from the runs' reports, and sign-off's record check holds every later run to it within
 its tolerances.
