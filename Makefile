@@ -70,6 +70,9 @@ endif
 # Own checks beside sign-off
 -include scripts/checks.mk
 
+# Metal-only changes on the routed release
+include eco/eco.mk
+
 # Proofs for mutants that no bench can catch, and of the counters
 include tb/proofs/proofs.mk
 include tb/proofs/counters.mk

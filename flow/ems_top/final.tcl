@@ -10,9 +10,11 @@ set final $::env(FINAL_DIR)
 
 load_clocked_stage $results/7_eco.odb
 
-# Route the revision ties to their via sites
+# Route the revision ties to their via sites, except on a metal change, whose base has them
 source $flow_dir/ems_top/revision.tcl
-stub_revision_ties $results/8_final.revision.rpt
+if {![info exists ::env(ECO_NAME)]} {
+  stub_revision_ties $results/8_final.revision.rpt
+}
 
 # Write the database, DEF and netlist before extraction
 write_db $final/ems_top.odb
