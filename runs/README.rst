@@ -531,8 +531,29 @@ with a record has a file of its own in this folder.
      - 0
      - 5,508 um2 slice (53.52%), 1,313 um2 spine cells; 42.58 and 175.12 mW
      - Release 2.1
+   * - R1
+     - top, 7ec2fc9, on M7's routed top: metal-only change rev3
+     - rehearsal: SIGNOFF PASS of ``ems_top-rev3`` with a new record
+     - top +9.0 (sign-off); flat +9.9
+     - 0
+     - top +8.5 (sign-off); flat +9.7
+     - 0
+     - 0
+     - no cell added, removed, resized or moved; 16 nets rerouted on M1 to M4
+     - Metal-only ECO rehearsals
+   * - R2
+     - slice, 7ec2fc9, on M7's routed slice: metal-only change slice1
+     - rehearsal: SIGNOFF PASS of ``ems_slice-slice1`` with a new record
+     - +20.1 (sign-off); flat +10.5
+     - 0
+     - +10.6 (sign-off); flat +9.7
+     - 0
+     - 0
+     - no cell added, removed, resized or moved; 18 nets rerouted on M1 to M5
+     - Metal-only ECO rehearsals
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S8 and T8,
-which renewed it with ``--record`` for release 2.1. The release run M7 gave the same figures. ``make signoff-figures``
+which renewed it with ``--record`` for release 2.1. The release run M7 gave the same figures. The
+rows of ``ems_top-rev3`` and ``ems_slice-slice1`` come from the rehearsals R1 and R2. ``make signoff-figures``
 writes it from the runs' reports, and sign-off's record check holds every later run to it within
 its tolerances.
