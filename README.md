@@ -172,7 +172,7 @@ OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME/platforms/
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs its packages and runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the mutant and counter proofs, the slice comparison and the aim of the reset case), about 12 minutes (679 s at 4fbe80b) |
+| `bash .ci/run` | the test command: installs its packages and runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the mutant and counter proofs, the slice comparison and the aim of the reset case), about 14 minutes (810 s at 91f6829) |
 | `make signoff` | rebuilds both levels from the RTL to GDS and their hand-off views, rebuilds release 2.0 from its commit, runs a whole sign-off of the slice and the top, the project's checks and proofs, the slice comparison, the aim of the reset case, the SRAM read estimate and the check of the views against the declaration and release 2.0's outlines and pins, and records the figures in `runs/signoff.csv`, about 60 minutes (59 min 23 s in M7); `RELEASE=1` holds every sign-off to the release bars |
 | `make top_layout` | both levels from the RTL to the routed top in `build/ems_top/final/`, with the routed pictures and those of the spare groups (`make spare_pictures`) |
 | `make checks` | the project's checks on the build, the check of the hand-off views among them |
