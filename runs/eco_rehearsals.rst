@@ -3,10 +3,16 @@ Metal-only ECO rehearsals R1 and R2
 
 The metal-only ECO stage was rehearsed once on each level of release 2.1's routed databases
 (commit ea66bdf, the layouts of M7), before release 2.1 was released, because its spares cannot
-change after that. Neither change is released. Each is a change in ``eco/`` with an RTL and bench
-patch and a list of spare reconnections (``change.txt``), made by ``make eco-rev3`` and ``make
-eco-slice1``, and judged by a sign-off configuration of its own with the release's limits, a
-frozen table and the goal that no cell is added, removed, resized or moved.
+change after that. Neither change is released. Each was a change in ``eco/`` with an RTL and
+bench patch and a list of spare reconnections (``change.txt``), made by ``make eco-rev3`` and
+``make eco-slice1``, and judged by a sign-off configuration of its own with the release's limits,
+a frozen table and the goal that no cell is added, removed, resized or moved.
+
+Both changes, their sign-off configurations (``signoff/ems_top-rev3.toml`` and
+``signoff/ems_slice-slice1.toml``) and their rows of ``runs/signoff.csv`` left the tree with
+release 2.2, whose revision 3 is another function under the same ID (0x454D5303). Commit
+7ec2fc9 holds them and builds both rehearsals: check it out and run ``make eco-rev3
+eco-slice1`` after the release layouts. The figures below are from that commit.
 
 How a change is made
 --------------------

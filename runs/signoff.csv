@@ -12,19 +12,6 @@ ems_slice,setup_slack_ns,0.020337
 ems_slice,synth_cells,33353
 ems_slice,timed_endpoints,24428
 ems_slice,wire_length_um,208259
-ems_slice-slice1,bench_pixels_per_cycle,1
-ems_slice-slice1,cell_area_um2,5508.09
-ems_slice-slice1,core_area_um2,14640.3
-ems_slice-slice1,die_area_um2,14640.3
-ems_slice-slice1,excepted_endpoints,0
-ems_slice-slice1,exceptions,2
-ems_slice-slice1,hold_slack_ns,0.010569
-ems_slice-slice1,period_ns,0.74
-ems_slice-slice1,power_mw,42.5797
-ems_slice-slice1,setup_slack_ns,0.020148
-ems_slice-slice1,synth_cells,33143
-ems_slice-slice1,timed_endpoints,24430
-ems_slice-slice1,wire_length_um,208457
 ems_top,bench_pixels_per_cycle,4
 ems_top,bench_steady_end_ns,1856.7
 ems_top,bench_steady_start_ns,341.9
@@ -42,20 +29,3 @@ ems_top,setup_slack_ns,0.008977
 ems_top,synth_cells,5355
 ems_top,timed_endpoints,11608
 ems_top,wire_length_um,155875
-ems_top-rev3,bench_pixels_per_cycle,4
-ems_top-rev3,bench_steady_end_ns,1876.6
-ems_top-rev3,bench_steady_start_ns,361.9
-ems_top-rev3,cell_area_um2,1312.94
-ems_top-rev3,core_area_um2,77826.1
-ems_top-rev3,die_area_um2,77826.1
-ems_top-rev3,excepted_endpoints,416
-ems_top-rev3,exceptions,8
-ems_top-rev3,gpixel_per_s,5.40541
-ems_top-rev3,hold_slack_ns,0.008549
-ems_top-rev3,max_delays_ns,0.74
-ems_top-rev3,period_ns,0.74
-ems_top-rev3,power_mw,174.851
-ems_top-rev3,setup_slack_ns,0.00898
-ems_top-rev3,synth_cells,5358
-ems_top-rev3,timed_endpoints,11616
-ems_top-rev3,wire_length_um,155965
