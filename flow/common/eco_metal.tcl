@@ -206,7 +206,8 @@ dict for {old pieces} $cuts {
 # Report the pins of every changed net, and which of them the router may change
 # Besides the open nets, a net that lost pins is routed too where all its wire
 # lies on the change's layers, so that the router can move it off the ways
-# into pins that it gave up. A net whose via moved is complete and held.
+# into pins that it gave up. A net whose via moved is complete and held, and a
+# joined net without wire, such as an unused tie, has nothing to route.
 set nets {}
 set open {}
 set routed {}
@@ -229,7 +230,8 @@ dict for {net_name info} $changed {
   if {!$joined && !$inside} {
     error "ECO: $net_name needs new wire, and has wire on [join [dict keys [eco_layer_boxes $net]] { }], beyond the change's layers"
   }
-  if {$net_name ni $placed && (!$joined || ([dict exists $cuts $net_name] && $inside))} {
+  set wired [expr {[dict size [eco_layer_boxes $net]] > 0}]
+  if {$net_name ni $placed && (!$joined || ([dict exists $cuts $net_name] && $inside && $wired))} {
     lappend routed $net_name
   }
   puts $log "net $net_name pins [llength [dict get $info pins]] -> [llength [eco_net_pins $net]],\
