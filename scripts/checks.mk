@@ -113,18 +113,29 @@ record-clock-arrivals:
 SLICE_SPARES ?= build/flow/ems_slice/spares.tsv
 TOP_SPARES ?= build/flow/ems_top/spares.tsv
 REVISION_RTL ?= rtl/ems_reg_file.sv
+
+# Reconnection lists of a metal-only change, each resolved on the routed layout that it was made from
+SLICE_CHANGE_LIST ?=
+TOP_CHANGE_LIST ?=
+SLICE_CHANGE_BASE_DEF ?= $(SLICE_FINAL)/ems_slice.def
+TOP_CHANGE_BASE_DEF ?= $(TOP_FINAL)/ems_top.def
+LAYOUT_CHANGE_LISTS = $(if $(SLICE_CHANGE_LIST),--slice-change $(SLICE_CHANGE_LIST) --slice-base-def $(SLICE_CHANGE_BASE_DEF)) \
+  $(if $(TOP_CHANGE_LIST),--top-change $(TOP_CHANGE_LIST) --top-base-def $(TOP_CHANGE_BASE_DEF))
+
 LAYOUT_SHARES = $(PYTHON) scripts/layout_shares.py --platform $(PLATFORM_DIR) --slice-lef $(FINAL_SLICE_LEF) \
-  --slice-spares $(SLICE_SPARES) --top-spares $(TOP_SPARES) --revision-rtl $(REVISION_RTL)
-check-layout-shares: check-layout-shares-removed-group check-layout-shares-folded-pair
+  --slice-spares $(SLICE_SPARES) --top-spares $(TOP_SPARES) --revision-rtl $(REVISION_RTL) $(LAYOUT_CHANGE_LISTS)
+check-layout-shares: check-layout-shares-removed-group check-layout-shares-folded-pair \
+  $(if $(SLICE_CHANGE_LIST),check-layout-shares-wired-spare)
 	$(LAYOUT_SHARES) --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF)
 
-# Copy one level's DEF without some cells and require the check to fail on them
-# $(1) change, $(2) level (SLICE or TOP), $(3) cells (regular expression), $(4) start of the failure it must give
-.PHONY: check-layout-shares-removed-group check-layout-shares-folded-pair
+# Copy one level's DEF with a fault and require the check to fail on it
+# $(1) copy, $(2) level (SLICE or TOP), $(3) script that writes the copy, with its options,
+# $(4) start of the failure it must give
+.PHONY: check-layout-shares-removed-group check-layout-shares-folded-pair check-layout-shares-wired-spare
 LAYOUT_CHANGES_DIR = $(CHECKS_DIR)/layout_shares
 define changed_layout
 	@mkdir -p $(LAYOUT_CHANGES_DIR)
-	@$(PYTHON) scripts/def_without_cells.py --def $(FINAL_$(2)_DEF) --cells '$(3)' --out $(LAYOUT_CHANGES_DIR)/$(1).def
+	@$(PYTHON) $(3) --def $(FINAL_$(2)_DEF) --out $(LAYOUT_CHANGES_DIR)/$(1).def
 	@if $(LAYOUT_SHARES) $(if $(filter SLICE,$(2)),--slice-def $(LAYOUT_CHANGES_DIR)/$(1).def --top-def $(FINAL_TOP_DEF),\
 	  --slice-def $(FINAL_SLICE_DEF) --top-def $(LAYOUT_CHANGES_DIR)/$(1).def) > $(LAYOUT_CHANGES_DIR)/$(1).log 2>&1; then \
 	  echo "layout shares: the copy with the change '$(1)' passed"; exit 1; fi
@@ -134,13 +145,24 @@ define changed_layout
 endef
 
 # Take one spare group out of the slice, its components and their pins on the nets
-REMOVED_SPARE_GROUP := spare_g03
+REMOVED_SPARE_GROUP ?= spare_g03
 check-layout-shares-removed-group:
-	$(call changed_layout,removed-group,SLICE,$(REMOVED_SPARE_GROUP)_.*,ems_slice: every planned group in the DEF.*$(REMOVED_SPARE_GROUP))
+	$(call changed_layout,removed-group,SLICE,scripts/def_without_cells.py --cells '$(REMOVED_SPARE_GROUP)_.*',ems_slice: every planned group in the DEF.*$(REMOVED_SPARE_GROUP))
 
-# Fold the top's revision pair of bit 0 by taking out its tie-high, which release 2.1 leaves unused
+# Fold the top's revision pair of bit 0 by taking out the tie that the revision leaves unused
+REVISION_LAST_DIGIT = $(shell sed -n "s/.*REVISION *= *8'h[0-9A-Fa-f_]*\([0-9A-Fa-f]\) *;.*/\1/p" $(REVISION_RTL))
+FOLDED_TIE ?= $(if $(filter 1 3 5 7 9 b d f B D F,$(REVISION_LAST_DIGIT)),low,high)
+FOLDED_TIE_CELL = u_registers\.g_revision\[0\]\.u_tie\.u_tie_$(FOLDED_TIE)
 check-layout-shares-folded-pair:
-	$(call changed_layout,folded-pair,TOP,u_registers\.g_revision\[0\]\.u_tie\.u_tie_high,ems_top: revision bit 0: tie-high missing)
+	$(call changed_layout,folded-pair,TOP,scripts/def_without_cells.py --cells '$(FOLDED_TIE_CELL)',ems_top: revision bit 0: tie-$(FOLDED_TIE) missing)
+
+# Wire one spare input that no change lists onto a signal net of the slice
+# The input sits in a group that release 2.2 takes other gates of, so that a check that passed
+# whole groups would miss it.
+WIRED_SPARE_PIN ?= spare_g23_nor2_0/A
+WIRED_SPARE_NET ?= cfg_load
+check-layout-shares-wired-spare:
+	$(call changed_layout,wired-spare,SLICE,scripts/def_with_moved_pin.py --pin $(WIRED_SPARE_PIN) --onto $(WIRED_SPARE_NET),ems_slice: every spare gate input on a tie.* not $(WIRED_SPARE_PIN))
 
 # Hand-off views of the release
 HANDOFF_DIR ?= build/handoff
@@ -278,9 +300,10 @@ release-2.0-views:
 RELEASE_VIEWS_DIR := $(CHECKS_DIR)/release_views
 RELEASE_DECLARATION := flow/handoff_declaration.toml
 RELEASE_REFERENCE = $(RELEASE_2_0_DIR)/build/handoff
+REFERENCE_RELEASE ?= 2.0
 RELEASE_VIEW_FILES := */*.lef */*.sdc */*_latency.txt
 COMPARE_RELEASE = $(PYTHON) scripts/compare_release.py --declaration $(RELEASE_DECLARATION) --signoff signoff \
-  --reference $(RELEASE_REFERENCE)
+  --reference $(RELEASE_REFERENCE) --reference-release $(REFERENCE_RELEASE)
 
 # Copy the views that the check reads, change one file and require the check to fail on that change
 # $(1) change, $(2) file, $(3) filter that changes it, $(4) start of the failure it must give

@@ -65,6 +65,11 @@ def parse_arguments():
                         help="instance of each revision tie, with {bit} and {kind} (high or low)")
     parser.add_argument("--revision-bits", type=int, default=8)
     parser.add_argument("--max-tie-gap", type=float, default=1.0, help="um between the two ties of a pair")
+    parser.add_argument("--slice-change", help="reconnection list of a metal-only change of the slice")
+    parser.add_argument("--top-change", help="reconnection list of a metal-only change of the top")
+    parser.add_argument("--slice-base-def", help="routed slice that the slice's change was made from")
+    parser.add_argument("--top-base-def", help="routed top that the top's change was made from")
+    parser.add_argument("--change-name", help="prefix of the change's new nets (default: the list's folder)")
     return parser.parse_args()
 
 
@@ -318,6 +323,140 @@ class Netlist:
         return len(drivers) == 1 and drivers[0][0] != "PIN" and bool(TIE.match(self.components[drivers[0][0]]))
 
 
+def pin_label(end):
+    instance, pin = end
+    return f"{unescape(instance)}/{pin}"
+
+
+def read_change(path):
+    """Layers and moves of a reconnection list, each move as (kind, pin, net, line number)."""
+    layers = []
+    moves = []
+    with open(need_file(path, "reconnection list")) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "layers":
+                layers += words[1:]
+            elif words[0] == "loads" and len(words) == 3:
+                moves.append(("loads", words[1], words[2], number))
+            elif len(words) == 2:
+                moves.append(("pin", words[0], words[1], number))
+            else:
+                raise CheckError(f"{path}:{number}: expected a pin and a net, loads, or layers")
+    if not layers or not moves:
+        raise CheckError(f"{path}: no layers or no reconnections")
+    return layers, moves
+
+
+def resolve_change(path, name, base):
+    """{(instance, pin): (net in the base, net it moves to)} of a list, resolved on its base as the flow does."""
+    layers, moves = read_change(path)
+    instances = {unescape(instance): instance for instance in base.components}
+    nets = {unescape(net): net for net in base.nets}
+
+    def find_pin(text, number):
+        instance, slash, pin = text.rpartition("/")
+        if not slash or instance not in instances:
+            raise CheckError(f"{path}:{number}: no instance for pin {text} in the base")
+        instance = instances[instance]
+        if pin not in base.directions[base.components[instance]]:
+            raise CheckError(f"{path}:{number}: {base.components[instance]} has no pin {pin}")
+        return instance, pin
+
+    moved = {}
+    for kind, pin_text, net_text, number in moves:
+        # Take a pin's net and a named net from the base
+        if "/" in net_text:
+            target = base.net_of(*find_pin(net_text, number))
+            if not target:
+                raise CheckError(f"{path}:{number}: {net_text} is on no net in the base")
+        elif net_text in nets:
+            target = nets[net_text]
+        elif net_text.startswith(f"{name}_"):
+            target = net_text
+        else:
+            raise CheckError(f"{path}:{number}: no net {net_text} in the base, and a new net must begin with {name}_")
+
+        # Move every load but the scan inputs on a loads line
+        ends = [find_pin(pin_text, number)]
+        if kind == "loads":
+            source = base.net_of(*ends[0])
+            ends = [(instance, pin) for instance, pin in base.nets.get(source, [])
+                    if instance != "PIN" and base.direction(instance, pin) == "INPUT"
+                    and not (pin == "SI" and SEQUENTIAL.match(base.components[instance]))]
+            if not ends:
+                raise CheckError(f"{path}:{number}: {pin_text} has no loads but scan inputs in the base")
+        for end in ends:
+            old = base.net_of(*end)
+            if old == target:
+                raise CheckError(f"{path}:{number}: {pin_label(end)} is already on {unescape(target)} in the base")
+            if end in moved:
+                raise CheckError(f"{path}:{number}: {pin_label(end)} moves twice")
+            moved[end] = (old, target)
+    return layers, moved
+
+
+def check_change(check, level, netlist, path, base_path, directions, arguments):
+    """Judge every net that a reconnection list changes; return the pins that it moves."""
+    if not base_path:
+        raise CheckError(f"{level}: a reconnection list needs the routed base that the change was made from")
+    name = arguments.change_name or os.path.basename(os.path.dirname(os.path.abspath(path)))
+    check.step(f"{level}: change {name} from {path}, resolved on {base_path}")
+    _, _, components, _ = read_def(base_path)
+    base = Netlist(level, base_path, components, directions)
+    layers, moved = resolve_change(path, name, base)
+
+    # Apply the moves to the base's nets
+    expected = {}
+    for old, target in moved.values():
+        for net in (old, target):
+            if net and net not in expected:
+                expected[net] = set(base.nets.get(net, []))
+    for end, (old, target) in moved.items():
+        if old:
+            expected[old].discard(end)
+        expected[target].add(end)
+    spare_pins = [end for end in moved if SPARE_NAME.match(end[0])]
+    spares = {instance for instance, _ in spare_pins}
+    check.step(f"{level}: {len(moved)} pins move, {len(spare_pins)} of them on {len(spares)} spares, "
+               f"{len(expected)} nets change, layers {' '.join(layers)}")
+
+    def net_in_layout(end):
+        if end[0] == "PIN":
+            return netlist.ports.get(end[1], (None, None))[0]
+        return netlist.net_of(*end)
+
+    # Hold each changed net to the pins that the list leaves on it
+    for net in sorted(expected, key=unescape):
+        ends = expected[net]
+        if not ends:
+            continue
+        places = {end: net_in_layout(end) for end in ends}
+        held = [place for place in places.values() if place]
+        actual = max(sorted(set(held)), key=held.count) if held else None
+        faults = [f"{pin_label(end)} on {unescape(place) if place else 'no net'}"
+                  for end, place in sorted(places.items()) if place != actual or not place]
+        extra = sorted(pin_label(end) for end in set(netlist.nets.get(actual, [])) - ends) if actual else []
+        if extra and actual == net:
+            faults.append(f"{listed(extra)} on it too")
+        elif extra:
+            faults.append(f"its pins on {unescape(actual)} with {listed(extra)}")
+        if actual:
+            drivers = len(netlist.drivers(actual))
+            if drivers != 1:
+                faults.append(f"{drivers} drivers")
+        joined = [pin_label(end) for end, (_, target) in sorted(moved.items()) if target == net]
+        left = [pin_label(end) for end, (old, _) in sorted(moved.items()) if old == net]
+        check.verdict(not faults, f"{level}: net {unescape(net)} after {name} holds exactly its {len(ends)} "
+                      f"pin{'s' if len(ends) > 1 else ''} and one driver"
+                      + (f", joined by {listed(joined)}" if joined else "")
+                      + (f", left by {listed(left)}" if left else "")
+                      + (f", not {listed(faults, separator='; ')}" if faults else ""))
+    return frozenset(moved)
+
+
 def read_plan(path):
     """{group: (x, y, domain, [cells])} of a spare plan; x, y and domain may be None."""
     with open(need_file(path, "spare plan")) as handle:
@@ -347,8 +486,12 @@ def centre(name, components, places, sizes):
     return x + width / 2, y + height / 2
 
 
-def check_spares(check, level, netlist, places, sizes, mix, plan, clocks, aim_limit, arguments):
-    """Judge the spare groups of one level against its plan; return the spare area."""
+def check_spares(check, level, netlist, places, sizes, mix, plan, clocks, aim_limit, arguments,
+                 listed_pins=frozenset()):
+    """Judge the spare groups of one level against its plan; return the spare area.
+
+    Pins that a reconnection list moves are judged by their nets, not as spares.
+    """
     components = netlist.components
 
     # Collect the groups in the DEF
@@ -393,6 +536,9 @@ def check_spares(check, level, netlist, places, sizes, mix, plan, clocks, aim_li
         return 0.0
 
     # Check gate inputs tied and outputs open
+    taken = sorted(pin_label(end) for end in listed_pins if SPARE_NAME.match(end[0]))
+    if taken:
+        check.step(f"{level}: {len(taken)} spare pins taken by the change: {listed(taken, limit=24)}")
     loaded = []
     floating = []
     for group, members in sorted(groups.items()):
@@ -400,6 +546,8 @@ def check_spares(check, level, netlist, places, sizes, mix, plan, clocks, aim_li
             if role in SPARE_FLOPS or role in SPARE_TIES:
                 continue
             for pin, direction in netlist.directions[components[name]].items():
+                if (name, pin) in listed_pins:
+                    continue
                 net = netlist.net_of(name, pin)
                 if direction == "OUTPUT" and net and netlist.loads(net):
                     count = len(netlist.loads(net))
@@ -421,7 +569,9 @@ def check_spares(check, level, netlist, places, sizes, mix, plan, clocks, aim_li
             if not name:
                 continue
             port, _, inverters, why = netlist.trace(netlist.net_of(name, "CLK"))
-            if port is None:
+            if (name, "CLK") in listed_pins:
+                domains.setdefault(group, set()).add(port or "changed")
+            elif port is None:
                 flop_faults.append(f"{name} CLK not on an ungated tree ({why})")
             elif port not in clocks or inverters % 2:
                 flop_faults.append(f"{name} CLK from {port} through {inverters} inverters")
@@ -430,14 +580,15 @@ def check_spares(check, level, netlist, places, sizes, mix, plan, clocks, aim_li
             else:
                 domains.setdefault(group, set()).add(port)
             port, _, inverters, why = netlist.trace(netlist.net_of(name, "SE"))
-            if port != arguments.scan_enable or inverters % 2:
+            if (name, "SE") not in listed_pins and (port != arguments.scan_enable or inverters % 2):
                 flop_faults.append(f"{name} SE not on the {arguments.scan_enable} tree ({why or port})")
-            if not netlist.tie_driven(netlist.net_of(name, "D")):
+            if (name, "D") not in listed_pins and not netlist.tie_driven(netlist.net_of(name, "D")):
                 flop_faults.append(f"{name} D not tied")
             scan_in = netlist.net_of(name, "SI")
             scan_out = netlist.net_of(name, "QN")
-            if netlist.tie_driven(scan_in) or not netlist.drivers(scan_in or "") \
-                    or not netlist.loads(scan_out or ""):
+            stitched = not netlist.tie_driven(scan_in) and netlist.drivers(scan_in or "") \
+                and netlist.loads(scan_out or "")
+            if not stitched and (name, "SI") not in listed_pins and (name, "QN") not in listed_pins:
                 flop_faults.append(f"{name} not stitched (SI {unescape(scan_in or 'open')}, "
                                    f"QN {unescape(scan_out or 'open')})")
     check.verdict(not flop_faults, f"{level}: every spare flop with D tied, CLK on its domain's ungated tree, "
@@ -577,8 +728,12 @@ def body(check):
     dbu, rows, components, places = read_def(arguments.slice_def)
     mix = share(check, "ems_slice", components, sizes, arguments)
     netlist = Netlist("ems_slice", arguments.slice_def, components, directions)
+    listed_pins = frozenset()
+    if arguments.slice_change:
+        listed_pins = check_change(check, "ems_slice", netlist, arguments.slice_change, arguments.slice_base_def,
+                                   directions, arguments)
     spare_area = check_spares(check, "ems_slice", netlist, places, sizes, mix, read_plan(arguments.slice_spares),
-                              arguments.slice_clocks, arguments.slice_spare_pct, arguments)
+                              arguments.slice_clocks, arguments.slice_spare_pct, arguments, listed_pins)
 
     # Take the core as the rows and the SRAMs beside them
     srams = []
@@ -610,8 +765,12 @@ def body(check):
     dbu, rows, components, places = read_def(arguments.top_def)
     mix = share(check, "ems_top", components, sizes, arguments)
     netlist = Netlist("ems_top", arguments.top_def, components, directions)
+    listed_pins = frozenset()
+    if arguments.top_change:
+        listed_pins = check_change(check, "ems_top", netlist, arguments.top_change, arguments.top_base_def,
+                                   directions, arguments)
     check_spares(check, "ems_top", netlist, places, sizes, mix, read_plan(arguments.top_spares),
-                 arguments.top_clocks, arguments.top_spare_pct, arguments)
+                 arguments.top_clocks, arguments.top_spare_pct, arguments, listed_pins)
     check_revision_ties(check, netlist, places, sizes, rows, dbu, arguments)
 
 
