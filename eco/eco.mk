@@ -99,7 +99,14 @@ $$(eval $$(call eco_synth_rules,$(1),ems_slice))
 
 .PHONY: eco-$(1)-ems_slice
 eco-$(1)-ems_slice: eco-$(1)-ems_slice-synth $$(ECO_$(1)_ems_slice_FINAL)/ems_slice.gds $$(ECO_$(1)_ems_slice_VIEW_FILES) \
-  $$(ECO_$(1)_ems_slice_VIEWS)/lef.checked
+  $$(ECO_$(1)_ems_slice_VIEWS)/lef.checked $$(ECO_ems_slice-$(1)_RUN)/ems_slice_used_spares.png
+
+# Draw the changed slice with the spares that the change uses and the cells it reconnects apart
+# from the others, whole and around them
+$$(ECO_ems_slice-$(1)_RUN)/ems_slice_used_spares.png: $$(ECO_$(1)_ems_slice_FINAL)/ems_slice.def \
+    $(FLOW_DIR)/common/spares_picture.py $$(ECO_ems_slice-$(1)_CHANGE)
+	$$(call draw_spares,$$<,$(SRAM_LEF),$$@,900,$$(ECO_ems_slice-$(1)_CHANGE))
+	$$(call draw_spares,$$<,$(SRAM_LEF),$$(@:.png=_near.png),900,$$(ECO_ems_slice-$(1)_CHANGE) --around-used 4)
 
 $$(addprefix $$(ECO_$(1)_ems_slice_FINAL)/ems_slice,.odb .def .v .lvs.v) $$(ECO_$(1)_ems_slice_FINAL)/port_registers.txt \
     $$(foreach corner,ss tt ff,$$(ECO_$(1)_ems_slice_VIEWS)/ems_slice_$$(corner).spef) &: \

@@ -303,10 +303,10 @@ $(TOP_RUN)/ems_top_routed.png: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/pictu
 	$(call draw_layout,$<,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
 
 # Draw both routed levels with their spare groups and revision ties highlighted
-# $(1) DEF, $(2) macro LEFs, $(3) image, $(4) width in pixels
+# $(1) DEF, $(2) macro LEFs, $(3) image, $(4) width in pixels, $(5) reconnection list of a change
 define draw_spares
 	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/common/spares_picture.py --def $(1) --width $(4) --out $(3) \
-	  $(foreach lef,$(CELL_LEFS) $(2),--lef $(lef)) > $(3).log 2>&1 || { tail -n 30 $(3).log; exit 1; }
+	  $(foreach lef,$(CELL_LEFS) $(2),--lef $(lef)) $(if $(5),--used $(5)) > $(3).log 2>&1 || { tail -n 30 $(3).log; exit 1; }
 	@grep "^spares picture: wrote" $(3).log
 endef
 .PHONY: spare_pictures

@@ -12,6 +12,8 @@ LAYERS = {
     "macros": (2, "#d5e3f0"),
     "spares": (3, "#e0301e"),
     "ties": (4, "#1e7fe0"),
+    "used": (5, "#12a150"),
+    "changed": (6, "#7b2cbf"),
 }
 
 
@@ -20,8 +22,30 @@ def parse_arguments():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=1200, help="image width in pixels")
+    parser.add_argument("--used", help="reconnection list of a metal-only change, whose spares are drawn apart")
+    parser.add_argument("--around-used", type=float,
+                        help="um: show only the used spares and the cells they change, with this margin")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
+
+
+def read_used(path):
+    used = set()
+    changed = set()
+    if not path:
+        return used, changed
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words or words[0] == "layers":
+                continue
+            pins = words[1:] if words[0] == "loads" else words[:1]
+            for pin in pins:
+                instance = pin.rsplit("/", 1)[0]
+                (used if instance.startswith("spare_g") else changed).add(instance)
+    if not used:
+        raise SystemExit(f"spares picture: no spare named in {path}")
+    return used, changed
 
 
 def read_sizes(lefs):
@@ -46,7 +70,7 @@ def read_components(path):
     components = []
     for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", section):
         name, master, x, y, orient = match.groups()
-        components.append((name, master, int(x) / dbu, int(y) / dbu, orient))
+        components.append((name.replace("\\", ""), master, int(x) / dbu, int(y) / dbu, orient))
     return die, components
 
 
@@ -54,6 +78,8 @@ def main():
     arguments = parse_arguments()
     sizes = read_sizes(arguments.lef)
     die, components = read_components(arguments.def_file)
+    used, changed = read_used(arguments.used)
+    shown = []
     print(f"spares picture: {len(components)} components from {arguments.def_file}")
 
     # Draw every cell as a box on the layer of its kind
@@ -68,7 +94,15 @@ def main():
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        if name.startswith("spare_g"):
+        if name in used:
+            kind = "used"
+            used.discard(name)
+            shown.append((x, y, x + width, y + height))
+        elif name in changed:
+            kind = "changed"
+            changed.discard(name)
+            shown.append((x, y, x + width, y + height))
+        elif name.startswith("spare_g"):
             kind = "spares"
         elif "g_revision" in name:
             kind = "ties"
@@ -78,6 +112,8 @@ def main():
             kind = "cells"
         top.shapes(indexes[kind]).insert(db.DBox(x, y, x + width, y + height))
         counts[kind] += 1
+    if used or changed:
+        raise SystemExit(f"spares picture: {len(used | changed)} listed cells not in the DEF: {', '.join(sorted(used | changed))}")
     print("spares picture: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
 
     # Render with the spares and ties on top
@@ -85,7 +121,7 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
-    for kind in ("macros", "cells", "spares", "ties"):
+    for kind in ("macros", "cells", "spares", "ties", "used", "changed"):
         number, colour = LAYERS[kind]
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0@1"
@@ -94,8 +130,16 @@ def main():
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_box(db.DBox(*die))
-    height = int(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
+    # Frame the whole level, or the listed cells with a margin
+    frame = die
+    if arguments.around_used is not None:
+        if not shown:
+            raise SystemExit("spares picture: --around-used without a listed cell")
+        margin = arguments.around_used
+        frame = [min(box[0] for box in shown) - margin, min(box[1] for box in shown) - margin,
+                 max(box[2] for box in shown) + margin, max(box[3] for box in shown) + margin]
+    view.zoom_box(db.DBox(*frame))
+    height = int(arguments.width * (frame[3] - frame[1]) / (frame[2] - frame[0]))
     view.save_image(arguments.out, arguments.width, height)
     print(f"spares picture: wrote {arguments.out}, {arguments.width} x {height} pixels")
 
