@@ -308,6 +308,17 @@ eco-$(1)-checks: eco-$(1) eco-$(1)-handoff
 	$$(MAKE) eco-$(1)-paths
 	@echo "eco $(1): every project check passes on the changed layouts"
 
+# The slice cell inside each release's top GDS against that release's slice GDS, each with a copy
+# merged with the other release's slice that must fail, and the masks that change
+.PHONY: eco-$(1)-gds
+eco-$(1)-gds: eco-$(1)
+	$$(MAKE) check-slice-in-top DELIVERED_TOP_GDS=$$(ECO_$(1)_ems_top_FINAL)/ems_top.gds \
+	  DELIVERED_SLICE_GDS=$$(ECO_$(1)_ems_slice_FINAL)/ems_slice.gds COPY_SLICE_GDS=$(SLICE_FINAL)/ems_slice.gds \
+	  COPY_SLICE_LEF=$$(ECO_$(1)_TOP_VIEWS)/ems_slice.lef SLICE_IN_TOP_DIR=$$(ECO_$(1)_CHECKS)/slice_in_top
+	$$(MAKE) check-slice-in-top COPY_SLICE_GDS=$$(ECO_$(1)_ems_slice_FINAL)/ems_slice.gds \
+	  SLICE_IN_TOP_DIR=$(CHECKS_DIR)/slice_in_top
+	$$(MAKE) mask-changes MASK_CHANGE=$(1) MASKS_DIR=$$(ECO_$(1)_CHECKS)/masks
+
 # Setup at SS and hold at FF of every path into a pin that the slice part reconnects from a
 # register's input, timed flat in all four slices
 ECO_$(1)_ENDPOINTS := $$(shell awk '!/^ *(\#|layers|loads|$$$$)/ && $$$$1 !~ /^spare_/ && $$$$1 ~ /\/D$$$$/ {print $$$$1}' \
