@@ -552,8 +552,43 @@ with a record has a file of its own in this folder.
      - no cell added, removed, resized or moved; 18 nets rerouted on M1 to M5
      - Metal-only ECO rehearsals
 
+   * - A1
+     - top, 0a671ee, on M7's routed top and slices: release 2.2's top part alone
+       (``make eco-grey-ems_top-alone``)
+     - declaring V1 alone, stopped at the stage's layer check (M1 and M2 changed by the via's
+       enclosures); declaring M1, V1 and M2, spliced with no net routed and no new router fault
+     -
+     -
+     -
+     - 0
+     - 10 wiring faults and 7 violations, against the base's 12 and 8
+     - no cell added, removed, resized or moved
+     - Release 2.2
+   * - S9
+     - slice, 0a671ee, on M7's routed slice: release 2.2's slice part (change ``grey``)
+     - whole sign-off of ``ems_slice-grey`` with a new record: SIGNOFF PASS, 42.58 mW (goal 47.9)
+     - +20.3 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - no cell added, removed, resized or moved; 12 nets routed on M2 to M5
+     - Release 2.2
+   * - T9
+     - top, 0a671ee, on M7's routed top with the slices of S9: release 2.2's top part
+     - whole sign-off of ``ems_top-grey`` with a new record: SIGNOFF PASS, 175.14 mW (goal 195.7),
+       5.4054 Gpixel/s
+     - +9.0 (sign-off); flat +10.5
+     - 0
+     - +8.5 (sign-off); flat +9.7
+     - 0
+     - 0
+     - no cell added, removed, resized or moved; one V1 moved, no net routed
+     - Release 2.2
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S8 and T8,
-which renewed it with ``--record`` for release 2.1. The release run M7 gave the same figures. The
-rows of ``ems_top-rev3`` and ``ems_slice-slice1`` come from the rehearsals R1 and R2. ``make signoff-figures``
+which renewed it with ``--record`` for release 2.1, and of each part of release 2.2, S9 and T9.
+The release run M7 gave the same figures as S8 and T8. The rows of the rehearsals R1 and R2
+(``ems_top-rev3`` and ``ems_slice-slice1``) left with them, and commit 91f6829 holds them. ``make signoff-figures``
 writes it from the runs' reports, and sign-off's record check holds every later run to it within
 its tolerances.
