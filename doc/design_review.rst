@@ -5,9 +5,10 @@ The plan was reviewed before any design work by reviewers who had only the requi
 plan, a second time after the plan had grown, and a third time for the floorplan of the slice at
 1.5:1 (DR16 to DR23), before that floorplan was signed off. The plan of the power recovery for
 release 1.2 had a review of its own (PR1 to PR5), and so had the plan of the 1.35 GHz speed grade,
-release 2.0 (SG1 to SG5), and the spare-cell plan of release 2.1 (SC1 to SC5). Each finding below was shown with a failing
-case. The table gives the case, its severity, the fix now in the plan or the interface
-description, and the test or run that covers it.
+release 2.0 (SG1 to SG5), the spare-cell plan of release 2.1 (SC1 to SC5), and the metal-only
+revision 3 plan of release 2.2 (MR1 to MR7). Each finding below was shown with a failing case.
+The table gives the case, its severity, the fix now in the plan or the interface description,
+and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,79 @@ description, and the test or run that covers it.
      - There are no spare clock gates, and spare flops have their scan enables on the scan
        enable tree.
      - the spare inventory in the layout shares, and the scan stages of both levels
+   * - MR1
+     - The stage's make rules key every variable by the change name alone, so a change with a
+       part at each level has its top values overwritten by the slice's. The top's synthesis
+       then reads the slice's design description and writes into the slice's folder, the slice
+       session stops at the top's tie lines, and the joined layers lines make the top declare
+       the slice's M1 to M5.
+     - serious
+     - One patched copy of ``rtl/`` and ``tb/`` in ``build/eco/grey/src`` serves both levels and
+       both benches. Make variables, run folders and targets are keyed by change and level, and
+       each level has its own reconnection list with its own layers line.
+     - the release run, which builds both parts in one make, with each level's folders and
+       sign-off configuration named in the release record
+   * - MR2
+     - The top part merges release 2.1's slice GDS and names its views, and every planned check
+       passes with the old slices inside, because the change leaves the slice's LEF, port
+       registers and clock alone. The block would read 0x454D5303 and still show black on a
+       miss.
+     - serious
+     - The slice part's base and the slice that the top part reads are separate inputs. The top
+       copies the changed slice's LEF and Liberty, merges its GDS and reads its netlist,
+       parasitics and DEF in its checks.
+     - the slice cell in the delivered top GDS compared layer by layer with the changed slice's
+       GDS, with a copy merged from release 2.1's slice failing it, and the top configuration's
+       ``[[macro]]`` naming the changed slice's views and sign-off report
+   * - MR3
+     - The layout shares require every spare output open, every spare input tied and the
+       release's revision, so both changed layouts fail by design, and the folded-pair copy
+       folds the tie that release 2.2 uses. A relaxed check would pass a stray spare connection.
+     - serious
+     - The check reads each level's reconnection list and the patched register file. Listed
+       spares must be connected as listed, every other spare tied and open, and the revision
+       must be the patched RTL's.
+     - the layout shares on both changed layouts with both reconnection lists, and three copies
+       that fail them: a spare group removed, a folded pair on bit 0's unused tie-low, and a
+       changed slice with ``spare_g23_nor2_0/A`` wired onto ``cfg_load``
+   * - MR4
+     - A top part of one V1 declares no metal layer, and the routing session stops on that
+       before it looks for nets to route. Declaring M1 and V1 gives an inverted layer range.
+     - serious
+     - The stage skips its routing session when no changed net is left. The top part declares
+       M1, V1 and M2 and freezes every other layer.
+     - the trial of the top part alone (``make eco-grey-ems_top-alone``), which found that V1
+       alone changes M1 and M2 by slivers of the via's enclosures on release 2.1's wiring, and
+       the top part's frozen check in the release run
+   * - MR5
+     - ORing the miss into colour bits 7, 17 and 27 takes the D pins of three output register
+       bits, which are not spares, off their nets, and frozen exceptions written to the plan's
+       rule fail the netlist item.
+     - minor
+     - The plan names the cut pins, and the slice part's frozen exceptions list them beside the
+       six spares.
+     - the slice part's frozen check, with the D pins of ``u_filter.out_data[7]``, ``[17]`` and
+       ``[27]`` named
+   * - MR6
+     - The patched copy holds only ``rtl/`` and ``tb/`` and the bench reads the project's cases,
+       so a patch of the model or the cases never reaches the bench. A grey case would also trip
+       the locked top bench's check that a miss pixel has zero colour.
+     - minor
+     - The bench patch keeps the locked cases and rewrites the expected colour of a marked pixel
+       to 0x08020080 at the compare, in both benches and on both words of the top bench, and the
+       top bench expects 0x454D5303.
+     - the patched benches on the patched RTL and netlist in sign-off, comparing 24 marked
+       pixels in the slice bench and 105 in the top bench, and their failure on the release's
+       RTL (``make eco-grey-bench-release``)
+   * - MR7
+     - Rehearsal R1 is named ``rev3`` and reads 0x454D5303 with a third synchronizer stage that
+       release 2.2 does not have. Its configuration and recorded rows would outlive it, and a
+       release 2.2 part of that name would take over its exceptions for cells that release 2.2
+       must not touch.
+     - minor
+     - The change is named ``grey``, with configurations built from the release ones. The
+       rehearsals' configurations and rows left the tree, and their record names the commit
+       that builds them. The interface description states that only release 2.2 is revision 3.
+     - the configuration names ``ems_slice-grey`` and ``ems_top-grey``, the rehearsals'
+       configurations and rows removed, the rehearsals' record naming commit 7ec2fc9, and the
+       interface description's table of revisions

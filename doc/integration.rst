@@ -86,10 +86,10 @@ its level's hand-off netlist and the parasitics that sign-off extracts, without 
 sign-off tool. Each reference pin must be the register nearest the mean arrival within 0.1 ps,
 and each mode and corner must leave no endpoint unconstrained and no negative slack.
 
-``make check-release-views`` holds the views to release 2.0's own declaration, against those of
-release 1.2, which ``make release-1.2-views`` rebuilds from commit 1dec5ff in
-``build/release-1.2/``. Every pin of both LEFs must keep its name, direction, use, layer, edge and
-place in the order along its edge. The clocks and port budgets of every constraint file must be
+``make check-release-views`` holds the views to the declaration, against those of release 2.0,
+which ``make release-2.0-views`` rebuilds from commit d559dc3 in ``build/release-2.0/``. Release
+2.2's views are held in the same way to release 2.1's (``make eco-grey-checks``). Every pin of
+both LEFs must keep its name, direction, use, layer, edge and place in the order along its edge. The clocks and port budgets of every constraint file must be
 those of the grade (``clk`` at 740 ps and the budgets of the table under Timing), and the clock
 latency of each level at each corner must lie within 10 ps of the value declared in
 ``flow/handoff_declaration.toml``. A copy of the views with one pin, one budget or one latency
@@ -97,6 +97,28 @@ changed must fail the check.
 
 Releases
 --------
+
+Release 2.2 is revision 3, made from release 2.1's routed databases in metal alone. Every cell of
+both levels stays where it is, and two things change at the interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 2.1
+     - Release 2.2
+   * - ``ID``
+     - 0x454D5302
+     - 0x454D5303
+   * - Colour of a pixel whose ring miss bit is set
+     - zero
+     - 0x08020080, 128 in each channel
+
+Everything else at the ports and registers is release 2.1's, as the interface description sets
+out under Revisions. The slice's LEF is release 2.1's byte for byte, and the outlines, pins, port
+budgets and declared latency per corner are release 2.1's, so you can keep your floorplan, budgets
+and clock balance. The GDS of both levels and the other views are new, written from the changed
+layouts, so you must take all of them from one release.
 
 Release 2.1 is release 2.0 laid out again as the base for later changes in metal alone. The
 function, the grade, the budgets, the outlines and every pin's name, order, edge, layer and place
@@ -137,6 +159,32 @@ two delay cells and two scan flops, the spine's group at the register file with 
 change in the routing layers it lists, and its ``ID`` revision field tells it apart. Such a change
 is made by the metal-only ECO stage and judged by a sign-off configuration of its own with this
 release's limits and a frozen table of the layers it must leave alone.
+
+Release 2.2 is the first such release. Its slice part takes six spare gates and is routed on M1
+to M5, and its top part moves one V1 of the revision ties. The block's GDS holds the changed
+slices. These masks change from release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Masks that change
+   * - ``ems_slice``
+     - M2, M3, M4, M5, V1, V2, V3, V4
+   * - ``ems_top`` without the slices
+     - M1, M2, V1
+   * - ``ems_top`` as delivered, with the slices
+     - M1, M2, M3, M4, M5, V1, V2, V3, V4
+
+The slice's M1 mask is unchanged, because its new M1 wiring lies inside the cells' pins. The
+top's M1 and M2 change by two slivers of 36 and 90 nm2 that the moved via's enclosures add. Every
+other layer, the front end and M6 to M9 among them, is release 2.1's. The release record gives
+the comparison layer by layer.
+
+After the release layouts, ``make eco-grey eco-grey-handoff`` builds release 2.2 and writes its
+views into ``build/handoff-2.2/``. The release run, ``make signoff RELEASE=1``, builds and signs
+off release 2.1 and then release 2.2. Release 2.1 is what the flow builds before the change, in
+``build/handoff/``, and ``make release-2.0-views`` rebuilds release 2.0 in ``build/release-2.0/``.
 
 Release 2.0 is the 1.35 GHz speed grade: the same function as release 1.2, cycle for cycle, with
 ``clk`` at 740 ps. What changes for you against release 1.2:

@@ -203,8 +203,10 @@ Residency
 
 A tap reads a resident texel only when its ring row holds its padded row, the group of 8 columns
 that contains it has been written since that row was loaded, and the window of the word read
-matches the tap's column. Otherwise the pixel has its ring miss bit set, its colour is zero, and
-the spine counts a miss for the slice. The following cases give a miss:
+matches the tap's column. Otherwise the pixel has its ring miss bit set, its colour is the miss
+colour, and the spine counts a miss for the slice. The miss colour is zero in revision 2 and
+0x08020080 in revision 3, which is 128 (0x080) in each channel, so that a late fill shows as a
+flat dim grey and stands apart from black texels. The following cases give a miss:
 
 - any tap after a core reset, until its row's groups are filled again (the SRAMs keep stale data);
 - a tap on a group that has not been written since a beat of a new padded row took the ring row;
@@ -323,7 +325,7 @@ register is 32 bits wide.
    * - 0x0000
      - ``ID``
      - R
-     - 0x454D5302
+     - 0x454D5302 (revision 2), 0x454D5303 (revision 3)
      - block identifier and revision (see Revisions)
    * - 0x0004
      - ``MAP_WIDTH``
@@ -468,28 +470,42 @@ Where requests meet
 Revisions
 ---------
 
-The ``ID`` register tells the revisions apart. This description is of revision 2. Revision 1
-differs from it only in its ``ID`` value and in the miss counters, which wrap.
+The ``ID`` register tells the revisions apart. This description is of revisions 2 and 3, which
+differ only in the ``ID`` value and the miss colour (see Residency). Revision 1 differs from
+revision 2 only in its ``ID`` value and in the miss counters, which wrap.
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision
-     - Delivered as
+   * - Release
+     - Revision
      - ``ID``
-     - ``MISSES_n`` at 0xFFFFFFFF
-   * - 1
-     - release 1.0
+     - What differs
+   * - 1.0
+     - 1
      - 0x454D5301
-     - wraps to zero on the next miss, like the other counters
-   * - 2
-     - releases 1.1 (ECO 1 on release 1.0), 1.2, 2.0 and 2.1
+     - ``MISSES_n`` wraps to zero on the next miss after 0xFFFFFFFF, like the other counters.
+       The miss colour is zero.
+   * - 1.1 (ECO 1 on release 1.0), 1.2 and 2.0
+     - 2
      - 0x454D5302
-     - keeps 0xFFFFFFFF until a core reset
+     - As release 1.0, but ``MISSES_n`` keeps 0xFFFFFFFF until a core reset.
+   * - 2.1
+     - 2
+     - 0x454D5302
+     - As release 2.0 at the ports and registers. Bits 7:0 of ``ID`` come from tie pairs.
+   * - 2.2
+     - 3
+     - 0x454D5303
+     - As release 2.1, but the miss colour is 0x08020080.
 
-Ports, clocks, resets, addresses, latency and throughput are the same in both revisions.
+Ports, clocks, resets, addresses, latency and throughput are the same in every revision.
+
+Only release 2.2 is revision 3. Rehearsal R1 of release 2.1, which was never released, also read
+0x454D5303, with another function (a third synchronizer stage), so an ``ID`` of 0x454D5303 stands
+for release 2.2 alone (Design review, MR7).
 
 Bits 31:8 of ``ID`` are the block type, 0x454D53. Bits 7:0 are the revision. From release 2.1 on
-they come from a pair of tie cells per bit, so that a later revision can change them by a change
-of one via per bit, with no new cell. A metal revision that changes the function also changes
-this field.
+they come from a pair of tie cells per bit, so that a later revision can change them in metal
+alone, with no new cell. Revision 3 takes bit 0 from the tie-high of its pair. A metal revision
+that changes the function also changes this field.

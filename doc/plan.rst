@@ -705,16 +705,91 @@ Manhattan between cell centres.
 The revision field of ``ID``, bits 7:0, comes from eight tie pairs in the register file, a
 tie-high and a tie-low per bit, side by side in one row and held there. The bit's net reaches the
 tie it uses through one V1 on that tie's M1 output, its M2 runs on over the other tie's output,
-and the other tie's output is carried in M1 to the same height. A revision then changes by
-moving one V1 per bit.
+and the other tie's output is carried in M1 to the same height. A revision bit then changes by
+moving its V1 to the other tie. On release 2.1's wiring the via's own enclosures also change M1
+and M2 by slivers, so such a change declares M1, V1 and M2 (see Release 2.2).
 
 A change in metal is an RTL and bench patch in ``eco/`` with a list of spare reconnections. The
 stage clears ``dont_touch`` on the spares it takes, reconnects them on a copy of the routed
 database, routes only the changed nets in a session opened from the DEF with every other net
 held as special wiring, and splices that wiring back, because the router moves neighbouring
-wires and clock trunks when it reroutes on the database. Each change has its own sign-off
-configuration with the release's limits and a frozen table that lists every layer outside the
-change.
+wires and clock trunks when it reroutes on the database. The routing session is skipped when no
+changed net is left to route. Each level's part of a change has its own sign-off configuration
+with the release's limits and a frozen table that lists every layer outside the part.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is revision 3, made in metal alone from release 2.1's routed databases (commit
+ea66bdf, run M7). Its change, ``grey``, gives a pixel whose ring miss bit is set the colour
+0x08020080, 128 in each channel, and sets ``ID`` to 0x454D5303. Release 2.1 stays signed off, and
+the flow still builds it byte for byte as the base.
+
+The change in ``eco/grey/`` has two parts, one for each level. It holds one RTL patch, one bench
+patch and a reconnection list for each level with its own layers line. The RTL patch sets the
+filter's output colour to ``MISS_COLOUR`` when ``colour_miss`` is set, and ``REVISION`` to 8'h03
+in the register file. The bench patch keeps the locked cases, rewrites the expected colour of a
+marked pixel to 0x08020080 at the compare and expects the new ``ID``. Make applies both patches to one copy of ``rtl/`` and ``tb/`` in
+``build/eco/grey/src``, which both levels and both benches read. Every make variable, run folder
+and target of a part is keyed by change and level (``ECO_grey_ems_slice_RUN``,
+``build/flow/ems_top-grey``, ``eco-grey-ems_top``), so the parts never share a folder or a rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+     - Declared layers
+     - Frozen exceptions
+   * - ``ems_slice``
+     - Bits 7, 17 and 27 of the filter's output register take their old D OR the miss, as
+       NAND2(INV(D), QN of ``u_filter.colour_miss``), from six spares of groups 23 and 18
+     - M1 to M5, V1 to V4
+     - the six spares, and the D pins of ``u_filter.out_data[7]``, ``[17]`` and ``[27]``
+   * - ``ems_top``
+     - Revision bit 0's V1 moves from the tie-low's bar to the tie-high's stub (x from 123.309
+       to 123.471 um)
+     - M1, V1, M2
+     - ``u_registers._384_``, the AO221 that reads bit 0 into ``ID``
+
+The other 27 colour bits already read zero on a miss, as 0x08020080 needs. The slice part moves
+18 pins and routes its 12 changed nets on M2 to M5, with every other net held as special wiring.
+It needs M5 because the miss register's output net, which takes three more loads, runs on M5.
+The changed slice's LEF is release 2.1's, byte for byte.
+
+The top part has no net to route. A trial of it alone on release 2.1's top (``make
+eco-grey-ems_top-alone``), with V1 alone declared, stopped at the stage's layer check, because
+M1 lost two shapes and gained one and M2 lost one and gained one. The via's own enclosures (M1
+18 x 22 nm, M2 28 x 18 nm) reach 2 nm below the tie-high's M1 stub and 5 nm past the end of the
+M2 wire, which release 2.1 drew with the wire's half-width extension of 9 nm. V1 alone therefore
+cannot change the bit on release 2.1's wiring, and the top part declares M1, V1 and M2 and
+freezes every other layer. Its exception is a synthesized name, valid for this base only.
+
+The top part reads the changed slice, not release 2.1's. It copies the changed slice's LEF and
+Liberty at SS, TT and FF into ``build/flow/ems_top-grey/views`` and merges the changed slice's
+GDS. Its sign-off configuration names those views and the changed slice's sign-off report under
+``[[macro]]``, and the top's checks read the changed slice's netlist, parasitics and DEF.
+
+Each part has a sign-off configuration of its own (``signoff/ems_slice-grey.toml`` and
+``signoff/ems_top-grey.toml``), built from its level's release configuration with the same
+limits, modes, port budgets, crossings, power sources and goals, which reads the design from the
+patched copy. Its frozen table starts from
+release 2.1's DEF, keeps ports, netlist, clock tree, placement, base layers, pins, pin order and
+outline, and lists every layer outside the part. No cell may be added, removed, resized or moved.
+Equivalence runs against the patched RTL, and the patched benches run on the patched RTL and
+netlist. ``make eco-grey-checks`` then runs on the changed layouts:
+
+- Flat timing in both modes at SS and FF over the changed top and slices
+- The clock arrival table with its 0 to 18 ps window, and scan shift through every chain of both
+  levels
+- The four-state run on the patched RTL
+- The layout shares with both reconnection lists and the patched register file
+- The check of the views against release 2.1's outlines, pins and declared latency
+- The slice cell in the delivered top GDS against the changed slice's GDS, layer by layer
+- The masks that change, for each level and for the block
+
+The release run, ``make signoff RELEASE=1``, builds release 2.1 and signs it off, then applies
+the change to both levels, signs the changed levels off and runs every check above.
 
 RTL freeze
 ----------
@@ -729,7 +804,8 @@ shorter clock, so no lever of the grade's plan was needed. The grade's RTL is fr
 at commit 1dec5ff. Its outline (97.524 x 150.120 um) and die (245.106 x 317.520 um) follow
 from the cell area measured on it at 740 ps. Release 2.1 changes one thing in the RTL: the
 revision bits of ``ID`` come from the tie pairs of ``ems_tie_pair`` instead of a constant, with
-the same value.
+the same value. Release 2.2 leaves ``rtl/`` as release 2.1 has it, so that the flow rebuilds
+release 2.1's databases. Its RTL change is the patch in ``eco/grey/``, applied to a copy.
 
 Sizes
 -----
