@@ -585,10 +585,23 @@ with a record has a file of its own in this folder.
      - 0
      - no cell added, removed, resized or moved; one V1 moved, no net routed
      - Release 2.2
+   * - M8
+     - both levels, 896fb2b, fresh clone with an empty ``build/``
+     - release 2.2: ``make signoff RELEASE=1``, release 2.1 rebuilt with M7's GDS and signed off,
+       both parts of ``grey`` made and signed off, SIGNOFF PASS of ``ems_slice``, ``ems_top``,
+       ``ems_slice-grey`` and ``ems_top-grey`` with the release bars and the power goals, every
+       own check on both releases passes; release 2.0 rebuilt with M6's GDS; 87 min 2 s
+     - slice +20.3, top +9.0 (sign-off); flat +10.5; new paths +201.7
+     - 0
+     - slice +10.6, top +8.5 (sign-off); flat +9.7; new paths +57.4
+     - 0
+     - 0
+     - no cell added, removed, resized or moved; 42.58 and 175.14 mW
+     - Release 2.2
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S8 and T8,
 which renewed it with ``--record`` for release 2.1, and of each part of release 2.2, S9 and T9.
-The release run M7 gave the same figures as S8 and T8. The rows of the rehearsals R1 and R2
+The release runs M7 and M8 gave the same figures as S8 and T8, and M8 the same as S9 and T9. The rows of the rehearsals R1 and R2
 (``ems_top-rev3`` and ``ems_slice-slice1``) left with them, and commit 91f6829 holds them. ``make signoff-figures``
 writes it from the runs' reports, and sign-off's record check holds every later run to it within
 its tolerances.
