@@ -306,6 +306,7 @@ eco-$(1)-checks: eco-$(1) eco-$(1)-handoff
 	$$(MAKE) check-release-views HANDOFF_DIR=$$(ECO_$(1)_HANDOFF) RELEASE_REFERENCE=$(HANDOFF_DIR) \
 	  RELEASE_VIEWS_DIR=$$(ECO_$(1)_CHECKS)/release_views REFERENCE_RELEASE=2.1
 	$$(MAKE) eco-$(1)-paths
+	$$(ECO_$(1)_HANDOFF_MAKE) check-handoff
 	@echo "eco $(1): every project check passes on the changed layouts"
 
 # The slice cell inside each release's top GDS against that release's slice GDS, each with a copy
