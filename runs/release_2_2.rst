@@ -66,11 +66,17 @@ Verdicts
    slice in top: PASS (release 2.2's top against release 2.2's slice)
    slice in top: the copy merged with build/ems_slice-grey/final/ems_slice.gds fails, as it must
    slice in top: PASS (release 2.1's top against release 2.1's slice)
+   after M8, on the same layouts (GDS SHA-256 equal), release 2.2's views:
+   handoff user: PASS, every port group meets its budget at ss and ff
+   handoff timing: 12 passed, 0 failed
    release 2.1, as in M7: four-state, scan shift, flat timing, clock arrivals, layout shares, hand-off
    views (user check and 12 constraint files), floorplan check, prove-mutants, compare-slice,
    reset-aim, equivalence of the placed slice, prove-counters and the release views against 2.0: PASS
 
-Every report carries ``"release": true``, and nothing stands in a pending list.
+Every report carries ``"release": true``, and nothing stands in a pending list. M8 did not run
+the check of the hand-off views (the user check and each constraint file alone) on release 2.2's
+views. It ran after M8 on the same changed layouts, whose GDS equal M8's, and ``make
+eco-grey-checks`` has run it since commit 4928a98.
 
 The change
 ----------

@@ -30,7 +30,7 @@ place of black, and `ID` reads 0x454D5303.
 | Spares used | from release 2.1's groups | slice: 6 of its 350 spare gates (3 INVx1 and 3 NAND2 of groups 18 and 23), none of its 50 spare flops; spine: none of its 266 gates and 38 flops, and revision bit 0's tie pair | | layout shares |
 | Outlines, pins, die | release 2.1's | the same, the slice LEF byte for byte | | check of the release views |
 | Slice area, die area | at most 15,400 and 82,000 um2 | 14,640 and 77,826 um2 | the same | sign-off |
-| Hand-off views | every port group within its budget at SS and FF, every constraint file alone | all 9 groups and all 12 files pass | the same | check of the views |
+| Hand-off views | every port group within its budget at SS and FF, every constraint file alone | all 9 groups and all 12 files pass (after M8) | the same | check of the views |
 
 Figures of release 2.2 are from its release run M8 at commit 896fb2b, and release 2.1's from M7
 at commit ea66bdf. The table of runs names every run, with a record of each. Sign-off is the
@@ -43,7 +43,9 @@ clone with an empty `build/` rebuilt release 2.1 byte for byte (M7's GDS), signe
 release 2.2 from its routed layouts and gave **SIGNOFF PASS** with sign-off's release bars and
 the power goals on `ems_slice`, `ems_top`, `ems_slice-grey` and `ems_top-grey`, and every project
 check passed on both releases (the run record Release 2.2). The whole runs S9 and T9 recorded the
-parts' figures in `runs/signoff.csv` before it. Later commits change documents and records only.
+parts' figures in `runs/signoff.csv` before it. Later commits change documents and records, and
+add the check of the hand-off views to `make eco-grey-checks` (4928a98), which passed on release
+2.2's views after M8, on the same layouts.
 
 Release 2.2's GDS (SHA-256): slice df15ea75..., top cedf9b3e.... Release 2.1 (commit ea66bdf, run
 M7) stays signed off, and the flow builds it as the base of 2.2: slice d79ea3c3..., top
