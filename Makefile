@@ -48,6 +48,30 @@ prove-slice: $(PROVE_NETLIST)
 	$(call prove_equal,ems_slice,$(PROVE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_SYNTH)/equivalence,$(LIBERTY_DIR),\
 	  $(if $(TAPS),-G TAPS=$(TAPS)) $(SLICE_RTL))
 
+# Prove the RTL equal to release 2.2's changed netlists at both levels, which shows that revision 3
+# in the RTL is the change that release 2.2 made in metal, and require release 2.1's slice netlist
+# to fail the same proof. The netlists come from release 2.2 rebuilt from its commit.
+.PHONY: prove-fold prove-fold-slice prove-fold-top prove-fold-bad
+FOLD_BUILD ?= $(RELEASE_2_2_DIR)/build
+FOLD_SLICE_NETLIST ?= $(FOLD_BUILD)/ems_slice-grey/final/ems_slice.v
+FOLD_SLICE_STAGES ?= $(FOLD_BUILD)/synth/ems_slice-grey/stages
+FOLD_TOP_NETLIST ?= $(FOLD_BUILD)/ems_top-grey/final/ems_top.v
+FOLD_TOP_STAGES ?= $(FOLD_BUILD)/synth/ems_top-grey/stages
+FOLD_PROOFS ?= build/proofs/fold
+prove-fold: prove-fold-slice prove-fold-top prove-fold-bad
+prove-fold-slice:
+	$(call prove_equal,ems_slice,$(FOLD_SLICE_NETLIST),$(FOLD_SLICE_STAGES),$(FOLD_PROOFS)/ems_slice,$(LIBERTY_DIR),$(SLICE_RTL))
+prove-fold-top:
+	$(call prove_equal,ems_top,$(FOLD_TOP_NETLIST),$(FOLD_TOP_STAGES),$(FOLD_PROOFS)/ems_top,$(LIBERTY_DIR),--blackbox ems_slice $(TOP_RTL))
+prove-fold-bad:
+	@mkdir -p $(FOLD_PROOFS)
+	@if $(MAKE) --no-print-directory prove-fold-slice FOLD_PROOFS=$(FOLD_PROOFS)/release_2_1 \
+	    FOLD_SLICE_NETLIST=$(FOLD_BUILD)/ems_slice/final/ems_slice.v FOLD_SLICE_STAGES=$(FOLD_BUILD)/synth/ems_slice/stages \
+	    > $(FOLD_PROOFS)/release_2_1.log 2>&1; then \
+	  echo "equivalence: release 2.1's slice passed against revision 3"; exit 1; fi
+	@grep -h "Verdict\|exit" $(FOLD_PROOFS)/release_2_1.log
+	@echo "equivalence: release 2.1's slice fails against revision 3, as it must"
+
 # Early sign-off of each level's constraints, on the netlist or a placed DEF
 EARLY_SLICE ?= $(SLICE_NETLIST)
 EARLY_TOP ?= $(TOP_NETLIST)
@@ -87,39 +111,26 @@ include tb/compare/compare.mk
 # Aim of the core reset in the counter read at 740 ps
 include tb/reset_aim/reset_aim.mk
 
-# Rebuild release 2.1 from the RTL to GDS, sign off its slice and then its top, and run the own
-# checks; then make release 2.2 from its routed databases, sign off both changed levels and run the
-# own checks on them
-# RUN names the run in the headers of the clock arrival tables and the integration tables, and
+# Build both levels from the RTL to GDS and hand-off views, sign off the slice while release 2.2 is
+# rebuilt from its commit, then sign off the top and run the own checks
+# RUN names the run in the headers of the clock arrival table and the integration tables, and
 # RELEASE=1 holds every level to sign-off's release bars.
 .PHONY: signoff top_layout signoff-figures integration-tables
 top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture spare_pictures
-signoff: synth-slice slice_layout synth-top top_layout handoff check-release-2.1-gds
-	$(MAKE) -j 2 signoff-ems_slice release-2.0-views eco-grey RELEASE_2_0_THREADS=4
+signoff: synth-slice slice_layout synth-top top_layout handoff
+	$(MAKE) -j 2 signoff-ems_slice release-2.2-views
 	$(MAKE) signoff-ems_top
 	$(MAKE) checks ci-floorplan prove-mutants compare-slice check-reset-aim estimate-sram-reads
 	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v
 	$(MAKE) prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
 	$(MAKE) check-release-views
-	$(MAKE) signoff-ems_slice-grey
-	$(MAKE) signoff-ems_top-grey
-	$(MAKE) eco-grey-checks eco-grey-gds
 	$(MAKE) record-clock-arrivals
-	$(MAKE) record-clock-arrivals ARRIVAL_TABLE=build/checks/grey/clock_arrivals/clock_arrivals.rst \
-	  ARRIVAL_RECORD=runs/clock_arrivals_2_2.rst
 	$(MAKE) signoff-figures
 	$(MAKE) integration-tables
 
-.PHONY: signoff-ems_slice signoff-ems_top signoff-ems_slice-grey signoff-ems_top-grey
-signoff-ems_slice signoff-ems_top signoff-ems_slice-grey signoff-ems_top-grey: signoff-%:
+.PHONY: signoff-ems_slice signoff-ems_top
+signoff-ems_slice signoff-ems_top: signoff-%:
 	signoff run signoff/$*.toml -j 8 $(if $(RELEASE),--release)
-
-# Release 2.1's GDS, which release 2.2 is made from, must be run M7's byte for byte
-RELEASE_2_1_SHA256 := d79ea3c33cea0dc65c4a5e60757f15481cfbf54760cc54accc14a74c7c914bfa  build/ems_slice/final/ems_slice.gds \
-  cac8f52df3485b0595062982136d57465315c0961402c71ebb4d0c2843e4fd96  build/ems_top/final/ems_top.gds
-.PHONY: check-release-2.1-gds
-check-release-2.1-gds: build/ems_slice/final/ems_slice.gds build/ems_top/final/ems_top.gds
-	@printf '%s  %s\n' $(RELEASE_2_1_SHA256) | sha256sum --check
 
 # Write the tables of the integration notes from the routed layout and the last sign-off runs
 integration-tables:
@@ -150,7 +161,7 @@ path-classes:
 # Record the figures of both levels' last whole sign-off runs in runs/
 signoff-figures:
 	$(PYTHON) scripts/signoff_figures.py build/signoff/ems_slice/report.json build/signoff/ems_top/report.json \
-	  build/signoff/ems_slice-grey/report.json build/signoff/ems_top-grey/report.json --out runs/signoff.csv
+	  --out runs/signoff.csv
 
 # Break the workload power of each level's last whole sign-off run down by unit, clock gate and idle load
 # The pixel counts are those that the workload runs expect, 2048 a slice.
@@ -170,8 +181,7 @@ power-breakdown:
 # aim of the reset case at 740 ps
 .PHONY: ci ci-bench ci-layout ci-early ci-floorplan
 CI_OUT := build/ci
-ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters compare-slice check-reset-aim \
-  eco-grey-bench eco-grey-bench-release
+ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters compare-slice check-reset-aim
 	@echo "ci: every step passed"
 
 ci-bench:

@@ -4,8 +4,8 @@
 # reconnection list for each level that it changes (ems_slice.txt, ems_top.txt), each with the
 # layers that its part may use. make eco-N builds each part to GDS from that level's routed
 # release database, which it only reads. Every make variable, run folder and target of a part is
-# keyed by change and level, as in ECO_N_ems_slice_RUN and eco-N-ems_top.
-ECO_CHANGES := grey
+# keyed by change and level, as in ECO_N_ems_slice_RUN and eco-N-ems_top. No change is open.
+ECO_CHANGES :=
 
 # Routed bases of both levels, and the slice views that a top part reads when its change has
 # no slice part
@@ -13,6 +13,10 @@ ECO_BASE_ems_slice ?= $(SLICE_FINAL)
 ECO_BASE_ems_top ?= $(TOP_FINAL)
 ECO_BASE_SLICE_VIEWS ?= $(SLICE_VIEWS_DIR)
 ECO_BASE_SLICE_GDS ?= $(SLICE_FINAL)/ems_slice.gds
+
+# The release that the changes are made on, and the release that they make
+ECO_BASE_RELEASE ?= 3.0
+ECO_RELEASE ?= 3.1
 ECO_FLOW_FILES := $(addprefix $(FLOW_DIR)/common/,setup.tcl eco_wires.tcl) $(LAYOUT_STEPS)
 ECO_LEVELS := ems_slice ems_top
 ECO_DESIGN_ems_slice := designs/ems_slice.json
@@ -201,19 +205,17 @@ eco: $(addprefix eco-,$(ECO_CHANGES))
 # Patched benches
 # Sign-off's bench runs every case of the patched benches on the patched RTL, and again on the
 # release's RTL with only the bench patch applied, where each must fail on the changed function
-# alone. The slice bench compares 24 marked pixels of the locked cases in grey, the top bench 105.
-ECO_BENCH_FAILS_ems_slice := misses resets visibility
-ECO_BENCH_FAILS_ems_top := misses resets resets_740 visibility registers
-ECO_BENCH_MISSES_ems_slice := 24
-ECO_BENCH_MISSES_ems_top := 105
+# alone. A change sets the cases that must fail at each level (ECO_BENCH_FAILS_ems_slice and
+# ems_top), the count of pixels that its bench patch rewrites (ECO_BENCH_MISSES_ems_slice and
+# ems_top), and a pattern of the expected values that only the change gives (ECO_BENCH_CHANGED).
 ECO_BENCH_OUT := build/ci
 
-# Count the marked pixels that one level's bench compared in grey
+# Count the marked pixels that one level's bench compared
 # $(1) level, $(2) sign-off folder
 define eco_bench_misses
 	@misses=$$(sed -n 's/^\[.*\] \([0-9]*\) ring miss pixels compared.*/\1/p' $(2)/bench/run.*.log \
 	  | awk '{sum += $$1} END {print sum + 0}'); \
-	echo "bench: $(1) compared $$misses marked pixels in grey"; \
+	echo "bench: $(1) compared $$misses marked pixels"; \
 	[ "$$misses" = $(ECO_BENCH_MISSES_$(1)) ] || { echo "bench: $(1) expected $(ECO_BENCH_MISSES_$(1))"; exit 1; }
 endef
 
@@ -229,9 +231,9 @@ define eco_bench_release
 	wanted=$$(printf 'run/test=%s\n' $(ECO_BENCH_FAILS_$(1)) | sort | xargs); \
 	[ "$$failed" = "$$wanted" ] || { echo "bench: $(1) failed [$$failed], expected [$$wanted]"; exit 1; }
 	@if jq -r '.checks.bench.items[] | select(.status != "pass") | .text' $(ECO_BENCH_OUT)/$(1)-$(2)_release/report.json \
-	    | grep -v 'expected .*\(8020080\|454d5303\)'; then \
+	    | grep -v 'expected .*\($(ECO_BENCH_CHANGED)\)'; then \
 	  echo "bench: $(1) fails on the release's RTL for another cause"; exit 1; fi
-	@echo "bench: $(1) fails on the release's RTL in $(ECO_BENCH_FAILS_$(1)), on the grey and the revision alone"
+	@echo "bench: $(1) fails on the release's RTL in $(ECO_BENCH_FAILS_$(1)), on the changed function alone"
 endef
 
 ECO_BENCH_TARGETS := $(addprefix eco-,$(addsuffix -bench,$(ECO_CHANGES)))
@@ -283,9 +285,9 @@ endef
 # Every project check on the changed layouts of a change that makes both levels
 # Flat timing, the clock arrival table and scan shift run on the changed top with the changed
 # slices, the four-state run on the patched RTL, the layout shares with both reconnection lists
-# and the patched register file, and the views are held to release 2.1's outlines, pins and
+# and the patched register file, and the views are held to the base release's outlines, pins and
 # declared latency. The slice cell inside the top's GDS must equal the changed slice's GDS, and
-# a top merged with release 2.1's slice must fail that comparison.
+# a top merged with the base release's slice must fail that comparison.
 # $(1) change
 define eco_check_rules
 ECO_$(1)_CHECKS := build/checks/$(1)
@@ -304,7 +306,7 @@ eco-$(1)-checks: eco-$(1) eco-$(1)-handoff
 	$$(MAKE) check-layout-shares $$(ECO_$(1)_LAYOUT) SLICE_CHANGE_LIST=eco/$(1)/ems_slice.txt \
 	  TOP_CHANGE_LIST=eco/$(1)/ems_top.txt REVISION_RTL=$$(ECO_$(1)_SRC)/rtl/ems_reg_file.sv
 	$$(MAKE) check-release-views HANDOFF_DIR=$$(ECO_$(1)_HANDOFF) RELEASE_REFERENCE=$(HANDOFF_DIR) \
-	  RELEASE_VIEWS_DIR=$$(ECO_$(1)_CHECKS)/release_views REFERENCE_RELEASE=2.1
+	  RELEASE_VIEWS_DIR=$$(ECO_$(1)_CHECKS)/release_views REFERENCE_RELEASE=$(ECO_BASE_RELEASE)
 	$$(MAKE) eco-$(1)-paths
 	$$(ECO_$(1)_HANDOFF_MAKE) check-handoff
 	@echo "eco $(1): every project check passes on the changed layouts"
@@ -345,4 +347,4 @@ eco-$(1)-paths:
 endef
 
 $(foreach change,$(ECO_CHANGES),$(if $(filter ems_slice ems_top,$(ECO_$(change)_LEVELS)),\
-  $(eval $(call eco_handoff_rules,$(change),2.2)) $(eval $(call eco_check_rules,$(change)))))
+  $(eval $(call eco_handoff_rules,$(change),$(ECO_RELEASE))) $(eval $(call eco_check_rules,$(change)))))

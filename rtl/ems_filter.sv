@@ -202,7 +202,11 @@ module ems_filter #(
     colour_marks <= sum_marks;
   end
 
-  // Stage 6: output register, black on a ring miss
+  // Stage 6: output register, grey on a ring miss
+  // A miss shows 128 in each channel, so that a late fill reads as a flat dim grey and stands
+  // apart from black texels.
+  localparam logic [29:0] MISS_COLOUR = 30'h08020080;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -221,7 +225,7 @@ module ems_filter #(
   always_ff @(posedge output_clk) begin
     out_data[38]    <= colour_miss;
     out_data[37:30] <= colour_marks;
-    out_data[29:0]  <= colour_value & {30{!colour_miss}};
+    out_data[29:0]  <= colour_miss ? MISS_COLOUR : colour_value;
   end
 
 endmodule

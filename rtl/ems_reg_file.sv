@@ -22,7 +22,7 @@ module ems_reg_file (
 );
 
   localparam logic [23:0] BLOCK_TYPE = 24'h454D53;
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h03;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_WIDTH = 16'h0004;

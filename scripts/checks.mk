@@ -220,6 +220,17 @@ check-handoff-constraints: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ce
 	echo "handoff timing: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
+# Clone the repository at a release's commit into $(2)/src, beside an empty build folder
+# $(1) release, $(2) folder, $(3) commit
+define clone_release
+	@rm -rf $(2)
+	@mkdir -p $(2)/build
+	@echo "release $(1): clone at $(3) in $(2)/src"
+	@git clone --quiet --no-checkout . $(2)/src
+	@git -C $(2)/src checkout --quiet $(3)
+	@ln -sfn ../build $(2)/src/build
+endef
+
 # Release 1.1 rebuilt from its own commit, layout and views only, with the SHA-256 of its GDS
 # The clone runs at the commit's own thread count, so that its layouts repeat, and one step at a
 # time, because that commit's hand-off targets need the ECO's database built first.
@@ -228,12 +239,7 @@ RELEASE_1_1_DIR := build/release-1.1
 RELEASE_1_1_GDS := ems_slice/final/ems_slice.gds ems_top/final/ems_top.gds ems_top-eco1/final/ems_top.gds
 .PHONY: release-1.1-views release-1.2-views release-2.0-views check-release-views
 release-1.1-views:
-	@rm -rf $(RELEASE_1_1_DIR)
-	@mkdir -p $(RELEASE_1_1_DIR)/build
-	@echo "release 1.1: clone at $(RELEASE_1_1_COMMIT) in $(RELEASE_1_1_DIR)/src"
-	@git clone --quiet --no-checkout . $(RELEASE_1_1_DIR)/src
-	@git -C $(RELEASE_1_1_DIR)/src checkout --quiet $(RELEASE_1_1_COMMIT)
-	@ln -sfn ../build $(RELEASE_1_1_DIR)/src/build
+	$(call clone_release,1.1,$(RELEASE_1_1_DIR),$(RELEASE_1_1_COMMIT))
 	$(MAKE) -j 1 -C $(RELEASE_1_1_DIR)/src synth-slice slice_layout synth-top top_layout eco1-synth eco1-layout \
 	  > $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_1_DIR)/build.log; exit 1; }
 	$(MAKE) -j 1 -C $(RELEASE_1_1_DIR)/src handoff \
@@ -248,12 +254,7 @@ RELEASE_1_2_DIR := build/release-1.2
 RELEASE_1_2_GDS := ems_slice/final/ems_slice.gds ems_top/final/ems_top.gds
 release-1.2-views: MAKEOVERRIDES :=
 release-1.2-views:
-	@rm -rf $(RELEASE_1_2_DIR)
-	@mkdir -p $(RELEASE_1_2_DIR)/build
-	@echo "release 1.2: clone at $(RELEASE_1_2_COMMIT) in $(RELEASE_1_2_DIR)/src"
-	@git clone --quiet --no-checkout . $(RELEASE_1_2_DIR)/src
-	@git -C $(RELEASE_1_2_DIR)/src checkout --quiet $(RELEASE_1_2_COMMIT)
-	@ln -sfn ../build $(RELEASE_1_2_DIR)/src/build
+	$(call clone_release,1.2,$(RELEASE_1_2_DIR),$(RELEASE_1_2_COMMIT))
 	@echo "release 1.2: layouts of both levels, log in $(RELEASE_1_2_DIR)/build.log"
 	$(MAKE) -j 1 -C $(RELEASE_1_2_DIR)/src synth-slice slice_layout synth-top top_layout \
 	  > $(RELEASE_1_2_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_2_DIR)/build.log; exit 1; }
@@ -273,12 +274,7 @@ RELEASE_2_0_THREADS ?=
 RELEASE_2_0_MAKE = $(MAKE) -j 1 -C $(RELEASE_2_0_DIR)/src $(if $(RELEASE_2_0_THREADS),TOOL_THREADS=$(RELEASE_2_0_THREADS))
 release-2.0-views: MAKEOVERRIDES :=
 release-2.0-views:
-	@rm -rf $(RELEASE_2_0_DIR)
-	@mkdir -p $(RELEASE_2_0_DIR)/build
-	@echo "release 2.0: clone at $(RELEASE_2_0_COMMIT) in $(RELEASE_2_0_DIR)/src"
-	@git clone --quiet --no-checkout . $(RELEASE_2_0_DIR)/src
-	@git -C $(RELEASE_2_0_DIR)/src checkout --quiet $(RELEASE_2_0_COMMIT)
-	@ln -sfn ../build $(RELEASE_2_0_DIR)/src/build
+	$(call clone_release,2.0,$(RELEASE_2_0_DIR),$(RELEASE_2_0_COMMIT))
 	@echo "release 2.0: layouts of both levels$(if $(RELEASE_2_0_THREADS), at $(RELEASE_2_0_THREADS) threads), log in $(RELEASE_2_0_DIR)/build.log"
 	$(RELEASE_2_0_MAKE) synth-slice slice_layout synth-top top_layout \
 	  > $(RELEASE_2_0_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_2_0_DIR)/build.log; exit 1; }
@@ -291,6 +287,30 @@ release-2.0-views:
 	  --reference $(RELEASE_2_0_DIR)/build/handoff --declaration $(RELEASE_2_0_DIR)/src/flow/handoff_declaration.toml \
 	  --signoff $(RELEASE_2_0_DIR)/src/signoff > $(RELEASE_2_0_DIR)/figures.log 2>&1; \
 	  status=$$?; grep "latency\|FAIL" $(RELEASE_2_0_DIR)/figures.log; exit $$status
+
+# Release 2.2 rebuilt from its own commit: release 2.1 from the RTL to GDS and views, its GDS checked
+# against run M7's, then the change grey on its routed databases and release 2.2's hand-off views,
+# whose GDS must be run M8's byte for byte. The clone keeps its commit's own settings, the thread
+# count among them, on which its layouts depend.
+RELEASE_2_2_COMMIT := 896fb2b
+RELEASE_2_2_DIR := build/release-2.2
+RELEASE_2_2_SHA256 := df15ea75bea98401371cc0c28394bf4783f62a530af222dcd623b0c2aa4a09f1  handoff-2.2/ems_slice/ems_slice.gds \
+  cedf9b3ede6741d5d09221965f85758beb627463b447dc1dae743b35ba7ffabd  handoff-2.2/ems_top/ems_top.gds
+.PHONY: release-2.2-views
+release-2.2-views: MAKEOVERRIDES :=
+release-2.2-views:
+	$(call clone_release,2.2,$(RELEASE_2_2_DIR),$(RELEASE_2_2_COMMIT))
+	@echo "release 2.2: release 2.1's layouts and views, log in $(RELEASE_2_2_DIR)/build.log"
+	$(MAKE) -j 1 -C $(RELEASE_2_2_DIR)/src synth-slice slice_layout synth-top top_layout handoff check-release-2.1-gds \
+	  > $(RELEASE_2_2_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_2_2_DIR)/build.log; exit 1; }
+	@grep ": OK$$" $(RELEASE_2_2_DIR)/build.log
+	@echo "release 2.2: the change grey and the hand-off views"
+	$(MAKE) -j 1 -C $(RELEASE_2_2_DIR)/src eco-grey-handoff \
+	  >> $(RELEASE_2_2_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_2_2_DIR)/build.log; exit 1; }
+	@cd $(RELEASE_2_2_DIR)/build && sha256sum handoff-2.2/ems_slice/ems_slice.gds handoff-2.2/ems_top/ems_top.gds \
+	  | tee ../gds.sha256
+	@cd $(RELEASE_2_2_DIR)/build && printf '%s  %s\n' $(RELEASE_2_2_SHA256) | sha256sum --check \
+	  || { echo "release 2.2: the rebuilt GDS differs from run M8's"; exit 1; }
 
 # This release's views against its declaration, with release 2.0's rebuilt views for the outline and pins
 # The clocks, bounds and port budgets come from the sign-off limits and configurations, the latency

@@ -1,8 +1,11 @@
 # Slice comparison with a reference commit
 
-.PHONY: compare-slice compare-slice-runs compare-slice-four-state compare-slice-broken compare-slice-mutant
+.PHONY: compare-slice compare-slice-runs compare-slice-four-state compare-slice-broken compare-slice-mutant \
+  compare-slice-black
 
-# The reference is release 1.2's commit, whose function the 740 ps grade keeps cycle for cycle.
+# The reference is release 1.2's commit, whose function the 740 ps grade keeps cycle for cycle. Revision 3
+# changes one thing against it: a pixel with the miss bit leaves the slice grey (0x08020080) where the
+# reference gives black, and the bench expects that colour wherever the reference's miss bit is set.
 COMPARE_REFERENCE ?= 1dec5ff
 COMPARE_CYCLES ?= 8000000
 COMPARE_SEEDS ?= 1 2 3 4
@@ -49,7 +52,8 @@ compare-slice:
 	@$(MAKE) --no-print-directory compare-slice-four-state
 	@$(MAKE) --no-print-directory compare-slice-broken
 	@$(MAKE) --no-print-directory compare-slice-mutant
-	@echo "compare-slice: the slice matches $(COMPARE_REFERENCE) in every run, and the broken copy and the mutant fail"
+	@$(MAKE) --no-print-directory compare-slice-black
+	@echo "compare-slice: the slice matches $(COMPARE_REFERENCE) with grey misses in every run, and the broken copy, the mutant and the black copy fail"
 
 # Resolve the reference, and rewrite the record only when the commit changes
 $(COMPARE_DIR)/reference.commit: compare-force
@@ -149,3 +153,25 @@ compare-slice-mutant: $(COMPARE_SOURCES)
 	@grep '^COMPARE FAIL' $(COMPARE_MUTANT_DIR)/run.log
 	@echo "compare: the mutant fails, as it must"
 
+
+# A copy whose ring misses leave the slice black, as in revision 2, which the bench's grey must catch
+COMPARE_BLACK_DIR := $(COMPARE_DIR)/black
+COMPARE_BLACK_EDIT := s/out_data\[29:0\]  <= colour_miss ? MISS_COLOUR : colour_value;/out_data[29:0]  <= colour_value \& {30{!colour_miss}};/
+compare-slice-black: $(COMPARE_SOURCES)
+	@rm -rf $(COMPARE_BLACK_DIR)
+	@mkdir -p $(COMPARE_BLACK_DIR)/rtl
+	@cp $(SLICE_RTL) $(COMPARE_BLACK_DIR)/rtl/
+	@sed -i '$(COMPARE_BLACK_EDIT)' $(COMPARE_BLACK_DIR)/rtl/ems_filter.sv
+	@if [ $$(diff rtl/ems_filter.sv $(COMPARE_BLACK_DIR)/rtl/ems_filter.sv | grep -c '^>') -ne 1 ]; then \
+	  echo "compare: the edit of the black copy did not apply to one line"; exit 1; fi
+	@echo "compare: black copy with"; diff rtl/ems_filter.sv $(COMPARE_BLACK_DIR)/rtl/ems_filter.sv | grep '^>'
+	$(call compare_files,$(COMPARE_BLACK_DIR),$(addprefix $(COMPARE_BLACK_DIR)/,$(SLICE_RTL)))
+	$(call compare_build,$(COMPARE_BLACK_DIR))
+	@seed=1; $(COMPARE_BLACK_DIR)/bench/compare_bench \
+	  $(call compare_options,$(COMPARE_BROKEN_CYCLES),$(COMPARE_BROKEN_CYCLES)) > $(COMPARE_BLACK_DIR)/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status = 0 ] || ! grep -q '^COMPARE FAIL seed 1: mismatch in cycle [0-9]* on pix_data: new [0-9a-f]* (miss 1' \
+	    $(COMPARE_BLACK_DIR)/run.log; then \
+	  tail -n 20 $(COMPARE_BLACK_DIR)/run.log; echo "compare: the black copy was not caught at a miss pixel"; exit 1; fi
+	@grep '^COMPARE FAIL' $(COMPARE_BLACK_DIR)/run.log
+	@echo "compare: the black copy fails, as it must"

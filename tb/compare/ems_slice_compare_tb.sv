@@ -538,22 +538,37 @@ module ems_slice_compare_tb;
     end
   endtask
 
+  // A ring miss leaves the slice grey, 128 in each channel, where the reference gives black
+  localparam logic [29:0] MISS_COLOUR = 30'h08020080;
+
+  // The reference's pixel as the slice must give it: the grey colour wherever the miss bit is set,
+  // every other bit as the reference gives it
+  function automatic logic [38:0] expected_pixel(input logic [38:0] reference);
+    logic [38:0] pixel;
+    pixel = reference;
+    if (reference[38] === 1'b1)
+      pixel[29:0] = MISS_COLOUR;
+    return pixel;
+  endfunction
+
   // Compare the ports
   task automatic compare();
     string port;
     string seen;
+    logic [38:0] expected;
     port = "";
+    expected = expected_pixel(reference_pix_data);
     if (new_ray_ready !== reference_ray_ready) begin
       port = "ray_ready";
       seen = $sformatf("new %b, reference %b", new_ray_ready, reference_ray_ready);
     end else if (new_pix_valid !== reference_pix_valid) begin
       port = "pix_valid";
       seen = $sformatf("new %b, reference %b", new_pix_valid, reference_pix_valid);
-    end else if (reference_pix_valid === 1'b1 && new_pix_data !== reference_pix_data) begin
+    end else if (reference_pix_valid === 1'b1 && new_pix_data !== expected) begin
       port = "pix_data";
-      seen = $sformatf("new %h (miss %b marks %h rgb %h), reference %h (miss %b marks %h rgb %h)",
+      seen = $sformatf("new %h (miss %b marks %h rgb %h), expected %h from reference %h (miss %b marks %h rgb %h)",
                        new_pix_data, new_pix_data[38], new_pix_data[37:30], new_pix_data[29:0],
-                       reference_pix_data, reference_pix_data[38], reference_pix_data[37:30],
+                       expected, reference_pix_data, reference_pix_data[38], reference_pix_data[37:30],
                        reference_pix_data[29:0]);
     end
     if (port != "") begin
