@@ -1,6 +1,6 @@
 # Layer-by-layer GDS comparisons
 
-.PHONY: check-slice-in-top check-slice-in-top-copy mask-changes
+.PHONY: check-slice-in-top check-slice-in-top-copy check-gds-cells mask-changes
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= flow
@@ -45,6 +45,31 @@ check-slice-in-top-copy:
 	@grep "^  FAIL  .* differs$$" $(SLICE_IN_TOP_DIR)/copy.log \
 	  || { tail -n 20 $(SLICE_IN_TOP_DIR)/copy.log; echo "slice in top: the copy failed on no layer"; exit 1; }
 	@echo "slice in top: the copy merged with $(COPY_SLICE_GDS) fails, as it must (log $(SLICE_IN_TOP_DIR)/copy.log)"
+
+# Compare every library cell in the delivered GDS with the kit's own layout
+# A copy of the top is then merged with --add-to-existing, which adds the slice's library cells
+# and vias to those already read, and the check must fail on that copy.
+GDS_CELLS_DIR ?= build/checks/gds_cells
+CHECK_GDS_CELLS = $(KLAYOUT_PYTHON) scripts/check_gds_cells.py $(foreach gds,$(CELL_GDS),--kit $(gds))
+ADDED_TOP_GDS = $(GDS_CELLS_DIR)/ems_top_added_cells.gds
+check-gds-cells:
+	$(if $(CELL_GDS),,$(error the cells' GDS and LEF come from flow/flow.mk, which must be included first))
+	$(CHECK_GDS_CELLS) --gds $(DELIVERED_TOP_GDS)
+	$(CHECK_GDS_CELLS) --gds $(DELIVERED_SLICE_GDS)
+	@mkdir -p $(GDS_CELLS_DIR)
+	@echo "gds cells: merge a copy of the top from $(COPY_TOP_DEF) that adds the slice's cells to those already read"
+	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/common/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(COPY_TOP_DEF) \
+	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEF) $(COPY_SLICE_LEF),--lef $(abspath $(lef))) \
+	  $(foreach gds,$(CELL_GDS) $(DELIVERED_SLICE_GDS),--gds $(abspath $(gds))) \
+	  --allow-empty 'fake.*' --add-to-existing --out $(ADDED_TOP_GDS) > $(GDS_CELLS_DIR)/merge.log 2>&1 \
+	  || { tail -n 20 $(GDS_CELLS_DIR)/merge.log; exit 1; }
+	@grep "^gds: wrote" $(GDS_CELLS_DIR)/merge.log
+	@if $(CHECK_GDS_CELLS) --gds $(ADDED_TOP_GDS) > $(GDS_CELLS_DIR)/copy.log 2>&1; then \
+	  echo "gds cells: the copy that adds the slice's cells passed"; exit 1; fi
+	@grep "^  FAIL  .* library cells hold exactly the kit's shapes, .* with the kit's shapes 2 times" \
+	  $(GDS_CELLS_DIR)/copy.log \
+	  || { tail -n 20 $(GDS_CELLS_DIR)/copy.log; echo "gds cells: the copy holds no library cell twice"; exit 1; }
+	@echo "gds cells: the copy that adds the slice's cells fails, as it must (log $(GDS_CELLS_DIR)/copy.log)"
 
 # List the masks that change from one release to the next, per level and for the block as delivered
 MASK_CHANGE ?= $(firstword $(ECO_CHANGES))

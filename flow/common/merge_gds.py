@@ -14,8 +14,71 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", action="append", default=[], help="cell layouts")
     parser.add_argument("--allow-empty", default="", help="regular expression for cells that may have no layout")
+    parser.add_argument("--add-to-existing", action="store_true",
+                        help="add a later file's copy of a cell to the cell already read, which repeats its "
+                             "shapes; only for the negative test of the cell check")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
+
+
+def flat_layers(cell):
+    """Merged shapes and sorted texts of a cell and its subtree, by (layer, datatype)."""
+    layout = cell.layout()
+    layers = {}
+    for layer_index in layout.layer_indexes():
+        info = layout.get_info(layer_index)
+        shapes = db.Region(cell.begin_shapes_rec(layer_index))
+        texts = []
+        iterator = cell.begin_shapes_rec(layer_index)
+        iterator.shape_flags = db.Shapes.STexts
+        while not iterator.at_end():
+            texts.append(str(iterator.shape().text.transformed(iterator.trans())))
+            iterator.next()
+        if not shapes.is_empty() or texts:
+            layers[(info.layer, info.datatype)] = (shapes.merged(), sorted(texts))
+    return layers
+
+
+def same_layout(first, second):
+    first_layers = flat_layers(first)
+    second_layers = flat_layers(second)
+    if first_layers.keys() != second_layers.keys():
+        return False
+    for layer, (shapes, texts) in first_layers.items():
+        other_shapes, other_texts = second_layers[layer]
+        if texts != other_texts or not (shapes ^ other_shapes).is_empty():
+            return False
+    return True
+
+
+def read_cells(layout, gds_file):
+    """Read a GDS and keep the cells that are already filled, once each.
+
+    A block's GDS holds the library cells and vias that the top has already read. Its copies are
+    skipped so that their shapes are not added a second time, but only after they are seen to
+    be equal, because a skipped cell of the same name but another layout would change the block.
+    """
+    source = db.Layout()
+    source.read(gds_file)
+    shared = differing = 0
+    for cell in source.each_cell():
+        existing = layout.cell(cell.name)
+        if existing is None or existing.is_ghost_cell() or cell.is_ghost_cell():
+            continue
+        shared += 1
+        if not same_layout(existing, cell):
+            print(f"gds: {cell.name} in {gds_file} differs from the cell of that name already read",
+                  file=sys.stderr)
+            differing += 1
+    if differing:
+        return False
+
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    layout.read(gds_file, options)
+    kept = f", {shared} of them already read and kept once" if shared else ""
+    print(f"gds: read {gds_file}, {source.cells()} cells{kept}")
+    return True
 
 
 def main():
@@ -37,8 +100,11 @@ def main():
 
     # Fill the cells from their own layouts
     for gds_file in arguments.gds:
-        layout.read(gds_file)
-        print(f"gds: read {gds_file}")
+        if arguments.add_to_existing:
+            layout.read(gds_file)
+            print(f"gds: read {gds_file}, adding to the cells already read")
+        elif not read_cells(layout, gds_file):
+            return 1
 
     # Check that every cell placed in the top has a layout
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
