@@ -123,7 +123,7 @@ signoff: synth-slice slice_layout synth-top top_layout handoff
 	$(MAKE) checks ci-floorplan prove-mutants compare-slice check-reset-aim estimate-sram-reads
 	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v
 	$(MAKE) prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
-	$(MAKE) check-release-views
+	$(MAKE) check-release-views check-gds-cells
 	$(MAKE) record-clock-arrivals
 	$(MAKE) signoff-figures
 	$(MAKE) integration-tables
@@ -157,6 +157,28 @@ path-classes:
 	  --column "top routed=top:$(TOP_RUN)/8_final.timing.paths.rpt" \
 	  --column "flat routed=flat:build/checks/flat_timing/func_slow.txt.setup.paths.rpt+build/checks/flat_timing/func_fast.txt.hold.paths.rpt" \
 	  --out $(PATH_CLASSES)
+
+# Table of standard-cell area by class from synthesis to the routed layout of both levels
+# AREA_TITLE heads the table, and a stage not yet run is left out. The top's 7_route.def stands for
+# its global route, because its detailed routing adds nothing but fill.
+AREA_CLASSES ?= build/checks/area_classes.rst
+AREA_TITLE ?= Standard-cell area by class
+.PHONY: area-classes
+area-classes:
+	@mkdir -p $(dir $(AREA_CLASSES))
+	$(PYTHON) scripts/area_classes.py --title '$(AREA_TITLE)' \
+	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,--lef $(lef)) \
+	  --slice-netlist $(SLICE_NETLIST) \
+	  --slice-stage "placed=$(SLICE_RUN)/4_place_detailed.def" \
+	  --slice-stage "clock=$(SLICE_RUN)/5_clock.def" \
+	  --slice-stage "global route=$(SLICE_RUN)/6_route_global.def" \
+	  --slice-stage "routed=$(FINAL_SLICE_DEF)" \
+	  --top-netlist $(TOP_NETLIST) \
+	  --top-stage "placed=$(TOP_RUN)/5_scan.def" \
+	  --top-stage "clock=$(TOP_RUN)/6_cts.def" \
+	  --top-stage "global route=$(TOP_RUN)/7_route.def" \
+	  --top-stage "routed=$(FINAL_TOP_DEF)" \
+	  --out $(AREA_CLASSES)
 
 # Record the figures of both levels' last whole sign-off runs in runs/
 signoff-figures:
