@@ -1,11 +1,11 @@
 # Slow-corner synthesis of one level
 
 # Read the words
-set settings [dict create -threads 8 -parameter {} -blackbox {} -reset {}]
+set settings [dict create -threads 8 -parameter {} -blackbox {} -reset {} -effort medium -registers keep]
 set sources {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
-  if {$word in {-top -sdc -out -libs -lefs -threads}} {
+  if {$word in {-top -sdc -out -libs -lefs -threads -effort -registers}} {
     dict set settings $word [lindex $argv [incr i]]
   } elseif {$word in {-parameter -blackbox -reset}} {
     dict lappend settings $word [lindex $argv [incr i]]
@@ -38,10 +38,15 @@ flow_source [file join [file dirname $lefs] setRC.tcl]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 unset_dont_use ICGx1_ASAP7_75t_R
 
-# Keep every register under its source name and polarity
+# Keep every register in its source polarity
+# Under -registers keep each register also keeps its source name, constant and
+# equal ones too. Under free, registers that are constant or equal from reset
+# on may go or be joined, which the slice's equivalence proof covers.
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+set_register_policy [dict get $settings -registers]
+if {[dict get $settings -registers] eq "keep"} {
+  set_keep_registers
+}
 if {[llength [dict get $settings -reset]]} {
   set_reset_inputs [dict get $settings -reset]
 }
@@ -78,7 +83,7 @@ if {[llength $ties]} {
 read_sdc -read_dir /opt/signoff [dict get $settings -sdc]
 
 # Build and write
-synthesize -stages $out/stages
+synthesize -effort [dict get $settings -effort] -stages $out/stages
 write_netlist -flat -paths $out/$top.v
 write_register_record -flat $out/registers.tsv
 
