@@ -39,7 +39,10 @@ report_corner_timing $repair_corners $results/5_clock.before_repair.rpt
 
 # Repair setup, then hold with a margin for flat timing at the top
 repair_timing -setup -setup_margin $setup_margin
+set hold_cells [get_lib_cells $hold_cell_patterns]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 
 # Legalize
 detailed_placement

@@ -28,7 +28,7 @@ if {![eco_misses $eco_setup_margin $eco_hold_margin]} {
 }
 
 # Repair and route the changed nets
-eco_repair $eco_setup_margin $eco_hold_margin {} $results/7_eco.drc.rpt
+eco_repair $eco_setup_margin $eco_hold_margin [get_lib_cells $hold_cell_patterns] $results/7_eco.drc.rpt
 
 # Fill, join the supplies and check wiring and the router's rules
 finish_routing $filler_masters $results/7_eco.drc.rpt

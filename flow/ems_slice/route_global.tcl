@@ -21,7 +21,10 @@ report_corner_timing $repair_corners $results/6_route_global.before_repair.rpt
 
 # Repair against the routes and route the changed nets again
 repair_timing -setup -setup_margin $setup_margin
+set hold_cells [get_lib_cells $hold_cell_patterns]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route

@@ -5,15 +5,15 @@ set top_module ems_slice
 set target_utilization 53.0
 set utilization_tolerance 1.0
 
-set aspect_min 1.45
-set aspect_max 1.55
+set aspect_min 1.48
+set aspect_max 1.52
 
-# Outline in rows and sites, 97.524 x 150.120 um
-# Derived for the 740 ps grade from the routed slice of run G0 (7,759 um2 of cells,
-# taps and SRAMs) at 53%. The width stays at release 1.2's so that the spine and
-# the top's pins keep their places, and the height takes the growth (aspect 1.54).
-set outline_rows 556
-set outline_sites 1806
+# Outline in rows and sites, 96.552 x 144.990 um (13,999 um2, aspect 1.50)
+# Derived for release 3.0 from the routed slice of run N1 on release 2.2's
+# outline: 5,116 um2 of cells, 80 um2 of taps and 2,247 um2 of SRAMs, 7,443 um2
+# that fill 53.2% of it.
+set outline_rows 537
+set outline_sites 1788
 
 # Routed cell area over the netlist's, with flops at scan size (run G0)
 set cell_area_growth 1.09
@@ -69,6 +69,11 @@ set setup_margin 10
 set routed_setup_margin 5
 set hold_margin 10
 set hold_buffer_pattern hold*
+
+# Hold repair may use the delay cells, which the platform bars elsewhere
+# They give about 1.8 times a buffer's delay for its area (HB4xp67 against
+# BUFx4 at SS).
+set hold_cell_patterns {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}
 
 # ECO on the routed slice, against the margins of the routed repair
 set eco_setup_margin $routed_setup_margin
