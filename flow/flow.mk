@@ -208,7 +208,7 @@ $(TOP_RUN)/1_floorplan.odb: $(FLOW_DIR)/ems_top/floorplan.tcl $(FLOW_DIR)/common
     $(TOP_SETTINGS) $(TOP_NETLIST) $(SLICE_VIEWS)
 	$(call run_layout,$<,$(TOP_RUN),1_floorplan,NETLIST=$(abspath $(TOP_NETLIST)) $(TOP_VIEW_ENV))
 
-$(TOP_RUN)/2_pdn.odb: $(FLOW_DIR)/ems_top/power.tcl $(FLOW_DIR)/ems_top/pins.txt $(FLOW_DIR)/common/power.tcl $(TOP_SETTINGS) \
+$(TOP_RUN)/2_pdn.odb: $(FLOW_DIR)/ems_top/power.tcl $(FLOW_DIR)/common/power.tcl $(TOP_SETTINGS) \
     $(TOP_RUN)/1_floorplan.odb
 	$(call run_layout,$<,$(TOP_RUN),2_pdn,$(TOP_VIEW_ENV))
 

@@ -47,11 +47,11 @@ def read_settings(path):
     return settings
 
 
-def read_track_pitch(platform, layer):
-    """Return the vertical track pitch of a layer from the platform's track script."""
+def read_track_pitch(platform, layer, axis="y"):
+    """Return a layer's track pitch along one axis from the platform's track script."""
     with open(os.path.join(platform, "openRoad", "make_tracks.tcl")) as handle:
         for line in handle:
-            match = re.match(rf"make_tracks {layer} .*-y_pitch ([\d.]+)", line)
+            match = re.match(rf"make_tracks {layer} .*-{axis}_pitch ([\d.]+)", line)
             if match:
                 return float(match.group(1))
     raise CheckError(f"no track pitch for {layer} in the platform")
@@ -405,8 +405,13 @@ def check_top(report, design, settings, sizes, limits):
                                f"({len(crossing)})")
 
     # Ports
+    north_scan_bits = {int(bit) for bit in settings.get("north_scan_bits", [])}
+
     def side_of(name):
-        base = re.sub(r"\\?\[\d+\\?\]$", "", name)
+        match = re.fullmatch(r"(\w+)\\?\[(\d+)\\?\]", name)
+        base = match.group(1) if match else name
+        if match and base in ("scan_in", "scan_out") and int(match.group(2)) in north_scan_bits:
+            return "north"
         north = any(re.fullmatch(pattern.replace("*", ".*"), base) for pattern in settings["north_ports"])
         south = any(re.fullmatch(pattern.replace("*", ".*"), base) for pattern in settings["south_ports"])
         if north == south:
@@ -415,6 +420,7 @@ def check_top(report, design, settings, sizes, limits):
 
     counts = {"north": 0, "south": 0}
     layers_used = {"north": set(), "south": set()}
+    places = {}
     misplaced = []
     for name, (use, shapes) in design.pins.items():
         if use in ("POWER", "GROUND"):
@@ -423,6 +429,7 @@ def check_top(report, design, settings, sizes, limits):
         layer, x1, y1, x2, y2 = shapes[0]
         counts[side] += 1
         layers_used[side].add(layer)
+        places.setdefault((side, layer), []).append(((x1 + x2) / 2, name))
         on_edge = abs(y2 - die[3]) < 1e-3 if side == "north" else abs(y1 - die[1]) < 1e-3
         over_spine = spine[0] <= x1 and x2 <= spine[2]
         if not on_edge or not over_spine or layer not in settings[f"{side}_pin_layers"]:
@@ -434,6 +441,17 @@ def check_top(report, design, settings, sizes, limits):
                                 f"({len(misplaced)} misplaced{': ' + misplaced[0] if misplaced else ''})")
     report.check(layers_used["north"] == set(settings["north_pin_layers"]),
                  f"north ports share {', '.join(settings['north_pin_layers'])}")
+
+    # Neighbouring ports on one layer stand at least two tracks apart
+    close = []
+    for (side, layer), found in sorted(places.items()):
+        pitch = settings["track_pitches"][layer]
+        found.sort()
+        for (x, name), (next_x, next_name) in zip(found, found[1:]):
+            if next_x - x < 2 * pitch - 1e-3:
+                close.append(f"{name} and {next_name} on {layer} {next_x - x:.3f} um apart")
+    report.check(not close, f"ports on one layer at least two tracks apart ({len(close)} pairs closer"
+                            f"{': ' + close[0] if close else ''})")
 
     report.check(settings["top_routing_layer"] == limits["routing"]["top_layer"],
                  f"flow routes up to {settings['top_routing_layer']}, limit {limits['routing']['top_layer']}")
@@ -473,6 +491,8 @@ def main():
             if not arguments.top_settings or not arguments.slice_lef:
                 raise CheckError("the top check needs --top-settings and --slice-lef")
             settings = {**platform, **read_settings(arguments.top_settings)}
+            pin_layers = set(settings["north_pin_layers"] + settings["south_pin_layers"])
+            settings["track_pitches"] = {layer: read_track_pitch(arguments.platform, layer, "x") for layer in pin_layers}
             with open(arguments.top_limits, "rb") as handle:
                 limits = tomllib.load(handle)
             print(f"Reading {arguments.top_def}")

@@ -39,11 +39,9 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 pdngen
 keep_supply_pins_on $supply_pin_layer
 
-# Place the ports where release 1.1 has them
-# The pin table is taken from release 1.1's LEF, so that the block stays a drop-in
-# replacement. Those places were chosen over the spine on M5 and M7, clear of every
-# strap that reaches the north or south edge (the north edge has 449 ports, more
-# than M5 alone holds at two tracks apart).
+# Sort the ports onto the north and south edges
+# Each slice's chain ports go to the edge nearest that slice, so the north
+# pair's go north with the rays and the eyes.
 proc ports_of {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -54,42 +52,62 @@ proc ports_of {patterns} {
   return [lsort -unique $names]
 }
 set north [ports_of $north_ports]
-set south [ports_of $south_ports]
+set south {}
+foreach name [ports_of $south_ports] {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> - bit] && $bit in $north_scan_bits} {
+    lappend north $name
+  } else {
+    lappend south $name
+  }
+}
+
+# Keep the ports off the strap tracks
+# The north edge has about 465 ports, which need M3, M5 and M7 at two tracks
+# apart in the spine. A port on a strap's track would touch the strap or its
+# via stack where it meets the die edge, so every M5 and M7 strap that reaches
+# the north or south edge is kept clear by a margin on every layer.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die_top [[$block getDieArea] yMax]
-set pin_table [open $flow_dir/ems_top/pins.txt]
-set rows {}
-while {[gets $pin_table line] >= 0} {
-  if {![string match "#*" $line]} {
-    lappend rows $line
+set strap_margin 0.15
+set excluded {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M5 M7}} {
+        continue
+      }
+      if {[$wire yMin] > 0 && [$wire yMax] < $die_top} {
+        continue
+      }
+      lappend excluded [format "%.3f-%.3f" [expr {[$wire xMin] / double($dbu) - $strap_margin}] \
+        [expr {[$wire xMax] / double($dbu) + $strap_margin}]]
+    }
   }
 }
-close $pin_table
+set exclusions {}
+foreach interval [lsort -unique $excluded] {
+  lappend exclusions -exclude top:$interval -exclude bottom:$interval
+}
 
-# Move the north pins up to this die's top edge
-# A taller slice makes a taller die. The pins keep their x, so they stay on
-# their tracks and clear of the straps.
-set table_top [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 5}]]
-set north_shift [expr {$die_top / double($dbu) - $table_top}]
-puts [format "Pin table: north edge at %.3f um, moved up %.3f um to the die top" $table_top $north_shift]
-set placed 0
-foreach line $rows {
-  lassign $line name layer x_low y_low x_high y_high
-  if {$y_high == $table_top} {
-    set y_low [expr {$y_low + $north_shift}]
-    set y_high [expr {$y_high + $north_shift}]
-  }
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "the pin table names $name, which is no port"
-  }
-  set pin [odb::dbBPin_create $bterm]
-  set box [lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $dbu)}}]
-  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}$box
-  $pin setPlacementStatus PLACED
-  incr placed
-}
+# Place the ports over the spine, two tracks apart
+set slice_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+set spine_left [tcl::mathfunc::max {*}[lmap box $slice_boxes {
+  expr {[$box xMax] < $die_middle ? [$box xMax] : 0}
+}]]
+set spine_right [tcl::mathfunc::min {*}[lmap box $slice_boxes {
+  expr {[$box xMin] > $die_middle ? [$box xMin] : [[$block getDieArea] xMax]}
+}]]
+set pin_span [format "%.3f-%.3f" [expr {$spine_left / double($dbu) + 0.5}] [expr {$spine_right / double($dbu) - 0.5}]]
+set_io_pin_constraint -pin_names $north -region top:$pin_span
+set_io_pin_constraint -pin_names $south -region bottom:$pin_span
+place_pins -hor_layers M4 -ver_layers [lsort -unique [concat $north_pin_layers $south_pin_layers]] \
+  -min_distance 2 -min_distance_in_tracks {*}$exclusions
+puts "Ports: [llength $north] north, [llength $south] south over the spine $pin_span um, [llength $excluded] strap tracks kept clear"
 
 # Check that every port is placed, on its own edge
 foreach bterm [$block getBTerms] {
@@ -101,14 +119,13 @@ foreach bterm [$block getBTerms] {
     error "port $name must be on exactly one of the north and south edges"
   }
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    error "port $name is not in the pin table"
+    error "port $name has no place"
   }
   set box [$bterm getBBox]
   if {($name in $north) != ([$box yMax] == $die_top) || ($name in $south) != ([$box yMin] == 0)} {
     error "port $name is not on its edge"
   }
 }
-puts "Ports: $placed placed from the pin table, [llength $north] north, [llength $south] south"
 
 # Check that every rail and slice pin reaches the grid
 check_supplies

@@ -3,7 +3,7 @@
 # Floorplan
 set top_module ems_top
 set slice_master ems_slice
-set spine_width 40.0
+set spine_width 24.0
 set edge_gap 5.0
 set pair_channel 7.0
 set channel_limit 10.0
@@ -21,9 +21,12 @@ set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # Ports
 set north_ports {clk rst_n cfg_clk cfg_rst_n ray* eye* reg_*}
 set south_ports {fill_* scan_*}
-set north_pin_layers {M5 M7}
-set south_pin_layers {M5 M7}
+set north_pin_layers {M3 M5 M7}
+set south_pin_layers {M3 M5 M7}
 set scan_enable_port scan_en
+
+# Chain ports of the north slices, which go to the north edge
+set north_scan_bits {3 4 5 6 7 8 9 10}
 
 # Routing
 set signal_layers {M2 M3 M4 M5 M6 M7}
