@@ -40,7 +40,9 @@ set supply_pin_layer M9
 set place_density 0.55
 
 # Spare groups
-set spare_column_inset 10.0
+# Two columns 4 um in from the slices' edges: the north ports' registers spill
+# up to 8 um past the spine into the edge gaps, and must stay within reach
+set spare_column_inset 4.0
 set spare_pitch 40.0
 set spare_keepout_margin 4.0
 set spare_reach 30.0
