@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the requi
 plan, a second time after the plan had grown, and a third time for the floorplan of the slice at
 1.5:1 (DR16 to DR23), before that floorplan was signed off. The plan of the power recovery for
 release 1.2 had a review of its own (PR1 to PR5), and so had the plan of the 1.35 GHz speed grade,
-release 2.0 (SG1 to SG5), the spare-cell plan of release 2.1 (SC1 to SC5), and the metal-only
-revision 3 plan of release 2.2 (MR1 to MR7). Each finding below was shown with a failing case.
+release 2.0 (SG1 to SG5), the spare-cell plan of release 2.1 (SC1 to SC5), the metal-only
+revision 3 plan of release 2.2 (MR1 to MR7), and the area recovery of release 3.0 (AR1 to AR3). Each finding below was shown with a failing case.
 The table gives the case, its severity, the fix now in the plan or the interface description,
 and the test or run that covers it.
 
@@ -375,3 +375,38 @@ and the test or run that covers it.
      - the configuration names ``ems_slice-grey`` and ``ems_top-grey``, the rehearsals'
        configurations and rows removed, the rehearsals' record naming commit 7ec2fc9, and the
        interface description's table of revisions
+   * - AR1
+     - Release 2.2's slice holds 7,835 um2 at 53.52% (5,508 um2 of standard cells, 2,247 um2 of
+       SRAMs and about 80 um2 of taps). With 5% off the standard cells it holds 7,560 um2, which
+       needs 14,264 um2 at 53%, over a slice ceiling of 14,100 um2. With that slice at 1.5:1 and a
+       28 um spine the die is about 72,250 um2, over a top ceiling of 71,500 um2.
+     - serious
+     - The die-area goals are at most 14,300 um2 for the slice (at least 4.6% off the standard
+       cells at 53%) and 72,000 um2 for the top (7.5% under release 2.2). The plan aims at
+       14,000 and 70,000 um2, from 7.5% off the slice's cells and a 24 um spine, and takes each
+       lever from the area table by class of the baseline.
+     - the area table by class of baseline A0 and of the release, and the die-area goals of
+       both levels in the release run
+   * - AR2
+     - The north edge carries 449 ports, and about 465 with the north slices' chain ports. Two
+       tracks apart on M5 and M7 alone, clear of the straps, a spine holds about 380 to 400 of
+       them at 24 um and 450 to 467 at 28 um. The keep-out, with about 350 nets past it against
+       about 470 vertical tracks in two 4 um strips, would allow a narrower spine than the pins.
+     - serious
+     - The north ports stand over the spine on M3, M5 and M7, two tracks apart, which gives
+       about 700 places at 24 um. The pin placement and the floorplan check take the three
+       layers.
+     - the floorplan check on release 3.0's pins with its failing copy, and the congestion map
+       of the spine at global route
+   * - AR3
+     - After the fold a miss pixel leaves the slice as 0x08020080, while the slice comparison
+       compares the whole pixel word with release 1.2's slice and needs misses to occur, so
+       every seed stops at its first miss pixel. The locked benches and the RTL must also change
+       together, since the tree fails the new lock and the folded benches the old one.
+     - serious
+     - One commit folds the RTL, the benches and the locked limits. The comparison expects the
+       grey colour wherever the reference pixel carries the miss bit and compares every other
+       bit as before. Releases 2.1 and 2.2 are built from commit 896fb2b, and the die-area goals
+       stand in the pending list until the new outline meets them.
+     - CI on the fold commit (abb96e8), and the comparison's broken copy, mutant and copy with
+       black misses, which all fail

@@ -498,14 +498,24 @@ revision 2 only in its ``ID`` value and in the miss counters, which wrap.
      - 3
      - 0x454D5303
      - As release 2.1, but the miss colour is 0x08020080.
+   * - 3.0
+     - 3
+     - 0x454D5303
+     - As release 2.2 at the ports and registers, cycle for cycle. A new footprint: outlines,
+       pin places and the declared clock latency are release 3.0's own.
 
 Ports, clocks, resets, addresses, latency and throughput are the same in every revision.
 
-Only release 2.2 is revision 3. Rehearsal R1 of release 2.1, which was never released, also read
-0x454D5303, with another function (a third synchronizer stage), so an ``ID`` of 0x454D5303 stands
-for release 2.2 alone (Design review, MR7).
+Releases 2.2 and 3.0 are revision 3 and read the same ``ID``, because ``ID`` names the function,
+which they share. Their footprints tell them apart: release 2.2 keeps release 2.1's outlines and
+pins (a slice of 97.524 x 150.120 um in a block of 245.106 x 317.520 um), while release 3.0 has a
+slice of 96.552 x 144.990 um in a block of 227.178 x 307.260 um, with other pin places. Rehearsal R1
+of release 2.1, which was never released, also read 0x454D5303, with another function (a third
+synchronizer stage), so an ``ID`` of 0x454D5303 stands for releases 2.2 and 3.0 alone (Design
+review, MR7).
 
 Bits 31:8 of ``ID`` are the block type, 0x454D53. Bits 7:0 are the revision. From release 2.1 on
 they come from a pair of tie cells per bit, so that a later revision can change them in metal
-alone, with no new cell. Revision 3 takes bit 0 from the tie-high of its pair. A metal revision
+alone, with no new cell. Revision 3 takes bit 0 from the tie-high of its pair, in release 2.2 by a
+change of the wiring and in release 3.0 from its RTL. A metal revision
 that changes the function also changes this field.

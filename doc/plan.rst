@@ -458,77 +458,82 @@ Slice
 ~~~~~
 
 The slice is about 1.5 times as tall as wide at 53% utilization, counting cells, taps and SRAMs
-over the core of the routed slice. Releases 1.0 to 1.2 took the outline from the synthesized
-netlist's cell area, with each flop at the size of its scan twin, times the growth from netlist to
-routed layout (1.11, for hold buffers, the clock tree and repair), at an aspect of 1.5. That gave
-97.524 x 146.070 um (541 rows by 1,806 sites, 14,245 um^2, aspect 1.498), which release 1.2's
-routed slice fills to 53.1%.
+over the core of the routed slice. Its outline is part of the slice abstract, so the slice
+settings fix it in rows and sites, and each netlist is held to the routed utilization band of 52
+to 54% instead.
 
-At 740 ps synthesis builds faster, larger arithmetic, and the routed slice of run G0 filled 54.47%
-of that outline, above the band of 52 to 54%. The outline of release 2.0 is derived from that
-routed slice's measured area (7,759 um^2 of cells, taps and SRAMs). The width stays at 1,806
-sites, so that the spine, the top's pins and its straps keep their places, and the height takes
-the growth::
+Release 3.0 takes its outline from the routed slice of run N1, which laid the recovered netlist
+out on release 2.2's outline: 5,116 um^2 of standard cells, 80 um^2 of taps and 2,247 um^2 of
+SRAMs, 7,443 um^2 in all::
 
-   area   = 7,759 um^2 / 0.53 = 14,640 um^2
-   height = area / 97.524 um = 150.12 um, 556 rows of 0.27 um = 150.120 um
+   area   = 7,443 um^2 / 0.53 = 14,043 um^2, aim 14,000 um^2
+   width  = sqrt(14,000 um^2 / 1.5) = 96.61 um, 1,788 sites of 0.054 um = 96.552 um
+   height = 14,000 um^2 / 96.552 um = 145.0 um, 537 rows of 0.27 um = 144.990 um
 
-The slice is therefore 97.524 x 150.120 um (14,640 um^2, aspect 1.539), within the 15,400 um^2 of
-the specification. The outline is part of the slice abstract, so the slice settings fix it in
-rows and sites, and a later netlist is held to the routed utilization band of 52 to 54% instead.
-Release 2.0's routed slice fills 53.3% of it.
+The slice is therefore 96.552 x 144.990 um (13,999 um^2, aspect 1.502), within the 14,300 um^2 of
+the specification, and the routed slice of run N2 fills 53.24% of it. Releases 2.0 to 2.2 have a
+slice of 97.524 x 150.120 um (14,640 um^2, aspect 1.539) and releases 1.0 to 1.2 one of 97.524 x
+146.070 um. The cells come from synthesis at high effort, with registers that are equal or
+constant from reset on joined or dropped, and from hold repair with delay cells (run record
+Baseline of the area recovery).
 
 The eight SRAMs stand in two columns of four on the outer (west) edge, with their pins facing the
 spine. Parity 0 is in the outer column and parity 1 in the inner one, and both parities of a bank
-sit at the same height, bank 0 at the bottom. The core is 15.7 um taller than four abutted SRAMs
-(134.4 um), so each column is spread over the whole height with three equal gaps of 5.232 um (109
+sit at the same height, bank 0 at the bottom. The core is 10.6 um taller than four abutted SRAMs
+(134.4 um), so each column is spread over the whole height with three equal gaps of 3.504 um (73
 M4 tracks), which keeps every SRAM pin on an M4 track. The SRAMs block M1 to M4 over their whole
 outline, so the signals of the outer column's registers cross the inner column in the gaps on M2
-and M4 (about 170 tracks a gap) or over the SRAMs on M6. The gaps carry the M5 straps from one
-SRAM to the next as well. Soft placement blockages keep logic out of the gaps, and the rows
-through them keep their taps.
+and M4 or over the SRAMs on M6, the one horizontal layer above them. The gaps carry the M5 straps
+from one SRAM to the next as well. Soft placement blockages keep logic out of the gaps, and the
+rows through them keep their taps.
 
 An 8 um channel between the columns takes the outer column's pins, and an exclusive region over
 it holds only the registers that drive or capture those pins, with their repeaters. The rest of
-the logic is placed by the timing-driven placer without fences. On the routed slice the line
-buffer's logic centres 35 um from the west edge, the filter 51 um, and the angle unit 72 um, in
-the upper half where the rays enter. All ports are
-on M4 on the east edge, the longer edge, which faces the spine: ray, pixel, configuration and
-scan ports in the upper half (141 ports, 0.48 um apart), the clock port in the middle between reset and scan
+the logic is placed by the timing-driven placer without fences. All ports are on M4 on the east
+edge, the longer edge, which faces the spine: ray, pixel, configuration and scan ports in the
+upper half (141 ports, 0.48 um apart), the clock port in the middle between reset and scan
 enable, and fill in the lower half (271 ports, 0.24 um apart).
 
 Top
 ~~~
 
-Slices 0 and 2 are placed R0 and slices 1 and 3 MY, so that every slice faces the 40 um spine.
-The channel between the north and south pairs and the gaps to the die edge are at most 10 um. The
-floorplan script derives the die from the slice outline, with every slice on whole M4 tracks:
+Slices 0 and 2 are placed R0 and slices 1 and 3 MY, so that every slice faces the spine. The
+channel between the north and south pairs and the gaps to the die edge are at most 10 um. The
+floorplan script derives the die from the slice outline and the spine, with every slice on whole
+M4 tracks::
 
-   width  = 5.022 + 97.524 + 40.014 + 97.524 + 5.022 = 245.106 um
-   height = 5.040 + 150.120 + 7.032 + 150.120 + 5.208 = 317.520 um
+   width  = 5.022 + 96.552 + 24.030 + 96.552 + 5.022 = 227.178 um
+   height = 5.040 + 144.990 + 7.026 + 144.990 + 5.214 = 307.260 um
 
-The die is 77,826 um^2, within the 82,000 um^2 of the specification (release 1.2: 309.420 um tall,
-75,841 um^2). The gaps leave room for the edge pins and the supply straps, and the pair
-channel for the clock root.
+The die is 69,803 um^2, within the 72,000 um^2 of the specification (release 2.2: 245.106 x
+317.520 um, 77,826 um^2, with a 40 um spine). The gaps leave room for the supply straps, and the
+pair channel for the clock root.
 
-The north edge carries 449 pins: the clocks and resets (4), four ray streams (232), both eye
-streams (130) and the register port (83). M5 at two-track spacing (0.096 um) holds 416 pins in
-the 40 um spine, so the north pins alternate between M5 and M7. The south edge carries the fill
-stream (274) and scan (39).
+The spine's width is set by the north edge. It carries 465 ports: the clocks and resets (4), four
+ray streams (232), both eye streams (130), the register port (83), and the chain ports of the
+north slices (16). The ports stand over the spine, clear of every M5 and M7 strap that reaches the
+edge, two tracks apart on M3 (0.072 um), M5 (0.096 um) and M7 (0.128 um). Over the 23 um between
+the slices' edges, less half a micron at each side, that gives about 740 places, and about 610
+clear of the straps. On M5 and M7 alone the spine would have to be 28 to 30 um wide (Design
+review, AR2). The south edge carries the fill stream (274), scan enable, the spine's three chains
+(6) and the chain ports of the south slices (16), 297 ports. Each slice's chain ports are on the
+edge nearest that slice, so that its scan paths in functional mode stay short, and the spine's
+chains start and end on the south edge.
 
 The 12 x 12 um keep-out for the thermal sensor and process monitor, with its 2 um halo, is
-centred on the spine a third of the die height from the south edge, at (122.553, 105.840) um.
+centred on the spine a third of the die height from the south edge, at (113.589, 102.420) um.
 The whole 16 x 16 um square, halo included, is a placement blockage and a routing blockage on M1
-to M7. The spine's buses pass it on both sides in strips of 12 um, beside the upper halves of the
-south slices' edges.
+to M7. The spine's buses pass it on both sides in strips of 4.0 um, beside the upper halves of the
+south slices' edges. About 350 nets pass it: the fill stream's 270 bits and the north pair's fill
+valid bits, configuration, the south pair's pixels, scan enable, reset and two clock branches. The
+two strips hold about 470 vertical tracks on M3, M5 and M7, clear of the straps.
 
-Rays for the south pair and fill for the north pair run 160 to 235 um along the spine. At
-placement and 740 ps the worst ray port path has 199 ps of slack, the worst fill port path 136 ps,
-the worst station to slice path 180 ps and the worst eye output 261 ps (the top's placed path
-report, run G1), so one station per stream still serves and the latency stays at 45 cycles.
+Rays for the south pair and fill for the north pair run about 160 to 230 um along the spine, with
+one station per stream, so the latency stays at 45 cycles.
 
 Slices route on M1 to M6 and the top up to M7, which alone crosses the slices. M8 and M9 carry
-power.
+power. Below 240 um of die width the bump array has five columns instead of six: 20 VDD and 20
+VSS bumps of 16 um on a checkerboard of 43.2 x 40.0 um.
 
 Clocks
 ------
@@ -804,8 +809,11 @@ shorter clock, so no lever of the grade's plan was needed. The grade's RTL is fr
 at commit 1dec5ff. Its outline (97.524 x 150.120 um) and die (245.106 x 317.520 um) follow
 from the cell area measured on it at 740 ps. Release 2.1 changes one thing in the RTL: the
 revision bits of ``ID`` come from the tie pairs of ``ems_tie_pair`` instead of a constant, with
-the same value. Release 2.2 leaves ``rtl/`` as release 2.1 has it, so that the flow rebuilds
-release 2.1's databases. Its RTL change is the patch in ``eco/grey/``, applied to a copy.
+the same value. Release 2.2 left ``rtl/`` as release 2.1 has it and made revision 3 from a patch
+applied to a copy. Release 3.0 folds that patch into ``rtl/`` and ``tb/`` (commit abb96e8), so
+releases 2.1 and 2.2 are now built from commit 896fb2b (``make release-2.2-views``). Its outline
+(96.552 x 144.990 um) and die (227.178 x 307.260 um) follow from the cell area measured on the
+folded RTL.
 
 Sizes
 -----
