@@ -120,7 +120,7 @@ top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_pictu
 signoff: synth-slice slice_layout synth-top top_layout handoff
 	$(MAKE) -j 2 signoff-ems_slice release-2.2-views
 	$(MAKE) signoff-ems_top
-	$(MAKE) checks ci-floorplan prove-mutants compare-slice check-reset-aim estimate-sram-reads
+	$(MAKE) checks ci-floorplan check-floorplan-top prove-mutants compare-slice check-reset-aim estimate-sram-reads
 	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v
 	$(MAKE) prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
 	$(MAKE) check-release-views check-gds-cells
@@ -226,3 +226,20 @@ ci-floorplan: slice_place
 	  --slice-settings $(FLOW_DIR)/ems_slice/settings.tcl > $(CI_OUT)/bad_floorplan/check.log 2>&1; then \
 	  echo "ci: the floorplan check passed a slice with a rotated SRAM"; exit 1; \
 	else grep FAIL $(CI_OUT)/bad_floorplan/check.log; echo "ci: the floorplan check rejects a rotated SRAM, as it must"; fi
+
+# The top's floorplan, and copies of it with two ports one track apart and a strap through the
+# keep-out, which the check must reject on that fault
+.PHONY: check-floorplan-top
+TOP_FLOORPLAN_FAULTS := crowded-ports:two.tracks.apart strap-in-keepout:through.the.keep-out
+check-floorplan-top: check_floorplan
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@for entry in $(TOP_FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; failure=$${entry#*:}; copy=$(CHECKS_DIR)/floorplan/$$fault; \
+	  $(PYTHON) scripts/def_with_floorplan_fault.py --def $(TOP_RUN)/4_place_detailed.def --fault $$fault \
+	    --out $$copy.def || exit 1; \
+	  if $(CHECK_FLOORPLAN) --slice-lef $(TOP_VIEWS)/ems_slice.lef --top-def $$copy.def \
+	      --top-settings $(FLOW_DIR)/ems_top/settings.tcl > $$copy.log 2>&1; then \
+	    echo "floorplan: the copy with $$fault passed"; exit 1; fi; \
+	  grep "FAIL .*$$failure" $$copy.log || { grep FAIL $$copy.log; echo "floorplan: the copy with $$fault failed, but not on it"; exit 1; }; \
+	  echo "floorplan: the copy with $$fault fails, as it must"; \
+	done

@@ -155,11 +155,12 @@ class Def:
             x1, y1, width = int(x1), int(y1), int(width)
             x2 = x1 if x2 == "*" else int(x2)
             y2 = y1 if y2 == "*" else int(y2)
+            # Special wires end flush with their points and spread half their width to the sides
             half = width / 2
-            box = [(min(x1, x2) - (half if y1 == y2 else 0)) / self.dbu,
-                   (min(y1, y2) - (half if x1 == x2 else 0)) / self.dbu,
-                   (max(x1, x2) + (half if y1 == y2 else 0)) / self.dbu,
-                   (max(y1, y2) + (half if x1 == x2 else 0)) / self.dbu]
+            box = [(min(x1, x2) - (half if x1 == x2 else 0)) / self.dbu,
+                   (min(y1, y2) - (half if y1 == y2 else 0)) / self.dbu,
+                   (max(x1, x2) + (half if x1 == x2 else 0)) / self.dbu,
+                   (max(y1, y2) + (half if y1 == y2 else 0)) / self.dbu]
             self.special_wires.append((layer, box))
 
 
