@@ -1,7 +1,7 @@
 # Hand-off views
 
 # HANDOFF_RELEASE names the release in the views' folders and messages.
-HANDOFF_RELEASE ?= 2.1
+HANDOFF_RELEASE ?= 3.0
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
 HANDOFF_RUN ?= build/flow/handoff-$(HANDOFF_RELEASE)

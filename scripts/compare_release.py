@@ -524,17 +524,17 @@ def check_latency(level, corner, views, declaration):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="this release's hand-off folder")
-    parser.add_argument("--reference", default="build/release-2.0/build/handoff",
-                        help="the reference release's hand-off folder, by default release 2.0's as make release-2.0-views builds it")
+    parser.add_argument("--reference", default="flow/interface",
+                        help="the declared interface, or another release's hand-off folder")
     parser.add_argument("--declaration", required=True, help="the release's declaration of latency and port groups")
     parser.add_argument("--signoff", default="signoff", help="folder of the sign-off configurations and limits")
-    parser.add_argument("--reference-release", default="2.0", help="the release that the reference views are")
+    parser.add_argument("--reference-release", default="3.0", help="the release that the reference views are")
     args = parser.parse_args()
     global REFERENCE
     REFERENCE = f"release {args.reference_release}"
     print(f"release views: {args.views} against {args.declaration}, {args.signoff}/ and {REFERENCE} in {args.reference}")
 
-    # Stop at once without the reference views, which only a rebuild gives
+    # Stop at once without the reference views
     if not os.path.isdir(args.reference):
         print(f"release views: FAIL no views of {REFERENCE} in {args.reference}")
         sys.exit(1)
