@@ -41,10 +41,26 @@ define draw_layout
 	  || { tail -n 30 $(3).log; exit 1; }
 endef
 
-.PHONY: slice_floorplan slice_pdn slice_place slice_abstract slice_picture
+# Map routing congestion of a level at global route, and keep the maps compressed
+# $(1) DEF, $(2) macro LEFs, $(3) folder, $(4) level, $(5) routing layers, $(6) layer adjustment, $(7) mapped layers
+define map_congestion
+	@mkdir -p $(3)
+	@rm -f $(3)/*.csv $(3)/*.csv.gz
+	@echo "layout: congestion maps of $(7) in $(3)"
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(abspath $(2))" DEF=$(abspath $(1)) \
+	  LAYERS=$(5) ADJUSTMENT=$(6) MAP_LAYERS="$(7)" TABLE_DIR=$(abspath $(3)) THREADS=$(FLOW_THREADS) \
+	  $(PICTURE) -gui -exit -no_init $(FLOW_DIR)/common/congestion.tcl > $(3)/congestion.log 2>&1 \
+	  || { tail -n 30 $(3)/congestion.log; exit 1; }
+	@$(PYTHON) scripts/congestion_map.py --level $(4) --def $(1) $(foreach lef,$(2),--lef $(lef)) --maps $(3) \
+	  --layers $(7) --adjustment $(6) --title ems_$(4) --png $(3)/ems_$(4)_congestion.png --rst $(3)/ems_$(4)_congestion.rst
+	@gzip -f $(foreach layer,$(7),$(3)/$(layer).csv)
+endef
+CONGESTION_SCRIPTS := $(FLOW_DIR)/common/congestion.tcl $(FLOW_DIR)/common/read_layout.tcl scripts/congestion_map.py
+
+.PHONY: slice_floorplan slice_pdn slice_place slice_abstract slice_picture slice_congestion
 .PHONY: slice_scan slice_clock slice_route_global slice_route slice_eco slice_final slice_views slice_gds slice_layout
 .PHONY: slice_routed_picture
-.PHONY: top_floorplan top_pdn top_place top_picture check_floorplan_slice check_floorplan
+.PHONY: top_floorplan top_pdn top_place top_picture top_congestion check_floorplan_slice check_floorplan
 
 # Slice
 SLICE_SETTINGS := $(FLOW_DIR)/ems_slice/settings.tcl $(COMMON_TCL)
@@ -109,6 +125,14 @@ $(SLICE_RUN)/ems_slice_fast.lib: $(FLOW_DIR)/ems_slice/abstract.tcl $(SLICE_SETT
 
 $(SLICE_RUN)/ems_slice_placed.png: $(SLICE_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
 	$(call draw_layout,$(SLICE_RUN)/4_place_detailed.def,$(SRAM_LEF),$@,0.08)
+
+# Map congestion over the SRAM columns at global route
+# The slice sets no layer adjustment, so it routes with the router's default of none.
+slice_congestion: $(SLICE_RUN)/congestion/ems_slice_congestion.rst
+
+$(SLICE_RUN)/congestion/ems_slice_congestion.rst $(SLICE_RUN)/congestion/ems_slice_congestion.png &: \
+    $(SLICE_RUN)/6_route_global.odb $(CONGESTION_SCRIPTS)
+	$(call map_congestion,$(SLICE_RUN)/6_route_global.def,$(SRAM_LEF),$(SLICE_RUN)/congestion,slice,M2-M6,0,M4 M5 M6)
 
 # Slice hand-off: final database, netlists, parasitics, GDS and views
 SLICE_HANDOFF ?= build/ems_slice
@@ -229,6 +253,13 @@ $(TOP_RUN)/4_place_paths.rpt: $(FLOW_DIR)/ems_top/place_paths.tcl $(TOP_SETTINGS
 
 $(TOP_RUN)/ems_top_placed.png: $(TOP_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
 	$(call draw_layout,$(TOP_RUN)/4_place_detailed.def,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
+
+# Map congestion over the spine with the routing stage's layers and adjustment, from the clocked top
+top_congestion: $(TOP_RUN)/congestion/ems_top_congestion.rst
+
+$(TOP_RUN)/congestion/ems_top_congestion.rst $(TOP_RUN)/congestion/ems_top_congestion.png &: \
+    $(TOP_RUN)/6_cts.odb $(TOP_VIEWS)/ems_slice.lef $(CONGESTION_SCRIPTS)
+	$(call map_congestion,$(TOP_RUN)/6_cts.def,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$(TOP_RUN)/congestion,top,M2-M7,0.25,M3 M5 M7)
 
 # Stitch the scan chains and build the scan enable tree
 $(TOP_RUN)/5_scan.odb: $(FLOW_DIR)/ems_top/scan.tcl $(FLOW_DIR)/common/scan_chains.tcl $(FLOW_DIR)/common/spares.tcl \

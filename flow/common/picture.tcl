@@ -1,14 +1,6 @@
 # Layout picture
 
-set platform_dir $::env(PLATFORM_DIR)
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-read_def $::env(DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Show cells and macros without the supply straps
 save_image -resolution $::env(RESOLUTION) \
