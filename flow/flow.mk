@@ -123,7 +123,7 @@ $(SLICE_RUN)/ems_slice_fast.lib: $(FLOW_DIR)/ems_slice/abstract.tcl $(SLICE_SETT
     $(SLICE_RUN)/4_place_detailed.odb $(SLICE_SDC_FILES)
 	$(call run_layout,$<,$(SLICE_RUN),abstract_fast,SDC=$(abspath $(SLICE_SDC)) CORNER=fast WRITE_LEF=0)
 
-$(SLICE_RUN)/ems_slice_placed.png: $(SLICE_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
+$(SLICE_RUN)/ems_slice_placed.png: $(SLICE_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl $(FLOW_DIR)/common/read_layout.tcl
 	$(call draw_layout,$(SLICE_RUN)/4_place_detailed.def,$(SRAM_LEF),$@,0.08)
 
 # Map congestion over the SRAM columns at global route
@@ -180,7 +180,7 @@ $(SLICE_FINAL)/ems_slice.gds: $(SLICE_FINAL)/ems_slice.def $(FLOW_DIR)/common/me
 	  || { tail -n 20 $(SLICE_RUN)/gds.log; exit 1; }
 	@grep "^gds: wrote" $(SLICE_RUN)/gds.log
 
-$(SLICE_RUN)/ems_slice_routed.png: $(SLICE_FINAL)/ems_slice.def $(FLOW_DIR)/common/picture.tcl
+$(SLICE_RUN)/ems_slice_routed.png: $(SLICE_FINAL)/ems_slice.def $(FLOW_DIR)/common/picture.tcl $(FLOW_DIR)/common/read_layout.tcl
 	$(call draw_layout,$(SLICE_FINAL)/ems_slice.def,$(SRAM_LEF),$@,0.08)
 
 # Top
@@ -251,7 +251,7 @@ $(TOP_RUN)/4_place_paths.rpt: $(FLOW_DIR)/ems_top/place_paths.tcl $(TOP_SETTINGS
 	$(call run_layout,$<,$(TOP_RUN),4_place_paths,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 	@grep -v "^read \|WARNING" $(TOP_RUN)/4_place_paths.log > $@
 
-$(TOP_RUN)/ems_top_placed.png: $(TOP_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl
+$(TOP_RUN)/ems_top_placed.png: $(TOP_RUN)/4_place_detailed.odb $(FLOW_DIR)/common/picture.tcl $(FLOW_DIR)/common/read_layout.tcl
 	$(call draw_layout,$(TOP_RUN)/4_place_detailed.def,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
 
 # Map congestion over the spine with the routing stage's layers and adjustment, from the clocked top
@@ -330,7 +330,7 @@ $(TOP_FINAL)/ems_top.gds: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/merge_gds.
 	@grep "^gds: wrote" $(TOP_RUN)/gds.log
 
 # Draw the routed top
-$(TOP_RUN)/ems_top_routed.png: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/picture.tcl
+$(TOP_RUN)/ems_top_routed.png: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/picture.tcl $(FLOW_DIR)/common/read_layout.tcl
 	$(call draw_layout,$<,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
 
 # Draw both routed levels with their spare groups and revision ties highlighted
