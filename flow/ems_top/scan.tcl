@@ -273,6 +273,32 @@ foreach iterm [$enable_net getITerms] {
 }
 puts "Scan enable: $removed buffers removed, [llength $sinks] sinks"
 
+# Give each slice's scan_en pin a buffer of its own beside it
+# A group buffer in the middle of the spine reaches a slice pin at its edge
+# with a slew over the slice's pin limit.
+set db [ord::get_db]
+set tree_cells {}
+set sinks [lmap iterm $sinks {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    set iterm
+  } else {
+    set name "scan_enable_[[$iterm getInst] getName]"
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $enable_net
+    set box [$iterm getBBox]
+    set x [expr {[$box xMin] < [[$block getDieArea] xMax] / 2 ? [$box xMax] + $dbu : [$box xMin] - 2 * $dbu}]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend tree_cells $buffer
+    $buffer findITerm A
+  }
+}]
+puts "Scan enable: [llength $tree_cells] slice pins with a buffer of their own"
+
 # Build the scan enable tree
 # Sinks are grouped in bands along the spine, each group under one buffer
 # at its centre, and the groups again until one buffer drives them all.
@@ -293,10 +319,8 @@ proc group_sinks {sinks size} {
   }
   return $groups
 }
-set db [ord::get_db]
 set level 0
 set group_size 16
-set tree_cells {}
 while {[llength $sinks] > $group_size} {
   set master [$db findMaster [expr {$level == 0 ? "BUFx4f_ASAP7_75t_R" : "BUFx8_ASAP7_75t_R"}]]
   set next {}
