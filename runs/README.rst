@@ -598,6 +598,50 @@ with a record has a file of its own in this folder.
      - 0
      - no cell added, removed, resized or moved; 42.58 and 175.14 mW
      - Release 2.2
+   * - A0
+     - both levels, abb96e8, fresh clone: the folded sources on release 2.2's outlines
+     - baseline of the area recovery: routed, with the area table by class and the path classes
+     - slice +15.8, top +23.2
+     - 0
+     - slice +11.1, top +7.1
+     - 0
+     - 0
+     - slice 5,501.7 um2, 53.47%; spine 1,316.8 um2
+     - Baseline of the area recovery
+   * - N1
+     - slice, abb96e8 with synthesis at high effort, registers free and delay cells for hold
+     - routed on release 2.2's outline; sign-off's RTL check fails on 114 registers without a
+       partner and passes with them listed as retimed; the placed slice is proved equal to its RTL
+     - +16.9
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 5,115.6 um2 (-7.0%), 50.84%
+     - Baseline of the area recovery
+   * - N2
+     - both levels, 787d544: release 3.0's outlines, slice 96.552 x 144.990 um, 24 um spine
+     - routed; slice: whole sign-off with a new record, SIGNOFF PASS (41.09 mW); top: the
+       layout shares fail on a spare's reach (30.4 um), and sign-off's slew check on the south
+       slices' ``scan_en`` pins (0.335 ns, at most 0.310)
+     - slice +23.2 (sign-off); top +50.9
+     - 0
+     - slice +10.8 (sign-off); top +10.2
+     - 0
+     - 0
+     - slice 5,127.8 um2, 53.24%, 13,999 um2; die 69,803 um2
+     - Baseline of the area recovery
+   * - N3
+     - top, 6a7d02b: spare columns 4 um in from the slices' edges
+     - routed; every project check passes (flat +19.9 setup, +9.2 hold; slices 4.1 to 11.2 ps
+       ahead); spare reach 27.5 um
+     - +51.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - spine 1,298.1 um2
+     -
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S8 and T8,
 which renewed it with ``--record`` for release 2.1, and of each part of release 2.2, S9 and T9.
