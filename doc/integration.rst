@@ -86,10 +86,11 @@ its level's hand-off netlist and the parasitics that sign-off extracts, without 
 sign-off tool. Each reference pin must be the register nearest the mean arrival within 0.1 ps,
 and each mode and corner must leave no endpoint unconstrained and no negative slack.
 
-``make check-release-views`` holds the views to the declaration, against those of release 2.0,
-which ``make release-2.0-views`` rebuilds from commit d559dc3 in ``build/release-2.0/``. Release
-2.2's views are held in the same way to release 2.1's (``make eco-grey-checks``). Every pin of
-both LEFs must keep its name, direction, use, layer, edge and place in the order along its edge. The clocks and port budgets of every constraint file must be
+``make check-release-views`` holds the views to the declaration and to release 3.0's declared
+interface in ``flow/interface``, which holds the outlines, pins and constraints of the release's
+views. A later change in metal alone is held in the same way to the release that it changes.
+Every pin of both LEFs must keep its name, direction, use, layer, edge and place in the order
+along its edge. The clocks and port budgets of every constraint file must be
 those of the grade (``clk`` at 740 ps and the budgets of the table under Timing), and the clock
 latency of each level at each corner must lie within 10 ps of the value declared in
 ``flow/handoff_declaration.toml``. A copy of the views with one pin, one budget or one latency
@@ -97,6 +98,52 @@ changed must fail the check.
 
 Releases
 --------
+
+Release 3.0 is release 2.2's function, cycle for cycle at every port, laid out again from the
+RTL in a smaller block. ``ID`` reads 0x454D5303 as in release 2.2, and the footprint tells the two
+apart. The port budgets, clocks, resets, latency in cycles and throughput are release 2.2's, so
+your budgets and tests stay. The footprint is new, so you must take every view of release 3.0
+and place and balance the block again:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 2.2
+     - Release 3.0
+   * - Block outline
+     - 245.106 x 317.520 um (77,826 um2)
+     - 227.178 x 307.260 um (69,803 um2)
+   * - Slice outline
+     - 97.524 x 150.120 um
+     - 96.552 x 144.990 um
+   * - Spine between the slices
+     - 40 um
+     - 24 um
+   * - Pins over the spine
+     - 449 north and 313 south, on M5 and M7
+     - 465 north and 297 south, on M3, M5 and M7, two tracks apart
+   * - Chain ports of the north slices (``scan_in[10:3]``, ``scan_out[10:3]``)
+     - south edge
+     - north edge
+   * - Keep-out with its halo, centre
+     - (122.553, 105.840) um
+     - (113.589, 102.420) um
+   * - Supply bumps in the sign-off's IR analysis
+     - 24 VDD and 24 VSS, six columns
+     - 20 VDD and 20 VSS, five columns
+   * - Clock latency of ``clk`` at the top, SS, TT and FF
+     - 341.4, 262.2 and 220.2 ps
+     - 329.8, 252.6 and 211.6 ps
+   * - Clock latency of ``clk`` in the slice, SS, TT and FF
+     - 197.5, 150.6 and 125.7 ps
+     - 177.2, 134.8 and 112.4 ps
+   * - Clock latency of ``cfg_clk`` at the top, SS, TT and FF
+     - 49.7, 38.3 and 31.9 ps
+     - 46.0, 36.0 and 30.6 ps
+
+The top GDS now holds each library cell's shapes once, as the kit draws them, where release 2.2's
+held the shapes of every cell that the slices use twice, with the same geometry.
 
 Release 2.2 is revision 3, made from release 2.1's routed databases in metal alone. Every cell of
 both levels stays where it is, and two things change at the interface:
@@ -264,8 +311,9 @@ The keep-out is reserved for the thermal sensor and process monitor, which you p
 chip level. It holds no cell and no wire of the block up to M7, and the block's M8 and M9
 supply straps pass over it.
 
-All signal pins lie over the spine: rays, the register port, the eye streams, both clocks and
-both resets on the north edge, and fill and scan on the south edge. The span of a group is the
+All signal pins lie over the spine, on M3, M5 and M7: rays, the register port, the eye streams,
+both clocks, both resets and the north slices' chain ports on the north edge, and fill, scan
+enable, the spine's chains and the south slices' chain ports on the south edge. The span of a group is the
 range of its pin centres along the edge, measured from the south-west corner, as in every pin
 table of this note.
 
