@@ -162,39 +162,52 @@ def read_lef_macro(path, master):
     return float(size.group(1)), float(size.group(2)), pins, sorted(set(obstructed), key=layer_order)
 
 
+def bit_ranges(bits):
+    """Bits as ranges from the highest, such as [18:11], [2:0]."""
+    ranges = []
+    for bit in sorted(bits, reverse=True):
+        if ranges and ranges[-1][1] == bit + 1:
+            ranges[-1][1] = bit
+        else:
+            ranges.append([bit, bit])
+    return ", ".join(f"[{high}:{low}]" if high != low else f"[{high}]" for high, low in ranges)
+
+
 def group_pins(pins, width, height, locate):
-    """Rows of port groups: name, direction, bits, edge, layers and span along the edge."""
+    """Rows of port groups: name, direction, bits, edge, layers and span along the edge.
+
+    A bus whose bits stand on two edges, such as the scan chain ports, gives a row for each edge.
+    """
     groups = {}
     for name, pin in pins.items():
         if pin["use"] in ("power", "ground"):
             continue
-        groups.setdefault(bus_name(name), []).append((name, pin))
+        places = []
+        for layer, x, y in locate(pin):
+            edge = edge_of(x, y, width, height)
+            if edge is None:
+                raise CheckError(f"pin {name} at ({x:.3f}, {y:.3f}) lies on no edge")
+            places.append((edge, layer, x if edge in ("north", "south") else y))
+        edges = {edge for edge, _, _ in places}
+        if len(edges) != 1:
+            raise CheckError(f"pin {name} lies on edges {sorted(edges)}")
+        groups.setdefault((bus_name(name), edges.pop()), []).append((name, pin, places))
     rows = []
-    for group, members in groups.items():
-        edges = set()
-        layers = set()
-        along = []
-        for name, pin in members:
-            for layer, x, y in locate(pin):
-                edge = edge_of(x, y, width, height)
-                if edge is None:
-                    raise CheckError(f"pin {name} at ({x:.3f}, {y:.3f}) lies on no edge")
-                edges.add(edge)
-                layers.add(layer)
-                along.append(x if edge in ("north", "south") else y)
-        directions = {pin["direction"] for _, pin in members}
-        if len(edges) != 1 or len(directions) != 1:
-            raise CheckError(f"port group {group} spans edges {sorted(edges)} and directions {sorted(directions)}")
-        bits = [bit_of(name) for name, _ in members]
-        label = f"``{group}[{max(bits)}:{min(bits)}]``" if None not in bits and len(bits) > 1 else f"``{group}``"
-        rows.append((edges.pop(), min(along), [label, directions.pop(), str(len(members)), None,
-                                                ", ".join(sorted(layers, key=layer_order)), span_text(along)]))
+    for (group, edge), members in groups.items():
+        layers = {layer for _, _, places in members for _, layer, _ in places}
+        along = [position for _, _, places in members for _, _, position in places]
+        directions = {pin["direction"] for _, pin, _ in members}
+        if len(directions) != 1:
+            raise CheckError(f"port group {group} on the {edge} edge has directions {sorted(directions)}")
+        bits = [bit_of(name) for name, _, _ in members]
+        if None in bits or len(bits) == 1:
+            label = f"``{group}``"
+        else:
+            label = f"``{group}{bit_ranges(bits)}``"
+        rows.append((edge, min(along), [label, directions.pop(), str(len(members)), edge,
+                                        ", ".join(sorted(layers, key=layer_order)), span_text(along)]))
     rows.sort(key=lambda row: (row[0], row[1]))
-    table = []
-    for edge, _, row in rows:
-        row[3] = edge
-        table.append(row)
-    return table
+    return [row for _, _, row in rows]
 
 
 def write_generated(path, generator_line, body, check):
