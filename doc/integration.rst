@@ -199,8 +199,8 @@ the new layout, so take all of them from one release.
 Metal changes
 ~~~~~~~~~~~~~
 
-Both levels carry spare groups (the plan, Spare cells and metal changes): 25 in each slice and 19
-in the spine, each with four inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a BUFx4,
+Both levels carry spare groups (the plan, Spare cells and metal changes): 25 in each slice and 17
+in the spine (19 in releases 2.1 and 2.2), each with four inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a BUFx4,
 two delay cells and two scan flops, the spine's group at the register file with its flops on
 ``cfg_clk``. A later release that changes only metal keeps every cell in place, so its views
 change in the routing layers it lists, and its ``ID`` revision field tells it apart. Such a change

@@ -579,6 +579,13 @@ either edge. The flavours share one footprint and pin shapes, so the wiring stan
    * - SLVT cells
      - at most 35%
 
+In release 3.0 the same tree follows the 24 um spine. The trunk, the root in the pair channel and
+the south branches' split above the keep-out take their places from the spine's edges, and the
+branches pass the keep-out in the 4 um strips beside it, 2.5 um in from the slices' edges. The
+balance window and its aim stay, and the declared latency per corner is release 3.0's own. On the
+routed layouts the insertion delay is 379 ps and the skew 37 ps, with the slices' port registers
+9.7 to 12.0 ps ahead of the top's mean at SS and 5.7 to 10.1 ps at FF (runs N4 and M9).
+
 The clock arrival table of the runs gives the routed figures of the release. In release 2.0 the
 insertion delay was 406 ps and the skew 39 ps, with the slices' port registers 16 to 21 ps behind
 the top's mean at SS and 20 to 25 ps at FF. The trunk was not padded to the planned 300 ps,
@@ -702,9 +709,11 @@ repair. The flops are left free for the tree builder, clocked from the ungated t
 domain, with their scan enables on the scan enable tree and their scan path in their domain's
 chains, so that a flop taken by a change is still scanned. The slice has 25 groups on a grid of
 five columns and five rows, one column in the SRAM pin channel, about 0.9% of its cells' area.
-The spine has two staggered columns at a 40 um step each, 10 um in from either slice edge, with
-end groups, a ``cfg_clk`` group at the register file and one more at the eye merge, 19 groups in
-all and at most 3% of its cells' area. Every register of a level has a group within 30 um,
+The spine has two staggered columns at a 40 um step each, with end groups, a ``cfg_clk`` group at
+the register file and one more at the eye merge, at most 3% of its cells' area. In release 3.0's
+24 um spine the columns stand 4 um in from either slice edge, because the north ports' registers
+spill up to 8 um past the spine into the edge gaps, and the spine has 17 groups (release 2.2: 10
+um in from the edges of the 40 um spine, 19 groups). Every register of a level has a group within 30 um,
 Manhattan between cell centres.
 
 The revision field of ``ID``, bits 7:0, comes from eight tie pairs in the register file, a
