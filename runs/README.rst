@@ -642,9 +642,67 @@ with a record has a file of its own in this folder.
      - 0
      - spine 1,298.1 um2
      -
+   * - N4
+     - both levels, a3c384e: each slice's ``scan_en`` pin with a buffer of its own
+     - routed; every project check passes; views and interface written, both GDS as M9's
+     - slice +19.9, top +44.1; flat +19.9
+     - 0
+     - slice +10.9, top +10.2; flat +9.4
+     - 328 at the top's first global route, 0 after repair
+     - 0
+     - slice 5,127.8 um2, 53.24%; spine 1,291.5 um2; die 69,803 um2
+     - Release 3.0
+   * - S10
+     - slice, N4's layout
+     - whole sign-off with a new record: SIGNOFF PASS, 41.09 mW (goal 47.9), 13,999 um2 (goal 14,300)
+     - +23.2 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 5,127.8 um2, 53.24%
+     - Release 3.0
+   * - T10
+     - top, N4's layout with the slice of S10
+     - whole sign-off with a new record: SIGNOFF PASS, 169.36 mW (goal 195.7), 69,803 um2 (goal
+       72,000), 5.4054 Gpixel/s; an earlier run on the same layout failed only the check of the
+       levels, because it started before S10 had written its report
+     - +45.8 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 1,291.5 um2
+     - Release 3.0
+   * - M9
+     - both levels, df10230, fresh clone with an empty ``build/``
+     - release run: SIGNOFF PASS of ``ems_slice`` and ``ems_top`` with the release bars, the power
+       and die-area goals, release 2.2 rebuilt with M8's GDS, every own check passed; stopped at
+       the last step, the integration tables, on the chain ports split over two edges; 69 min 31 s
+     - slice +23.2, top +45.8 (sign-off); flat +19.9
+     - 0
+     - slice +10.8, top +9.3 (sign-off); flat +9.4
+     - 0
+     - 0
+     - GDS as N4's; 41.09 and 169.36 mW
+     - Release 3.0
+   * - M10
+     - both levels, f582c30, fresh clone with an empty ``build/``
+     - release 3.0: ``make signoff RELEASE=1``, SIGNOFF PASS of ``ems_slice`` and ``ems_top`` with
+       the release bars, the power and die-area goals, release 2.2 rebuilt with M8's GDS, every own
+       check passed and the integration tables written; 76 min 46 s
+     - slice +23.2, top +45.8 (sign-off); flat +19.9
+     - 0
+     - slice +10.8, top +9.3 (sign-off); flat +9.4
+     - 0
+     - 0
+     - GDS as N4's; 41.09 and 169.36 mW
+     - Release 3.0
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S8 and T8,
-which renewed it with ``--record`` for release 2.1, and of each part of release 2.2, S9 and T9.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S10 and T10,
+which renewed it with ``--record`` for release 3.0. Before them it held S8 and T8 of release 2.1
+and S9 and T9 of release 2.2's parts. The release runs M9 and M10 gave the same figures as S10
+and T10.
 The release runs M7 and M8 gave the same figures as S8 and T8, and M8 the same as S9 and T9. The rows of the rehearsals R1 and R2
 (``ems_top-rev3`` and ``ems_slice-slice1``) left with them, and commit 91f6829 holds them. ``make signoff-figures``
 writes it from the runs' reports, and sign-off's record check holds every later run to it within
