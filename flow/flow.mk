@@ -232,8 +232,8 @@ $(TOP_RUN)/1_floorplan.odb: $(FLOW_DIR)/ems_top/floorplan.tcl $(FLOW_DIR)/common
     $(TOP_SETTINGS) $(TOP_NETLIST) $(SLICE_VIEWS)
 	$(call run_layout,$<,$(TOP_RUN),1_floorplan,NETLIST=$(abspath $(TOP_NETLIST)) $(TOP_VIEW_ENV))
 
-$(TOP_RUN)/2_pdn.odb: $(FLOW_DIR)/ems_top/power.tcl $(FLOW_DIR)/common/power.tcl $(TOP_SETTINGS) \
-    $(TOP_RUN)/1_floorplan.odb
+$(TOP_RUN)/2_pdn.odb: $(FLOW_DIR)/ems_top/power.tcl $(FLOW_DIR)/ems_top/pins.tcl $(FLOW_DIR)/ems_top/spine.tcl \
+    $(FLOW_DIR)/common/power.tcl $(TOP_SETTINGS) $(TOP_RUN)/1_floorplan.odb
 	$(call run_layout,$<,$(TOP_RUN),2_pdn,$(TOP_VIEW_ENV))
 
 $(TOP_RUN)/3_place_global.odb: $(FLOW_DIR)/common/place_global.tcl $(TOP_SETTINGS) \
@@ -262,7 +262,8 @@ $(TOP_RUN)/congestion/ems_top_congestion.rst $(TOP_RUN)/congestion/ems_top_conge
 	$(call map_congestion,$(TOP_RUN)/6_cts.def,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$(TOP_RUN)/congestion,top,M2-M7,0.25,M3 M5 M7)
 
 # Stitch the scan chains and build the scan enable tree
-$(TOP_RUN)/5_scan.odb: $(FLOW_DIR)/ems_top/scan.tcl $(FLOW_DIR)/common/scan_chains.tcl $(FLOW_DIR)/common/spares.tcl \
+$(TOP_RUN)/5_scan.odb: $(FLOW_DIR)/ems_top/scan.tcl $(FLOW_DIR)/ems_top/spine.tcl $(FLOW_DIR)/common/scan_chains.tcl \
+    $(FLOW_DIR)/common/spares.tcl \
     $(FLOW_DIR)/common/port_buffers.tcl $(TOP_SETTINGS) \
     $(TOP_RUN)/4_place_detailed.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),5_scan,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
@@ -332,6 +333,14 @@ $(TOP_FINAL)/ems_top.gds: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/merge_gds.
 # Draw the routed top
 $(TOP_RUN)/ems_top_routed.png: $(TOP_FINAL)/ems_top.def $(FLOW_DIR)/common/picture.tcl $(FLOW_DIR)/common/read_layout.tcl
 	$(call draw_layout,$<,$(SRAM_LEF) $(TOP_VIEWS)/ems_slice.lef,$@,0.2)
+
+# Draw each edge's pins over the spine on the routed top
+.PHONY: top_pin_pictures
+top_pin_pictures: $(TOP_RUN)/ems_top_pins_north.png $(TOP_RUN)/ems_top_pins_south.png
+$(TOP_RUN)/ems_top_pins_%.png: $(TOP_FINAL)/ems_top.def scripts/pin_plan_picture.py scripts/check_floorplan.py $(SLICE_VIEWS)
+	@$(KLAYOUT_PYTHON) scripts/pin_plan_picture.py --def $< --slice-lef $(TOP_VIEWS)/ems_slice.lef --edge $* --out $@ \
+	  > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@grep "wrote" $@.log
 
 # Draw both routed levels with their spare groups and revision ties highlighted
 # $(1) DEF, $(2) macro LEFs, $(3) image, $(4) width in pixels, $(5) reconnection list of a change

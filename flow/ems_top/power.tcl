@@ -39,6 +39,9 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 pdngen
 keep_supply_pins_on $supply_pin_layer
 
+# Place the ports by the pin plan
+source $flow_dir/ems_top/pins.tcl
+
 # Sort the ports onto the north and south edges
 # Each slice's chain ports go to the edge nearest that slice, so the north
 # pair's go north with the rays and the eyes.
@@ -60,54 +63,6 @@ foreach name [ports_of $south_ports] {
     lappend south $name
   }
 }
-
-# Keep the ports off the strap tracks
-# The north edge has about 465 ports, which need M3, M5 and M7 at two tracks
-# apart in the spine. A port on a strap's track would touch the strap or its
-# via stack where it meets the die edge, so every M5 and M7 strap that reaches
-# the north or south edge is kept clear by a margin on every layer.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set die_top [[$block getDieArea] yMax]
-set strap_margin 0.15
-set excluded {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M5 M7}} {
-        continue
-      }
-      if {[$wire yMin] > 0 && [$wire yMax] < $die_top} {
-        continue
-      }
-      lappend excluded [format "%.3f-%.3f" [expr {[$wire xMin] / double($dbu) - $strap_margin}] \
-        [expr {[$wire xMax] / double($dbu) + $strap_margin}]]
-    }
-  }
-}
-set exclusions {}
-foreach interval [lsort -unique $excluded] {
-  lappend exclusions -exclude top:$interval -exclude bottom:$interval
-}
-
-# Place the ports over the spine, two tracks apart
-set slice_boxes [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  $inst getBBox
-}]
-set die_middle [expr {[[$block getDieArea] xMax] / 2}]
-set spine_left [tcl::mathfunc::max {*}[lmap box $slice_boxes {
-  expr {[$box xMax] < $die_middle ? [$box xMax] : 0}
-}]]
-set spine_right [tcl::mathfunc::min {*}[lmap box $slice_boxes {
-  expr {[$box xMin] > $die_middle ? [$box xMin] : [[$block getDieArea] xMax]}
-}]]
-set pin_span [format "%.3f-%.3f" [expr {$spine_left / double($dbu) + 0.5}] [expr {$spine_right / double($dbu) - 0.5}]]
-set_io_pin_constraint -pin_names $north -region top:$pin_span
-set_io_pin_constraint -pin_names $south -region bottom:$pin_span
-place_pins -hor_layers M4 -ver_layers [lsort -unique [concat $north_pin_layers $south_pin_layers]] \
-  -min_distance 2 -min_distance_in_tracks {*}$exclusions
-puts "Ports: [llength $north] north, [llength $south] south over the spine $pin_span um, [llength $excluded] strap tracks kept clear"
 
 # Check that every port is placed, on its own edge
 foreach bterm [$block getBTerms] {

@@ -21,20 +21,8 @@ proc center_of {inst} {
 }
 
 # Find the spine between the slices and the keep-out
-set spine_left 0
-set spine_right [[$block getDieArea] xMax]
-set die_middle [expr {$spine_right / 2}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] < $die_middle} {
-    set spine_left [expr {max($spine_left, [$box xMax])}]
-  } else {
-    set spine_right [expr {min($spine_right, [$box xMin])}]
-  }
-}
+source $flow_dir/ems_top/spine.tcl
+lassign [spine_edges] spine_left spine_right
 set keepout [[lindex [$block getBlockages] 0] getBBox]
 set keepout_box [lmap value [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] {spare_microns $value}]
 

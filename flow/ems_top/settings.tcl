@@ -28,6 +28,46 @@ set scan_enable_port scan_en
 # Chain ports of the north slices, which go to the north edge
 set north_scan_bits {3 4 5 6 7 8 9 10}
 
+# Pin plan
+# Groups stand from the west on each edge, each in bit order. A slice's
+# groups face it, and the one that runs past the neighbouring slice stands
+# inside the shorter run. The groups that serve both sides stand in the
+# middle. clk takes the M7 track nearest the trunk, and the north groups
+# before it in the list take the places west of it.
+set north_pin_plan {chain0 ray0 ray2 eye0 eye1 rst_n clk reg cfg_clk cfg_rst_n ray3 ray1 chain1}
+set south_pin_plan {chain2 fill scan_en top_chains chain3}
+set pin_groups {
+  chain0 {scan_in[3:6] scan_out[3:6]}
+  chain1 {scan_in[7:10] scan_out[7:10]}
+  chain2 {scan_in[11:14] scan_out[11:14]}
+  chain3 {scan_in[15:18] scan_out[15:18]}
+  top_chains {scan_in[0:2] scan_out[0:2]}
+  ray0 {ray0_data ray0_valid ray0_ready}
+  ray1 {ray1_ready ray1_valid ray1_data}
+  ray2 {ray2_data ray2_valid ray2_ready}
+  ray3 {ray3_ready ray3_valid ray3_data}
+  eye0 {eye0_data eye0_valid}
+  eye1 {eye1_data eye1_valid}
+  reg {reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
+  fill {fill_data[0:135] fill_valid fill_ready fill_data[136:271]}
+  rst_n {rst_n}
+  cfg_clk {cfg_clk}
+  cfg_rst_n {cfg_rst_n}
+  scan_en {scan_en}
+}
+set pin_span_margin 0.5
+set strap_margin 0.15
+set strap_reach 5.0
+
+# Clock pins
+# M7's width table allows 0.032, 0.16 and 0.288 um, so the clock pins take
+# 0.16. Wider than 0.033 um, a shape needs 0.072 um to its neighbours, which
+# closes two M7 tracks on each side. One more is kept free, so the nearest
+# M7 pin stands four tracks away.
+set clock_pins {clk cfg_clk}
+set clock_pin_width 0.16
+set clock_pin_clearance 4
+
 # Routing
 set signal_layers {M2 M3 M4 M5 M6 M7}
 set clock_layers {M4 M5 M6 M7}
