@@ -14,6 +14,7 @@ load_clocked_stage $results/7_eco.odb
 source $flow_dir/ems_top/revision.tcl
 if {![info exists ::env(ECO_NAME)]} {
   stub_revision_ties $results/8_final.revision.rpt
+  reroute_around_stubs $results/8_final.stubs.drc.rpt
 }
 
 # Write the database, DEF and netlist before extraction

@@ -114,3 +114,59 @@ proc stub_revision_ties {report_file} {
   close $report
   puts [exec cat $report_file]
 }
+
+# Route again every net that a revision stub meets
+# The stubs are drawn on the routed top, so a net that routing or the ECO
+# carried across a via site touches one. That net loses its wire and is routed
+# around the stubs. The stubs' own dead ends are what a via site is, so only
+# a violation on another net counts.
+proc reroute_around_stubs {drc_report} {
+  set block [ord::get_db_block]
+  set stub_nets {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    foreach kind {high low} {
+      set inst [$block findInst "u_registers.g_revision\[$bit\].u_tie.u_tie_$kind"]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend stub_nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set rerouted {}
+  foreach round {1 2} {
+    detailed_route -check_only -output_drc $drc_report
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set faulty {}
+    foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+      foreach source $sources {
+        set name [regsub {^net:} $source {}]
+        if {$name ni $stub_nets && $name ni $faulty} {
+          lappend faulty $name
+        }
+      }
+    }
+    if {[llength $faulty] == 0} {
+      puts "Revision stubs: [llength $rerouted] nets routed again around them, none left touching"
+      return $rerouted
+    }
+    if {$round == 2} {
+      error "revision stubs: [join $faulty {, }] still in violation after routing again, see $drc_report"
+    }
+
+    # Take the wires off and route those nets again
+    foreach name $faulty {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend rerouted $name
+    }
+    puts "Revision stubs: routing [join $faulty {, }] again"
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+}
