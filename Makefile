@@ -232,10 +232,13 @@ ci-floorplan: slice_place
 	  echo "ci: the floorplan check passed a slice with a rotated SRAM"; exit 1; \
 	else grep FAIL $(CI_OUT)/bad_floorplan/check.log; echo "ci: the floorplan check rejects a rotated SRAM, as it must"; fi
 
-# The top's floorplan, and copies of it with two ports one track apart and a strap through the
-# keep-out, which the check must reject on that fault
+# The top's floorplan, and copies of it that the check must reject on their fault: two ports one
+# track apart, a strap through the keep-out, two bits of a bus swapped, a foreign pin inside a
+# group, and clk on M3, at minimum width or 2 um off its trunk
 .PHONY: check-floorplan-top
-TOP_FLOORPLAN_FAULTS := crowded-ports:two.tracks.apart strap-in-keepout:through.the.keep-out
+TOP_FLOORPLAN_FAULTS := crowded-ports:two.tracks.apart strap-in-keepout:through.the.keep-out \
+  swapped-bits:bit.order foreign-pin:foreign.pin.inside clock-on-m3:clk.on.M7 \
+  clock-at-minimum-width:clk.0.032.um.wide clock-off-trunk:nearest.the.trunk
 check-floorplan-top: check_floorplan
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@for entry in $(TOP_FLOORPLAN_FAULTS); do \

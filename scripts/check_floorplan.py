@@ -47,14 +47,58 @@ def read_settings(path):
     return settings
 
 
-def read_track_pitch(platform, layer, axis="y"):
-    """Return a layer's track pitch along one axis from the platform's track script."""
+def read_tracks(platform, layer, axis="y"):
+    """Return a layer's track offset and pitch along one axis from the platform's track script."""
     with open(os.path.join(platform, "openRoad", "make_tracks.tcl")) as handle:
         for line in handle:
-            match = re.match(rf"make_tracks {layer} .*-{axis}_pitch ([\d.]+)", line)
-            if match:
-                return float(match.group(1))
-    raise CheckError(f"no track pitch for {layer} in the platform")
+            offset = re.match(rf"make_tracks {layer} .*-{axis}_offset ([\d.]+)", line)
+            pitch = re.match(rf"make_tracks {layer} .*-{axis}_pitch ([\d.]+)", line)
+            if offset and pitch:
+                return float(offset.group(1)), float(pitch.group(1))
+    raise CheckError(f"no tracks for {layer} in the platform")
+
+
+def read_track_pitch(platform, layer, axis="y"):
+    return read_tracks(platform, layer, axis)[1]
+
+
+def read_layer_widths(path):
+    """Return each routing layer's minimum width from the technology LEF."""
+    widths = {}
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif layer and len(words) >= 2 and words[0] == "WIDTH" and layer not in widths:
+                widths[layer] = float(words[1])
+            elif layer and words[:2] == ["END", layer]:
+                layer = None
+    if not widths:
+        raise CheckError(f"no layer widths in {path}")
+    return widths
+
+
+def pin_group(name):
+    """Name the port group of a top pin: a stream, the register port, fill, a slice's or the top's chain ports."""
+    match = re.fullmatch(r"(\w+?)\\?\[(\d+)\\?\]", name)
+    base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+    stream = re.fullmatch(r"(ray\d|eye\d)_(valid|data|ready)", base)
+    if stream:
+        return stream.group(1)
+    if base.startswith("reg_"):
+        return "reg"
+    if base.startswith("fill_"):
+        return "fill"
+    if base in ("scan_in", "scan_out") and bit is not None:
+        return "top_chains" if bit < 3 else f"chain{(bit - 3) // 4}"
+    return base
+
+
+def bus_bit(name):
+    match = re.fullmatch(r"(\w+?)\\?\[(\d+)\\?\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
 def read_lef_sizes(paths):
@@ -454,9 +498,108 @@ def check_top(report, design, settings, sizes, limits):
     report.check(not close, f"ports on one layer at least two tracks apart ({len(close)} pairs closer"
                             f"{': ' + close[0] if close else ''})")
 
+    check_pin_plan(report, design, settings, spine, places)
+
     report.check(settings["top_routing_layer"] == limits["routing"]["top_layer"],
                  f"flow routes up to {settings['top_routing_layer']}, limit {limits['routing']['top_layer']}")
     check_routing_layers(report, design, limits["routing"]["top_layer"], limits["routing"]["top_supply_layer"])
+
+
+def check_pin_plan(report, design, settings, spine, places):
+    """Hold the top's pins to the pin plan: groups in plan order, contiguous and in bit order, and the clock pins."""
+    die = design.die
+    edges = {"north": [], "south": []}
+    for (side, layer), found in places.items():
+        for x, name in found:
+            edges[side].append((x, name, layer))
+    for side in edges:
+        edges[side].sort()
+
+    # Groups in the plan's order, each contiguous
+    for side in ("north", "south"):
+        pins = edges[side]
+        order = []
+        for x, name, layer in pins:
+            group = pin_group(name)
+            if not order or order[-1] != group:
+                order.append(group)
+        planned = settings[f"{side}_pin_plan"]
+        report.check(order == planned, f"{side} groups in the plan's order from the west "
+                                       f"({' '.join(order) if order != planned else len(order)})")
+        members = {}
+        for index, (x, name, layer) in enumerate(pins):
+            members.setdefault(pin_group(name), []).append(index)
+        foreign = []
+        for group, indices in members.items():
+            for index in range(min(indices), max(indices) + 1):
+                if pin_group(pins[index][1]) != group:
+                    foreign.append(f"{pins[index][1]} inside {group}")
+        report.check(not foreign, f"{side} groups contiguous, no foreign pin inside a group "
+                                  f"({len(foreign)}{': ' + foreign[0] if foreign else ''})")
+
+        # Bits in order from the west within each bus of a group
+        disorder = []
+        buses = {}
+        for x, name, layer in pins:
+            base, bit = bus_bit(name)
+            if bit is not None:
+                buses.setdefault((pin_group(name), base), []).append((x, bit))
+        for (group, base), bits in sorted(buses.items()):
+            bits.sort()
+            for (x, bit), (next_x, next_bit) in zip(bits, bits[1:]):
+                if next_bit < bit:
+                    disorder.append(f"{base}[{bit}] west of {base}[{next_bit}]")
+        report.check(not disorder, f"{side} buses in bit order from the west "
+                                   f"({len(disorder)} out of order{': ' + disorder[0] if disorder else ''})")
+
+    # Clock pins: layer, width and free tracks
+    offset, pitch = settings["m7_tracks"]
+    signal_width = settings["layer_widths"]["M7"]
+    clock_width = settings["clock_pin_width"]
+    for name in settings["clock_pins"]:
+        if name not in design.pins:
+            report.check(False, f"{name} has a pin")
+            continue
+        layer, x1, y1, x2, y2 = design.pins[name][1][0]
+        side = next(side for side, pins in edges.items() if any(other == name for x, other, pin_layer in pins))
+        m7_pins = [(x, other) for x, other, pin_layer in edges[side] if pin_layer == "M7"]
+        report.check(layer == "M7", f"{name} on M7 (on {layer})")
+        width = x2 - x1
+        report.check(abs(width - clock_width) < 1e-3 and width > signal_width,
+                     f"{name} {width:.3f} um wide, planned {clock_width:.3f} against a signal pin's {signal_width:.3f}")
+        centre = (x1 + x2) / 2
+        nearest = min((abs(x - centre) for x, other in m7_pins if other != name), default=float("inf"))
+        clearance = settings["clock_pin_clearance"]
+        report.check(nearest >= clearance * pitch - 1e-3,
+                     f"{name} with its nearest M7 pin {nearest / pitch:.1f} tracks away, at least {clearance:.0f}")
+
+    # clk on the M7 track nearest the trunk that is clear of the straps
+    if "clk" in design.pins:
+        layer, x1, y1, x2, y2 = design.pins["clk"][1][0]
+        reach = settings["strap_reach"]
+        margin = settings["strap_margin"]
+        excluded = [(box[0] - margin, box[2] + margin) for layer_name, box in design.special_wires
+                    if layer_name in ("M5", "M7") and box[3] - box[1] > 10 * (box[2] - box[0])
+                    and (box[1] <= die[1] + reach or box[3] >= die[3] - reach)]
+        trunk = (spine[0] + spine[2]) / 2
+        half = clock_width / 2
+        first = int((trunk - 5 - offset) / pitch)
+        tracks = [offset + index * pitch for index in range(first, first + int(10 / pitch))]
+        clear = [x for x in tracks if all(x + half <= left or x - half >= right for left, right in excluded)]
+        expected = min(clear, key=lambda x: abs(x - trunk)) if clear else None
+        centre = (x1 + x2) / 2
+        report.check(expected is not None and abs(centre - expected) < pitch / 2,
+                     f"clk at {centre:.3f} um, on the M7 track nearest the trunk at {trunk:.3f} um clear of the straps "
+                     f"({'none' if expected is None else f'{expected:.3f}'})")
+
+    # cfg_clk beside the register port
+    for side, pins in edges.items():
+        names = [name for x, name, layer in pins]
+        if "cfg_clk" in names:
+            index = names.index("cfg_clk")
+            beside = [names[other] for other in (index - 1, index + 1) if 0 <= other < len(names)]
+            report.check(any(pin_group(name) == "reg" for name in beside),
+                         f"cfg_clk beside the register port (between {' and '.join(beside)})")
 
 
 def main():
@@ -494,6 +637,11 @@ def main():
             settings = {**platform, **read_settings(arguments.top_settings)}
             pin_layers = set(settings["north_pin_layers"] + settings["south_pin_layers"])
             settings["track_pitches"] = {layer: read_track_pitch(arguments.platform, layer, "x") for layer in pin_layers}
+            settings["m7_tracks"] = read_tracks(arguments.platform, "M7", "x")
+            tech_lefs = glob.glob(os.path.join(arguments.platform, "lef", "asap7_tech_*.lef"))
+            if len(tech_lefs) != 1:
+                raise CheckError(f"expected one technology LEF in the platform, found {len(tech_lefs)}")
+            settings["layer_widths"] = read_layer_widths(tech_lefs[0])
             with open(arguments.top_limits, "rb") as handle:
                 limits = tomllib.load(handle)
             print(f"Reading {arguments.top_def}")

@@ -12,7 +12,7 @@ def crowd_ports(text, units, layer, pitch):
     pins = text.index("\nPINS ")
     end = text.index("\nEND PINS", pins)
     pattern = re.compile(r"- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER "
-                         + re.escape(layer) + r" \( \S+ \S+ \) \( \S+ (\S+) \)\s+\+ PLACED \( (\d+) (\d+) \) \w+ ;")
+                         + re.escape(layer) + r" \( \S+ \S+ \) \( \S+ (\S+) \)\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) \w+ ;")
     north = [match for match in pattern.finditer(text, pins, end) if int(match.group(4)) + int(match.group(2)) == top]
     if len(north) < 2:
         raise SystemExit(f"floorplan fault: fewer than two north ports on {layer}")
@@ -21,6 +21,48 @@ def crowd_ports(text, units, layer, pitch):
     moved = int(first.group(3)) + round(pitch * units)
     print(f"floorplan fault: {second.group(1)} moved to {moved / units:.3f} um, one {layer} track from {first.group(1)}")
     return text[:second.start(3)] + str(moved) + text[second.end(3):]
+
+
+def pin_port(text, name):
+    """Find a pin's port in the PINS section: its layer, rectangle and place."""
+    pins = text.index("\nPINS ")
+    end = text.index("\nEND PINS", pins)
+    pattern = re.compile(r"- " + re.escape(name) + r" \+ NET .*?\+ PORT\s+(\+ LAYER (\w+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)"
+                         r"\s+\+ (?:FIXED|PLACED) \( (\S+) (\S+) \) \w+) ;", re.S)
+    match = pattern.search(text, pins, end)
+    if not match:
+        raise SystemExit(f"floorplan fault: no placed pin {name}")
+    return match
+
+
+def swap_pins(text, first, second):
+    """Swap the layers and places of two pins."""
+    one, other = pin_port(text, first), pin_port(text, second)
+    print(f"floorplan fault: {first} and {second} swap their places")
+    spans = sorted([(one.start(1), one.end(1), other.group(1)), (other.start(1), other.end(1), one.group(1))],
+                   reverse=True)
+    for start, end, port in spans:
+        text = text[:start] + port + text[end:]
+    return text
+
+
+def change_clock_pin(text, units, layer=None, width=None, shift=None):
+    """Put the clk pin on another layer, give it another width or move it along its edge."""
+    match = pin_port(text, "clk")
+    port = match.group(1)
+    if layer:
+        port = port.replace(f"+ LAYER {match.group(2)} ", f"+ LAYER {layer} ", 1)
+        print(f"floorplan fault: clk moved from {match.group(2)} to {layer}")
+    if width:
+        half = round(width * units / 2)
+        port = port.replace(f"( {match.group(3)} {match.group(4)} ) ( {match.group(5)} {match.group(6)} )",
+                            f"( {-half} {match.group(4)} ) ( {half} {match.group(6)} )", 1)
+        print(f"floorplan fault: clk narrowed to {width:.3f} um")
+    if shift:
+        x = int(match.group(7)) + round(shift * units)
+        port = port.replace(f"( {match.group(7)} {match.group(8)} )", f"( {x} {match.group(8)} )", 1)
+        print(f"floorplan fault: clk moved {shift:+.3f} um along its edge, to {x / units:.3f} um")
+    return text[:match.start(1)] + port + text[match.end(1):]
 
 
 def strap_into_keepout(text, units):
@@ -44,7 +86,9 @@ def strap_into_keepout(text, units):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--fault", choices=["crowded-ports", "strap-in-keepout"], required=True)
+    parser.add_argument("--fault", required=True,
+                        choices=["crowded-ports", "strap-in-keepout", "swapped-bits", "foreign-pin", "clock-on-m3",
+                                 "clock-at-minimum-width", "clock-off-trunk"])
     parser.add_argument("--layer", default="M5")
     parser.add_argument("--pitch", type=float, default=0.048, help="the layer's track pitch in um")
     parser.add_argument("--out", required=True)
@@ -54,8 +98,18 @@ def main():
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     if arguments.fault == "crowded-ports":
         copy = crowd_ports(text, units, arguments.layer, arguments.pitch)
-    else:
+    elif arguments.fault == "strap-in-keepout":
         copy = strap_into_keepout(text, units)
+    elif arguments.fault == "swapped-bits":
+        copy = swap_pins(text, "ray0_data[10]", "ray0_data[11]")
+    elif arguments.fault == "foreign-pin":
+        copy = swap_pins(text, "rst_n", "ray2_data[20]")
+    elif arguments.fault == "clock-on-m3":
+        copy = change_clock_pin(text, units, layer="M3")
+    elif arguments.fault == "clock-at-minimum-width":
+        copy = change_clock_pin(text, units, width=0.032)
+    else:
+        copy = change_clock_pin(text, units, shift=-2.0)
     with open(arguments.out, "w") as handle:
         handle.write(copy)
     print(f"floorplan fault: wrote {arguments.out}")
