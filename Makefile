@@ -117,7 +117,7 @@ include tb/reset_aim/reset_aim.mk
 # RUN names the run in the headers of the clock arrival table and the integration tables, and
 # RELEASE=1 holds every level to sign-off's release bars.
 .PHONY: signoff top_layout signoff-figures integration-tables
-top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture spare_pictures
+top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture spare_pictures top_pin_pictures
 signoff: synth-slice slice_layout synth-top top_layout handoff
 	$(MAKE) -j 2 signoff-ems_slice release-2.2-views
 	$(MAKE) signoff-ems_top
