@@ -1,7 +1,7 @@
 # Hand-off views
 
 # HANDOFF_RELEASE names the release in the views' folders and messages.
-HANDOFF_RELEASE ?= 3.0
+HANDOFF_RELEASE ?= 3.1
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
 HANDOFF_RUN ?= build/flow/handoff-$(HANDOFF_RELEASE)
@@ -33,18 +33,14 @@ HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/ems_slice,.gds .v .lvs.v .le
 handoff: $(HANDOFF_TOP_FILES) $(HANDOFF_SLICE_FILES)
 	@echo "handoff: release $(HANDOFF_RELEASE), $(words $^) files in $(HANDOFF_DIR)"
 
-# Copy the layouts, netlists and parasitics as they are
+# Copy the layouts and netlists as they are
 $(HANDOFF_TOP)/ems_top.gds $(HANDOFF_TOP)/ems_top.v: $(HANDOFF_TOP)/%: $(HANDOFF_TOP_FINAL)/%
-	$(copy_view)
-$(HANDOFF_TOP)/ems_top_%.spef: $(HANDOFF_TOP_FINAL)/ems_top_%.spef
 	$(copy_view)
 $(HANDOFF_SLICE)/ems_slice.gds $(HANDOFF_SLICE)/ems_slice.v $(HANDOFF_SLICE)/ems_slice.lvs.v: $(HANDOFF_SLICE)/%: $(SLICE_FINAL)/%
 	$(copy_view)
 $(HANDOFF_SLICE)/ems_slice.lef: $(SLICE_VIEWS_DIR)/ems_slice.lef
 	$(copy_view)
 $(HANDOFF_SLICE)/ems_slice_%.lib: $(SLICE_VIEWS_DIR)/ems_slice_%.lib
-	$(copy_view)
-$(HANDOFF_SLICE)/ems_slice_%.spef: $(SLICE_VIEWS_DIR)/ems_slice_%.spef
 	$(copy_view)
 
 # List the constraint file of each mode and corner
@@ -128,12 +124,20 @@ define run_signoff_timer
 	@grep -h "^handoff" $(2)/$(3).log
 endef
 
+# Extract each routed level as sign-off does, and deliver that under each corner's name
+# The layout's own extraction carries the kit's via resistance too, but its
+# resistor networks differ from those of the timer that sign-off runs. The
+# kit has one set of extraction rules, so the corners share one file.
 HANDOFF_TOP_LEFS = $(HANDOFF_CELL_LEFS) $(SLICE_VIEWS_DIR)/ems_slice.lef
 $(HANDOFF_RUN)/ems_top/ems_top.spef: scripts/handoff_parasitics.tcl $(HANDOFF_TOP_FINAL)/ems_top.def \
     $(SLICE_VIEWS_DIR)/ems_slice.lef
 	$(call run_signoff_timer,$<,$(@D),parasitics,LEFS="$(HANDOFF_TOP_LEFS)" DEF=$(HANDOFF_TOP_FINAL)/ems_top.def SPEF=$@)
 $(HANDOFF_RUN)/ems_slice/ems_slice.spef: scripts/handoff_parasitics.tcl $(SLICE_FINAL)/ems_slice.def
 	$(call run_signoff_timer,$<,$(@D),parasitics,LEFS="$(HANDOFF_CELL_LEFS)" DEF=$(SLICE_FINAL)/ems_slice.def SPEF=$@)
+$(HANDOFF_TOP)/ems_top_%.spef: $(HANDOFF_RUN)/ems_top/ems_top.spef
+	$(copy_view)
+$(HANDOFF_SLICE)/ems_slice_%.spef: $(HANDOFF_RUN)/ems_slice/ems_slice.spef
+	$(copy_view)
 
 # $* is the corner and the mode, as in ss.func
 $(HANDOFF_TOP)/ems_top_%.sdc: scripts/handoff_constraints.tcl $(HANDOFF_RUN)/ems_top/ems_top.spef \

@@ -14,8 +14,8 @@ SLICE_FINAL ?= build/ems_slice/final
 TOP_FINAL ?= build/ems_top/final
 FINAL_SLICE_NETLIST ?= $(SLICE_FINAL)/ems_slice.v
 FINAL_TOP_NETLIST ?= $(TOP_FINAL)/ems_top.v
-FINAL_SLICE_SPEF ?= build/ems_slice/views/ems_slice_{suffix}.spef
-FINAL_TOP_SPEF ?= $(TOP_FINAL)/ems_top_{suffix}.spef
+FINAL_SLICE_SPEF ?= build/handoff/ems_slice/ems_slice_{suffix}.spef
+FINAL_TOP_SPEF ?= build/handoff/ems_top/ems_top_{suffix}.spef
 FINAL_SLICE_DEF ?= $(SLICE_FINAL)/ems_slice.def
 FINAL_TOP_DEF ?= $(TOP_FINAL)/ems_top.def
 FINAL_SLICE_LEF ?= build/ems_slice/views/ems_slice.lef
@@ -178,12 +178,10 @@ check-handoff-user:
 	  WORK_DIR=$(abspath $(HANDOFF_USER_DIR)) $(PNR) -exit scripts/handoff_user.tcl > $(HANDOFF_USER_DIR)/check.log 2>&1; \
 	  status=$$?; grep -v "^read \|^\[INFO\|^generated-by\|^wrote " $(HANDOFF_USER_DIR)/check.log; exit $$status
 
-# Time each level from its hand-off netlist and plain constraints alone
-# The parasitics are the ones that make handoff extracts as sign-off does,
-# because the hand-off files leave the vias without resistance, which moves
-# the clock arrivals by a few ps. Each reference must be the register nearest
-# the mean arrival, give or take the tolerance in ps. HANDOFF_CHECK_SDC reads
-# another file in place of the views' own, for one level, mode and corner.
+# Time each level from its hand-off netlist, plain constraints and parasitics alone
+# Each reference must be the register nearest the mean arrival, give or take
+# the tolerance in ps. HANDOFF_CHECK_SDC reads another file in place of the
+# views' own, for one level, mode and corner.
 HANDOFF_TIMER ?= $(PNR)
 ifeq ($(HANDOFF_TIMER),$(PNR))
 HANDOFF_TIMER_STEPS := $(abspath $(LAYOUT_STEPS))
@@ -203,7 +201,7 @@ define time_handoff_constraints
 	if LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEWS_DIR=$(HANDOFF_DIR)/$(1) SDC=$(HANDOFF_CHECK_SDC) \
 	  CELL_LIBERTY="$(call handoff_cell_liberty,$(call upper,$(3)))" \
 	  MACRO_LIBERTY="$(call handoff_macro_liberty,$(1),$(3))" TOLERANCE=$(HANDOFF_REFERENCE_TOLERANCE) \
-	  SPEF=$(HANDOFF_RUN)/$(1)/$(1).spef WORK_DIR=$(HANDOFF_CHECKS_DIR)/constraints PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef WORK_DIR=$(HANDOFF_CHECKS_DIR)/constraints PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(if $(HANDOFF_TIMER_STEPS),LAYOUT_STEPS=$(HANDOFF_TIMER_STEPS)) \
 	  $(HANDOFF_TIMER) -exit scripts/handoff_timing.tcl > $$log 2>&1 \
 	  && grep -q "^handoff timing: .* PASS$$" $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
@@ -211,7 +209,7 @@ define time_handoff_constraints
 endef
 
 check-handoff-constraints: $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_cell_liberty,$(call upper,$(corner)))) \
-    $(foreach level,$(HANDOFF_CHECK_LEVELS),$(HANDOFF_RUN)/$(level)/$(level).spef)
+    $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef))
 	@mkdir -p $(HANDOFF_CHECKS_DIR)/constraints
 	@echo "handoff timing: release $(HANDOFF_RELEASE) in $(HANDOFF_DIR)"
 	@passed=0; failed=0; \

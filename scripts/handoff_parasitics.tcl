@@ -10,8 +10,8 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 
 # Give the vias the kit's resistance, in ohms
-# The layout's own extraction leaves every via at zero. Sign-off extracts with
-# these values, and the register nearest the mean clock arrival moves with them.
+# Read from LEF and DEF alone, every via has none. Sign-off extracts with the
+# values of the kit's RC script, as the layout's own database does.
 set rc_file [open $platform_dir/setRC.tcl]
 set vias 0
 foreach line [split [read $rc_file] "\n"] {
