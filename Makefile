@@ -111,23 +111,22 @@ include tb/compare/compare.mk
 # Aim of the core reset in the counter read at 740 ps
 include tb/reset_aim/reset_aim.mk
 
-# Build both levels from the RTL to GDS and hand-off views, sign off the slice while release 2.2 is
-# rebuilt from its commit, then sign off the top, run the own checks and proofs, prove the RTL
-# against release 2.2's netlists, and write the area, path and congestion tables
+# Build both levels from the RTL to GDS and hand-off views, sign off the slice while release 3.0 is
+# rebuilt from its commit, then sign off the top, run the own checks and proofs, hold the slice's
+# GDS to release 3.0's, and write the area, path and congestion tables
 # RUN names the run in the headers of the clock arrival table and the integration tables, and
 # RELEASE=1 holds every level to sign-off's release bars.
 .PHONY: signoff top_layout signoff-figures integration-tables
 top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture spare_pictures top_pin_pictures
 signoff: synth-slice slice_layout synth-top top_layout handoff
-	$(MAKE) -j 2 signoff-ems_slice release-2.2-views
+	$(MAKE) -j 2 signoff-ems_slice release-3.0-views
 	$(MAKE) signoff-ems_top
 	$(MAKE) checks ci-floorplan check-floorplan-top prove-mutants compare-slice check-reset-aim estimate-sram-reads
 	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v
 	$(MAKE) prove-slice PROVE_NETLIST=$(FINAL_SLICE_NETLIST)
 	$(MAKE) prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
-	$(MAKE) prove-fold
-	$(MAKE) check-release-views check-gds-cells
-	$(MAKE) check-slice-in-top COPY_SLICE_GDS=$(RELEASE_2_2_DIR)/build/handoff-2.2/ems_slice/ems_slice.gds
+	$(MAKE) check-release-views check-gds-cells check-slice-gds
+	$(MAKE) check-slice-in-top COPY_SLICE_GDS=$(CHANGED_SLICE_GDS)
 	$(MAKE) area-classes path-classes slice_congestion top_congestion
 	$(MAKE) record-clock-arrivals
 	$(MAKE) signoff-figures

@@ -21,13 +21,19 @@ check-slice-in-top: check-slice-in-top-copy
 
 # Merge a copy of the top with another slice, as the top's GDS rule does, and require it to fail
 # For a changed top, COPY_SLICE_GDS is the slice of the release that the change was made from.
+# CHANGED_SLICE_GDS is the delivered slice with one shape less, for a release whose slice is the
+# same as the one before.
+CHANGED_SLICE_GDS ?= build/checks/slice_in_top/ems_slice_changed.gds
+$(CHANGED_SLICE_GDS): $(DELIVERED_SLICE_GDS) scripts/gds_with_changed_shape.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/gds_with_changed_shape.py --gds $< --out $@
 COPY_TOP_DEF ?= $(DELIVERED_TOP_GDS:.gds=.def)
 TOP_VIEWS ?= build/flow/ems_top/views
 COPY_SLICE_LEF ?= $(TOP_VIEWS)/ems_slice.lef
 COPY_SLICE_GDS ?=
 SLICE_IN_TOP_DIR ?= build/checks/slice_in_top
 COPY_TOP_GDS = $(SLICE_IN_TOP_DIR)/ems_top_other_slice.gds
-check-slice-in-top-copy:
+check-slice-in-top-copy: $(filter $(CHANGED_SLICE_GDS),$(COPY_SLICE_GDS))
 	$(if $(CELL_GDS),,$(error the cells' GDS and LEF come from flow/flow.mk, which must be included first))
 	@test -n "$(COPY_SLICE_GDS)" -a "$(abspath $(COPY_SLICE_GDS))" != "$(abspath $(DELIVERED_SLICE_GDS))" \
 	  || { echo "slice in top: COPY_SLICE_GDS must name a slice GDS other than $(DELIVERED_SLICE_GDS)"; exit 1; }
