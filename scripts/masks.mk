@@ -21,7 +21,7 @@ check-slice-in-top: check-slice-in-top-copy
 
 # Merge a copy of the top with another slice, as the top's GDS rule does, and require it to fail
 # For a changed top, COPY_SLICE_GDS is the slice of the release that the change was made from.
-# CHANGED_SLICE_GDS is the delivered slice with one shape less, for a release whose slice is the
+# CHANGED_SLICE_GDS is the delivered slice with one shape more, for a release whose slice is the
 # same as the one before.
 CHANGED_SLICE_GDS ?= build/checks/slice_in_top/ems_slice_changed.gds
 $(CHANGED_SLICE_GDS): $(DELIVERED_SLICE_GDS) scripts/gds_with_changed_shape.py
