@@ -222,6 +222,7 @@ foreach place $places {
     lappend east_places $place
   }
 }
+puts "Pin places: [llength $west_places] west and [llength $east_places] east of clk on the north edge"
 place_groups north [lrange $north_pin_plan 0 [expr {$clock_index - 1}]] $west_places
 place_groups north [lrange $north_pin_plan [expr {$clock_index + 1}] end] $east_places
 place_groups south $south_pin_plan $places
