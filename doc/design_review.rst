@@ -6,7 +6,10 @@ plan, a second time after the plan had grown, and a third time for the floorplan
 1.5:1 (DR16 to DR23), before that floorplan was signed off. The plan of the power recovery for
 release 1.2 had a review of its own (PR1 to PR5), and so had the plan of the 1.35 GHz speed grade,
 release 2.0 (SG1 to SG5), the spare-cell plan of release 2.1 (SC1 to SC5), the metal-only
-revision 3 plan of release 2.2 (MR1 to MR7), and the area recovery of release 3.0 (AR1 to AR3). Each finding below was shown with a failing case.
+revision 3 plan of release 2.2 (MR1 to MR7), the area recovery of release 3.0 (AR1 to AR3) and
+the integration footprint of release 3.1 (IF1 to IF5). Each finding below was shown with a
+failing case. The first plan of release 3.1 also took the slice's joined registers out of the
+RTL, which IF1 and IF2 removed from it.
 The table gives the case, its severity, the fix now in the plan or the interface description,
 and the test or run that covers it.
 
@@ -410,3 +413,43 @@ and the test or run that covers it.
        stand in the pending list until the new outline meets them.
      - CI on the fold commit (abb96e8), and the comparison's broken copy, mutant and copy with
        black misses, which all fail
+   * - IF1
+     - Releases 1.0 and 1.2 kept every register under its source name and still left 459 of
+       18,169 and 466 of 18,361 compare points of sign-off's RTL check to random runs, from
+       restructured arithmetic. Taking the slice's 114 joined or dropped registers out of the RTL
+       would leave about 460 of release 3.0's 709 points, not a full proof.
+     - serious
+     - The RTL stays release 3.0's. The ``[[retimed]]`` list keeps its reason, and the project's
+       equivalence job proves the placed and routed slice equal to the RTL in full.
+     - the equivalence proofs of the placed and routed slice in the release run
+   * - IF2
+     - Synthesis removes 166 registers, of which the RTL check names 114. With every register
+       kept the slice's cells would grow by about 126 um2 (baseline A0's trial), which puts the
+       14,000 um2 slice at 54.14% against its 7,559.5 um2 at 54% (106.4 um2 of headroom).
+     - serious
+     - The slice keeps release 3.0's synthesis, RTL and layout, and its GDS must equal release
+       3.0's.
+     - the slice's SHA-256 against run M10's in the release run (``make check-slice-gds``)
+   * - IF3
+     - The M5 straps over the spine's centre line close 113.490 to 114.102 um with their margin,
+       so ``clk`` cannot stand over the trunk at 113.589 um. The straps exist only after the
+       grid, so a floorplan script that computes tracks finds none, and an M5 pin at 102.876 um
+       would land on the strap at 102.84 to 102.96 um.
+     - minor
+     - The pins are placed in the power stage after the grid, and ``clk`` takes the M7 track
+       nearest the trunk that is clear of the straps (113.360 um).
+     - the floorplan check, with its copy that has ``clk`` 2 um off its trunk failing
+   * - IF4
+     - At ``TAPS`` = 3, ``address_read_enable[2]`` equals the inverse of bit 0 (and bits 3, 6
+       and 7 of bits 1, 4 and 5), which is why synthesis joins them. At ``TAPS`` = 4 bank 2 is
+       needed for columns 1 to 4, so an RTL that shared those bits would drop taps.
+     - minor
+     - None needed, because the RTL does not change (IF1).
+     - not applicable
+   * - IF5
+     - A floorplan check that ignores contiguity, pin width or place would pass the two planned
+       failing copies, two bits swapped and ``clk`` on M3.
+     - minor
+     - Three more copies: a foreign pin inside a group, ``clk`` on M7 at minimum width, and
+       ``clk`` 2 um off its trunk.
+     - the floorplan check's five failing copies (``make check-floorplan-top``)

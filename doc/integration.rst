@@ -7,12 +7,12 @@ are given in the interface description.
 
 Every figure here that comes from the layout stands in a table generated from the routed
 databases and the last sign-off run, and changes when the layout is redone. The tables below
-come from the release run of release 2.1 (the README names the run and commit).
+come from the release run of release 3.1 (the README names the run and commit).
 
 Views
 -----
 
-``make handoff`` writes every view of release 2.1 into ``build/handoff/``, one folder for each
+``make handoff`` writes every view of release 3.1 into ``build/handoff/``, one folder for each
 level, from the final routed databases of both levels. ``make signoff`` writes them too. The files are not kept in
 the repository. For ``ems_top`` they are:
 
@@ -31,7 +31,7 @@ the repository. For ``ems_top`` they are:
      - ``ems_top_ss_latency.txt``, ``ems_top_tt_latency.txt``, ``ems_top_ff_latency.txt``
    * - Netlist
      - ``ems_top.v``
-   * - Parasitics at SS, TT and FF
+   * - Parasitics at SS, TT and FF, extracted as sign-off extracts them
      - ``ems_top_ss.spef``, ``ems_top_tt.spef``, ``ems_top_ff.spef``
    * - Constraints of the functional and scan shift modes, one file for each mode and corner
      - ``ems_top_ss.func.sdc`` to ``ems_top_ff.shift.sdc``, as listed in ``ems_top.modes.txt``
@@ -46,8 +46,10 @@ their port driving cells, so that its arcs hold that corner's delays from an ide
 clock pin. The port budgets, however, refer to the mean clock arrival at the level's registers
 (see Clock). The latency file next to each view gives that arrival for each clock, and you can
 give it to the registers that drive and capture the block's ports when you time the block as a
-macro. The arcs hold no derate, so you must apply your own OCV to them. The three parasitics
-files hold the same wires, because the kit has one set of extraction rules.
+macro. The arcs hold no derate, so you must apply your own OCV to them. The parasitics come from
+the extraction that sign-off runs, in the open timer from the routed DEF with the kit's via
+resistance (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7). The three files of
+a level hold the same wires, because the kit has one set of extraction rules.
 
 Constraints
 ~~~~~~~~~~~
@@ -71,10 +73,10 @@ Two things outside the files matter when you time with them:
   held high, so in the shift mode every register behind a gate is left unclocked, some reference
   pins among them. Sign-off times that arc without the condition, and so must you.
   ``make handoff`` writes such copies of the kit's files into ``build/flow/handoff-cells/``.
-- The parasitics files come from the layout's own extraction, which gives the vias no resistance.
-  Sign-off extracts with the kit's via resistance, and ``make handoff`` does the same in
-  ``build/flow/handoff-1.2/`` to find the pins. On the hand-off parasitics the clock arrivals
-  move by a few ps (see the run record Hand-off views).
+- The parasitics files are those that sign-off extracts. The layout's own extraction, which the
+  timing views and latency files are written from, also gives the vias the kit's resistance, but
+  its resistor networks differ a little: the slice's clock latency at SS reads 176.8 ps on the
+  delivered file against 177.2 ps on the layout's (run record Release 3.1).
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -86,7 +88,7 @@ its level's hand-off netlist and the parasitics that sign-off extracts, without 
 sign-off tool. Each reference pin must be the register nearest the mean arrival within 0.1 ps,
 and each mode and corner must leave no endpoint unconstrained and no negative slack.
 
-``make check-release-views`` holds the views to the declaration and to release 3.0's declared
+``make check-release-views`` holds the views to the declaration and to release 3.1's declared
 interface in ``flow/interface``, which holds the outlines, pins and constraints of the release's
 views. A later change in metal alone is held in the same way to the release that it changes.
 Every pin of both LEFs must keep its name, direction, use, layer, edge and place in the order
@@ -98,6 +100,45 @@ changed must fail the check.
 
 Releases
 --------
+
+Release 3.1 is release 3.0 made ready for chip integration at the top. The outlines, the slice
+places, the keep-out, the function cycle for cycle at every port, the port budgets and every
+target are release 3.0's. The slice is release 3.0's byte for byte (GDS, LEF, netlists, timing
+views, latency files and constraints), with new parasitics files. At the top the pins follow a
+planned order (see Outline and pins), so you must take the top's views of release 3.1 and route
+to the new pin places:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 3.0
+     - Release 3.1
+   * - Top pins
+     - where the pin placer put them over the spine, bus bits interleaved
+     - every port group contiguous and in bit order, in the order of the pin plan
+   * - ``clk`` pin
+     - M3, 0.018 um wide, at x 113.013 um
+     - M7, 0.16 um wide, at x 113.360 um, on the M7 track nearest the trunk
+   * - ``cfg_clk`` pin
+     - M7, 0.032 um wide, at x 113.104 um
+     - M7, 0.16 um wide, at x 117.904 um, beside the register port
+   * - Parasitics files of both levels
+     - the layout's own extraction
+     - the extraction that sign-off runs
+   * - Clock latency of ``clk`` at the top, SS, TT and FF
+     - 329.8, 252.6 and 211.6 ps
+     - 325.5, 249.6 and 209.3 ps
+   * - Clock latency of ``cfg_clk`` at the top, SS, TT and FF
+     - 46.0, 36.0 and 30.6 ps
+     - 47.2, 36.9 and 31.4 ps
+   * - Clock latency of ``clk`` in the slice, SS, TT and FF
+     - 177.2, 134.8 and 112.4 ps
+     - unchanged
+
+The views that change are the top's GDS, LEF, netlist, timing views, latency files and
+constraints, and the parasitics files of both levels. Take all of the top's views from one
+release.
 
 Release 3.0 is release 2.2's function, cycle for cycle at every port, laid out again from the
 RTL in a smaller block. ``ID`` reads 0x454D5303 as in release 2.2, and the footprint tells the two
@@ -313,9 +354,16 @@ supply straps pass over it.
 
 All signal pins lie over the spine, on M3, M5 and M7: rays, the register port, the eye streams,
 both clocks, both resets and the north slices' chain ports on the north edge, and fill, scan
-enable, the spine's chains and the south slices' chain ports on the south edge. The span of a group is the
-range of its pin centres along the edge, measured from the south-west corner, as in every pin
-table of this note.
+enable, the spine's chains and the south slices' chain ports on the south edge. Each port group
+is contiguous along its edge, in bit order from the west across the three layers, with no other
+pin inside it. The clock pins are 0.16 um wide on M7 with four M7 tracks to the next M7 pin, and
+``clk`` stands 0.229 um west of the clock trunk on the spine's centre line. The span of a group is
+the range of its pin centres along the edge, measured from the south-west corner, as in every pin
+table of this note. The plan gives the groups in order:
+
+.. include:: plan.rst
+   :start-after: .. pin-plan-start
+   :end-before: .. pin-plan-end
 
 .. include:: generated/block_ports.rst
 
@@ -333,8 +381,8 @@ The table below gives the mean, minimum and maximum arrival over the port regist
 and maximum give the spread that the hold and setup margins across the boundary must cover. Use
 the SS latency for setup and the FF latency for hold. The latency files next to the timing views
 give the mean over all of the top's own registers after an ideal edge at the pin, as the views'
-arcs count (at SS, 331.9 ps for ``clk`` and 50.7 ps for ``cfg_clk``), so they read 13 ps and
-19 ps below the table at SS. Use the files with the timing views, and the table with the netlists
+arcs count (at SS, 325.5 ps for ``clk`` and 47.2 ps for ``cfg_clk``), so they read 17 ps and
+29 ps below the table at SS. Use the files with the timing views, and the table with the netlists
 and parasitics.
 
 .. include:: ../runs/clock_arrivals.rst

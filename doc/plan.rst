@@ -511,14 +511,15 @@ pair channel for the clock root.
 
 The spine's width is set by the north edge. It carries 465 ports: the clocks and resets (4), four
 ray streams (232), both eye streams (130), the register port (83), and the chain ports of the
-north slices (16). The ports stand over the spine, clear of every M5 and M7 strap that reaches the
-edge, two tracks apart on M3 (0.072 um), M5 (0.096 um) and M7 (0.128 um). Over the 23 um between
-the slices' edges, less half a micron at each side, that gives about 740 places, and about 610
-clear of the straps. On M5 and M7 alone the spine would have to be 28 to 30 um wide (Design
-review, AR2). The south edge carries the fill stream (274), scan enable, the spine's three chains
-(6) and the chain ports of the south slices (16), 297 ports. Each slice's chain ports are on the
-edge nearest that slice, so that its scan paths in functional mode stay short, and the spine's
-chains start and end on the south edge.
+north slices (16). The ports stand over the spine, two tracks apart on M3 (0.072 um), M5
+(0.096 um) and M7 (0.128 um), and clear of every M5 and M7 strap that comes within 5 um of the
+edge by 0.15 um. Over the 23.03 um between the slices' edges, less half a micron at each side,
+that leaves 533 places: 230 on M3, 172 on M5 and 131 on M7 (release 3.0's plan gave about 610,
+counting only the straps that reach the edge). On M5 and M7 alone the spine would have to be 28
+to 30 um wide (Design review, AR2). The south edge carries the fill stream (274), scan enable,
+the spine's three chains (6) and the chain ports of the south slices (16), 297 ports. Each slice's
+chain ports are on the edge nearest that slice, so that its scan paths in functional mode stay
+short, and the spine's chains start and end on the south edge.
 
 The 12 x 12 um keep-out for the thermal sensor and process monitor, with its 2 um halo, is
 centred on the spine a third of the die height from the south edge, at (113.589, 102.420) um.
@@ -534,6 +535,167 @@ one station per stream, so the latency stays at 45 cycles.
 Slices route on M1 to M6 and the top up to M7, which alone crosses the slices. M8 and M9 carry
 power. Below 240 um of die width the bump array has five columns instead of six: 20 VDD and 20
 VSS bumps of 16 um on a checkerboard of 43.2 x 40.0 um.
+
+Top pins
+~~~~~~~~
+
+Every port group stands contiguous along its edge, in bit order from the west, with no other port
+inside it. A group is a stream's data, valid and ready, an eye stream, the register port, one
+slice's chain ports (``scan_in`` and ``scan_out`` of its four chains) or the spine's chain ports.
+Within a group the pins take the free places of M3, M5 and M7 in order of x, so that bit order
+follows x across the layers. The spare places of an edge are shared out equally between the gaps
+before, between and after its groups.
+
+The order follows the data flow. Each slice's ray group stands on the side of the spine that faces
+the slice. The north slice's stream ends at the north pair, so it takes the outer place, and the
+south slice's stream, which runs past the north slice to the south pair, takes the inner place.
+The north slices' chain ports stand outermost, nearest their slice's edge. The groups that serve
+both sides, the two eye streams (each merges a west and an east slice), the register port and the
+clocks and resets, stand in the middle. ``clk`` takes the M7 track nearest the trunk, which runs
+down the spine's centre line at 113.589 um, and clear of the straps: the M5 pair over the centre
+line closes 113.490 to 114.102 um, so ``clk`` stands at 113.360 um, 0.229 um west of it. Each eye
+stream merges a west and an east slice and the register port serves all four, so none of them has
+a side of its own. West of ``clk`` there are 267 places and east of it 263. One eye stream beside
+the register port on one side would need 274, so the two eye streams stand together west of
+``clk`` with ``rst_n`` (255 pins), and the register port east of it with ``cfg_clk`` and
+``cfg_rst_n`` (209 pins). ``cfg_clk`` stands beside the register port, where its tree starts. Within a ray or eye group, valid and ready stand at the inner end,
+because ready comes from the core reset synchronizer beside ``rst_n`` and valid enables the port
+registers' clock gate. On the south edge the fill stream stands in the middle with its valid and
+ready between data bits 135 and 136, at the middle of its port registers, and the south slices'
+chain ports stand outermost.
+
+The clock pins are 0.16 um wide on M7, the first width of M7's width table above a signal pin's
+0.032 um. A shape that wide needs 0.072 um to its neighbours, which closes the next two M7 tracks
+on each side. One more track is kept free, so the nearest M7 pin stands four tracks away.
+
+The pins are placed one by one in the power stage, after the grid, because the straps that they
+must clear exist only then (Design review, IF3). The script stops on a group that does not fit its
+side. Layout run P2 placed them as follows (um):
+
+.. pin-plan-start
+
+.. list-table:: Pin plan of release 3.1
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - x from
+     - x to
+     - Pins
+     - Order from the west
+   * - ``scan_in[6:3]``, ``scan_out[6:3]`` (slice 0)
+     - north
+     - 102.105
+     - 102.321
+     - 8
+     - ``scan_in[3]`` to ``[6]``, then ``scan_out[3]`` to ``[6]``
+   * - ``ray0``
+     - north
+     - 102.396
+     - 105.633
+     - 58
+     - ``data[0]`` to ``[55]``, valid, ready
+   * - ``ray2``
+     - north
+     - 105.708
+     - 107.505
+     - 58
+     - ``data[0]`` to ``[55]``, valid, ready
+   * - ``eye0``
+     - north
+     - 107.577
+     - 111.036
+     - 65
+     - ``data[0]`` to ``[63]``, valid
+   * - ``eye1``
+     - north
+     - 111.132
+     - 113.148
+     - 65
+     - ``data[0]`` to ``[63]``, valid
+   * - ``rst_n``
+     - north
+     - 113.265
+     - 113.265
+     - 1
+     - on M3
+   * - ``clk``
+     - north
+     - 113.360
+     - 113.360
+     - 1
+     - on M7, 0.16 um wide
+   * - ``reg_*``
+     - north
+     - 114.252
+     - 117.648
+     - 83
+     - req, we, ``addr[0]`` to ``[15]``, ``wdata[0]`` to ``[31]``, ack, ``rdata[0]`` to ``[31]``
+   * - ``cfg_clk``
+     - north
+     - 117.904
+     - 117.904
+     - 1
+     - on M7, 0.16 um wide
+   * - ``cfg_rst_n``
+     - north
+     - 118.161
+     - 118.161
+     - 1
+     - on M3
+   * - ``ray3``
+     - north
+     - 118.428
+     - 121.680
+     - 58
+     - ready, valid, ``data[0]`` to ``[55]``
+   * - ``ray1``
+     - north
+     - 121.936
+     - 123.728
+     - 58
+     - ready, valid, ``data[0]`` to ``[55]``
+   * - ``scan_in[10:7]``, ``scan_out[10:7]`` (slice 1)
+     - north
+     - 123.993
+     - 124.236
+     - 8
+     - ``scan_in[7]`` to ``[10]``, then ``scan_out[7]`` to ``[10]``
+   * - ``scan_in[14:11]``, ``scan_out[14:11]`` (slice 2)
+     - south
+     - 103.905
+     - 104.124
+     - 8
+     - ``scan_in[11]`` to ``[14]``, then ``scan_out[11]`` to ``[14]``
+   * - ``fill_*``
+     - south
+     - 106.192
+     - 117.648
+     - 274
+     - ``data[0]`` to ``[135]``, valid, ready, ``data[136]`` to ``[271]``
+   * - ``scan_en``
+     - south
+     - 119.529
+     - 119.529
+     - 1
+     - on M3
+   * - ``scan_in[2:0]``, ``scan_out[2:0]`` (spine)
+     - south
+     - 121.617
+     - 121.761
+     - 6
+     - ``scan_in[0]`` to ``[2]``, then ``scan_out[0]`` to ``[2]``
+   * - ``scan_in[18:15]``, ``scan_out[18:15]`` (slice 3)
+     - south
+     - 122.988
+     - 123.216
+     - 8
+     - ``scan_in[15]`` to ``[18]``, then ``scan_out[15]`` to ``[18]``
+
+.. pin-plan-end
+
+Every group spans M3, M5 and M7. The floorplan check holds the groups to this order, each
+contiguous and in bit order, and the clock pins to their layer, width, free tracks and place.
 
 Clocks
 ------
