@@ -15,17 +15,17 @@ ems_slice,wire_length_um,196735
 ems_top,bench_pixels_per_cycle,4
 ems_top,bench_steady_end_ns,1856.7
 ems_top,bench_steady_start_ns,341.9
-ems_top,cell_area_um2,1291.54
+ems_top,cell_area_um2,1291.88
 ems_top,core_area_um2,69802.7
 ems_top,die_area_um2,69802.7
 ems_top,excepted_endpoints,416
 ems_top,exceptions,8
 ems_top,gpixel_per_s,5.40541
-ems_top,hold_slack_ns,0.009268
+ems_top,hold_slack_ns,0.009337
 ems_top,max_delays_ns,0.74
 ems_top,period_ns,0.74
-ems_top,power_mw,169.364
-ems_top,setup_slack_ns,0.045811
+ems_top,power_mw,169.335
+ems_top,setup_slack_ns,0.056206
 ems_top,synth_cells,5377
-ems_top,timed_endpoints,11600
-ems_top,wire_length_um,142452
+ems_top,timed_endpoints,11596
+ems_top,wire_length_um,142102
