@@ -698,11 +698,67 @@ with a record has a file of its own in this folder.
      - 0
      - GDS as N4's; 41.09 and 169.36 mW
      - Release 3.0
+   * - P1
+     - top, 1bb71fa's pin plan with each stream's valid first and ready last
+     - routed; top ports +24.4 at placement on ``ray0_ready``, +45.9 routed
+     - +40.1
+     - 0
+     - +10.1
+     - 464 at the first global route, 0 after repair
+     - 0
+     - not kept
+     - Release 3.1
+   * - P2
+     - both levels, 1bb71fa with valid and ready at the inner end of each group
+     - routed; the final stage stopped on a revision stub that an ECO net crossed, fixed in
+       63a834d; whole sign-off of the top without a record: SIGNOFF PASS; every project check
+       passed; views and interface written; slice GDS as release 3.0's
+     - +56.7; top +56.2 (sign-off); flat +23.2
+     - 0
+     - +10.1; top +9.3 (sign-off); flat +9.3
+     - 413 at the first global route, 0 after repair
+     - 0
+     - 1,291.9 um2
+     - Release 3.1
+   * - S11
+     - slice, P2's layout (release 3.0's)
+     - whole sign-off with a new record: SIGNOFF PASS, figures as S10's
+     - +23.2 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 5,127.8 um2, 53.24%
+     - Release 3.1
+   * - T11
+     - top, P2's layout with the slice of S11
+     - whole sign-off with a new record: SIGNOFF PASS, 169.34 mW (goal 195.7), 69,803 um2 (goal
+       72,000), 5.4054 Gpixel/s
+     - +56.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 1,291.9 um2
+     - Release 3.1
+   * - M11
+     - both levels, ef8810d, fresh clone with an empty ``build/``
+     - release 3.1: ``make signoff RELEASE=1``, SIGNOFF PASS of ``ems_slice`` and ``ems_top`` with
+       the release bars, the power and die-area goals, release 3.0 rebuilt with M10's GDS, the
+       slice's GDS as release 3.0's, every own check passed and the integration tables written;
+       53 min 52 s
+     - slice +23.2, top +56.2 (sign-off); flat +23.2
+     - 0
+     - slice +10.8, top +9.3 (sign-off); flat +9.3
+     - 0
+     - 0
+     - GDS as P2's; 41.09 and 169.34 mW
+     - Release 3.1
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S10 and T10,
-which renewed it with ``--record`` for release 3.0. Before them it held S8 and T8 of release 2.1
-and S9 and T9 of release 2.2's parts. The release runs M9 and M10 gave the same figures as S10
-and T10.
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S11 and T11,
+which renewed it with ``--record`` for release 3.1. Before them it held S10 and T10 of release 3.0,
+S8 and T8 of release 2.1 and S9 and T9 of release 2.2's parts. The release run M11 gave the same
+figures as S11 and T11, and M9 and M10 the same as S10 and T10.
 The release runs M7 and M8 gave the same figures as S8 and T8, and M8 the same as S9 and T9. The rows of the rehearsals R1 and R2
 (``ems_top-rev3`` and ``ems_slice-slice1``) left with them, and commit 91f6829 holds them. ``make signoff-figures``
 writes it from the runs' reports, and sign-off's record check holds every later run to it within
