@@ -1,11 +1,12 @@
 # Slow-corner synthesis of one level
 
 # Read the words
-set settings [dict create -threads 8 -parameter {} -blackbox {} -reset {} -effort medium -registers keep]
+set settings [dict create -threads 8 -parameter {} -blackbox {} -reset {} -effort medium -registers keep \
+  -sram fakeregfile_128x64]
 set sources {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
-  if {$word in {-top -sdc -out -libs -lefs -threads -effort -registers}} {
+  if {$word in {-top -sdc -out -libs -lefs -threads -effort -registers -sram}} {
     dict set settings $word [lindex $argv [incr i]]
   } elseif {$word in {-parameter -blackbox -reset}} {
     dict lappend settings $word [lindex $argv [incr i]]
@@ -26,12 +27,13 @@ foreach flavour {LVT RVT SLVT} {
     read_liberty [glob $libs/asap7sc7p5t_${group}_${flavour}_SS_*.lib]
   }
 }
-read_liberty $libs/fakeregfile_128x64.lib
+set sram [dict get $settings -sram]
+read_liberty $libs/$sram.lib
 
 # Read the layout views for wire estimates
 set lefs [dict get $settings -lefs]
 read_lef -tech $lefs/asap7_tech_1x_201209.lef
-read_lef -library [glob $lefs/asap7sc7p5t_28_{L,R,SL}_1x_*.lef] $lefs/fakeregfile_128x64.lef
+read_lef -library [glob $lefs/asap7sc7p5t_28_{L,R,SL}_1x_*.lef] $lefs/$sram.lef
 flow_source [file join [file dirname $lefs] setRC.tcl]
 
 # Bar the platform's small cells, scan flops, flops without a scan twin, and latches but the wrapped clock gate

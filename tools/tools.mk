@@ -28,7 +28,8 @@ comma := ,
 space := $(subst ,, )
 
 # The slow-corner libraries of a folder, the SRAM last
-liberty_files = $(sort $(wildcard $(1)/asap7sc7p5t_*.lib)) $(1)/fakeregfile_128x64.lib
+SRAM ?= fakeregfile_128x64
+liberty_files = $(sort $(wildcard $(1)/asap7sc7p5t_*.lib)) $(1)/$(SRAM).lib
 
 # Synthesis of the slice at high effort, with registers that are equal or constant from reset on
 # joined or dropped, which takes 7% off its cell area for release 3.0 (run N1). The top keeps
@@ -42,7 +43,7 @@ define synthesize
 	@mkdir -p $(3)
 	@echo "synthesis: $(1) into $(3)"
 	@$(SYNTH) tools/synth.tcl -top $(1) -sdc $(2) -out $(3) -libs $(4) -lefs $(KIT_LEF_DIR) \
-	  -threads $(TOOL_THREADS) $(SYNTH_WORDS_$(1)) $(5) > $(3)/synth.log 2>&1 \
+	  -threads $(TOOL_THREADS) -sram $(SRAM) $(SYNTH_WORDS_$(1)) $(5) > $(3)/synth.log 2>&1 \
 	  || { tail -n 30 $(3)/synth.log; echo "synthesis: $(1) failed, see $(3)/synth.log"; exit 1; }
 	@grep -h "^synthesis:\|FLOW-040" $(3)/synth.log
 endef
