@@ -27,7 +27,7 @@ $(LIBERTY_DIR)/copied:
 	  name=$$(basename $$file .gz); \
 	  case $$file in *.gz) gunzip -c $$file > $(@D)/$$name;; *) cp $$file $(@D)/$$name;; esac; \
 	done
-	@cp $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(@D)/
+	@cp $(KIT_LIB_DIR)/$(SRAM).lib $(@D)/
 	@touch $@
 
 # Synthesize the slice alone; TAPS=N overrides the size parameter for a trial

@@ -7,7 +7,7 @@ include tools/tools.mk
 PICTURE ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= $(TOOL_THREADS)
-SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 
 # Inputs and run folders
 SLICE_NETLIST ?= build/synth/ems_slice/ems_slice.v
@@ -19,7 +19,7 @@ TOP_SDC_FILES ?= $(TOP_SDC) constraints/ems_top.sdc
 SLICE_RUN ?= build/flow/ems_slice
 TOP_RUN ?= build/flow/ems_top
 
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) LAYOUT_STEPS=$(abspath $(LAYOUT_STEPS))
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) LAYOUT_STEPS=$(abspath $(LAYOUT_STEPS)) SRAM=$(SRAM)
 COMMON_TCL := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/routing.tcl $(LAYOUT_STEPS)
 
 # Run one layout step and keep its log

@@ -148,7 +148,7 @@ $(HANDOFF_TOP)/ems_top_%.sdc: scripts/handoff_constraints.tcl $(HANDOFF_RUN)/ems
 	  CORNER=$(basename $*) MODE=$(subst .,,$(suffix $*)) SDC=constraints/ems_top$(suffix $*).sdc \
 	  LEFS="$(HANDOFF_TOP_LEFS)" DEF=$(HANDOFF_TOP_FINAL)/ems_top.def SPEF=$(HANDOFF_RUN)/ems_top/ems_top.spef \
 	  CELL_LIBERTY="$(call handoff_cell_liberty,$(call upper,$(basename $*)))" \
-	  MACRO_LIBERTY="$(SLICE_VIEWS_DIR)/ems_slice_$(basename $*).lib $(HANDOFF_KIT_LIBS)/fakeregfile_128x64.lib" \
+	  MACRO_LIBERTY="$(SLICE_VIEWS_DIR)/ems_slice_$(basename $*).lib $(HANDOFF_KIT_LIBS)/$(SRAM).lib" \
 	  WORK_DIR=$(HANDOFF_RUN)/ems_top OUT=$@)
 $(HANDOFF_SLICE)/ems_slice_%.sdc: scripts/handoff_constraints.tcl $(HANDOFF_RUN)/ems_slice/ems_slice.spef \
     $(SLICE_FINAL)/ems_slice.def $(wildcard constraints/ems_slice*.sdc) \
@@ -157,4 +157,4 @@ $(HANDOFF_SLICE)/ems_slice_%.sdc: scripts/handoff_constraints.tcl $(HANDOFF_RUN)
 	  CORNER=$(basename $*) MODE=$(subst .,,$(suffix $*)) SDC=constraints/ems_slice$(suffix $*).sdc \
 	  LEFS="$(HANDOFF_CELL_LEFS)" DEF=$(SLICE_FINAL)/ems_slice.def SPEF=$(HANDOFF_RUN)/ems_slice/ems_slice.spef \
 	  CELL_LIBERTY="$(call handoff_cell_liberty,$(call upper,$(basename $*)))" \
-	  MACRO_LIBERTY=$(HANDOFF_KIT_LIBS)/fakeregfile_128x64.lib WORK_DIR=$(HANDOFF_RUN)/ems_slice OUT=$@)
+	  MACRO_LIBERTY=$(HANDOFF_KIT_LIBS)/$(SRAM).lib WORK_DIR=$(HANDOFF_RUN)/ems_slice OUT=$@)

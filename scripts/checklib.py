@@ -8,6 +8,9 @@ import subprocess
 import sys
 import time
 
+# The line buffer's register file, the 128-word one unless the build names another
+SRAM = os.environ.get("SRAM", "fakeregfile_128x64")
+
 
 class CheckError(Exception):
     pass

@@ -192,7 +192,7 @@ HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_CHECK_SDC ?=
 HANDOFF_REFERENCE_TOLERANCE ?= 0.1
 handoff_macro_liberty = $(if $(filter ems_top,$(1)),$(HANDOFF_DIR)/ems_slice/ems_slice_$(2).lib) \
-  $(HANDOFF_KIT_LIBS)/fakeregfile_128x64.lib
+  $(HANDOFF_KIT_LIBS)/$(SRAM).lib
 
 # Time one level, mode and corner and count the result
 # $(1) level, $(2) mode, $(3) corner

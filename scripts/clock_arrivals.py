@@ -6,7 +6,7 @@ import os
 import re
 import statistics
 
-from checklib import (CheckError, add_flat_arguments, commit_of_checkout, flat_command, flat_environment,
+from checklib import (SRAM, CheckError, add_flat_arguments, commit_of_checkout, flat_command, flat_environment,
                       list_table, main, need_file, run)
 from layout_shares import cell_mix, read_def, read_sizes
 
@@ -29,7 +29,7 @@ def parse_arguments():
                         help="ps by which the slice port registers must stand ahead of the top's mean")
     parser.add_argument("--window-corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--slices", type=int, default=4)
-    parser.add_argument("--sram-master", default="fakeregfile_128x64")
+    parser.add_argument("--sram-master", default=SRAM)
     parser.add_argument("--sram-clock-pins", nargs="+", default=["rclk", "wclk"])
     parser.add_argument("--srams-per-slice", type=int, default=8)
     parser.add_argument("--max-insertion", type=float, default=595.0, help="ps")

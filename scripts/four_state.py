@@ -6,7 +6,7 @@ import json
 import os
 import re
 
-from checklib import CheckError, main, need_file, run, simulator_command, write_file_list, kit_model_files
+from checklib import SRAM, CheckError, main, need_file, run, simulator_command, write_file_list, kit_model_files
 
 TESTBENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "four_state_tb.sv")
 TOP = "ems_four_state_tb"
@@ -18,7 +18,7 @@ def parse_arguments():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--sram-model", default="tb/models/fakeregfile_128x64.sv")
+    parser.add_argument("--sram-model", default=f"tb/models/{SRAM}.sv")
     parser.add_argument("--substitute", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the design file FILE")
     parser.add_argument("--work", default="build/checks/four_state")

@@ -8,13 +8,12 @@ import os
 import re
 
 from check_floorplan import read_lef_sizes
-from checklib import CheckError, main, need_file
+from checklib import SRAM, CheckError, main, need_file
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-SRAM = "fakeregfile_128x64"
-SLICE_SRAMS = 8
+SLICE_SRAMS = 8 * 128 // int(re.match(r"fakeregfile_(\d+)x", SRAM).group(1))
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC_DFF)\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")

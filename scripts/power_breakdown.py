@@ -9,11 +9,10 @@ import os
 import re
 import sys
 
-from checklib import CheckError, list_table, need_file
+from checklib import SRAM, CheckError, list_table, need_file
 
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns", "workload_energy_nj"]
-SRAM = "fakeregfile_128x64"
 FLOP = re.compile(r"^(DFF|SDF|ASYNC)")
 LATCH = re.compile(r"^(DHL|DLL)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -26,7 +25,7 @@ KIT_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 # Rows by cell or instance name, first match first
 COMMON = [("fillers, taps and decaps", "cell", r"^(FILLER|TAPCELL|DECAP)"),
           ("clock tree", "name", r"^(clkbuf|clkload|cts|clk_)"),
-          ("SRAM wrapper clock gates", "name", r"^u_line_buffer\.u_bank_\w+\.u_(read|write)_gate\.u_icg$"),
+          ("SRAM wrapper clock gates", "name", r"^u_line_buffer\.u_bank_\w+\.u_(read|write|hold)_gate\w*\.u_icg$"),
           ("clock gates", "cell", r"^ICG"), ("hold buffers", "name", r"^hold\d+$"),
           ("repair buffers", "name", r"^(rebuffer|load_slew|split|wire)\d+$"),
           ("gates remapped by timing repair", "name", r"^remap\d+$"),

@@ -7,7 +7,7 @@ import os
 import random
 import re
 
-from checklib import CheckError, gate_models, main, need_file, run, simulator_command, write_file_list
+from checklib import SRAM, CheckError, gate_models, main, need_file, run, simulator_command, write_file_list
 
 TOP = "ems_scan_shift_tb"
 SLICE_CHAINS = 4
@@ -28,7 +28,7 @@ def parse_arguments():
     parser.add_argument("--slice-chains", help="folder of the slice's chain order files, for the top")
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--sram-model", default="tb/models/fakeregfile_128x64.sv")
+    parser.add_argument("--sram-model", default=f"tb/models/{SRAM}.sv")
     parser.add_argument("--extra-cycles", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", default="build/checks/scan_shift")
@@ -190,7 +190,7 @@ def body(check):
         handle.write(testbench(arguments.level, ports, len(chains), cycles, pattern_file))
     models = os.path.join(arguments.work, "cells.v")
     unknown = gate_models(check, arguments.cell_models, netlists, models, FLOP_DELAY_NS)
-    unknown -= {"ems_slice", "fakeregfile_128x64"}
+    unknown -= {"ems_slice", SRAM}
     if unknown:
         raise CheckError(f"no model of {', '.join(sorted(unknown)[:5])}")
     file_list = write_file_list(os.path.join(arguments.work, "files.f"),

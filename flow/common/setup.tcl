@@ -11,7 +11,7 @@ set lib_dir $platform_dir/lib/NLDM
 
 set vt_tags {R L SL}
 set corner_process {slow SS typical TT fast FF}
-set sram_masters {fakeregfile_128x64}
+set sram_masters [expr {[info exists ::env(SRAM)] ? $::env(SRAM) : {fakeregfile_128x64}}]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
 set unstitched_scan_outputs {scan_out\[*\]}

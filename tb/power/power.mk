@@ -14,4 +14,4 @@ estimate-sram-reads:
 	  +test=workload +period_ns=0.740 > $(ESTIMATE_DIR)/workload.log 2>&1 \
 	  || { tail -n 20 $(ESTIMATE_DIR)/workload.log; exit 1; }
 	$(PYTHON) scripts/sram_read_estimate.py --log $(ESTIMATE_DIR)/workload.log \
-	  --info tests/cases/slice/workload.info.hex --liberty $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+	  --info tests/cases/slice/workload.info.hex --liberty $(KIT_LIB_DIR)/$(SRAM).lib
