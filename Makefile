@@ -250,3 +250,6 @@ check-floorplan-top: check_floorplan
 	  grep "FAIL .*$$failure" $$copy.log || { grep FAIL $$copy.log; echo "floorplan: the copy with $$fault failed, but not on it"; exit 1; }; \
 	  echo "floorplan: the copy with $$fault fails, as it must"; \
 	done
+
+# R64 derivative, built in a source tree of its own
+include flow/r64.mk

@@ -2,10 +2,14 @@
 include = "signoff/ems_slice-r64.limits.toml"
 design = "designs/ems_slice-r64.json"
 
+# The routed layout, or with -D layout=PATH another stage of it
+[vars]
+layout = "build/r64/build/ems_slice/final/ems_slice"
+
 [files]
 synth = "build/r64/build/synth/ems_slice/ems_slice.v"
-def = "build/r64/build/ems_slice/final/ems_slice.def"
-gds = "build/r64/build/ems_slice/final/ems_slice.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"

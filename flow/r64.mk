@@ -1,0 +1,31 @@
+# R64 derivative
+
+# The derivative is built by the base's own flow in a source tree of its own, with the derivative's
+# files in place of the base's. Its levels keep the cell names ems_slice and ems_top, and its
+# build folder is R64_DIR/build, which the configurations ems_slice-r64 and ems_top-r64 read.
+R64_DIR ?= build/r64
+R64_SRC := $(R64_DIR)/src
+R64_SRAM := fakeregfile_64x64
+
+# Files of the derivative, each as the base file it replaces and its source
+R64_FILES := design.json=designs/ems_top-r64.json designs/ems_slice.json=designs/ems_slice-r64.json \
+  constraints/ems_slice.sdc=constraints/ems_slice-r64.sdc constraints/ems_top.sdc=constraints/ems_top-r64.sdc \
+  $(foreach file,$(wildcard flow/ems_slice-r64/*),flow/ems_slice/$(notdir $(file))=$(file)) \
+  $(foreach file,$(wildcard flow/ems_top-r64/*),flow/ems_top/$(notdir $(file))=$(file))
+R64_REPLACED := $(foreach pair,$(R64_FILES),$(firstword $(subst =, ,$(pair))))
+
+# Make the derivative's source tree from the files that git knows
+# A file keeps its date as long as its content does not change, so a stage reruns only when
+# one of its own inputs changes.
+.PHONY: r64-tree
+r64-tree:
+	@mkdir -p $(R64_SRC) $(R64_DIR)/build
+	@git ls-files --cached --others --exclude-standard | grep -vxF $(foreach file,$(R64_REPLACED),-e $(file)) \
+	  | rsync -a --files-from=- . $(R64_SRC)/
+	@$(foreach pair,$(R64_FILES),rsync -a $(lastword $(subst =, ,$(pair))) $(R64_SRC)/$(firstword $(subst =, ,$(pair))) &&) true
+	@ln -sfn ../build $(R64_SRC)/build
+	@echo "r64: source tree in $(R64_SRC), $(words $(R64_FILES)) files of the derivative"
+
+# Run targets of the base's flow on the derivative, as r64-TARGET
+r64-%: r64-tree
+	$(MAKE) -C $(R64_SRC) $* SRAM=$(R64_SRAM) HANDOFF_RELEASE=4.0-r64
