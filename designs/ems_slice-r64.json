@@ -67,7 +67,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/ems_slice.func.sdc"
+      "constraints/ems_slice-r64.func.sdc"
     ]
   },
   "goal": {

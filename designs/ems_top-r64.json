@@ -92,7 +92,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/ems_top.func.sdc"
+      "constraints/ems_top-r64.func.sdc"
     ]
   },
   "goal": {
