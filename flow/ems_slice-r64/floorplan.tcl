@@ -75,11 +75,13 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Stack each column on M4 tracks
-# An array's step is its height rounded up to whole M4 pitches, so that every
-# array's pins stay on tracks. Arrangement A stacks four arrays without gaps,
-# B splits each stack into two pairs around a gap for M2 and M4 wiring.
+# An array's step is its height and the stack gap rounded up to whole M4
+# pitches, so that every array's pins stay on tracks. Arrays cannot abut: the
+# M4 shapes along their edges then break the spacing rule. Arrangement A
+# stacks four arrays, B splits each stack into two pairs around a gap for M2
+# and M4 wiring.
 set pin_pitch [expr {[lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2] / double($dbu)}]
-set sram_step [expr {ceil($sram_height / $pin_pitch - 1e-9) * $pin_pitch}]
+set sram_step [expr {ceil(($sram_height + $sram_stack_gap) / $pin_pitch - 1e-9) * $pin_pitch}]
 set split_gap [expr {$sram_arrangement eq "B" ? ceil($sram_split_gap / $pin_pitch) * $pin_pitch : 0.0}]
 set column_height [expr {($srams_per_column - 1) * $sram_step + $sram_height + $split_gap}]
 if {$core_height < $column_height} {

@@ -29,6 +29,7 @@ set sram_columns 4
 set srams_per_column 4
 set sram_channel_width 7.0
 set sram_split_gap 16.0
+set sram_stack_gap 0.2
 set sram_halo 1.0
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
