@@ -134,6 +134,14 @@ $(SLICE_RUN)/congestion/ems_slice_congestion.rst $(SLICE_RUN)/congestion/ems_sli
     $(SLICE_RUN)/6_route_global.odb $(CONGESTION_SCRIPTS)
 	$(call map_congestion,$(SLICE_RUN)/6_route_global.def,$(SRAM_LEF),$(SLICE_RUN)/congestion,slice,M2-M6,0,M4 M5 M6)
 
+# Map the same from the clocked slice, for a trial whose global route does not finish
+.PHONY: slice_clock_congestion
+slice_clock_congestion: $(SLICE_RUN)/congestion_clock/ems_slice_congestion.rst
+
+$(SLICE_RUN)/congestion_clock/ems_slice_congestion.rst $(SLICE_RUN)/congestion_clock/ems_slice_congestion.png &: \
+    $(SLICE_RUN)/5_clock.odb $(CONGESTION_SCRIPTS)
+	$(call map_congestion,$(SLICE_RUN)/5_clock.def,$(SRAM_LEF),$(SLICE_RUN)/congestion_clock,slice,M2-M6,0,M4 M5 M6)
+
 # Slice hand-off: final database, netlists, parasitics, GDS and views
 SLICE_HANDOFF ?= build/ems_slice
 SLICE_FINAL := $(SLICE_HANDOFF)/final
@@ -279,18 +287,36 @@ $(TOP_RUN)/7_route.odb: $(FLOW_DIR)/ems_top/route.tcl $(TOP_SESSION) $(TOP_SETTI
     $(TOP_RUN)/6_cts.odb $(TOP_SDC_FILES)
 	$(call run_layout,$<,$(TOP_RUN),7_route,SDC=$(abspath $(TOP_SDC)) $(TOP_VIEW_ENV))
 
+# Parasitics that the balance times the slices with: the layout's own, or with
+# BALANCE_PARASITICS=delivered those that the hand-off delivers and the clock arrival table reads,
+# the routed top extracted as sign-off extracts and the slice's delivered files
+BALANCE_PARASITICS ?= layout
+ifeq ($(BALANCE_PARASITICS),delivered)
+BALANCE_TOP_SPEF = $(TOP_RUN)/7_route.delivered.spef
+balance_slice_spef = $(HANDOFF_SLICE)/ems_slice_$(1).spef
+BALANCE_INPUTS = $(foreach corner,ss ff,$(HANDOFF_SLICE)/ems_slice_$(corner).spef) $(BALANCE_TOP_SPEF)
+else
+BALANCE_TOP_SPEF = $(TOP_RUN)/7_route.spef
+balance_slice_spef = $(SLICE_VIEWS_DIR)/ems_slice_$(1).spef
+BALANCE_INPUTS = $(SLICE_SPEFS)
+endif
+
 # Time the slices' port registers against the top's flat at one corner
 # $(1) top netlist, $(2) corner, $(3) SPEF suffix, $(4) result
 define slice_lag
 	$(call run_layout,$(FLOW_DIR)/ems_top/slice_lag.tcl,$(TOP_RUN),$(basename $(notdir $(4))),\
-	  CORNER=$(2) TOP_NETLIST=$(abspath $(1)) TOP_SPEF=$(abspath $(TOP_RUN)/7_route.spef) \
-	  SLICE_NETLIST=$(abspath $(SLICE_FINAL)/ems_slice.v) SLICE_SPEF=$(abspath $(SLICE_VIEWS_DIR)/ems_slice_$(3).spef) \
+	  CORNER=$(2) TOP_NETLIST=$(abspath $(1)) TOP_SPEF=$(abspath $(BALANCE_TOP_SPEF)) \
+	  SLICE_NETLIST=$(abspath $(SLICE_FINAL)/ems_slice.v) SLICE_SPEF=$(abspath $(call balance_slice_spef,$(3))) \
 	  PORT_REGISTERS=$(abspath $(SLICE_FINAL)/port_registers.txt) SDC=$(abspath $(TOP_SDC)) RESULT=$(abspath $(4)))
 endef
 
+# Extract the routed top as sign-off does, for a balance on the delivered parasitics
+$(TOP_RUN)/7_route.delivered.spef: scripts/handoff_parasitics.tcl $(TOP_RUN)/7_route.odb $(SLICE_VIEWS_DIR)/ems_slice.lef
+	$(call run_signoff_timer,$<,$(TOP_RUN),7_route.delivered,LEFS="$(HANDOFF_TOP_LEFS)" DEF=$(TOP_RUN)/7_route.def SPEF=$@)
+
 # Balance the top's clock against the slices' port registers, timed flat before and after
-SLICE_LAG_INPUTS := $(FLOW_DIR)/ems_top/slice_lag.tcl scripts/flat_load.tcl $(SLICE_FINAL)/ems_slice.v \
-  $(SLICE_FINAL)/port_registers.txt $(SLICE_SPEFS)
+SLICE_LAG_INPUTS = $(FLOW_DIR)/ems_top/slice_lag.tcl scripts/flat_load.tcl $(SLICE_FINAL)/ems_slice.v \
+  $(SLICE_FINAL)/port_registers.txt $(BALANCE_INPUTS)
 $(TOP_RUN)/7_balance.odb: $(FLOW_DIR)/ems_top/balance.tcl $(SLICE_LAG_INPUTS) $(TOP_SESSION) $(TOP_SETTINGS) \
     $(TOP_RUN)/7_route.odb $(TOP_SDC_FILES)
 	$(call slice_lag,$(TOP_RUN)/7_route.v,slow,ss,$(TOP_RUN)/7_balance.before_slow.txt)

@@ -27,5 +27,17 @@ r64-tree:
 	@echo "r64: source tree in $(R64_SRC), $(words $(R64_FILES)) files of the derivative"
 
 # Run targets of the base's flow on the derivative, as r64-TARGET
+# The balance of the top's clock times the slices on the parasitics that the hand-off delivers,
+# which the clock arrival table reads too.
 r64-%: r64-tree
-	$(MAKE) -C $(R64_SRC) $* SRAM=$(R64_SRAM) HANDOFF_RELEASE=4.0-r64
+	$(MAKE) -C $(R64_SRC) $* SRAM=$(R64_SRAM) HANDOFF_RELEASE=4.0-r64 BALANCE_PARASITICS=delivered
+
+# Lay each arrangement of the arrays out to global route in a tree of its own, and map the
+# congestion of both from the clocked slice, since A's global route does not finish
+R64_ARRANGEMENTS := A B
+.PHONY: r64-arrangements
+r64-arrangements: $(foreach arrangement,$(R64_ARRANGEMENTS),r64-arrangement-$(arrangement))
+r64-arrangement-%:
+	$(MAKE) r64-tree R64_DIR=build/r64-$*
+	-$(MAKE) -C build/r64-$*/src slice_route_global SRAM=$(R64_SRAM) SRAM_ARRANGEMENT=$*
+	$(MAKE) -C build/r64-$*/src slice_clock_congestion SRAM=$(R64_SRAM) SRAM_ARRANGEMENT=$*

@@ -156,45 +156,60 @@ def inside(grid, boxes):
 
 
 def slice_regions(design, macros):
-    """Regions of the slice from its two SRAM columns."""
-    banks = {}
+    """Regions of the slice from its SRAM columns: two in the base design, four in the R64 derivative."""
+    boxes = []
     for name, (component, box) in macros.items():
-        match = re.search(r"_p(\d)_b(\d+)", name)
-        if not match:
+        if not re.search(r"_p(\d)_b(\d+)", name):
             raise CheckError(f"SRAM {name} names no parity and bank")
-        banks[(int(match.group(1)), int(match.group(2)))] = box
-    outer = [box for (parity, bank), box in sorted(banks.items()) if parity == 0]
-    inner = [box for (parity, bank), box in sorted(banks.items()) if parity == 1]
-    if not outer or not inner:
-        raise CheckError(f"{len(outer)} SRAMs of parity 0 and {len(inner)} of parity 1, expected both columns")
+        boxes.append(box)
+    columns = []
+    for box in sorted(boxes):
+        if columns and abs(columns[-1][0][0] - box[0]) < 1e-3:
+            columns[-1].append(box)
+        else:
+            columns.append([box])
+    if len(columns) < 2:
+        raise CheckError(f"{len(columns)} SRAM column, expected two or more")
     die = design.die
-    west = min(box[0] for box in outer)
-    channel_west = max(box[2] for box in outer)
-    channel_east = min(box[0] for box in inner)
-    east = max(box[2] for box in inner)
-    if abs(west - die[0]) > 1e-3 or not channel_west < channel_east:
-        raise CheckError(f"SRAM columns at x {west:.3f} to {channel_west:.3f} and {channel_east:.3f} to {east:.3f}, "
-                         f"expected the outer one on the west edge")
+    west = min(box[0] for box in boxes)
+    east = max(box[2] for box in boxes)
+    if abs(west - die[0]) > 1e-3:
+        raise CheckError(f"SRAM columns from x {west:.3f}, expected the outer one on the west edge")
 
-    # Gaps between neighbouring banks, across both columns and the pin channel
+    # Gaps between neighbouring arrays, across the whole band
     gaps = []
-    tops = sorted(box[3] for box in outer + inner)
-    bottoms = sorted(box[1] for box in outer + inner)
+    tops = sorted(box[3] for box in boxes)
+    bottoms = sorted(box[1] for box in boxes)
     for top in sorted(set(round(value, 3) for value in tops)):
         above = [bottom for bottom in bottoms if bottom > top - 1e-3]
-        if above and min(above) - top > 1e-3:
+        if above and min(above) - top > 1.0:
             gaps.append([west, top, east, min(above)])
-    if not gaps:
+    if len(columns) == 2 and not gaps:
         raise CheckError("no gap between SRAM banks")
-    column_south = min(box[1] for box in outer + inner)
-    column_north = max(box[3] for box in outer + inner)
-    return [
-        ("gaps between SRAM banks", gaps, []),
-        ("over the outer column", outer, []),
-        ("over the inner column", inner, []),
-        ("pin channel between the columns", [[channel_west, column_south, channel_east, column_north]], gaps),
-        ("logic east of the inner column", [[east, die[1], die[2], die[3]]], []),
-    ]
+    column_south = min(box[1] for box in boxes)
+    column_north = max(box[3] for box in boxes)
+    channels = []
+    for left, right in zip(columns, columns[1:]):
+        channel_west = max(box[2] for box in left)
+        channel_east = min(box[0] for box in right)
+        if channel_east - channel_west > 1.0:
+            channels.append([channel_west, column_south, channel_east, column_north])
+    if not channels:
+        raise CheckError("no pin channel between the SRAM columns")
+    if len(columns) == 2:
+        return [
+            ("gaps between SRAM banks", gaps, []),
+            ("over the outer column", columns[0], []),
+            ("over the inner column", columns[1], []),
+            ("pin channel between the columns", channels, gaps),
+            ("logic east of the inner column", [[east, die[1], die[2], die[3]]], []),
+        ]
+    regions = [("gaps between arrays", gaps, [])] if gaps else []
+    regions.append(("over the arrays", boxes, []))
+    regions += [(f"pin channel {index}", [channel], gaps) for index, channel in enumerate(channels)]
+    regions.append(("rows beyond the columns", [[west, die[1], east, column_south], [west, column_north, east, die[3]]], []))
+    regions.append(("logic east of the arrays", [[east, die[1], die[2], die[3]]], []))
+    return regions
 
 
 def top_regions(design, macros, keepout):
