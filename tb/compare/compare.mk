@@ -13,6 +13,9 @@ COMPARE_FOUR_STATE_CYCLES ?= 250000
 COMPARE_FOUR_STATE_SEED ?= 5
 COMPARE_BROKEN_CYCLES ?= 200000
 
+# More run options of the bench, none for the base
+COMPARE_OPTIONS ?=
+
 COMPARE_DIR := build/compare
 COMPARE_PREFIX := reference_
 COMPARE_SOURCES := $(COMPARE_DIR)/reference/files.f
@@ -21,6 +24,7 @@ COMPARE_BENCH := tb/compare/ems_slice_compare_tb.sv
 COMPARE_MODELS := tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 
 # The broken copy keeps an SRAM's held word after a write has changed it
+# The file is named below rtl/, because each copy keeps the folders of the sources.
 COMPARE_BROKEN_FILE ?= ems_sram.sv
 COMPARE_BROKEN_EDIT ?= s/write_enable \&\& write_address == held_address/write_enable \&\& write_address != write_address/
 
@@ -44,7 +48,7 @@ endef
 
 # Run options of the bench program, with the seed in the shell variable seed
 # $(1) cycles, $(2) cycles between progress lines
-compare_options = +seed=$$seed +cycles=$(1) +progress=$(2) $(subst {seed},$$seed,$(SIM_FAST_RUN_OPTIONS))
+compare_options = +seed=$$seed +cycles=$(1) +progress=$(2) $(COMPARE_OPTIONS) $(subst {seed},$$seed,$(SIM_FAST_RUN_OPTIONS))
 
 # The three steps run one after another, to stay within four threads.
 compare-slice:
@@ -103,7 +107,7 @@ compare-slice-four-state: $(COMPARE_SOURCES)
 	@seed=$(COMPARE_FOUR_STATE_SEED); \
 	$(subst {seed},$$seed,$(subst {top},$(COMPARE_TOP),$(subst {files},$(COMPARE_DIR)/four_state/files.f,\
 	  $(SIM_FOUR_STATE_COMMAND)))) +seed=$$seed +cycles=$(COMPARE_FOUR_STATE_CYCLES) \
-	  +progress=$(COMPARE_FOUR_STATE_CYCLES) > $(COMPARE_DIR)/four_state/run.log 2>&1; status=$$?; \
+	  +progress=$(COMPARE_FOUR_STATE_CYCLES) $(COMPARE_OPTIONS) > $(COMPARE_DIR)/four_state/run.log 2>&1; status=$$?; \
 	grep '^COMPARE' $(COMPARE_DIR)/four_state/run.log; \
 	if [ $$status != 0 ] || ! grep -q '^COMPARE PASS' $(COMPARE_DIR)/four_state/run.log; then \
 	  tail -n 20 $(COMPARE_DIR)/four_state/run.log; echo "compare: the four-state run failed"; exit 1; fi
@@ -111,8 +115,8 @@ compare-slice-four-state: $(COMPARE_SOURCES)
 # Break a copy of the new slice, which the comparison must catch
 compare-slice-broken: $(COMPARE_SOURCES)
 	@rm -rf $(COMPARE_DIR)/broken
-	@mkdir -p $(COMPARE_DIR)/broken/rtl
-	@cp $(SLICE_RTL) $(COMPARE_DIR)/broken/rtl/
+	@mkdir -p $(COMPARE_DIR)/broken
+	@cp --parents $(SLICE_RTL) $(COMPARE_DIR)/broken/
 	@sed -i '$(COMPARE_BROKEN_EDIT)' $(COMPARE_DIR)/broken/rtl/$(COMPARE_BROKEN_FILE)
 	@if [ $$(diff rtl/$(COMPARE_BROKEN_FILE) $(COMPARE_DIR)/broken/rtl/$(COMPARE_BROKEN_FILE) | grep -c '^>') -ne 1 ]; then \
 	  echo "compare: the edit of the broken copy did not apply to one line"; exit 1; fi
@@ -130,18 +134,19 @@ compare-slice-broken: $(COMPARE_SOURCES)
 # Sign-off's mutant 6 of release 1.2, which the benches miss: the SRAM wrapper of bank p1_b2 alone
 # drops its held word on a cycle without a write, and keeps it through a write of that word
 COMPARE_MUTANT_DIR := $(COMPARE_DIR)/mutant
+COMPARE_MUTANT_SOURCE ?= rtl/ems_sram.sv
 COMPARE_MUTANT_EDIT := s/end else if (write_enable \&\& write_address == held_address)/end else if (!write_enable \&\& write_address == held_address)/
 compare-slice-mutant: $(COMPARE_SOURCES)
 	@rm -rf $(COMPARE_MUTANT_DIR)
-	@mkdir -p $(COMPARE_MUTANT_DIR)/rtl
-	@cp $(SLICE_RTL) $(COMPARE_MUTANT_DIR)/rtl/
-	@sed -e 's/^module ems_sram (/module ems_sram_mutant (/' -e '$(COMPARE_MUTANT_EDIT)' rtl/ems_sram.sv \
+	@mkdir -p $(COMPARE_MUTANT_DIR)
+	@cp --parents $(SLICE_RTL) $(COMPARE_MUTANT_DIR)/
+	@sed -e 's/^module ems_sram (/module ems_sram_mutant (/' -e '$(COMPARE_MUTANT_EDIT)' $(COMPARE_MUTANT_SOURCE) \
 	  > $(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv
 	@sed -i 's/^  ems_sram u_bank_p1_b2 (/  ems_sram_mutant u_bank_p1_b2 (/' $(COMPARE_MUTANT_DIR)/rtl/ems_line_buffer.sv
-	@if [ $$(diff rtl/ems_sram.sv $(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv | grep -c '^>') -ne 2 ] || \
+	@if [ $$(diff $(COMPARE_MUTANT_SOURCE) $(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv | grep -c '^>') -ne 2 ] || \
 	  [ $$(diff rtl/ems_line_buffer.sv $(COMPARE_MUTANT_DIR)/rtl/ems_line_buffer.sv | grep -c '^>') -ne 1 ]; then \
 	  echo "compare: the mutant did not apply"; exit 1; fi
-	@echo "compare: mutant in bank p1_b2 with"; diff rtl/ems_sram.sv $(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv | grep '^>' | tail -n 1
+	@echo "compare: mutant in bank p1_b2 with"; diff $(COMPARE_MUTANT_SOURCE) $(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv | grep '^>' | tail -n 1
 	$(call compare_files,$(COMPARE_MUTANT_DIR),$(COMPARE_MUTANT_DIR)/rtl/ems_sram_mutant.sv \
 	  $(addprefix $(COMPARE_MUTANT_DIR)/,$(SLICE_RTL)))
 	$(call compare_build,$(COMPARE_MUTANT_DIR))
@@ -159,8 +164,8 @@ COMPARE_BLACK_DIR := $(COMPARE_DIR)/black
 COMPARE_BLACK_EDIT := s/out_data\[29:0\]  <= colour_miss ? MISS_COLOUR : colour_value;/out_data[29:0]  <= colour_value \& {30{!colour_miss}};/
 compare-slice-black: $(COMPARE_SOURCES)
 	@rm -rf $(COMPARE_BLACK_DIR)
-	@mkdir -p $(COMPARE_BLACK_DIR)/rtl
-	@cp $(SLICE_RTL) $(COMPARE_BLACK_DIR)/rtl/
+	@mkdir -p $(COMPARE_BLACK_DIR)
+	@cp --parents $(SLICE_RTL) $(COMPARE_BLACK_DIR)/
 	@sed -i '$(COMPARE_BLACK_EDIT)' $(COMPARE_BLACK_DIR)/rtl/ems_filter.sv
 	@if [ $$(diff rtl/ems_filter.sv $(COMPARE_BLACK_DIR)/rtl/ems_filter.sv | grep -c '^>') -ne 1 ]; then \
 	  echo "compare: the edit of the black copy did not apply to one line"; exit 1; fi
