@@ -12,6 +12,8 @@ module ems_slice_compare_tb;
   longint unsigned seed = 1;
   longint          cycles = 250000;
   longint          progress_every = 50000;
+  bit              every_cycle = 1'b0;
+  bit              split_banks = 1'b0;
 
   // clock
   logic clk = 1'b0;
@@ -552,6 +554,11 @@ module ems_slice_compare_tb;
   endfunction
 
   // Compare the ports
+  // With every_cycle set, pix_data is compared in every cycle from the reference's first pixel on,
+  // and scan_out in every cycle. Before the first pixel the two output registers hold their own
+  // start values, which no reset sets.
+  bit pixel_seen = 1'b0;
+
   task automatic compare();
     string port;
     string seen;
@@ -564,18 +571,22 @@ module ems_slice_compare_tb;
     end else if (new_pix_valid !== reference_pix_valid) begin
       port = "pix_valid";
       seen = $sformatf("new %b, reference %b", new_pix_valid, reference_pix_valid);
-    end else if (reference_pix_valid === 1'b1 && new_pix_data !== expected) begin
+    end else if ((reference_pix_valid === 1'b1 || every_cycle && pixel_seen) && new_pix_data !== expected) begin
       port = "pix_data";
       seen = $sformatf("new %h (miss %b marks %h rgb %h), expected %h from reference %h (miss %b marks %h rgb %h)",
                        new_pix_data, new_pix_data[38], new_pix_data[37:30], new_pix_data[29:0],
                        expected, reference_pix_data, reference_pix_data[38], reference_pix_data[37:30],
                        reference_pix_data[29:0]);
+    end else if (every_cycle && new_scan_out !== reference_scan_out) begin
+      port = "scan_out";
+      seen = $sformatf("new %b, reference %b", new_scan_out, reference_scan_out);
     end
     if (port != "") begin
       $display("COMPARE FAIL seed %0d: mismatch in cycle %0d on %s: %s", seed, now, port, seen);
       $fatal(1, "slice comparison mismatch");
     end
     if (reference_pix_valid === 1'b1) begin
+      pixel_seen = 1'b1;
       count_pixels++;
       count_misses += longint'(reference_pix_data[38]);
     end
@@ -592,6 +603,14 @@ module ems_slice_compare_tb;
   logic [7:0]      held_rewritten = '0;
   logic [7:0]      held_reset = '0;
 
+  // A bank of two 64-word arrays splits its words by bit 6. These count the reads that move a
+  // bank's output to the other half, and the reads of a written word whose twin in the other half
+  // (the same word with bit 6 inverted) was written after it.
+  longint            count_half_changes = 0;
+  longint            count_twin_reads = 0;
+  logic [7:0][127:0] word_written = '0;
+  logic [7:0][127:0] twin_written = '0;
+
   task automatic count_meetings();
     logic [7:0]      read_enable;
     logic [7:0]      used;
@@ -604,6 +623,8 @@ module ems_slice_compare_tb;
     bit              held;
     bit              rewritten;
     bit              after_reset;
+    bit              half_change;
+    bit              twin_read;
     logic [3:0]      ring;
 
     read_enable = u_reference.u_line_buffer.read_enable;
@@ -617,13 +638,17 @@ module ems_slice_compare_tb;
     held = 1'b0;
     rewritten = 1'b0;
     after_reset = 1'b0;
+    half_change = 1'b0;
+    twin_read = 1'b0;
     for (int i = 0; i < 8; i++) begin
       same_edge |= used[i] && write_enable[i] && read_word[i] == write_address;
       write_then_read |= used[i] && last_write_enable[i] && last_write_address == read_word[i];
       read_then_write |= last_used[i] && write_enable[i] && last_read_word[i] == write_address;
 
-      // Find reads of a held word
+      // Find reads of a held word, and reads across the halves
       if (read_enable[i]) begin
+        half_change |= held_known[i] && held_word[i][6] != read_word[i][6];
+        twin_read |= twin_written[i][read_word[i]];
         if (held_known[i] && held_word[i] == read_word[i]) begin
           held = 1'b1;
           rewritten |= held_rewritten[i];
@@ -636,6 +661,11 @@ module ems_slice_compare_tb;
       end
       if (write_enable[i] && held_known[i] && write_address == held_word[i])
         held_rewritten[i] = 1'b1;
+      if (write_enable[i]) begin
+        word_written[i][write_address] = 1'b1;
+        twin_written[i][write_address] = 1'b0;
+        twin_written[i][write_address ^ 7'h40] = word_written[i][write_address ^ 7'h40];
+      end
       if (!u_reference.reset_n)
         held_reset[i] = 1'b1;
     end
@@ -645,6 +675,8 @@ module ems_slice_compare_tb;
     count_held_reads += longint'(held);
     count_rewritten_held_reads += longint'(rewritten);
     count_reset_held_reads += longint'(after_reset);
+    count_half_changes += longint'(half_change);
+    count_twin_reads += longint'(twin_read);
     last_used = used;
     last_read_word = read_word;
     last_write_enable = write_enable;
@@ -691,6 +723,12 @@ module ems_slice_compare_tb;
     need(count_tag_changes, "tag-change");
     need(count_updates, "update");
     need(count_resets_in_traffic, "reset");
+    if (split_banks) begin
+      $display("[compare] seed %0d: %0d reads that move a bank's output to its other half, %0d reads of a word whose twin was written since",
+               seed, count_half_changes, count_twin_reads);
+      need(count_half_changes, "half-change");
+      need(count_twin_reads, "twin-read");
+    end
     if (missed != "") begin
       $display("COMPARE FAIL seed %0d: the stimulus never reached%s", seed, missed);
       $fatal(1, "slice comparison stimulus incomplete");
@@ -702,10 +740,14 @@ module ems_slice_compare_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("progress=%d", progress_every));
+    every_cycle = $test$plusargs("every_cycle");
+    split_banks = $test$plusargs("split_banks");
     random_state = seed;
     next_reset = 1000 + longint'(below(10000));
     next_update = 500 + longint'(below(4000));
     $display("[compare] seed %0d: %0d cycles against the reference slice", seed, cycles);
+    if (every_cycle)
+      $display("[compare] seed %0d: every output compared in every cycle", seed);
 
     // Hold the power-up reset
     choose_config();
