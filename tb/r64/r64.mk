@@ -76,7 +76,7 @@ compare-slice-r64:
 # held address, whose bit 6 is the select, on every served read instead of on fetches alone changes
 # no output, so that mutant is not in the list.
 R64_MUTANTS ?= select-inverted write-both read-clock-crossed
-R64_MUTANT_DIR := build/r64/mutants
+R64_MUTANT_DIR := build/mutants/r64
 
 R64_EDIT_select-inverted := s/= held_address\[6\] ? read_data_hi : read_data_lo;/= held_address[6] ? read_data_lo : read_data_hi;/
 R64_LINES_select-inverted := 1
