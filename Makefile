@@ -108,6 +108,9 @@ include tb/power/power.mk
 # Cycle-for-cycle comparison of the slice with a reference commit
 include tb/compare/compare.mk
 
+# The R64 derivative's comparison with release 3.1 and its bank mutants
+include tb/r64/r64.mk
+
 # Aim of the core reset in the counter read at 740 ps
 include tb/reset_aim/reset_aim.mk
 
@@ -203,11 +206,11 @@ power-breakdown:
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice,
-# the counter proofs on the RTL and the synthesized top, the slice compared with release 1.2's, and the
-# aim of the reset case at 740 ps
+# the counter proofs on the RTL and the synthesized top, the slice compared with release 1.2's, the
+# aim of the reset case at 740 ps, and the R64 derivative's benches, comparison, mutants and synthesis
 .PHONY: ci ci-bench ci-layout ci-early ci-floorplan
 CI_OUT := build/ci
-ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters compare-slice check-reset-aim
+ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters compare-slice check-reset-aim ci-r64 r64-all
 	@echo "ci: every step passed"
 
 ci-bench:
