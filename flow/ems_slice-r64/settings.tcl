@@ -53,6 +53,7 @@ set top_routing_layer M6
 set supply_pin_layer M6
 set sram_strap_pitch 1.2
 set sram_min_cuts 30
+set band_strap_inset 0.3
 
 # Placement
 set place_density 0.62
