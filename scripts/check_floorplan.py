@@ -39,6 +39,14 @@ def read_settings(path):
                 settings[name] = value[1:-1].split()
             elif re.fullmatch(r"\[expr \{[\d\s.+\-*/()]+\}\]", value):
                 settings[name] = float(eval(value[7:-2], {"__builtins__": {}}))
+            elif choice := re.fullmatch(r'\[expr \{\[info exists ::env\((\w+)\)\] \? \$::env\(\1\) : '
+                                        r'(?:"([^"]*)"|\{([^{}]*)\})\}\]', value):
+                # Take the environment's value or the default, as the flow does
+                variable, default, default_list = choice.groups()
+                if default_list is None:
+                    settings[name] = os.environ.get(variable, default)
+                else:
+                    settings[name] = os.environ.get(variable, default_list).split()
             else:
                 try:
                     settings[name] = float(value)
@@ -179,6 +187,16 @@ class Def:
             box = [int(value) / self.dbu for value in match.groups()[2:]]
             self.blockages.append((kind, box))
 
+        self.regions = {}
+        regions = section(text, "REGIONS") or ""
+        for statement in regions.split(";"):
+            match = re.match(r"\s*-\s+(\S+)(.*?)(?:\+\s+TYPE\s+(\w+))?\s*$", statement, re.S)
+            if not match:
+                continue
+            name, boxes, kind = match.groups()
+            points = [int(value) / self.dbu for value in re.findall(r"-?\d+", boxes)]
+            self.regions[name] = (kind, [points[index:index + 4] for index in range(0, len(points), 4)])
+
         self.nets = {}
         self.wire_layers = set()
         nets = section(text, "NETS")
@@ -241,9 +259,10 @@ def check_routing_layers(report, design, top_layer, supply_layer):
                                                 f"expected {supply_layer}")
 
 
-def outer_column_cells(design, srams):
-    """Cells that drive or capture the outer column's pins: repeater chains
-    to their registers, ties, and a gate ahead of a read data register."""
+def channel_cells(design, arrays):
+    """Cells that drive or capture the pins of the arrays that face a pin
+    channel: repeater chains to their registers, ties, and a gate ahead of a
+    read data register."""
     masters = {name: component[0] for name, component in design.components.items()}
     nets_of = {}
     for net, connections in design.nets.items():
@@ -253,12 +272,12 @@ def outer_column_cells(design, srams):
     is_repeater = lambda cell: re.match(r"(BUF|INV)x", masters.get(cell, "")) is not None
     is_tie = lambda cell: masters.get(cell, "").startswith("TIE")
 
-    outer = {name for (parity, bank), (name, component) in srams.items() if parity == 0}
+    facing = set(arrays)
     allowed = set()
     frontier = []
     for net, connections in design.nets.items():
-        if any(cell in outer and pin not in ("rclk", "wclk") for cell, pin in connections):
-            frontier.extend(cell for cell, pin in connections if cell not in outer and cell in masters)
+        if any(cell in facing and pin not in ("rclk", "wclk") for cell, pin in connections):
+            frontier.extend(cell for cell, pin in connections if cell not in facing and cell in masters)
     seen = set()
     while frontier:
         cell = frontier.pop()
@@ -278,6 +297,20 @@ def outer_column_cells(design, srams):
                 allowed.add(cell)
                 allowed.update(registers)
     return allowed
+
+
+def channel_strangers(design, settings, sizes, box, arrays):
+    """Cells in a pin channel other than those of its arrays, spare groups, taps and fill."""
+    allowed = channel_cells(design, arrays)
+    strangers = []
+    for name, component in design.components.items():
+        if component[0] in settings["sram_masters"] or component[0].startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        if name.startswith("spare_g"):
+            continue
+        if overlaps(component_box(component, sizes), box) and name not in allowed:
+            strangers.append(name)
+    return strangers
 
 
 def check_slice(report, design, settings, sizes, limits):
@@ -304,6 +337,50 @@ def check_slice(report, design, settings, sizes, limits):
     aspect = height / width
     report.check(settings["aspect_min"] <= aspect <= settings["aspect_max"],
                  f"aspect {aspect:.2f}, between {settings['aspect_min']:.2f} and {settings['aspect_max']:.2f}")
+
+    # Register file columns
+    if "sram_arrangement" in settings:
+        check_split_banks(report, design, settings, sizes)
+    else:
+        check_sram_columns(report, design, settings, sizes)
+
+    # Ports on the east edge, in their halves
+    pin_layer = settings["pin_layer"]
+    middle = (die[1] + die[3]) / 2
+    wrong_edge, wrong_layer, wrong_half = [], [], []
+    for name, (use, shapes) in design.pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        layer, x1, y1, x2, y2 = shapes[0]
+        centre = (y1 + y2) / 2
+        if abs(x2 - die[2]) > 1e-3:
+            wrong_edge.append(name)
+        if layer != pin_layer:
+            wrong_layer.append(name)
+        base = re.sub(r"\\?\[\d+\\?\]$", "", name)
+        if base.startswith(("ray_", "pix_")) and centre <= middle:
+            wrong_half.append(name)
+        if base.startswith("fill_") and centre >= middle:
+            wrong_half.append(name)
+        if base == "clk" and abs(centre - middle) > 0.5:
+            wrong_half.append(name)
+    signal_count = sum(1 for use, shapes in design.pins.values() if use not in ("POWER", "GROUND"))
+    report.check(signal_count > 0 and not wrong_edge, f"{signal_count} ports on the east edge "
+                                                      f"({len(wrong_edge)} elsewhere)")
+    report.check(not wrong_layer, f"ports on {pin_layer} ({len(wrong_layer)} on other layers)")
+    report.check(not wrong_half, f"rays and pixels in the upper half, fill in the lower, clock in the middle "
+                                 f"({len(wrong_half)} misplaced{': ' + wrong_half[0] if wrong_half else ''})")
+
+    # Routing layers against the locked limits
+    report.check(settings["top_routing_layer"] == limits["routing"]["top_layer"],
+                 f"flow routes up to {settings['top_routing_layer']}, limit {limits['routing']['top_layer']}")
+    check_routing_layers(report, design, limits["routing"]["top_layer"], limits["routing"]["top_supply_layer"])
+
+
+def check_sram_columns(report, design, settings, sizes):
+    """Hold the base slice's two columns of SRAMs, one for each parity, to the floorplan."""
+    die = design.die
+    height = die[3] - die[1]
 
     # SRAM columns
     srams = {}
@@ -348,49 +425,169 @@ def check_slice(report, design, settings, sizes, limits):
     # The spare groups there serve those registers, which no group east of the SRAMs reaches.
     if len(inner) == 1:
         channel_box = [die[0] + sram_width, die[1], min(inner), die[3]]
-        allowed = outer_column_cells(design, srams)
-        strangers = []
-        for name, component in design.components.items():
-            if component[0] in settings["sram_masters"] or component[0].startswith(("TAPCELL", "FILLER", "DECAP")):
-                continue
-            if name.startswith("spare_g"):
-                continue
-            if overlaps(component_box(component, sizes), channel_box) and name not in allowed:
-                strangers.append(name)
+        outer = [name for (parity, bank), (name, component) in srams.items() if parity == 0]
+        strangers = channel_strangers(design, settings, sizes, channel_box, outer)
         report.check(not strangers, f"pin channel holds only the outer column's registers, repeaters, ties and spares "
                                     f"({len(strangers)} others{': ' + strangers[0] if strangers else ''})")
 
-    # Ports on the east edge, in their halves
-    pin_layer = settings["pin_layer"]
-    middle = (die[1] + die[3]) / 2
-    wrong_edge, wrong_layer, wrong_half = [], [], []
-    for name, (use, shapes) in design.pins.items():
-        if use in ("POWER", "GROUND"):
-            continue
-        layer, x1, y1, x2, y2 = shapes[0]
-        centre = (y1 + y2) / 2
-        if abs(x2 - die[2]) > 1e-3:
-            wrong_edge.append(name)
-        if layer != pin_layer:
-            wrong_layer.append(name)
-        base = re.sub(r"\\?\[\d+\\?\]$", "", name)
-        if base.startswith(("ray_", "pix_")) and centre <= middle:
-            wrong_half.append(name)
-        if base.startswith("fill_") and centre >= middle:
-            wrong_half.append(name)
-        if base == "clk" and abs(centre - middle) > 0.5:
-            wrong_half.append(name)
-    signal_count = sum(1 for use, shapes in design.pins.values() if use not in ("POWER", "GROUND"))
-    report.check(signal_count > 0 and not wrong_edge, f"{signal_count} ports on the east edge "
-                                                      f"({len(wrong_edge)} elsewhere)")
-    report.check(not wrong_layer, f"ports on {pin_layer} ({len(wrong_layer)} on other layers)")
-    report.check(not wrong_half, f"rays and pixels in the upper half, fill in the lower, clock in the middle "
-                                 f"({len(wrong_half)} misplaced{': ' + wrong_half[0] if wrong_half else ''})")
 
-    # Routing layers against the locked limits
-    report.check(settings["top_routing_layer"] == limits["routing"]["top_layer"],
-                 f"flow routes up to {settings['top_routing_layer']}, limit {limits['routing']['top_layer']}")
-    check_routing_layers(report, design, limits["routing"]["top_layer"], limits["routing"]["top_supply_layer"])
+def check_split_banks(report, design, settings, sizes):
+    """Hold the R64 slice's arrays to their arrangement: four columns of four,
+    each bank's lo array under its hi array in one column."""
+    die = design.die
+    arrangement = settings["sram_arrangement"]
+    report.check(arrangement in ("A", "B"), f"arrangement {arrangement}, one of A and B")
+    if arrangement not in ("A", "B"):
+        return
+    column_count = int(settings["sram_columns"])
+    per_column = int(settings["srams_per_column"])
+
+    # Arrays by parity, bank and half
+    arrays = {}
+    for name, component in design.components.items():
+        if component[0] in settings["sram_masters"]:
+            match = re.search(r"_p(\d)_b(\d)\.u_memory_(lo|hi)$", name)
+            key = (int(match.group(1)), int(match.group(2)), match.group(3)) if match else None
+            report.check(key is not None and key not in arrays, f"array {name} names its own parity, bank and half")
+            if key is not None:
+                arrays[key] = (name, component)
+    expected = column_count * per_column
+    report.check(len(arrays) == expected, f"{len(arrays)} arrays with distinct parity, bank and half, "
+                                          f"expected {expected}")
+    if len(arrays) != expected:
+        return
+    sram_width, sram_height = sizes[next(iter(arrays.values()))[1][0]]
+    pitch = settings["sram_track_pitch"]
+    step = math.ceil(sram_height / pitch - 1e-9) * pitch
+
+    # Expected column, slot and orientation
+    # In A column c holds parity c mod 2 of the banks 2(c/2) and 2(c/2)+1, the
+    # outer column of each pair mirrored and the inner not. In B column b holds
+    # both parities of bank b, parity 0 below parity 1, and every column is
+    # mirrored so that its pins face east.
+    def column_of(parity, bank):
+        return 2 * (bank // 2) + parity if arrangement == "A" else bank
+
+    def slot_of(parity, bank, half):
+        pair = bank % 2 if arrangement == "A" else parity
+        return 2 * pair + (1 if half == "hi" else 0)
+
+    facing = ["R0" if arrangement == "A" and column % 2 else "MY" for column in range(column_count)]
+
+    # Columns from the west edge
+    xs = sorted({component[1] for name, component in arrays.values()})
+    report.check(len(xs) == column_count, f"arrays in {len(xs)} columns (x {', '.join(f'{x:.3f}' for x in xs)}), "
+                                          f"expected {column_count}")
+    if len(xs) != column_count:
+        return
+    column_at = {x: column for column, x in enumerate(xs)}
+    for column, x in enumerate(xs):
+        count = sum(1 for name, component in arrays.values() if component[1] == x)
+        report.check(count == per_column, f"column {column} at x {x:.3f} holds {count} arrays, expected {per_column}")
+    report.check(abs(xs[0] - die[0]) < 1e-3, f"column 0 on the west core edge (x {xs[0]:.3f})")
+
+    # Pin channels between the columns
+    # B has a channel after every column but the last, A one inside each
+    # pair, whose columns face it, and the pairs abut. A channel is held
+    # inside the arrays' halos, because the rows beyond the stacks' ends run
+    # through the halos and any logic may stand there.
+    channels = []
+    channel_width = settings["sram_channel_width"]
+    halo = settings["sram_halo"]
+    for column in range(column_count - 1):
+        gap = xs[column + 1] - xs[column] - sram_width
+        if arrangement == "A" and column % 2:
+            report.check(abs(gap) < 1e-3, f"columns {column} and {column + 1} abut back to back ({gap:.3f} um apart)")
+            continue
+        report.check(abs(gap - channel_width) <= 0.5,
+                     f"pin channel {gap:.3f} um after column {column}, expected {channel_width:.1f}")
+        faced = [column, column + 1] if arrangement == "A" else [column]
+        channels.append(([xs[column] + sram_width + halo, die[1], xs[column + 1] - halo, die[3]], faced))
+
+    # Orientation
+    for (parity, bank, half), (name, component) in sorted(arrays.items()):
+        column = column_at[component[1]]
+        orientation = ORIENT_NAMES[component[3]]
+        report.check(orientation == facing[column],
+                     f"array p{parity} b{bank} {half} is {orientation}, column {column} of arrangement "
+                     f"{arrangement} needs {facing[column]}")
+
+    # Arrays on M4 tracks
+    # The kit's arrays have their M4 pins at the track offset and pitch from
+    # their origin, so an origin a whole number of pitches above the core edge
+    # puts every pin on a track.
+    for (parity, bank, half), (name, component) in sorted(arrays.items()):
+        tracks = (component[2] - die[1]) / pitch
+        report.check(abs(tracks - round(tracks)) < 1e-3,
+                     f"array p{parity} b{bank} {half} on M4 tracks (y {component[2]:.3f}, {tracks:.2f} pitches of "
+                     f"{pitch:.3f} um)")
+
+    # Banks in their columns, lo under hi
+    for (parity, bank, half), (name, component) in sorted(arrays.items()):
+        column = column_at[component[1]]
+        report.check(column == column_of(parity, bank),
+                     f"array p{parity} b{bank} {half} in column {column}, "
+                     f"arrangement {arrangement} needs {column_of(parity, bank)}")
+    for parity, bank in sorted({(parity, bank) for parity, bank, half in arrays}):
+        low = arrays[(parity, bank, "lo")][1]
+        high = arrays[(parity, bank, "hi")][1]
+        space = high[2] - low[2] - sram_height
+        report.check(abs(low[1] - high[1]) < 1e-3 and 0 <= space < pitch - 1e-6,
+                     f"bank p{parity} b{bank} lo under hi in one column (x {low[1]:.3f} and {high[1]:.3f}, "
+                     f"{space:.3f} um apart)")
+
+    # Slots, alike in every column
+    heights = {}
+    for (parity, bank, half), (name, component) in sorted(arrays.items()):
+        in_column = sorted(other[2] for other_name, other in arrays.values() if other[1] == component[1])
+        slot = in_column.index(component[2])
+        report.check(slot == slot_of(parity, bank, half),
+                     f"array p{parity} b{bank} {half} in slot {slot} from the south, "
+                     f"arrangement {arrangement} needs {slot_of(parity, bank, half)}")
+        heights.setdefault(slot, set()).add(round(component[2], 3))
+    for slot, found in sorted(heights.items()):
+        report.check(len(found) == 1, f"slot {slot} at one height in every column "
+                                      f"(y {', '.join(f'{y:.3f}' for y in sorted(found))})")
+    if any(len(found) != 1 for found in heights.values()) or len(heights) != per_column:
+        return
+    slots = [min(heights[slot]) for slot in range(per_column)]
+
+    # Split gap
+    # B opens a gap of about the settings' split gap, on M4 pitches, between
+    # the two pairs of every stack for the wiring from the channels to the
+    # logic. In A the arrays of a column abut.
+    middle = per_column // 2
+    split = slots[middle] - slots[middle - 1] - sram_height
+    if arrangement == "B":
+        expected_split = math.ceil(settings["sram_split_gap"] / pitch - 1e-9) * pitch + step - sram_height
+        report.check(abs(split - expected_split) < 1e-3,
+                     f"split gap {split:.3f} um between the pairs, {settings['sram_split_gap']:.0f} um "
+                     f"on M4 pitches gives {expected_split:.3f}")
+    else:
+        report.check(0 <= split < pitch - 1e-6, f"pairs abut without a split gap ({split:.3f} um apart)")
+
+    # Stacks centred in the core height
+    below = slots[0] - die[1]
+    above = die[3] - slots[-1] - sram_height
+    report.check(0 <= above - below < 2 * pitch + 1e-6,
+                 f"stacks centred in the core height, {below:.3f} um below and {above:.3f} um above")
+
+    # Channel regions and contents
+    for index, (box, faced) in enumerate(channels):
+        region = design.regions.get(f"sram_channel{index}")
+        covers = region is not None and region[0] == "FENCE" and len(region[1]) == 1 \
+            and all(abs(edge - other) < 1e-3 for edge, other in zip(region[1][0], box))
+        found = "none" if region is None else f"{region[0]} " + ", ".join(
+            "({:.3f}, {:.3f}) to ({:.3f}, {:.3f})".format(*area) for area in region[1])
+        report.check(covers, f"exclusive region sram_channel{index} over the channel from x {box[0]:.3f} to "
+                             f"{box[2]:.3f}, the whole height ({found})")
+        facing_arrays = [name for (parity, bank, half), (name, component) in arrays.items()
+                         if column_at[component[1]] in faced]
+        strangers = channel_strangers(design, settings, sizes, box, facing_arrays)
+        report.check(not strangers, f"pin channel {index} holds only the registers, repeaters and ties of "
+                                    f"{'columns' if len(faced) > 1 else 'column'} "
+                                    f"{' and '.join(str(column) for column in faced)}, and spares "
+                                    f"({len(strangers)} others{': ' + strangers[0] if strangers else ''})")
 
 
 def check_top(report, design, settings, sizes, limits):
