@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a top DEF with one floorplan fault, for the floorplan check to catch."""
+"""Copy of a placed DEF with one floorplan fault, for the floorplan check to catch."""
 
 import argparse
 import re
@@ -37,12 +37,16 @@ def pin_port(text, name):
 
 def swap_pins(text, first, second):
     """Swap the layers and places of two pins."""
-    one, other = pin_port(text, first), pin_port(text, second)
     print(f"floorplan fault: {first} and {second} swap their places")
+    return swap_matches(text, pin_port(text, first), pin_port(text, second))
+
+
+def swap_matches(text, one, other):
+    """Exchange the first groups of two matches in the text."""
     spans = sorted([(one.start(1), one.end(1), other.group(1)), (other.start(1), other.end(1), one.group(1))],
                    reverse=True)
-    for start, end, port in spans:
-        text = text[:start] + port + text[end:]
+    for start, end, replacement in spans:
+        text = text[:start] + replacement + text[end:]
     return text
 
 
@@ -83,12 +87,46 @@ def strap_into_keepout(text, units):
     raise SystemExit("floorplan fault: no M7 strap ends just below the keep-out")
 
 
+def component_place(text, name):
+    """Find a component's place and orientation in the COMPONENTS section."""
+    pattern = re.compile(r"^\s*- " + re.escape(name) + r" \S+ \+ (?:FIXED|PLACED|FIRM) (\( (-?\d+) (-?\d+) \) (\w+)) ;", re.M)
+    match = pattern.search(text, text.index("\nCOMPONENTS "))
+    if not match:
+        raise SystemExit(f"floorplan fault: no placed component {name}")
+    return match
+
+
+def rotate_array(text, name):
+    """Turn a mirrored array back to R0, or an unmirrored one to MY, in place."""
+    match = component_place(text, name)
+    turned = {"FN": "N", "N": "FN"}.get(match.group(4))
+    if not turned:
+        raise SystemExit(f"floorplan fault: {name} is {match.group(4)}, neither N nor FN")
+    print(f"floorplan fault: {name} turned from {match.group(4)} to {turned}")
+    return text[:match.start(4)] + turned + text[match.end(4):]
+
+
+def move_array(text, units, name, shift):
+    """Move an array north by a distance in um."""
+    match = component_place(text, name)
+    y = int(match.group(3)) + round(shift * units)
+    print(f"floorplan fault: {name} moved {shift:+.3f} um, to y {y / units:.3f} um")
+    return text[:match.start(3)] + str(y) + text[match.end(3):]
+
+
+def swap_arrays(text, first, second):
+    """Swap the places and orientations of two arrays."""
+    print(f"floorplan fault: {first} and {second} swap their places")
+    return swap_matches(text, component_place(text, first), component_place(text, second))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--fault", required=True,
                         choices=["crowded-ports", "strap-in-keepout", "swapped-bits", "foreign-pin", "clock-on-m3",
-                                 "clock-at-minimum-width", "clock-off-trunk"])
+                                 "clock-at-minimum-width", "clock-off-trunk", "rotated-array", "array-off-tracks",
+                                 "bank-across-columns"])
     parser.add_argument("--layer", default="M5")
     parser.add_argument("--pitch", type=float, default=0.048, help="the layer's track pitch in um")
     parser.add_argument("--out", required=True)
@@ -108,6 +146,12 @@ def main():
         copy = change_clock_pin(text, units, layer="M3")
     elif arguments.fault == "clock-at-minimum-width":
         copy = change_clock_pin(text, units, width=0.032)
+    elif arguments.fault == "rotated-array":
+        copy = rotate_array(text, "u_line_buffer.u_bank_p1_b2.u_memory_lo")
+    elif arguments.fault == "array-off-tracks":
+        copy = move_array(text, units, "u_line_buffer.u_bank_p0_b1.u_memory_lo", arguments.pitch / 2)
+    elif arguments.fault == "bank-across-columns":
+        copy = swap_arrays(text, "u_line_buffer.u_bank_p0_b1.u_memory_hi", "u_line_buffer.u_bank_p0_b2.u_memory_hi")
     else:
         copy = change_clock_pin(text, units, shift=-2.0)
     with open(arguments.out, "w") as handle:
