@@ -254,5 +254,27 @@ check-floorplan-top: check_floorplan
 	  echo "floorplan: the copy with $$fault fails, as it must"; \
 	done
 
+# The R64 slice's floorplan, and copies of it that the check must reject on their fault: an array
+# rotated, an array half a pitch off its M4 tracks, and the hi arrays of two banks swapped across
+# columns
+.PHONY: check-floorplan-slice-r64
+R64_SLICE_RUN = $(R64_DIR)/build/flow/ems_slice
+CHECK_FLOORPLAN_R64 = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
+  --slice-settings flow/ems_slice-r64/settings.tcl --slice-limits signoff/ems_slice-r64.limits.toml
+SLICE_FLOORPLAN_FAULTS := rotated-array:p1.b2.lo.is.*needs array-off-tracks:p0.b1.lo.on.M4.tracks \
+  bank-across-columns:bank.p0.b1.lo.under.hi
+check-floorplan-slice-r64: r64-slice_place
+	$(CHECK_FLOORPLAN_R64) --slice-def $(R64_SLICE_RUN)/4_place_detailed.def
+	@mkdir -p $(CHECKS_DIR)/floorplan-r64
+	@for entry in $(SLICE_FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; failure=$${entry#*:}; copy=$(CHECKS_DIR)/floorplan-r64/$$fault; \
+	  $(PYTHON) scripts/def_with_floorplan_fault.py --def $(R64_SLICE_RUN)/4_place_detailed.def --fault $$fault \
+	    --pitch 0.048 --out $$copy.def || exit 1; \
+	  if $(CHECK_FLOORPLAN_R64) --slice-def $$copy.def > $$copy.log 2>&1; then \
+	    echo "floorplan: the R64 copy with $$fault passed"; exit 1; fi; \
+	  grep "FAIL .*$$failure" $$copy.log || { grep FAIL $$copy.log; echo "floorplan: the R64 copy with $$fault failed, but not on it"; exit 1; }; \
+	  echo "floorplan: the R64 copy with $$fault fails, as it must"; \
+	done
+
 # R64 derivative, built in a source tree of its own
 include flow/r64.mk
