@@ -206,16 +206,23 @@ power-breakdown:
 
 # Continuous integration: benches and mutants at both levels, the slice placed and proved,
 # early sign-off at both levels and the floorplan check, which must also reject a bad slice,
-# the counter proofs on the RTL and the synthesized top, the slice compared with release 1.2's, the
-# aim of the reset case at 740 ps, and the R64 derivative's benches, comparison, mutants and synthesis
-.PHONY: ci ci-bench ci-layout ci-early ci-floorplan
+# the R64 slice placed and held to its floorplan in the same way, the counter proofs on the RTL and
+# the synthesized top, the slice compared with release 1.2's, the aim of the reset case at 740 ps,
+# and the R64 derivative's benches, comparison, mutants and the synthesis of its top
+.PHONY: ci ci-bench ci-layout ci-early ci-floorplan ci-r64-layout
 CI_OUT := build/ci
-ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters compare-slice check-reset-aim ci-r64 r64-all
+ci: ci-bench ci-layout ci-early ci-floorplan prove-mutants prove-counters compare-slice check-reset-aim ci-r64 \
+  ci-r64-layout
 	@echo "ci: every step passed"
 
 ci-bench:
 	signoff run signoff/ems_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/slice_function
 	signoff run signoff/ems_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_function
+
+# The derivative's steps share one source tree, so they run one after another.
+ci-r64-layout:
+	$(MAKE) r64-synth-top
+	$(MAKE) check-floorplan-slice-r64
 
 ci-layout: slice_place
 	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v

@@ -151,14 +151,14 @@ OpenROAD, KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME/platforms/
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs its packages and runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the mutant and counter proofs, the slice comparison and the aim of the reset case), about 12 minutes (698 s at commit f582c30) |
+| `bash .ci/run` | the test command: installs its packages and runs `make ci` two steps at a time (benches, coverage and mutants at both levels, synthesis, slice placement, equivalence of the placed slice, early sign-off at both levels, the floorplan check and its bad-input case, the R64 slice's floorplan check and its three, the mutant and counter proofs, the slice comparison and the aim of the reset case), about 12 minutes (698 s at commit f582c30) |
 | `make signoff` | builds both levels from the RTL to GDS and hand-off views, signs off the slice while release 3.0 is rebuilt from its commit, signs off the top, runs the project's checks and proofs, checks the GDS with the slice held to release 3.0's, and writes the area, path and congestion tables, the clock arrival table and the integration tables, about 54 minutes on 15 cores (run M11); `RELEASE=1` holds every sign-off to the release bars |
 | `make top_layout` | both levels from the RTL to the routed top in `build/ems_top/final/`, with the routed pictures, those of the spare groups and those of each edge's pins |
 | `make checks` | the project's checks on the build, the check of the hand-off views among them |
 | `make handoff` | writes the hand-off views into `build/handoff/` |
 | `make check-release-views`, `make declare-interface` | holds the views to `flow/handoff_declaration.toml` and the declared interface in `flow/interface/`, with six changed copies that must fail, and writes that interface from a build's views |
 | `make check-floorplan-top`, `make check-gds-cells`, `make check-slice-in-top`, `make check-slice-gds` | the top's floorplan check with the pin plan and seven faulty copies that must fail, every library cell of the GDS against the kit's with a copy merged the old way that must fail, the slice in the top's GDS against the slice GDS with a copy merged with a changed slice that must fail, and the slice's GDS against release 3.0's SHA-256 |
-| `make check-floorplan-slice-r64` | places the R64 slice (`make r64-slice_place`) and holds it to its floorplan, arrangement B unless `SRAM_ARRANGEMENT=A`, with three faulty copies that must fail: an array turned, an array off its M4 tracks and two arrays of one bank in different columns |
+| `make check-floorplan-slice-r64` | places the R64 slice (`make r64-slice_place`) and holds it to its floorplan, arrangement B unless `SRAM_ARRANGEMENT=A`, with three faulty copies that must fail: an array turned, an array off its M4 tracks and two arrays of one bank in different columns; `make ci` runs it |
 | `make area-classes`, `make path-classes`, `make slice_congestion`, `make top_congestion` | the standard-cell area by class at every stage of both levels, the endpoints by path class, and the congestion maps of both levels at global route |
 | `make release-3.0-views` | rebuilds release 3.0 from commit f582c30 in `build/release-3.0/` and checks its GDS against M10's |
 | `make release-2.2-views`, `make prove-fold` | rebuilds release 2.2 from commit 896fb2b in `build/release-2.2/` and checks its GDS against M8's, and proves the RTL against its changed netlists at both levels, with release 2.1's slice failing the proof |
