@@ -388,8 +388,9 @@ build/ems_top/synth/ems_top.v: $(TOP_NETLIST)
 	cp $< $@
 
 # Floorplan check of the placed slice, and of the top with it
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
-  --slice-def $(SLICE_RUN)/4_place_detailed.def --slice-settings $(FLOW_DIR)/ems_slice/settings.tcl
+# FLOORPLAN_SLICE= on the command line leaves the slice out, so that the top is checked alone.
+FLOORPLAN_SLICE ?= --slice-def $(SLICE_RUN)/4_place_detailed.def --slice-settings $(FLOW_DIR)/ems_slice/settings.tcl
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) $(FLOORPLAN_SLICE)
 
 check_floorplan_slice: $(SLICE_RUN)/4_place_detailed.odb
 	$(CHECK_FLOORPLAN)

@@ -802,8 +802,8 @@ def check_pin_plan(report, design, settings, spine, places):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--slice-def", required=True)
-    parser.add_argument("--slice-settings", required=True)
+    parser.add_argument("--slice-def")
+    parser.add_argument("--slice-settings")
     parser.add_argument("--platform-settings", default="flow/common/setup.tcl")
     parser.add_argument("--slice-limits", default="signoff/ems_slice.limits.toml")
     parser.add_argument("--top-def")
@@ -811,6 +811,10 @@ def main():
     parser.add_argument("--top-limits", default="signoff/ems_top.limits.toml")
     parser.add_argument("--slice-lef")
     arguments = parser.parse_args()
+    if not arguments.slice_def and not arguments.top_def:
+        parser.error("give --slice-def, --top-def or both")
+    if bool(arguments.slice_def) != bool(arguments.slice_settings):
+        parser.error("--slice-def and --slice-settings go together")
 
     report = Report()
     try:
@@ -821,12 +825,13 @@ def main():
         sizes = read_lef_sizes(lefs)
 
         platform = read_settings(arguments.platform_settings)
-        settings = {**platform, **read_settings(arguments.slice_settings)}
-        settings["sram_track_pitch"] = read_track_pitch(arguments.platform, "M4")
-        with open(arguments.slice_limits, "rb") as handle:
-            limits = tomllib.load(handle)
-        print(f"Reading {arguments.slice_def}")
-        check_slice(report, Def(arguments.slice_def), settings, sizes, limits)
+        if arguments.slice_def:
+            settings = {**platform, **read_settings(arguments.slice_settings)}
+            settings["sram_track_pitch"] = read_track_pitch(arguments.platform, "M4")
+            with open(arguments.slice_limits, "rb") as handle:
+                limits = tomllib.load(handle)
+            print(f"Reading {arguments.slice_def}")
+            check_slice(report, Def(arguments.slice_def), settings, sizes, limits)
 
         if arguments.top_def:
             if not arguments.top_settings or not arguments.slice_lef:
