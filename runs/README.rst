@@ -754,6 +754,16 @@ with a record has a file of its own in this folder.
      - 0
      - GDS as P2's; 41.09 and 169.34 mW
      - Release 3.1
+   * - RT1
+     - R64 top, 9a961e3, on the placed slice's abstract
+     - route, and ``--only power,ir`` with the slices booked at 63.9 mW
+     - +76.1 at placement
+     - 0 at placement
+     -
+     - 483 tracks on 462 edges after repair
+     - 0
+     - die 248.238 x 338.580 um
+     - R64 top: die, bump array and grid at placement
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S11 and T11,
 which renewed it with ``--record`` for release 3.1. Before them it held S10 and T10 of release 3.0,
