@@ -178,10 +178,14 @@ if {$split_gap > 0} {
 # Swap flops for their scan twins
 swap_scan_flops $scan_enable_port
 
-# Insert taps and cut rows around the SRAMs
+# Insert taps and cut rows around the arrays
+# Rows stop further from an array's long edges than from its pin edge. The
+# core's M5 straps start 1.6 um clear of an array, so a row closer than that
+# reaches M5 only through its M2 rail to the next channel, and clock buffers
+# placed on such a row above the lower arrays dropped 0.69% of VDD.
 tapcell -distance $tap_distance \
   -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo
+  -halo_width_x $sram_halo -halo_width_y $sram_row_halo
 
 # Find registers, repeaters and drivers
 proc is_register {inst} {

@@ -49,7 +49,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAM supply is its M4 rails across the whole macro. Each SRAM draws up
 # to 8 mW, so M5 straps every 1.2 um cross every rail and give each net far
 # more cuts than the straps of the core grid would.
-define_pdn_grid -name sram -macro -cells $sram_masters -halo $sram_halo -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells $sram_masters -halo $sram_grid_halo -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing [expr {$sram_strap_pitch / 2.0 - 0.12}] -pitch $sram_strap_pitch -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

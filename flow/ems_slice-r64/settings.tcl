@@ -31,6 +31,8 @@ set sram_channel_width 7.0
 set sram_split_gap 16.0
 set sram_stack_gap 0.2
 set sram_halo 1.0
+set sram_row_halo 1.0
+set sram_grid_halo 0.2
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
