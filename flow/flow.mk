@@ -292,9 +292,10 @@ $(TOP_RUN)/7_route.odb: $(FLOW_DIR)/ems_top/route.tcl $(TOP_SESSION) $(TOP_SETTI
 # the routed top extracted as sign-off extracts and the slice's delivered files
 BALANCE_PARASITICS ?= layout
 ifeq ($(BALANCE_PARASITICS),delivered)
+HANDOFF_DIR ?= build/handoff
 BALANCE_TOP_SPEF = $(TOP_RUN)/7_route.delivered.spef
-balance_slice_spef = $(HANDOFF_SLICE)/ems_slice_$(1).spef
-BALANCE_INPUTS = $(foreach corner,ss ff,$(HANDOFF_SLICE)/ems_slice_$(corner).spef) $(BALANCE_TOP_SPEF)
+balance_slice_spef = $(HANDOFF_DIR)/ems_slice/ems_slice_$(1).spef
+BALANCE_INPUTS = $(foreach corner,ss ff,$(HANDOFF_DIR)/ems_slice/ems_slice_$(corner).spef) $(BALANCE_TOP_SPEF)
 else
 BALANCE_TOP_SPEF = $(TOP_RUN)/7_route.spef
 balance_slice_spef = $(SLICE_VIEWS_DIR)/ems_slice_$(1).spef
