@@ -9,6 +9,10 @@ hardened partition, placed four times in the top. The core clock ``clk`` runs at
 (740 ps) in release 2.0 and the configuration clock ``cfg_clk`` at 100 MHz, asynchronous to it.
 Release 1.2 is the same design at 1.125 GHz (889 ps).
 
+Release 4.0 adds R64, a derivative whose line buffer is built from 64-word register files. The
+sections before R64 derivative describe the base design, release 3.1, and R64 follows them
+wherever that section does not say otherwise.
+
 What is seen at the ports and registers is specified in the interface description.
 
 Data flow
@@ -1025,3 +1029,319 @@ unit alone takes about 14,400 cells, because its two chains of 16 iterations are
 Release 1.2's synthesis gives 31,653 slice cells, with the SRAM wrappers' comparators and held
 addresses, and 5,388 in the top, 131,968 in all. At 740 ps the same RTL synthesizes to 33,361
 slice cells and 5,359 in the top, 138,803 in all.
+
+R64 derivative
+--------------
+
+R64 is the sampler for a memory set that offers the kit's 64-word register file
+(``fakeregfile_64x64``, 8.36 x 28.0 um) and not the 128-word one. Each bank of the line buffer,
+one ``fakeregfile_128x64`` in the base, is two 64-word arrays split by bit 6 of the word address.
+The function, the clock grade and every target are release 3.1's. Only the memories, the slice
+floorplan, both outlines and both power grids change. Use R64 when your memory set has no
+128-word file. Otherwise use the base, whose die is 17% smaller and whose power goal is 64 mW
+lower.
+
+The base stays release 3.1's in the same tree. ``make r64-TARGET`` runs the base's target TARGET in
+a copy of the tree (``build/r64/src``), in which the derivative's files stand in place of the
+base's. The RTL modules keep their names, so both products deliver cells named ``ems_slice`` and
+``ems_top``, and the locked benches run on R64 unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base file
+     - R64 file
+     - What it changes
+   * - ``designs/ems_slice.json``, ``design.json``
+     - ``designs/ems_slice-r64.json``, ``designs/ems_top-r64.json``
+     - The SRAM wrapper, ``rtl/r64/ems_sram.sv`` in place of ``rtl/ems_sram.sv``
+   * - ``constraints/ems_slice*.sdc``, ``constraints/ems_top*.sdc``
+     - ``constraints/ems_slice-r64*.sdc``, ``constraints/ems_top-r64*.sdc``
+     - The derates of the 64-word file
+   * - ``flow/ems_slice/``
+     - ``flow/ems_slice-r64/`` (settings, floorplan, power, scan)
+     - Outline, arrays, grid and spare groups
+   * - ``flow/ems_top/``
+     - ``flow/ems_top-r64/`` (settings, power)
+     - Die, bump array and grid
+   * - ``signoff/ems_slice.toml``, ``signoff/ems_top.toml``
+     - ``signoff/ems_slice-r64.toml``, ``signoff/ems_top-r64.toml``
+     - Levels ``ems_slice-r64`` and ``ems_top-r64``, with their own locked limits and power goals
+
+R64 bank
+~~~~~~~~
+
+The wrapper keeps the base wrapper's ports: 7-bit read and write addresses and 64-bit data. The
+``lo`` array holds words 0 to 63 and the ``hi`` array words 64 to 127, each addressed by bits
+5:0. A write clocks only the array that holds the word, and a read that fetches clocks only one
+array, so the read energy per read is the base's.
+
+The bank holds one word, as the base's wrapper does. A read of the word last fetched, from either
+array, is served without clocking an array, and a write of that word or a core reset drops the
+hold. Each array's output keeps the last word it read. The held address is loaded on every fetch,
+and its bit 6 selects the output, so the output always shows the array that fetched the word
+asked for. A select register loaded on every served read would hold the same value, so the
+select needs no register of its own (Design review, RD5).
+
+.. list-table:: Gates and selects of one bank
+   :header-rows: 1
+
+   * - Cell
+     - Enabled by
+     - Drives
+   * - ``u_hold_gate``
+     - a fetch (a read of a word that the bank does not hold)
+     - the clock of ``held_address``
+   * - ``u_read_gate_lo``
+     - a fetch with read address bit 6 clear
+     - ``rclk`` of ``u_memory_lo``
+   * - ``u_read_gate_hi``
+     - a fetch with read address bit 6 set
+     - ``rclk`` of ``u_memory_hi``
+   * - ``u_write_gate_lo``
+     - a write with write address bit 6 clear
+     - ``wclk`` of ``u_memory_lo``
+   * - ``u_write_gate_hi``
+     - a write with write address bit 6 set
+     - ``wclk`` of ``u_memory_hi``
+   * - Output select
+     - bit 6 of ``held_address``
+     - ``read_data``, from ``hi`` when set and ``lo`` when clear
+
+Five clock gates serve a bank, 40 a slice, against 16 in the base, where the held address rides
+on the array's read clock. A slice has 32 SRAM clock pins and the block 128, each behind its own
+gate. All of them count in the skew and insertion targets, as the base's do.
+
+The 64-word file has the 128-word file's Liberty timing and energy: read data 218 ps after
+``rclk``, setup and hold 50 ps and 1.345 pJ a clock edge. It has a typical view only, so the
+constraints derate it by 10% either way, as the base's constraints derate the 128-word file.
+Timing through the arrays is therefore an estimate. The output select adds one 2:1 select
+between the arrays and the forward select in front of the line buffer's data register. The path
+still fits the cycle, so no register is added. The line buffer keeps cycles 34 and 35, and the
+latency stays 45 cycles.
+
+R64 slice floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The outline follows the base's rule, 53% utilization at 1.5:1. The area is what trial B (below)
+held at global route, 9,108 um^2 of cells, taps and arrays::
+
+   area   = 9,108 um^2 / 0.53 = 17,185 um^2
+   width  = sqrt(17,185 um^2 / 1.5) = 107.04 um, 1,983 sites of 0.054 um = 107.082 um
+   height = 17,185 um^2 / 107.082 um = 160.48 um, 595 rows of 0.27 um = 160.650 um
+
+The slice is therefore 107.082 x 160.650 um (17,203 um^2, aspect 1.50), within its goal of
+17,600 um^2. The routed slice holds 9,154 um^2 of it (53.2%). The outline first derived from the
+synthesized netlist with release 3.0's growth to the routed slice, 16,984 um^2, would have held
+trial B's area at 53.6% already at global route, too near the band's 54% for the growth that
+follows.
+
+The arrays keep the base's rules: pins on one long edge, on M4 only, orientation R0 or MY, and
+every pin on an M4 track. A column of 160.65 um takes four arrays, so the sixteen stand in four
+columns. A band of four columns over the whole height would leave the logic at about 63% (Design
+review, RD1), so each column is a stack that leaves rows at its ends for logic and for the
+wiring that crosses the band. Arrays in a stack stand 0.224 um apart, because arrays that abut
+break the M4 spacing rule along their edges (eight router violations in the first detailed
+route). Two arrangements were laid out to global route (``make r64-arrangements``):
+
+- A: two pairs of columns, each pair around one shared pin channel (outer column MY, inner R0),
+  with both parities of a bank at one height.
+- B: four columns, all mirrored to face east, with a pin channel after each but the last, and
+  each stack split into two pairs around a gap for M2 and M4.
+
+.. list-table:: Trials A and B
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+   * - Array band
+     - 47.5 x 112.1 um
+     - 54.5 x 128.1 um
+   * - Logic density outside the band (netlist estimate)
+     - 43.1%
+     - 50.1%
+   * - Global route
+     - stopped with 70 gcell edges short of tracks after 50 extra iterations
+     - no overflow after 6 extra iterations
+   * - Share of the die above what detailed routing can fill
+     - 20%
+     - 7.2%
+   * - Tightest area
+     - 144%, at (39.9, 49.0) um in the band's east column
+     - 128%, at (47.9, 36.5) um in the band's east column
+   * - Gcells over the arrays at 90% or more, M5 / M6
+     - 29.8% / 19.9%
+     - 8.6% / 3.3%
+   * - Worst setup after the clock tree, SS
+     - +9.1 ps
+     - +21.1 ps
+
+In the trials the arrays of a stack stood 0.032 um apart, so B's band has since grown to
+128.7 um.
+
+The slice takes B. In A the outer pair's wiring crosses the inner pair over the arrays, where M5
+and M6 are the only free layers, and both run over their capacity there. B carries the channels'
+wiring out through the split gap on M2 and M4, and its paths after the clock tree are 12 ps
+better. Its logic density of about 50% is the most that the fix of the review allows (Design
+review, RD1).
+
+In B column b holds both parities of bank b, parity 0 below parity 1 and ``lo`` under ``hi``.
+The columns are 7.03 um apart, which leaves 5.03 um of channel between the arrays' halos. The
+split gap is 16.032 um, and the band is 54.53 x 128.7 um. Soft blockages keep cells out of the gap
+over the columns, and the rows through it keep their taps. An exclusive region over each of
+channels 0 to 2 holds the registers that only its column's arrays use, 144 cells each. The east
+column's pins face the logic and need no region. The write data registers serve both parities of
+a bank, so a bank stands in one column, where those registers stay in one channel. The rest of
+the logic lies east of the band, placed by the timing-driven placer without fences, and the
+ports are on M4 on the east edge, as in the base.
+
+Each pin channel has a spare column of its own with five groups, beside four columns in the
+logic, 35 groups in all. The channels' registers then stay within the 30 um reach of a group
+(Design review, RD6).
+
+R64 power grids
+~~~~~~~~~~~~~~~
+
+The slice's grid is the base's with two changes, each set from the IR map of a routed layout.
+The core's M5 straps stop at the arrays' halo, so one more M5 pair stands just east of the band,
+where the first 5 um of logic was otherwise fed by its M2 rails alone. The array grid keeps 0.2 um around each
+array instead of 1.0 um, so that the core's M5 straps reach the first row beside an array, which
+was otherwise fed from the channels alone. Over each array M5 straps every 1.2 um give each rail
+266 V4 cuts to the array's M4 supply pins, where the grid script requires 30.
+
+.. list-table:: Worst static drop of the slice, each array booked at 2 mW
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop
+     - Where
+   * - Base's grid
+     - 0.71% of VDD
+     - clock buffers just east of the band
+   * - With the M5 pair east of the band
+     - 0.69% of VDD
+     - clock buffers in the split gap, on the first row beside an array
+   * - With the array grid's halo at 0.2 um
+     - 0.397% on the worst rail
+     - within the slice's 0.5%
+
+Sign-off's power and IR check needs routed nets. At placement it stops with "extraction found no
+routed net", so each grid's drop was measured on its first detailed route, before any timing
+ECO, and not at placement as the review's fix asks (Design review, RD2).
+
+The top keeps the bump pads and the 43.2 um columns and has six columns by nine rows 39.3 um
+apart, 27 bumps a rail, which leaves bands of 4.1 um without a bump at the north and south
+edges. M8 and M9 straps are 2.0 um wide with each rail every 6.0 um, in place of 1.6 um every
+10.8 um. On the routed top over the placed slice's abstract, with each slice booked at its
+63.9 mW goal, the worst drop outside the slices' clock port rows is 1.08% against the top's
+1.5% (runs: R64 top: die, bump array and grid at placement). That figure is an estimate.
+Sign-off's own verdict on that layout still fails at the four clock port buffers, which drive
+the placed abstract's unbuffered clock pin. In the release run the top reads the routed slice's
+views in place of the abstract.
+
+R64 top
+~~~~~~~
+
+The top is release 3.1's grown with the slices. The floorplan script derives the die in the same
+way::
+
+   width  = 5.022 + 107.082 + 24.030 + 107.082 + 5.022 = 248.238 um
+   height = 5.040 + 160.650 + 7.014 + 160.650 + 5.226 = 338.580 um
+
+The die is 84,049 um^2, within its goal of 86,000 um^2. The spine stays 24.030 um, since the north
+pins set it. The pin plan keeps release 3.1's groups and order and computes the places again, 536
+clear of the straps, 275 west and 258 east of ``clk``. The keep-out is centred at
+(124.119, 112.860) um, a third of the die height from the south edge.
+
+The top's clock balance times the slices on the parasitics that the hand-off delivers, which the
+clock arrival table reads too (make variable ``BALANCE_PARASITICS=delivered``, which the
+derivative's build sets). It keeps its aim of 5 ps, so that every slice stands at least 3 ps ahead
+of the top's mean at SS and FF (Design review, RD3). The base's balance times them as before.
+
+R64 sizes
+~~~~~~~~~
+
+Cell counts and Liberty areas are from synthesis at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (release 3.1)
+     - R64
+   * - Arrays in a slice
+     - 8 ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 16 ``fakeregfile_64x64`` (8.36 x 28.0 um)
+   * - Arrays in the block
+     - 32
+     - 64
+   * - SRAM clock pins, slice and block
+     - 16 and 64
+     - 32 and 128
+   * - Clock gates in a slice's SRAM wrappers
+     - 16
+     - 40
+   * - Slice cells
+     - 30,167
+     - 30,339
+   * - Slice registers
+     - 5,546
+     - 5,552
+   * - Slice Liberty area with the arrays
+     - 6,440.4 um^2
+     - 7,957.5 um^2
+   * - Slice standard cells, flops at scan size
+     - 4,643 um^2
+     - 4,693 um^2
+   * - Slice outline
+     - 96.552 x 144.990 um, 13,999 um^2
+     - 107.082 x 160.650 um, 17,203 um^2
+   * - Routed slice utilization
+     - 53.24%
+     - 53.2%
+   * - Slice die-area goal
+     - 14,300 um^2
+     - 17,600 um^2
+   * - Die
+     - 227.178 x 307.260 um, 69,803 um^2
+     - 248.238 x 338.580 um, 84,049 um^2
+   * - Die-area goal
+     - 72,000 um^2
+     - 86,000 um^2
+   * - Power goal, slice and block
+     - 47.9 and 195.7 mW
+     - 63.9 and 259.7 mW
+   * - Power at sign-off, slice
+     - 41.09 mW
+     - 58.69 mW
+
+The power goals add 2 mW for each added array to the base's. Both stand in the levels' sign-off
+configurations as the team's goals (Design review, RD4), and the locked limits fix the 2 mW for
+each array.
+
+R64 checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Sign-off's lock, design, bench, coverage and mutant checks at both R64 levels
+     - pass
+   * - ``make compare-slice-r64``, the R64 slice against release 3.1's (ef8810d) at every output in
+       every cycle, with reads across bit 6 of each bank required
+     - 4 seeds of 2,000,000 cycles pass, and all five faulty copies fail
+   * - ``make r64-mutants``, the locked slice bench's ten runs on each bank-select mutant
+     - select inverted caught by 10 runs, a write to both arrays by 7, the ``lo`` read clock
+       gated by a read of ``hi`` by 10
+   * - ``make check-floorplan-slice-r64``, the placed slice against arrangement B
+     - passes, and copies with an array turned, an array off its M4 tracks and a bank split
+       across columns fail
+   * - Whole sign-off of the R64 slice
+     - 28 checks pass, setup +23.7 ps at SS, hold +8.6 ps at FF, 58.69 mW, 17,203 um^2
+
+The whole sign-off of the slice is not yet in the run table. The R64 top has no whole sign-off
+yet. Its figures above rest on the placed slice's abstract, and the release run signs both levels
+off on the routed slice.
