@@ -511,11 +511,41 @@ which they share. Their footprints tell them apart: release 2.2 keeps release 2.
 pins (a slice of 97.524 x 150.120 um in a block of 245.106 x 317.520 um), while release 3.0 has a
 slice of 96.552 x 144.990 um in a block of 227.178 x 307.260 um, with other pin places. Rehearsal R1
 of release 2.1, which was never released, also read 0x454D5303, with another function (a third
-synchronizer stage), so an ``ID`` of 0x454D5303 stands for releases 2.2 and 3.0 alone (Design
-review, MR7).
+synchronizer stage), so an ``ID`` of 0x454D5303 stands for release 2.2 and the releases after it,
+R64 included (Design review, MR7).
 
 Bits 31:8 of ``ID`` are the block type, 0x454D53. Bits 7:0 are the revision. From release 2.1 on
 they come from a pair of tie cells per bit, so that a later revision can change them in metal
 alone, with no new cell. Revision 3 takes bit 0 from the tie-high of its pair, in release 2.2 by a
 change of the wiring and in release 3.0 from its RTL. A metal revision
 that changes the function also changes this field.
+
+R64 derivative
+--------------
+
+Release 4.0 also comes as R64, whose line buffer is built from 64-word register files. R64
+behaves as the base at every port, cycle for cycle. Everything in this description holds for it
+unchanged, including the register map, the latency of 45 cycles, the miss colour and the outcome
+wherever requests meet. Both products read ``ID`` 0x454D5303, because ``ID`` names the function,
+which they share. The footprint tells them apart. R64 has its own outlines, pin places and
+declared clock latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Slice outline
+     - Block outline
+     - SRAMs in the block
+   * - Base (release 3.1)
+     - 96.552 x 144.990 um
+     - 227.178 x 307.260 um
+     - 32 ``fakeregfile_128x64``
+   * - R64 (release 4.0)
+     - 107.082 x 160.650 um
+     - 248.238 x 338.580 um
+     - 64 ``fakeregfile_64x64``
+
+Both products use the cell names ``ems_slice`` and ``ems_top`` in their hand-off views, and R64's
+views are delivered in a folder of their own. You cannot put the views of both products in one
+library unless you rename the cells of one of them.
