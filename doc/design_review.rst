@@ -6,10 +6,10 @@ plan, a second time after the plan had grown, and a third time for the floorplan
 1.5:1 (DR16 to DR23), before that floorplan was signed off. The plan of the power recovery for
 release 1.2 had a review of its own (PR1 to PR5), and so had the plan of the 1.35 GHz speed grade,
 release 2.0 (SG1 to SG5), the spare-cell plan of release 2.1 (SC1 to SC5), the metal-only
-revision 3 plan of release 2.2 (MR1 to MR7), the area recovery of release 3.0 (AR1 to AR3) and
-the integration footprint of release 3.1 (IF1 to IF5). Each finding below was shown with a
-failing case. The first plan of release 3.1 also took the slice's joined registers out of the
-RTL, which IF1 and IF2 removed from it.
+revision 3 plan of release 2.2 (MR1 to MR7), the area recovery of release 3.0 (AR1 to AR3), the
+integration footprint of release 3.1 (IF1 to IF5) and the R64 derivative of release 4.0 (RD1 to
+RD6). Each finding below was shown with a failing case. The first plan of release 3.1 also took
+the slice's joined registers out of the RTL, which IF1 and IF2 removed from it.
 The table gives the case, its severity, the fix now in the plan or the interface description,
 and the test or run that covers it.
 
@@ -453,3 +453,66 @@ and the test or run that covers it.
      - Three more copies: a foreign pin inside a group, ``clk`` on M7 at minimum width, and
        ``clk`` 2 um off its trunk.
      - the floorplan check's five failing copies (``make check-floorplan-top``)
+   * - RD1
+     - Four columns of 8.36 um arrays with three 7 um pin channels make a band about 54.4 um
+       wide. Over the whole 160.65 um height it takes 8,740 um2, which leaves about 8,460 um2 for
+       5,340 um2 of logic, 63% against release 3.1's 47%. A placement at 65% of the free area has
+       lost 130 ps in legalisation, against the slice's +23 ps. The planned fallback had the same
+       band.
+     - serious
+     - Each column is a stack that leaves rows at its ends for logic and for the wiring that
+       crosses the band, and the outline counts the band. Arrangement A (two pairs of columns
+       around shared channels) and arrangement B (four east-facing columns with a split gap) are
+       laid out to global route. A overflows over the arrays, so the slice takes B, with a band
+       of 54.53 x 128.7 um and the logic at about 50%.
+     - the area table by class of the R64 slice and the congestion maps of A and B at global
+       route (``make r64-arrangements``), in the slice's run record
+   * - RD2
+     - With release 3.1's grids the top reads about 1.50% against its 1.5%, and eight bump rows
+       40 um apart leave about 21 um at the north and south edges without a bump. The slice's
+       logic draws about a quarter more current per area while straps were re-pitched over the
+       arrays only, and the slice's worst drop has stood at its east edge before (0.61%).
+     - serious
+     - The top has six columns by nine rows of bumps 39.3 um apart, 27 a rail, and M8 and M9
+       straps of 2.0 um with each rail every 6.0 um. The slice gets one more M5 pair just east of
+       the band, and its array grid keeps 0.2 um around each array instead of 1.0 um, each from
+       the IR map of a routed layout. Sign-off's IR check needs routed nets, so each grid's drop
+       is measured on its first detailed route, not at placement.
+     - sign-off's IR check of both levels on the first routed layout of the final grids, in the
+       run record, and at sign-off in the release run
+   * - RD3
+     - Sign-off times the slices at the top through their Liberty, and its skew and latency count
+       only the top's own registers, so no sign-off table shows a slice's port registers against
+       the top's mean. In release 3.1 the balance stage aimed at 5 ps on timing of its own while
+       the clock arrival table read the south slices 1.3 ps ahead at FF.
+     - serious
+     - The 0 to 18 ps window is held on the project's clock arrival table, which times both
+       levels flat on the delivered parasitics at SS and FF. The top's balance times the slices
+       on the same parasitics (``BALANCE_PARASITICS=delivered``, which the derivative's build
+       sets) and keeps its 5 ps aim, so that every slice stands at least 3 ps ahead.
+     - the clock arrival table and its window in the release run
+   * - RD4
+     - The power limits of 63.9 mW for the slice and 259.7 mW for the block stood in the plan
+       alone and in neither locked file, so no run would hold a level to them.
+     - minor
+     - They are the team's goals in the levels' sign-off configurations, as release 3.1's are.
+       The locked limits fix the 2 mW booked for each array.
+     - sign-off's goals in the release run
+   * - RD5
+     - The plan left open whether the bank or each array holds a word. With one held word for the
+       bank, a select register loaded only on fetches holds the same value as one loaded on every
+       served read, so that planned mutant cannot be killed.
+     - minor
+     - One held word for the bank, as in the base, and bit 6 of the held address selects the
+       output. The mutants are the select inverted, a write to both arrays and a read clock on
+       the wrong array.
+     - the derivative's mutant run (``make r64-mutants``), which catches the three in 10, 7 and
+       10 of the slice bench's ten runs
+   * - RD6
+     - Registers in the outer pin channels stand about 40 um from the nearest spare group in the
+       logic, over the 30 um reach.
+     - minor
+     - Each pin channel that holds registers has a spare column of its own with five groups,
+       beside four columns in the logic. The slice's spares may rise to about 1.5% of its cell
+       area.
+     - the layout shares' reach figure on the R64 slice in the release run
