@@ -83,6 +83,12 @@ set supply_pin_layer M9
 # Placement
 set place_density 0.55
 
+# Scan enable tree
+# The die is 31 um taller than release 3.1's, and the root's wire up the
+# spine broke the slew limit at the far buffers of the top level (0.389 ns
+# against 0.32), so the root is repeated at their centre.
+set scan_enable_trunk_repeater 1
+
 # Spare groups
 # Two columns 4 um in from the slices' edges: the north ports' registers spill
 # up to 8 um past the spine into the edge gaps, and must stay within reach

@@ -357,6 +357,30 @@ foreach iterm $sinks {
 $root setLocation [$port_box xMin] [expr {[$port_box yMax] + 2 * $dbu}]
 $root setPlacementStatus PLACED
 lappend tree_cells $root
+
+# Repeat the root at the centre of the top level's buffers, where the settings ask for it
+# On a tall die the root's wire to the far buffers of the top level is long
+# enough to break the slew limit at their inputs.
+if {[info exists scan_enable_trunk_repeater] && $scan_enable_trunk_repeater} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [pin_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set repeater [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_enable_trunk]
+  set trunk_net [odb::dbNet_create $block scan_enable_trunk_net]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+  [$repeater findITerm Y] connect $trunk_net
+  [$repeater findITerm A] connect $root_net
+  $repeater setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $repeater setPlacementStatus PLACED
+  lappend tree_cells $repeater
+}
 foreach inst $tree_cells {
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
