@@ -11,7 +11,10 @@ R64_SRAM := fakeregfile_64x64
 R64_FILES := design.json=designs/ems_top-r64.json designs/ems_slice.json=designs/ems_slice-r64.json \
   constraints/ems_slice.sdc=constraints/ems_slice-r64.sdc constraints/ems_top.sdc=constraints/ems_top-r64.sdc \
   $(foreach file,$(wildcard flow/ems_slice-r64/*),flow/ems_slice/$(notdir $(file))=$(file)) \
-  $(foreach file,$(wildcard flow/ems_top-r64/*),flow/ems_top/$(notdir $(file))=$(file))
+  $(foreach file,$(wildcard flow/ems_top-r64/*),flow/ems_top/$(notdir $(file))=$(file)) \
+  flow/handoff_declaration.toml=flow/handoff_declaration-r64.toml \
+  $(foreach file,$(wildcard flow/interface-r64/README.rst flow/interface-r64/*/*),\
+    flow/interface/$(patsubst flow/interface-r64/%,%,$(file))=$(file))
 R64_REPLACED := $(foreach pair,$(R64_FILES),$(firstword $(subst =, ,$(pair))))
 
 # Make the derivative's source tree from the files that git knows
@@ -26,11 +29,22 @@ r64-tree:
 	@ln -sfn ../build $(R64_SRC)/build
 	@echo "r64: source tree in $(R64_SRC), $(words $(R64_FILES)) files of the derivative"
 
+# The tree is no git checkout, so the tables that name the commit take it from here.
+R64_COMMIT = $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no -- . ':(exclude)doc' \
+  ':(exclude)runs' | grep -q . && echo ' with uncommitted changes')
+
 # Run targets of the base's flow on the derivative, as r64-TARGET
 # The balance of the top's clock times the slices on the parasitics that the hand-off delivers,
 # which the clock arrival table reads too.
 r64-%: r64-tree
-	$(MAKE) -C $(R64_SRC) $* SRAM=$(R64_SRAM) HANDOFF_RELEASE=4.0-r64 BALANCE_PARASITICS=delivered
+	$(MAKE) -C $(R64_SRC) $* SRAM=$(R64_SRAM) HANDOFF_RELEASE=4.0-r64 REFERENCE_RELEASE=4.0 \
+	  BALANCE_PARASITICS=delivered SOURCE_COMMIT="$(R64_COMMIT)"
+
+# Declare the derivative's interface, both levels, from its hand-off views
+.PHONY: r64-declare-interface
+r64-declare-interface:
+	$(MAKE) declare-interface HANDOFF_DIR=$(R64_DIR)/build/handoff INTERFACE_DIR=flow/interface-r64 \
+	  INTERFACE_LEVELS="ems_slice ems_top" HANDOFF_RELEASE=4.0
 
 # Lay each arrangement of the arrays out to global route in a tree of its own, and map the
 # congestion of both from the clocked slice, since A's global route does not finish

@@ -230,6 +230,8 @@ def list_table(title, header, rows):
 
 def commit_of_checkout():
     """Short commit of the checkout, marked when tracked files outside doc/ and runs/ differ from it."""
+    if os.environ.get("SOURCE_COMMIT"):
+        return os.environ["SOURCE_COMMIT"]
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                                 check=True).stdout.strip()

@@ -8,7 +8,7 @@ import statistics
 
 from checklib import (SRAM, CheckError, add_flat_arguments, commit_of_checkout, flat_command, flat_environment,
                       list_table, main, need_file, run)
-from layout_shares import cell_mix, read_def, read_sizes
+from layout_shares import SLICE_SRAMS, cell_mix, read_def, read_sizes
 
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 KINDS = ("source", "port", "sram", "register", "portreg", "sliceport")
@@ -31,7 +31,7 @@ def parse_arguments():
     parser.add_argument("--slices", type=int, default=4)
     parser.add_argument("--sram-master", default=SRAM)
     parser.add_argument("--sram-clock-pins", nargs="+", default=["rclk", "wclk"])
-    parser.add_argument("--srams-per-slice", type=int, default=8)
+    parser.add_argument("--srams-per-slice", type=int, default=SLICE_SRAMS)
     parser.add_argument("--max-insertion", type=float, default=595.0, help="ps")
     parser.add_argument("--max-skew", type=float, default=100.0, help="ps")
     parser.add_argument("--max-hold-pct", type=float, default=10.0, help="fails at this share or above")
