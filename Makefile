@@ -114,39 +114,50 @@ include tb/r64/r64.mk
 # Aim of the core reset in the counter read at 740 ps
 include tb/reset_aim/reset_aim.mk
 
-# Build both levels from the RTL to GDS and hand-off views, sign off the slice while release 3.0 is
-# rebuilt from its commit, then sign off the top, run the own checks and proofs, hold the slice's
-# GDS to release 3.0's, and write the area, path and congestion tables
-# RUN names the run in the headers of the clock arrival table and the integration tables, and
+# Build both products, the base and the R64 derivative, from the RTL to GDS and hand-off views side
+# by side, sign off their slices side by side and their tops one after the other, run the own checks
+# and proofs of both, hold the base's GDS to release 3.1's, and write the tables and records
+# RUN names the run in the headers of the clock arrival tables and the integration tables, and
 # RELEASE=1 holds every level to sign-off's release bars.
-.PHONY: signoff top_layout signoff-figures integration-tables
+.PHONY: signoff top_layout signoff-figures integration-tables base-layout base-checks
 top_layout: top_synth_netlist top_place_paths top_final top_gds top_routed_picture spare_pictures top_pin_pictures
-signoff: synth-slice slice_layout synth-top top_layout handoff
-	$(MAKE) -j 2 signoff-ems_slice release-3.0-views
+signoff:
+	$(MAKE) -j 2 base-layout r64-layout
+	$(MAKE) -j 2 signoff-ems_slice signoff-ems_slice-r64
 	$(MAKE) signoff-ems_top
+	$(MAKE) signoff-ems_top-r64
+	$(MAKE) -j 2 base-checks r64-checks-all
+	$(MAKE) signoff-figures
+	$(MAKE) integration-tables r64-integration-tables
+
+base-layout: synth-slice slice_layout synth-top top_layout handoff
+
+base-checks:
 	$(MAKE) checks ci-floorplan check-floorplan-top prove-mutants compare-slice check-reset-aim estimate-sram-reads
 	$(MAKE) prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v
 	$(MAKE) prove-slice PROVE_NETLIST=$(FINAL_SLICE_NETLIST)
 	$(MAKE) prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
-	$(MAKE) check-release-views check-gds-cells check-slice-gds
+	$(MAKE) check-release-views check-gds-cells check-base-gds
 	$(MAKE) check-slice-in-top COPY_SLICE_GDS=$(CHANGED_SLICE_GDS)
 	$(MAKE) area-classes path-classes slice_congestion top_congestion
 	$(MAKE) record-clock-arrivals
-	$(MAKE) signoff-figures
-	$(MAKE) integration-tables
 
-.PHONY: signoff-ems_slice signoff-ems_top
-signoff-ems_slice signoff-ems_top: signoff-%:
+.PHONY: signoff-ems_slice signoff-ems_top signoff-ems_slice-r64 signoff-ems_top-r64
+signoff-ems_slice signoff-ems_top signoff-ems_slice-r64 signoff-ems_top-r64: signoff-%:
 	signoff run signoff/$*.toml -j 8 $(if $(RELEASE),--release)
 
 # Write the tables of the integration notes from the routed layout and the last sign-off runs
+# INTEGRATION_TOP and INTEGRATION_SLICE name the levels' configurations, and INTEGRATION_OUT the folder.
+INTEGRATION_TOP ?= ems_top
+INTEGRATION_SLICE ?= ems_slice
+INTEGRATION_OUT ?= doc/generated
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --top-def $(FINAL_TOP_DEF) --slice-def $(FINAL_SLICE_DEF) \
 	  --slice-lef $(FINAL_SLICE_LEF) \
-	  --slice-sdc constraints/ems_slice.func.sdc --top-config signoff/ems_top.toml \
-	  --top-limits signoff/ems_top.limits.toml --slice-limits signoff/ems_slice.limits.toml \
-	  --top-report build/signoff/ems_top/report.json --slice-report build/signoff/ems_slice/report.json \
-	  --top-chains $(TOP_CHAIN_DIR) --slice-chains $(SLICE_CHAIN_DIR) --run '$(RUN)' --out doc/generated
+	  --slice-sdc constraints/$(INTEGRATION_SLICE).func.sdc --top-config signoff/$(INTEGRATION_TOP).toml \
+	  --top-limits signoff/$(INTEGRATION_TOP).limits.toml --slice-limits signoff/$(INTEGRATION_SLICE).limits.toml \
+	  --top-report build/signoff/$(INTEGRATION_TOP)/report.json --slice-report build/signoff/$(INTEGRATION_SLICE)/report.json \
+	  --top-chains $(TOP_CHAIN_DIR) --slice-chains $(SLICE_CHAIN_DIR) --run '$(RUN)' --out $(INTEGRATION_OUT)
 
 # Table of endpoints by path class at placement, global route and routing of both levels, and flat
 # TITLE heads the table.
@@ -187,10 +198,10 @@ area-classes:
 	  --top-stage "routed=$(FINAL_TOP_DEF)" \
 	  --out $(AREA_CLASSES)
 
-# Record the figures of both levels' last whole sign-off runs in runs/
+# Record the figures of all four levels' last whole sign-off runs in runs/
 signoff-figures:
-	$(PYTHON) scripts/signoff_figures.py build/signoff/ems_slice/report.json build/signoff/ems_top/report.json \
-	  --out runs/signoff.csv
+	$(PYTHON) scripts/signoff_figures.py $(foreach level,ems_slice ems_top ems_slice-r64 ems_top-r64,\
+	  build/signoff/$(level)/report.json) --out runs/signoff.csv
 
 # Break the workload power of each level's last whole sign-off run down by unit, clock gate and idle load
 # The pixel counts are those that the workload runs expect, 2048 a slice.

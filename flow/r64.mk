@@ -55,3 +55,32 @@ r64-arrangement-%:
 	$(MAKE) r64-tree R64_DIR=build/r64-$*
 	-$(MAKE) -C build/r64-$*/src slice_route_global SRAM=$(R64_SRAM) SRAM_ARRANGEMENT=$*
 	$(MAKE) -C build/r64-$*/src slice_clock_congestion SRAM=$(R64_SRAM) SRAM_ARRANGEMENT=$*
+
+# The derivative's layouts and hand-off views, in one session of its tree
+R64_BUILD_DIR = $(R64_DIR)/build
+.PHONY: r64-layout r64-checks-all r64-integration-tables
+r64-layout: r64-tree
+	$(MAKE) -C $(R64_SRC) synth-slice slice_layout synth-top top_layout handoff SRAM=$(R64_SRAM) \
+	  HANDOFF_RELEASE=4.0-r64 REFERENCE_RELEASE=4.0 BALANCE_PARASITICS=delivered SOURCE_COMMIT="$(R64_COMMIT)"
+
+# The derivative's own checks and proofs, each as the base runs it, and its arrival table
+# The checks that compare it with release 3.1 or place it again run from here, the rest in its tree.
+r64-checks-all:
+	$(MAKE) r64-checks r64-check-floorplan-top r64-prove-mutants r64-check-reset-aim
+	$(MAKE) check-floorplan-slice-r64 compare-slice-r64 r64-mutants
+	$(MAKE) r64-prove-slice PROVE_NETLIST=$(SLICE_RUN)/4_place_detailed.v
+	$(MAKE) r64-prove-slice PROVE_NETLIST=$(FINAL_SLICE_NETLIST)
+	$(MAKE) r64-prove-counters COUNTER_NETLIST=$(FINAL_TOP_NETLIST)
+	$(MAKE) r64-check-release-views r64-check-gds-cells
+	$(MAKE) r64-check-slice-in-top COPY_SLICE_GDS=$(CHANGED_SLICE_GDS)
+	$(MAKE) r64-area-classes r64-path-classes r64-slice_congestion r64-top_congestion
+	$(MAKE) r64-record-clock-arrivals
+	cp $(R64_SRC)/runs/clock_arrivals.rst runs/clock_arrivals_r64.rst
+
+# Tables of the integration notes from the derivative's layout and sign-off runs
+r64-integration-tables:
+	$(MAKE) integration-tables SRAM=$(R64_SRAM) INTEGRATION_TOP=ems_top-r64 INTEGRATION_SLICE=ems_slice-r64 \
+	  INTEGRATION_OUT=doc/generated-r64 FINAL_TOP_DEF=$(R64_BUILD_DIR)/ems_top/final/ems_top.def \
+	  FINAL_SLICE_DEF=$(R64_BUILD_DIR)/ems_slice/final/ems_slice.def \
+	  FINAL_SLICE_LEF=$(R64_BUILD_DIR)/ems_slice/views/ems_slice.lef \
+	  TOP_CHAIN_DIR=$(R64_BUILD_DIR)/flow/ems_top/scan SLICE_CHAIN_DIR=$(R64_BUILD_DIR)/flow/ems_slice/scan

@@ -330,6 +330,15 @@ release-3.0-views:
 	  $(RELEASE_3_0_TOP_SHA256) handoff/ems_top/ems_top.gds | sha256sum --check \
 	  || { echo "release 3.0: the rebuilt GDS differs from run M10's"; exit 1; }
 
+# The base's GDS of both levels, which must be release 3.1's byte for byte
+RELEASE_3_1_SLICE_SHA256 := $(RELEASE_3_0_SLICE_SHA256)
+RELEASE_3_1_TOP_SHA256 := 73b50b966e59b0a9431a0f6c1827df72b291e10355d56c2ddc3330c3472e617b
+.PHONY: check-base-gds
+check-base-gds:
+	@printf '%s  %s\n' $(RELEASE_3_1_SLICE_SHA256) $(HANDOFF_DIR)/ems_slice/ems_slice.gds \
+	  $(RELEASE_3_1_TOP_SHA256) $(HANDOFF_DIR)/ems_top/ems_top.gds | sha256sum --check \
+	  || { echo "base GDS: the hand-off GDS is not release 3.1's"; exit 1; }
+
 # This release's slice GDS, which must be release 3.0's byte for byte
 check-slice-gds:
 	@printf '%s  %s\n' $(RELEASE_3_0_SLICE_SHA256) $(HANDOFF_DIR)/ems_slice/ems_slice.gds | sha256sum --check \
