@@ -169,14 +169,24 @@ $(SLICE_HANDOFF)/synth/ems_slice.v: $(SLICE_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Parasitics that the timing views are written from: the layout's own, or with
+# VIEW_PARASITICS=delivered those that the hand-off delivers
+VIEW_PARASITICS ?= layout
+ifeq ($(VIEW_PARASITICS),delivered)
+HANDOFF_RUN ?= build/flow/handoff-$(HANDOFF_RELEASE)
+SLICE_VIEW_SPEF := $(HANDOFF_RUN)/ems_slice/ems_slice.spef
+SLICE_VIEW_ENV = VIEW_SPEF=$(abspath $(SLICE_VIEW_SPEF))
+endif
+
 # Write each corner's timing view in a session of its own, the LEF with the slow one
-SLICE_VIEW_DEPS = $(FLOW_DIR)/ems_slice/views.tcl $(SLICE_SETTINGS) $(SLICE_FINAL)/ems_slice.odb $(SLICE_SDC_FILES)
+SLICE_VIEW_DEPS = $(FLOW_DIR)/ems_slice/views.tcl $(SLICE_SETTINGS) $(SLICE_FINAL)/ems_slice.odb $(SLICE_SDC_FILES) \
+  $(SLICE_VIEW_SPEF)
 $(SLICE_VIEWS_DIR)/ems_slice.lef $(SLICE_VIEWS_DIR)/ems_slice_ss.lib &: $(SLICE_VIEW_DEPS)
-	$(call run_layout,$<,$(SLICE_RUN),9_views_ss,$(SLICE_HANDOFF_ENV) SDC=$(abspath $(SLICE_SDC)) CORNER=slow WRITE_LEF=1)
+	$(call run_layout,$<,$(SLICE_RUN),9_views_ss,$(SLICE_HANDOFF_ENV) $(SLICE_VIEW_ENV) SDC=$(abspath $(SLICE_SDC)) CORNER=slow WRITE_LEF=1)
 $(SLICE_VIEWS_DIR)/ems_slice_tt.lib: $(SLICE_VIEW_DEPS)
-	$(call run_layout,$<,$(SLICE_RUN),9_views_tt,$(SLICE_HANDOFF_ENV) SDC=$(abspath $(SLICE_SDC)) CORNER=typical WRITE_LEF=0)
+	$(call run_layout,$<,$(SLICE_RUN),9_views_tt,$(SLICE_HANDOFF_ENV) $(SLICE_VIEW_ENV) SDC=$(abspath $(SLICE_SDC)) CORNER=typical WRITE_LEF=0)
 $(SLICE_VIEWS_DIR)/ems_slice_ff.lib: $(SLICE_VIEW_DEPS)
-	$(call run_layout,$<,$(SLICE_RUN),9_views_ff,$(SLICE_HANDOFF_ENV) SDC=$(abspath $(SLICE_SDC)) CORNER=fast WRITE_LEF=0)
+	$(call run_layout,$<,$(SLICE_RUN),9_views_ff,$(SLICE_HANDOFF_ENV) $(SLICE_VIEW_ENV) SDC=$(abspath $(SLICE_SDC)) CORNER=fast WRITE_LEF=0)
 
 # Merge the cells' own layouts into the routed DEF
 # The SRAM ships no layout and stays an empty cell.

@@ -60,12 +60,16 @@ TOP_FINAL_SESSION = $(TOP_SETTINGS) $(HANDOFF_TOP_FINAL)/ems_top.def $(TOP_SDC_F
   $(TOP_VIEWS)/ems_slice_typical.lib
 TOP_VIEW_DEPS = $(FLOW_DIR)/ems_top/views.tcl $(TOP_FINAL_SESSION)
 TOP_HANDOFF_ENV = FINAL_DIR=$(abspath $(HANDOFF_TOP_FINAL)) VIEWS_DIR=$(abspath $(HANDOFF_TOP)) SDC=$(abspath $(TOP_SDC)) \
-  $(TOP_VIEW_ENV)
-$(HANDOFF_TOP)/ems_top.lef $(HANDOFF_TOP)/ems_top_ss.lib &: $(TOP_VIEW_DEPS) $(HANDOFF_TOP_FINAL)/ems_top_ss.spef
+  $(TOP_VIEW_ENV) $(if $(TOP_VIEW_SPEF),VIEW_SPEF=$(abspath $(TOP_VIEW_SPEF)))
+ifeq ($(VIEW_PARASITICS),delivered)
+TOP_VIEW_SPEF := $(HANDOFF_RUN)/ems_top/ems_top.spef
+endif
+$(HANDOFF_TOP)/ems_top.lef $(HANDOFF_TOP)/ems_top_ss.lib &: $(TOP_VIEW_DEPS) $(HANDOFF_TOP_FINAL)/ems_top_ss.spef \
+    $(TOP_VIEW_SPEF)
 	$(call run_layout,$<,$(HANDOFF_RUN)/ems_top,9_views_ss,$(TOP_HANDOFF_ENV) CORNER=slow WRITE_LEF=1)
-$(HANDOFF_TOP)/ems_top_tt.lib: $(TOP_VIEW_DEPS) $(HANDOFF_TOP_FINAL)/ems_top_tt.spef
+$(HANDOFF_TOP)/ems_top_tt.lib: $(TOP_VIEW_DEPS) $(HANDOFF_TOP_FINAL)/ems_top_tt.spef $(TOP_VIEW_SPEF)
 	$(call run_layout,$<,$(HANDOFF_RUN)/ems_top,9_views_tt,$(TOP_HANDOFF_ENV) CORNER=typical WRITE_LEF=0)
-$(HANDOFF_TOP)/ems_top_ff.lib: $(TOP_VIEW_DEPS) $(HANDOFF_TOP_FINAL)/ems_top_ff.spef
+$(HANDOFF_TOP)/ems_top_ff.lib: $(TOP_VIEW_DEPS) $(HANDOFF_TOP_FINAL)/ems_top_ff.spef $(TOP_VIEW_SPEF)
 	$(call run_layout,$<,$(HANDOFF_RUN)/ems_top,9_views_ff,$(TOP_HANDOFF_ENV) CORNER=fast WRITE_LEF=0)
 
 # Write the clock latency that each corner's port budgets refer to

@@ -35,10 +35,10 @@ R64_COMMIT = $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked
 
 # Run targets of the base's flow on the derivative, as r64-TARGET
 # The balance of the top's clock times the slices on the parasitics that the hand-off delivers,
-# which the clock arrival table reads too.
+# which the clock arrival table reads too, and the timing views are written from them.
 r64-%: r64-tree
 	$(MAKE) -C $(R64_SRC) $* SRAM=$(R64_SRAM) HANDOFF_RELEASE=4.0-r64 REFERENCE_RELEASE=4.0 \
-	  BALANCE_PARASITICS=delivered SOURCE_COMMIT="$(R64_COMMIT)"
+	  BALANCE_PARASITICS=delivered VIEW_PARASITICS=delivered SOURCE_COMMIT="$(R64_COMMIT)"
 
 # Declare the derivative's interface, both levels, from its hand-off views
 .PHONY: r64-declare-interface
@@ -61,7 +61,7 @@ R64_BUILD_DIR = $(R64_DIR)/build
 .PHONY: r64-layout r64-checks-all r64-integration-tables
 r64-layout: r64-tree
 	$(MAKE) -C $(R64_SRC) synth-slice slice_layout synth-top top_layout handoff SRAM=$(R64_SRAM) \
-	  HANDOFF_RELEASE=4.0-r64 REFERENCE_RELEASE=4.0 BALANCE_PARASITICS=delivered SOURCE_COMMIT="$(R64_COMMIT)"
+	  HANDOFF_RELEASE=4.0-r64 REFERENCE_RELEASE=4.0 BALANCE_PARASITICS=delivered VIEW_PARASITICS=delivered SOURCE_COMMIT="$(R64_COMMIT)"
 
 # The derivative's own checks and proofs, each as the base runs it, and its arrival table
 # The checks that compare it with release 3.1 or place it again run from here, the rest in its tree.

@@ -10,7 +10,11 @@ set suffix [dict get $view_suffix $corner]
 
 # Load this corner alone, so that the view gets its delays and no other
 load_stage $final_dir/$top_module.odb $corner
-read_spef $views_dir/${top_module}_$suffix.spef
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_spef $views_dir/${top_module}_$suffix.spef
+}
 
 # Read the constraints against the tree, without their port drivers
 # write_timing_model counts the clock port's driving cell into every arc,

@@ -11,7 +11,11 @@ file mkdir $views_dir
 
 # Load this corner alone, the slices with their view of the same corner
 load_stage $final_dir/$top_module.odb $corner
-read_spef $final_dir/${top_module}_$suffix.spef
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_spef $final_dir/${top_module}_$suffix.spef
+}
 
 # Read the constraints against the built tree, without their port drivers
 # write_timing_model counts the clock port's driving cell into every arc.
