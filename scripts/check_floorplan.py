@@ -458,7 +458,8 @@ def check_split_banks(report, design, settings, sizes):
         return
     sram_width, sram_height = sizes[next(iter(arrays.values()))[1][0]]
     pitch = settings["sram_track_pitch"]
-    step = math.ceil(sram_height / pitch - 1e-9) * pitch
+    stack_gap = float(settings.get("sram_stack_gap", 0.0))
+    step = math.ceil((sram_height + stack_gap) / pitch - 1e-9) * pitch
 
     # Expected column, slot and orientation
     # In A column c holds parity c mod 2 of the banks 2(c/2) and 2(c/2)+1, the
@@ -532,9 +533,9 @@ def check_split_banks(report, design, settings, sizes):
         low = arrays[(parity, bank, "lo")][1]
         high = arrays[(parity, bank, "hi")][1]
         space = high[2] - low[2] - sram_height
-        report.check(abs(low[1] - high[1]) < 1e-3 and 0 <= space < pitch - 1e-6,
+        report.check(abs(low[1] - high[1]) < 1e-3 and abs(space - (step - sram_height)) < 1e-3,
                      f"bank p{parity} b{bank} lo under hi in one column (x {low[1]:.3f} and {high[1]:.3f}, "
-                     f"{space:.3f} um apart)")
+                     f"{space:.3f} um apart, expected {step - sram_height:.3f})")
 
     # Slots, alike in every column
     heights = {}
@@ -555,7 +556,7 @@ def check_split_banks(report, design, settings, sizes):
     # Split gap
     # B opens a gap of about the settings' split gap, on M4 pitches, between
     # the two pairs of every stack for the wiring from the channels to the
-    # logic. In A the arrays of a column abut.
+    # logic. In A the pairs stand one stack gap apart, as the arrays of a pair do.
     middle = per_column // 2
     split = slots[middle] - slots[middle - 1] - sram_height
     if arrangement == "B":
@@ -564,7 +565,8 @@ def check_split_banks(report, design, settings, sizes):
                      f"split gap {split:.3f} um between the pairs, {settings['sram_split_gap']:.0f} um "
                      f"on M4 pitches gives {expected_split:.3f}")
     else:
-        report.check(0 <= split < pitch - 1e-6, f"pairs abut without a split gap ({split:.3f} um apart)")
+        report.check(abs(split - (step - sram_height)) < 1e-3,
+                     f"pairs stand one stack gap apart without a split gap ({split:.3f} um apart)")
 
     # Stacks centred in the core height
     below = slots[0] - die[1]
