@@ -25,7 +25,7 @@ RESET_AIM_QUIET_EDIT := -e "s/quiet_count <= quiet_count - 6'd1;/quiet_count <= 
 # $(1) folder
 define reset_aim_copy
 	@mkdir -p $(1)/rtl
-	@jq -r '.files[]' design.json | xargs -I{} cp {} $(1)/rtl/
+	@jq -r '.files[]' design.json | xargs -I{} cp --parents {} $(1)/
 	@{ jq -r '$(RESET_AIM_FILES)' design.json | sed 's|^rtl/|$(1)/rtl/|'; \
 	  printf '%s\n' $(RESET_AIM_MODELS); } > $(1)/files.f
 endef
