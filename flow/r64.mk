@@ -25,7 +25,8 @@ r64-tree:
 	@mkdir -p $(R64_SRC) $(R64_DIR)/build
 	@git ls-files --cached --others --exclude-standard | grep -vxF $(foreach file,$(R64_REPLACED),-e $(file)) \
 	  | rsync -a --files-from=- . $(R64_SRC)/
-	@$(foreach pair,$(R64_FILES),rsync -a $(lastword $(subst =, ,$(pair))) $(R64_SRC)/$(firstword $(subst =, ,$(pair))) &&) true
+	@$(foreach pair,$(R64_FILES),mkdir -p $(dir $(R64_SRC)/$(firstword $(subst =, ,$(pair)))) && \
+	  rsync -a $(lastword $(subst =, ,$(pair))) $(R64_SRC)/$(firstword $(subst =, ,$(pair))) &&) true
 	@ln -sfn ../build $(R64_SRC)/build
 	@echo "r64: source tree in $(R64_SRC), $(words $(R64_FILES)) files of the derivative"
 
