@@ -12,6 +12,19 @@ ems_slice,setup_slack_ns,0.023243
 ems_slice,synth_cells,30159
 ems_slice,timed_endpoints,23812
 ems_slice,wire_length_um,196735
+ems_slice-r64,bench_pixels_per_cycle,1
+ems_slice-r64,cell_area_um2,5287.76
+ems_slice-r64,core_area_um2,17202.7
+ems_slice-r64,die_area_um2,17202.7
+ems_slice-r64,excepted_endpoints,0
+ems_slice-r64,exceptions,2
+ems_slice-r64,hold_slack_ns,0.008581
+ems_slice-r64,period_ns,0.74
+ems_slice-r64,power_mw,58.6867
+ems_slice-r64,setup_slack_ns,0.023734
+ems_slice-r64,synth_cells,30323
+ems_slice-r64,timed_endpoints,25138
+ems_slice-r64,wire_length_um,306641
 ems_top,bench_pixels_per_cycle,4
 ems_top,bench_steady_end_ns,1856.7
 ems_top,bench_steady_start_ns,341.9
@@ -29,3 +42,20 @@ ems_top,setup_slack_ns,0.056206
 ems_top,synth_cells,5377
 ems_top,timed_endpoints,11596
 ems_top,wire_length_um,142102
+ems_top-r64,bench_pixels_per_cycle,4
+ems_top-r64,bench_steady_end_ns,1856.7
+ems_top-r64,bench_steady_start_ns,341.9
+ems_top-r64,cell_area_um2,1297.55
+ems_top-r64,core_area_um2,84048.4
+ems_top-r64,die_area_um2,84048.4
+ems_top-r64,excepted_endpoints,416
+ems_top-r64,exceptions,8
+ems_top-r64,gpixel_per_s,5.40541
+ems_top-r64,hold_slack_ns,0.009944
+ems_top-r64,max_delays_ns,0.74
+ems_top-r64,period_ns,0.74
+ems_top-r64,power_mw,239.753
+ems_top-r64,setup_slack_ns,0.036862
+ems_top-r64,synth_cells,5377
+ems_top-r64,timed_endpoints,11600
+ems_top-r64,wire_length_um,151816
