@@ -5,9 +5,15 @@ The sampler is delivered as a hardened block, ``ems_top``, with four copies of t
 ``ems_slice`` inside it. You place ``ems_top`` as one macro. Its ports, protocols and registers
 are given in the interface description.
 
+The block comes as two products. The base is release 3.1, whose line buffer is built from the
+kit's 128-word register file. R64 is the derivative that release 4.0 adds, built from the kit's
+64-word register file for a memory set that has no 128-word one. The sections before R64
+derivative describe the base, and that section gives what differs in R64.
+
 Every figure here that comes from the layout stands in a table generated from the routed
 databases and the last sign-off run, and changes when the layout is redone. The tables below
-come from the release run of release 3.1 (the README names the run and commit).
+come from the release run of release 3.1 (the README names the run and commit). R64's tables are
+written in the release run of release 4.0 (see R64 derivative).
 
 Views
 -----
@@ -100,6 +106,9 @@ changed must fail the check.
 
 Releases
 --------
+
+Release 4.0 adds the R64 derivative (see R64 derivative). The base stays release 3.1, and the
+release run of release 4.0 holds the base's GDS of both levels to release 3.1's.
 
 Release 3.1 is release 3.0 made ready for chip integration at the top. The outlines, the slice
 places, the keep-out, the function cycle for cycle at every port, the port budgets and every
@@ -510,11 +519,167 @@ block places slices 1 and 3, has them on the other side.
 The slice's ``rst_n`` takes a reset that is already synchronized to ``clk``. Each slice has four
 scan chains of its own, which use the slice's ``scan_in`` and ``scan_out`` bits in order.
 
+R64 derivative
+--------------
+
+R64 is the sampler for a memory set that offers the kit's 64-word register file
+(``fakeregfile_64x64``) and not the 128-word one. Each bank of the line buffer, one
+``fakeregfile_128x64`` in the base, is two 64-word arrays split by bit 6 of the word address, so
+a slice holds 16 arrays and the block 64. The function cycle for cycle at every port, the ports,
+the registers, the clocks, the port budgets and every target but the die and power goals are
+release 3.1's. Both products read ``ID`` 0x454D5303, and the footprint tells them apart. The port
+budgets, drivers and loads under Timing, the power-up order under Reset and the use of the scan
+ports and ``scan_en`` under Scan therefore hold for R64 as written.
+
+Take R64 when your memory set has no 128-word register file. Otherwise take the base, whose die
+is 17% smaller and whose power goal is 64 mW lower. What changes against release 3.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 3.1
+     - R64 (release 4.0)
+   * - SRAMs in a slice and in the block
+     - 8 and 32 ``fakeregfile_128x64``
+     - 16 and 64 ``fakeregfile_64x64``
+   * - Block outline
+     - 227.178 x 307.260 um (69,803 um2)
+     - 248.238 x 338.580 um (84,049 um2)
+   * - Slice outline
+     - 96.552 x 144.990 um (13,999 um2)
+     - 107.082 x 160.650 um (17,203 um2)
+   * - Keep-out with its halo, centre
+     - (113.589, 102.420) um
+     - (124.119, 112.860) um
+   * - ``clk`` pin
+     - M7, 0.16 um wide, at x 113.360 um
+     - M7, 0.16 um wide, at x 124.112 um
+   * - ``cfg_clk`` pin
+     - M7, 0.16 um wide, at x 117.904 um
+     - M7, 0.16 um wide, at x 128.720 um
+   * - Supply bumps
+     - 20 a rail, five columns by eight rows at 43.2 x 40.0 um
+     - 27 a rail, six columns by nine rows at 43.2 x 39.3 um
+   * - M8 and M9 straps
+     - 1.6 um wide, each rail every 10.8 um
+     - 2.0 um wide, each rail every 6.0 um
+   * - Power goal, slice and block
+     - 47.9 and 195.7 mW
+     - 63.9 and 259.7 mW
+
+Every view of R64 comes from the R64 layout. Take all of a block's views from one product, and
+place and balance the block again when you change from one product to the other.
+
+R64 views
+~~~~~~~~~
+
+``make r64-layout`` builds both levels of R64 from the RTL in a separate source tree under
+``build/r64/`` and writes their views into ``build/r64/build/handoff/``. ``make signoff`` writes
+them too. That folder has the same folders and file names as the base's ``build/handoff/`` (see
+Views), and the routed databases stay in ``build/r64/build/ems_top/final/`` and
+``build/r64/build/ems_slice/final/``. As in the base, the layout holds the SRAMs as empty cells,
+here of ``fakeregfile_64x64``.
+
+Both products use the cell names ``ems_slice`` and ``ems_top`` in their views. You cannot put the
+views of both products in one library unless you rename the cells of one of them.
+
+``make r64-check-release-views`` runs the check of the release views (see Checking the views) on
+R64. It holds R64's views to R64's hand-off declaration and to R64's declared interface in
+``flow/interface-r64``, which was declared from the hand-off views of layout run Q1. Every pin,
+constraint file and latency is held to R64's values in the same way as the base's are held to
+release 3.1's.
+
+R64 outline and pins
+~~~~~~~~~~~~~~~~~~~~
+
+The block keeps the base's floorplan (see Outline and pins), grown with the slices. The four
+slices stand in two mirrored pairs around the 24.030 um spine, and the keep-out lies on the spine
+a third of the die height from the south edge. The block routes its signals up to M7 and its
+supply grid up to M9, as the base does.
+
+The pins follow release 3.1's pin plan, with the same groups in the same order along each edge,
+each group contiguous and in bit order. The 465 north and 297 south pins keep their names,
+directions and edges and stay on M3, M5 and M7. Their places are computed again on the new die,
+and 526 of the 762 signal pins lie on another of the three layers than in release 3.1, so you
+must route to R64's pin places. ``clk`` stands on M7 on the track nearest the clock trunk,
+0.007 um west of the spine's centre line, and ``cfg_clk`` stays beside the register port.
+
+The slice keeps its 415 signal pins on M4 on its east edge, in the base's order, at new places
+along the taller edge. Its supply pins are on M6, and it obstructs M1 to M6 over its whole
+outline.
+
+R64 power feed
+~~~~~~~~~~~~~~
+
+R64 is fed as the base is (see Power). ``VDD`` and ``VSS`` enter on the block's M9 straps, and
+the static IR drop of the sign-off rests on a bump array over the block. The array has six
+columns by nine rows at 43.2 x 39.3 um, 27 bumps a rail, each a 16 um pad on M9. It leaves bands
+of 4.1 um without a bump at the north and south edges (5.6 um in release 3.1). Each pad feeds the
+two M9 straps of its own net that it covers at three points along the pad, 162 points a rail.
+The points are listed in the power sources of the sign-off configuration of the level
+``ems_top-r64``. The top's M8 and M9 straps are 2.0 um wide, with each rail every 6.0 um.
+
+Sign-off books each of the 64 arrays at its Liberty clock energy plus 2 mW. The power goals are
+release 3.1's plus 2 mW for each added array, so the goal of a slice is at most 63.9 mW and that
+of the block at most 259.7 mW. The static drop is shared between the levels as in the base,
+0.5% per rail in the slice and 1.5% in the top.
+
+R64 clock latency
+~~~~~~~~~~~~~~~~~
+
+The clocks and their periods are the base's. The latency that the port budgets refer to is
+R64's, declared for each corner in R64's hand-off declaration:
+
+.. list-table:: Declared clock latency (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Release 3.1, SS, TT and FF
+     - R64, SS, TT and FF
+   * - ``clk`` at the top
+     - 325.5, 249.6 and 209.3
+     - 351.0, 269.7 and 226.4
+   * - ``cfg_clk`` at the top
+     - 47.2, 36.9 and 31.4
+     - 46.3, 36.7 and 31.8
+   * - ``clk`` in the slice
+     - 177.2, 134.8 and 112.4
+     - 195.2, 147.6 and 122.1
+
+The latency file next to each of R64's timing views must lie within 10 ps of these values, as
+the check of the release views requires. Balance your clock to R64's figures when you take R64.
+R64's constraint files name the reference pins of R64's layout, so you must read R64's file of
+the corner that you time. The arrival at R64's port registers, which the table under Clock gives
+for the base, stands in R64's clock arrival table of the runs, which the release run writes
+beside the base's.
+
+R64 tables
+~~~~~~~~~~
+
+``make r64-integration-tables`` writes R64's generated tables into ``doc/generated-r64/`` in the
+release run of release 4.0. They have the form and the file names of the base's tables in
+``doc/generated/``, which these notes include under Outline and pins, Power, Scan and Reusing the
+slice:
+
+- the block outline, slice placement and keep-out (``block_outline.rst``)
+- the block's port groups (``block_ports.rst``)
+- the power feed, with the supply pins, feed points, bump centres and static drop of each level
+  (``power_feed.rst``)
+- the scan chains (``scan_chains.rst``)
+- the slice abstract, its port groups and its port budgets (``slice_abstract.rst``)
+
+Read R64's slice places, port spans, feed points, chain lengths and slice pin places there.
+
 Regenerating the tables
 -----------------------
 
 The generated tables name their run and commit in their first line. After a layout run you
-write them again with ``make signoff RUN=name``, which runs the whole flow and sign-off and ends
-by writing both. On databases and sign-off reports that already exist, this writes them alone::
+write them again with ``make signoff RUN=name``, which runs the whole flow and sign-off of both
+products and ends by writing the tables of both, the base's into ``doc/generated/`` and R64's
+into ``doc/generated-r64/``. On databases and sign-off reports that already exist, the first line
+below writes the base's arrival table and integration tables alone, and the second R64's
+integration tables::
 
    make check-clock-arrivals record-clock-arrivals integration-tables RUN=name
+   make r64-integration-tables RUN=name
