@@ -581,12 +581,17 @@ Views), and the routed databases stay in ``build/r64/build/ems_top/final/`` and
 ``build/r64/build/ems_slice/final/``. As in the base, the layout holds the SRAMs as empty cells,
 here of ``fakeregfile_64x64``.
 
+R64's timing views are written from the parasitics that it delivers, the extraction of each
+routed level as sign-off makes it, so the views and the SPEF files agree. The base's views stay
+as release 3.1 wrote them, from the layout's own extraction, about 0.4 ps apart on the slice's
+latency.
+
 Both products use the cell names ``ems_slice`` and ``ems_top`` in their views. You cannot put the
 views of both products in one library unless you rename the cells of one of them.
 
 ``make r64-check-release-views`` runs the check of the release views (see Checking the views) on
 R64. It holds R64's views to R64's hand-off declaration and to R64's declared interface in
-``flow/interface-r64``, which was declared from the hand-off views of layout run Q1. Every pin,
+``flow/interface-r64``, which was declared from the hand-off views of layout run Q2. Every pin,
 constraint file and latency is held to R64's values in the same way as the base's are held to
 release 3.1's.
 
@@ -639,10 +644,10 @@ R64's, declared for each corner in R64's hand-off declaration:
      - R64, SS, TT and FF
    * - ``clk`` at the top
      - 325.5, 249.6 and 209.3
-     - 351.0, 269.7 and 226.4
+     - 350.5, 269.4 and 226.2
    * - ``cfg_clk`` at the top
      - 47.2, 36.9 and 31.4
-     - 46.3, 36.7 and 31.8
+     - 46.9, 36.6 and 31.2
    * - ``clk`` in the slice
      - 177.2, 134.8 and 112.4
      - 195.2, 147.6 and 122.1
