@@ -45,6 +45,32 @@ set clock_net [[$block findBTerm $clock_port] getNet]
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 add_spare_groups $points [dict create clk $clock_net] $enable_net $results/spares.tsv
 
+# Keep each channel's spare groups inside its region
+# Legalization moves cells that are not a region's own out of an exclusive
+# region, which took the groups in the channels up to 30 um from their
+# points and their registers out of reach.
+foreach region [$block getRegions] {
+  if {![string match sram_channel* [$region getName]]} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set members 0
+  foreach point $points {
+    lassign $point group x
+    set x [expr {round($x * [$block getDefUnits])}]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {[string match ${group}_* [$inst getName]]} {
+        $region addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "Spares: $members cells kept in [$region getName]"
+}
+
 # Collect the scan flops, all on the one clock of the slice
 set flops {}
 foreach inst [$block getInsts] {
