@@ -591,7 +591,7 @@ views of both products in one library unless you rename the cells of one of them
 
 ``make r64-check-release-views`` runs the check of the release views (see Checking the views) on
 R64. It holds R64's views to R64's hand-off declaration and to R64's declared interface in
-``flow/interface-r64``, which was declared from the hand-off views of layout run Q2. Every pin,
+``flow/interface-r64``, which was declared from the hand-off views of layout run Q3. Every pin,
 constraint file and latency is held to R64's values in the same way as the base's are held to
 release 3.1's.
 
@@ -644,13 +644,13 @@ R64's, declared for each corner in R64's hand-off declaration:
      - R64, SS, TT and FF
    * - ``clk`` at the top
      - 325.5, 249.6 and 209.3
-     - 350.5, 269.4 and 226.2
+     - 356.9, 273.9 and 229.7
    * - ``cfg_clk`` at the top
      - 47.2, 36.9 and 31.4
-     - 46.9, 36.6 and 31.2
+     - 47.1, 37.3 and 32.3
    * - ``clk`` in the slice
      - 177.2, 134.8 and 112.4
-     - 195.2, 147.6 and 122.1
+     - 197.1, 150.2 and 125.4
 
 The latency file next to each of R64's timing views must lie within 10 ps of these values, as
 the check of the release views requires. Balance your clock to R64's figures when you take R64.

@@ -27,9 +27,9 @@ set_load 4 [delete_from_list [all_inputs] [get_ports clk]]
 set_load 4 [all_outputs]
 
 # Give every port 55% of the period outside the slice
-# Delays on clk count from port_fill[26]$_DFF_P_/CLK, the register clock pin nearest the mean arrival (157.2 ps at TT).
+# Delays on clk count from port_ray[4]$_DFF_P_/CLK, the register clock pin nearest the mean arrival (160.3 ps at TT).
 set inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
-set_input_delay -clock clk -reference_pin [get_pins {port_fill[26]$_DFF_P_/CLK}] -min 0 $inputs
-set_input_delay -clock clk -reference_pin [get_pins {port_fill[26]$_DFF_P_/CLK}] -max 5500 $inputs
-set_output_delay -clock clk -reference_pin [get_pins {port_fill[26]$_DFF_P_/CLK}] -min 0 [all_outputs]
-set_output_delay -clock clk -reference_pin [get_pins {port_fill[26]$_DFF_P_/CLK}] -max 5500 [all_outputs]
+set_input_delay -clock clk -reference_pin [get_pins {port_ray[4]$_DFF_P_/CLK}] -min 0 $inputs
+set_input_delay -clock clk -reference_pin [get_pins {port_ray[4]$_DFF_P_/CLK}] -max 5500 $inputs
+set_output_delay -clock clk -reference_pin [get_pins {port_ray[4]$_DFF_P_/CLK}] -min 0 [all_outputs]
+set_output_delay -clock clk -reference_pin [get_pins {port_ray[4]$_DFF_P_/CLK}] -max 5500 [all_outputs]
