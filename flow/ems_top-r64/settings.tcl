@@ -123,3 +123,8 @@ set clock_estimate_lead 24.0
 # ECO aims at 10 ps.
 set eco_setup_margin 5
 set eco_hold_margin 10
+
+# The eye outputs' registers stand near the clock's root on the taller die,
+# and the integrator's timing of the views read their hold at -0.6 ps at FF
+# where the layout read +21.1 ps, so the ECO asks them for 18 ps more.
+set eco_output_hold_extra 18

@@ -17,6 +17,15 @@ foreach corner {slow fast} {
 }
 report_worst_slacks
 
+# Ask the eye outputs for more hold where the settings say so
+# The port budgets count from the mean arrival of the top's registers, which
+# an integrator's clock meets without the early derate that this timing gives
+# the reference pin, so the outputs need that much more hold than the margin.
+if {[info exists eco_output_hold_extra]} {
+  set_output_delay {*}[at_mean_arrival clk] -min -add_delay [expr {-$eco_output_hold_extra}] [get_ports eye*]
+  report_worst_slacks
+}
+
 # Keep the routed top as it is unless an endpoint misses its margin
 if {![eco_misses $eco_setup_margin $eco_hold_margin]} {
   puts "ECO: nothing to repair, the balanced top goes on unchanged"
