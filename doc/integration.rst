@@ -591,7 +591,7 @@ views of both products in one library unless you rename the cells of one of them
 
 ``make r64-check-release-views`` runs the check of the release views (see Checking the views) on
 R64. It holds R64's views to R64's hand-off declaration and to R64's declared interface in
-``flow/interface-r64``, which was declared from the hand-off views of layout run Q3. Every pin,
+``flow/interface-r64``, which was declared from the hand-off views of layout run Q4. Every pin,
 constraint file and latency is held to R64's values in the same way as the base's are held to
 release 3.1's.
 

@@ -44,29 +44,29 @@ set_max_delay 740 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Ray ports
-# Delays on clk count from u_counters.misses[5]$_SDFFE_PP0P_/CLK, the register clock pin nearest the mean arrival (374.3 ps at SS).
-set_input_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ray*_valid ray*_data}]
-set_input_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -max 300 [get_ports {ray*_valid ray*_data}]
-set_output_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports ray*_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -max 300 [get_ports ray*_ready]
+# Delays on clk count from u_counters.tiles[34]$_SDFFE_PP0P_/CLK, the register clock pin nearest the mean arrival (374.3 ps at SS).
+set_input_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {ray*_valid ray*_data}]
+set_input_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -max 300 [get_ports {ray*_valid ray*_data}]
+set_output_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports ray*_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -max 300 [get_ports ray*_ready]
 
 # Fill port
-set_input_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {fill_valid fill_data}]
-set_input_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports {fill_valid fill_data}]
-set_output_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports fill_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports fill_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {fill_valid fill_data}]
+set_input_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports {fill_valid fill_data}]
+set_output_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports fill_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports fill_ready]
 
 # Eye ports
-set_output_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {eye*_valid eye*_data}]
-set_output_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -max 333 [get_ports {eye*_valid eye*_data}]
+set_output_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {eye*_valid eye*_data}]
+set_output_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -max 333 [get_ports {eye*_valid eye*_data}]
 
 # Core scan chains, beside fill on the south edge, on the eye budget
 set core_scan_in [delete_from_list [get_ports scan_in[*]] [get_ports scan_in[2]]]
 set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[2]]]
-set_input_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -min 0 $core_scan_in
-set_input_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -max 333 $core_scan_in
-set_output_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -min 0 $core_scan_out
-set_output_delay -clock clk -reference_pin [get_pins {u_counters.misses[5]$_SDFFE_PP0P_/CLK}] -max 333 $core_scan_out
+set_input_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -min 0 $core_scan_in
+set_input_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -max 333 $core_scan_in
+set_output_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -min 0 $core_scan_out
+set_output_delay -clock clk -reference_pin [get_pins {u_counters.tiles[34]$_SDFFE_PP0P_/CLK}] -max 333 $core_scan_out
 
 # Register port
 # Delays on cfg_clk count from u_registers.address[14]$_DFF_P_/CLK, the register clock pin nearest the mean arrival (74.8 ps at SS).

@@ -44,29 +44,29 @@ set_max_delay 740 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Ray ports
-# Delays on clk count from u_eye1.eye_data[21]$_SDFF_PP0_/CLK, the register clock pin nearest the mean arrival (287.3 ps at TT).
-set_input_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -min 0 [get_ports {ray*_valid ray*_data}]
-set_input_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -max 4000 [get_ports {ray*_valid ray*_data}]
-set_output_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -min 0 [get_ports ray*_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -max 4000 [get_ports ray*_ready]
+# Delays on clk count from u_eye1.merged[20]$_SDFF_PP0_/CLK, the register clock pin nearest the mean arrival (287.3 ps at TT).
+set_input_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports {ray*_valid ray*_data}]
+set_input_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -max 4000 [get_ports {ray*_valid ray*_data}]
+set_output_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports ray*_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -max 4000 [get_ports ray*_ready]
 
 # Fill port
-set_input_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -min 0 [get_ports {fill_valid fill_data}]
-set_input_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -max 4000 [get_ports {fill_valid fill_data}]
-set_output_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -min 0 [get_ports fill_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -max 4000 [get_ports fill_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports {fill_valid fill_data}]
+set_input_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -max 4000 [get_ports {fill_valid fill_data}]
+set_output_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports fill_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -max 4000 [get_ports fill_ready]
 
 # Eye ports
-set_output_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -min 0 [get_ports {eye*_valid eye*_data}]
-set_output_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -max 4000 [get_ports {eye*_valid eye*_data}]
+set_output_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports {eye*_valid eye*_data}]
+set_output_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -max 4000 [get_ports {eye*_valid eye*_data}]
 
 # Core scan chains
 set core_scan_in [delete_from_list [get_ports scan_in[*]] [get_ports scan_in[2]]]
 set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[2]]]
-set_input_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -min 0 $core_scan_in
-set_input_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -max 4000 $core_scan_in
-set_output_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -min 0 $core_scan_out
-set_output_delay -clock clk -reference_pin [get_pins {u_eye1.eye_data[21]$_SDFF_PP0_/CLK}] -max 4000 $core_scan_out
+set_input_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -min 0 $core_scan_in
+set_input_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -max 4000 $core_scan_in
+set_output_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -min 0 $core_scan_out
+set_output_delay -clock clk -reference_pin [get_pins {u_eye1.merged[20]$_SDFF_PP0_/CLK}] -max 4000 $core_scan_out
 
 # Register port
 # Delays on cfg_clk count from u_registers.map_height[4]$_SDFFE_PP1P_/CLK, the register clock pin nearest the mean arrival (54.8 ps at TT).
