@@ -13,18 +13,18 @@ ems_slice,synth_cells,30159
 ems_slice,timed_endpoints,23812
 ems_slice,wire_length_um,196735
 ems_slice-r64,bench_pixels_per_cycle,1
-ems_slice-r64,cell_area_um2,5287.76
+ems_slice-r64,cell_area_um2,5314.42
 ems_slice-r64,core_area_um2,17202.7
 ems_slice-r64,die_area_um2,17202.7
 ems_slice-r64,excepted_endpoints,0
 ems_slice-r64,exceptions,2
-ems_slice-r64,hold_slack_ns,0.008581
+ems_slice-r64,hold_slack_ns,0.011196
 ems_slice-r64,period_ns,0.74
-ems_slice-r64,power_mw,58.6867
-ems_slice-r64,setup_slack_ns,0.023734
+ems_slice-r64,power_mw,59.2182
+ems_slice-r64,setup_slack_ns,0.023674
 ems_slice-r64,synth_cells,30323
 ems_slice-r64,timed_endpoints,25138
-ems_slice-r64,wire_length_um,306641
+ems_slice-r64,wire_length_um,307525
 ems_top,bench_pixels_per_cycle,4
 ems_top,bench_steady_end_ns,1856.7
 ems_top,bench_steady_start_ns,341.9
