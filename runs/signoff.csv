@@ -45,17 +45,17 @@ ems_top,wire_length_um,142102
 ems_top-r64,bench_pixels_per_cycle,4
 ems_top-r64,bench_steady_end_ns,1856.7
 ems_top-r64,bench_steady_start_ns,341.9
-ems_top-r64,cell_area_um2,1297.55
+ems_top-r64,cell_area_um2,1297.96
 ems_top-r64,core_area_um2,84048.4
 ems_top-r64,die_area_um2,84048.4
 ems_top-r64,excepted_endpoints,416
 ems_top-r64,exceptions,8
 ems_top-r64,gpixel_per_s,5.40541
-ems_top-r64,hold_slack_ns,0.009944
+ems_top-r64,hold_slack_ns,0.008825
 ems_top-r64,max_delays_ns,0.74
 ems_top-r64,period_ns,0.74
-ems_top-r64,power_mw,239.753
-ems_top-r64,setup_slack_ns,0.036862
+ems_top-r64,power_mw,241.914
+ems_top-r64,setup_slack_ns,0.036034
 ems_top-r64,synth_cells,5377
-ems_top-r64,timed_endpoints,11600
-ems_top-r64,wire_length_um,151816
+ems_top-r64,timed_endpoints,11604
+ems_top-r64,wire_length_um,153042
