@@ -130,7 +130,10 @@ signoff:
 	$(MAKE) signoff-figures
 	$(MAKE) integration-tables r64-integration-tables
 
-base-layout: synth-slice slice_layout synth-top top_layout handoff
+# The hand-off reads files that the layout's stages leave beside their own targets, so the base's
+# steps run one after another while the derivative's run beside them.
+base-layout:
+	$(MAKE) -j 1 synth-slice slice_layout synth-top top_layout handoff
 
 base-checks:
 	$(MAKE) checks ci-floorplan check-floorplan-top prove-mutants compare-slice check-reset-aim estimate-sram-reads
