@@ -61,7 +61,7 @@ r64-arrangement-%:
 R64_BUILD_DIR = $(R64_DIR)/build
 .PHONY: r64-layout r64-checks-all r64-integration-tables
 r64-layout: r64-tree
-	$(MAKE) -C $(R64_SRC) synth-slice slice_layout synth-top top_layout handoff SRAM=$(R64_SRAM) \
+	$(MAKE) -j 1 -C $(R64_SRC) synth-slice slice_layout synth-top top_layout handoff SRAM=$(R64_SRAM) \
 	  HANDOFF_RELEASE=4.0-r64 REFERENCE_RELEASE=4.0 BALANCE_PARASITICS=delivered VIEW_PARASITICS=delivered SOURCE_COMMIT="$(R64_COMMIT)"
 
 # The derivative's own checks and proofs, each as the base runs it, and its arrival table
