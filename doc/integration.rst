@@ -545,7 +545,7 @@ is 17% smaller and whose power goal is 64 mW lower. What changes against release
      - 16 and 64 ``fakeregfile_64x64``
    * - Block outline
      - 227.178 x 307.260 um (69,803 um2)
-     - 248.238 x 338.580 um (84,049 um2)
+     - 248.238 x 338.580 um (84,048 um2)
    * - Slice outline
      - 96.552 x 144.990 um (13,999 um2)
      - 107.082 x 160.650 um (17,203 um2)

@@ -1223,8 +1223,8 @@ was otherwise fed from the channels alone. Over each array M5 straps every 1.2 u
      - 0.69% of VDD
      - clock buffers in the split gap, on the first row beside an array
    * - With the array grid's halo at 0.2 um
-     - 0.397% on the worst rail
-     - within the slice's 0.5%
+     - 0.38% of VDD and of VSS (record run S12)
+     - clock leaf buffers in the logic, within the slice's 0.5%
 
 Sign-off's power and IR check needs routed nets. At placement it stops with "extraction found no
 routed net", so each grid's drop was measured on its first detailed route, before any timing
@@ -1233,12 +1233,10 @@ ECO, and not at placement as the review's fix asks (Design review, RD2).
 The top keeps the bump pads and the 43.2 um columns and has six columns by nine rows 39.3 um
 apart, 27 bumps a rail, which leaves bands of 4.1 um without a bump at the north and south
 edges. M8 and M9 straps are 2.0 um wide with each rail every 6.0 um, in place of 1.6 um every
-10.8 um. On the routed top over the placed slice's abstract, with each slice booked at its
-63.9 mW goal, the worst drop outside the slices' clock port rows is 1.08% against the top's
-1.5% (runs: R64 top: die, bump array and grid at placement). That figure is an estimate.
-Sign-off's own verdict on that layout still fails at the four clock port buffers, which drive
-the placed abstract's unbuffered clock pin. In the release run the top reads the routed slice's
-views in place of the abstract.
+10.8 um. With release 3.1's grid the top on the placed slice's abstract read 1.37% and 1.44%
+outside the slices' clock port rows, with the final grid 0.99% and 1.08% (run RT1, each slice
+booked at its 63.9 mW goal). On the routed slice's views the top reads 0.91% of VDD and 1.00% of
+VSS against its 1.5% (record run T12).
 
 R64 top
 ~~~~~~~
@@ -1249,7 +1247,7 @@ way::
    width  = 5.022 + 107.082 + 24.030 + 107.082 + 5.022 = 248.238 um
    height = 5.040 + 160.650 + 7.014 + 160.650 + 5.226 = 338.580 um
 
-The die is 84,049 um^2, within its goal of 86,000 um^2. The spine stays 24.030 um, since the north
+The die is 84,048 um^2, within its goal of 86,000 um^2. The spine stays 24.030 um, since the north
 pins set it. The pin plan keeps release 3.1's groups and order and computes the places again, 536
 clear of the straps, 275 west and 258 east of ``clk``. The keep-out is centred at
 (124.119, 112.860) um, a third of the die height from the south edge.
@@ -1258,6 +1256,14 @@ The top's clock balance times the slices on the parasitics that the hand-off del
 clock arrival table reads too (make variable ``BALANCE_PARASITICS=delivered``, which the
 derivative's build sets). It keeps its aim of 5 ps, so that every slice stands at least 3 ps ahead
 of the top's mean at SS and FF (Design review, RD3). The base's balance times them as before.
+The timing views are written from the delivered parasitics too (``VIEW_PARASITICS=delivered``).
+
+The eye outputs' registers stand near the clock's root on the taller die. The port budgets count
+from the mean arrival of the top's registers, which an integrator's clock meets without the early
+derate that the layout's timing gives the reference pin, so the integrator's timing of the views
+first read the outputs' hold at -0.6 ps at FF where the layout read +21.1 ps. The top's ECO
+therefore asks the eye outputs for 18 ps more hold than its margin (``eco_output_hold_extra``),
+and the check of the views reads +18.5 ps.
 
 R64 sizes
 ~~~~~~~~~
@@ -1299,22 +1305,22 @@ Cell counts and Liberty areas are from synthesis at the slow corner.
      - 107.082 x 160.650 um, 17,203 um^2
    * - Routed slice utilization
      - 53.24%
-     - 53.2%
+     - 53.44%
    * - Slice die-area goal
      - 14,300 um^2
      - 17,600 um^2
    * - Die
      - 227.178 x 307.260 um, 69,803 um^2
-     - 248.238 x 338.580 um, 84,049 um^2
+     - 248.238 x 338.580 um, 84,048 um^2
    * - Die-area goal
      - 72,000 um^2
      - 86,000 um^2
    * - Power goal, slice and block
      - 47.9 and 195.7 mW
      - 63.9 and 259.7 mW
-   * - Power at sign-off, slice
-     - 41.09 mW
-     - 58.69 mW
+   * - Power at sign-off, slice and block
+     - 41.09 and 169.34 mW
+     - 59.22 and 241.91 mW
 
 The power goals add 2 mW for each added array to the base's. Both stand in the levels' sign-off
 configurations as the team's goals (Design review, RD4), and the locked limits fix the 2 mW for
@@ -1339,9 +1345,10 @@ R64 checks
    * - ``make check-floorplan-slice-r64``, the placed slice against arrangement B
      - passes, and copies with an array turned, an array off its M4 tracks and a bank split
        across columns fail
-   * - Whole sign-off of the R64 slice
-     - 28 checks pass, setup +23.7 ps at SS, hold +8.6 ps at FF, 58.69 mW, 17,203 um^2
+   * - Whole sign-off of the R64 slice (record run S12)
+     - SIGNOFF PASS, setup +23.7 ps at SS, hold +11.2 ps at FF, 59.22 mW, 17,203 um^2
+   * - Whole sign-off of the R64 top (record run T12)
+     - SIGNOFF PASS, setup +36.0 ps at SS, hold +8.8 ps at FF, 241.91 mW, 84,048 um^2
 
-The whole sign-off of the slice is not yet in the run table. The R64 top has no whole sign-off
-yet. Its figures above rest on the placed slice's abstract, and the release run signs both levels
-off on the routed slice.
+The release run of release 4.0 signs all four levels off with the release bars and runs every
+project check on both products (run record Release 4.0).
