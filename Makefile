@@ -154,13 +154,15 @@ signoff-ems_slice signoff-ems_top signoff-ems_slice-r64 signoff-ems_top-r64: sig
 INTEGRATION_TOP ?= ems_top
 INTEGRATION_SLICE ?= ems_slice
 INTEGRATION_OUT ?= doc/generated
+INTEGRATION_ROW_PITCH ?= 40.0
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --top-def $(FINAL_TOP_DEF) --slice-def $(FINAL_SLICE_DEF) \
 	  --slice-lef $(FINAL_SLICE_LEF) \
 	  --slice-sdc constraints/$(INTEGRATION_SLICE).func.sdc --top-config signoff/$(INTEGRATION_TOP).toml \
 	  --top-limits signoff/$(INTEGRATION_TOP).limits.toml --slice-limits signoff/$(INTEGRATION_SLICE).limits.toml \
 	  --top-report build/signoff/$(INTEGRATION_TOP)/report.json --slice-report build/signoff/$(INTEGRATION_SLICE)/report.json \
-	  --top-chains $(TOP_CHAIN_DIR) --slice-chains $(SLICE_CHAIN_DIR) --run '$(RUN)' --out $(INTEGRATION_OUT)
+	  --top-chains $(TOP_CHAIN_DIR) --slice-chains $(SLICE_CHAIN_DIR) --run '$(RUN)' --out $(INTEGRATION_OUT) \
+	  --row-pitch $(INTEGRATION_ROW_PITCH)
 
 # Table of endpoints by path class at placement, global route and routing of both levels, and flat
 # TITLE heads the table.

@@ -81,7 +81,7 @@ r64-checks-all:
 # Tables of the integration notes from the derivative's layout and sign-off runs
 r64-integration-tables:
 	$(MAKE) integration-tables SRAM=$(R64_SRAM) INTEGRATION_TOP=ems_top-r64 INTEGRATION_SLICE=ems_slice-r64 \
-	  INTEGRATION_OUT=doc/generated-r64 FINAL_TOP_DEF=$(R64_BUILD_DIR)/ems_top/final/ems_top.def \
+	  INTEGRATION_OUT=doc/generated-r64 INTEGRATION_ROW_PITCH=39.3 FINAL_TOP_DEF=$(R64_BUILD_DIR)/ems_top/final/ems_top.def \
 	  FINAL_SLICE_DEF=$(R64_BUILD_DIR)/ems_slice/final/ems_slice.def \
 	  FINAL_SLICE_LEF=$(R64_BUILD_DIR)/ems_slice/views/ems_slice.lef \
 	  TOP_CHAIN_DIR=$(R64_BUILD_DIR)/flow/ems_top/scan SLICE_CHAIN_DIR=$(R64_BUILD_DIR)/flow/ems_slice/scan

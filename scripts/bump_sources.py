@@ -7,6 +7,8 @@ import sys
 
 PAD = 16.0
 EDGE = 4.0
+COLUMN_PITCH = 43.2
+ROW_PITCH = 40.0
 
 
 def m9_straps(def_path):
@@ -66,8 +68,8 @@ def feed_points(def_path, column_pitch, row_pitch):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path")
-    parser.add_argument("--column-pitch", type=float, default=43.2, help="um between bump columns")
-    parser.add_argument("--row-pitch", type=float, default=40.0, help="um between bump rows")
+    parser.add_argument("--column-pitch", type=float, default=COLUMN_PITCH, help="um between bump columns")
+    parser.add_argument("--row-pitch", type=float, default=ROW_PITCH, help="um between bump rows")
     parser.add_argument("--stage", default="routed", help="layout stage that the DEF holds, for the note")
     arguments = parser.parse_args()
     bumps, sources = feed_points(arguments.def_path, arguments.column_pitch, arguments.row_pitch)

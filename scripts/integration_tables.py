@@ -32,6 +32,8 @@ def parse_arguments():
     parser.add_argument("--top-chains", required=True, help="folder of the top's chain files")
     parser.add_argument("--slice-chains", required=True, help="folder of the slice's chain files")
     parser.add_argument("--slice-master", default="ems_slice")
+    parser.add_argument("--column-pitch", type=float, default=COLUMN_PITCH, help="um between bump columns")
+    parser.add_argument("--row-pitch", type=float, default=ROW_PITCH, help="um between bump rows")
     parser.add_argument("--run", default="")
     parser.add_argument("--out", default="doc/generated")
     return parser.parse_args()
@@ -268,7 +270,7 @@ def supply_straps(top):
 
 def power_tables(arguments, top):
     """Bump array, feed points and current of each, and the drop of each level."""
-    bumps, sources = feed_points(arguments.top_def)
+    bumps, sources = feed_points(arguments.top_def, arguments.column_pitch, arguments.row_pitch)
 
     # Check that sign-off was fed at these points
     with open(need_file(arguments.top_config, "top sign-off configuration"), "rb") as handle:
@@ -320,7 +322,7 @@ def power_tables(arguments, top):
         drop_rows.append([f"``{level}``", f"{limit:g}", f"{measured['ir_drop_pct']:.2f}",
                           f"{measured['ir_drop_mv']:.1f}", reports[level].get("verdict", "none")])
 
-    summary = (f"The bumps are {PAD:.0f} um pads on a checkerboard of {COLUMN_PITCH} um columns and {ROW_PITCH} um "
+    summary = (f"The bumps are {PAD:.0f} um pads on a checkerboard of {arguments.column_pitch:g} um columns and {arguments.row_pitch:g} um "
                f"rows. Sign-off books {figures['power_mw']:.1f} mW for the whole block at {supply:.2f} V, so "
                f"{current:.0f} mA enter through the feed points of each rail. The currents per bump and per "
                f"point below are that current shared evenly.")
