@@ -764,9 +764,104 @@ with a record has a file of its own in this folder.
      - 0
      - die 248.238 x 338.580 um
      - R64 top: die, bump array and grid at placement
+   * - D1
+     - R64 slice, arrangement A, fa5f436 (``make r64-arrangements``)
+     - global route, stopped with congestion (20% of the die over 100%, up to 144%)
+     - +9.1 after the tree
+     - 0
+     -
+     - 5 edges after 50 iterations
+     -
+     - logic 43.1% outside the band
+     - Release 4.0, Arrangements A and B
+   * - D2
+     - R64 slice, arrangement B, the same
+     - global route
+     - +21.1 after the tree
+     - 0
+     -
+     - 0
+     -
+     - logic 50.1% outside the band
+     - Release 4.0, Arrangements A and B
+   * - Q1
+     - R64, both levels, 02dbae2
+     - routed and signed off in trials: the slice's grid from 0.71% to 0.38% of VDD in three layouts,
+       the top's scan enable slew repaired; layout shares failed on a channel spare group 30 um off
+     - slice +23.7, top +36 (sign-off)
+     - 0
+     - slice +8.6 (sign-off)
+     - 0
+     - 0
+     - 5,287.8 um2, 53.28%
+     - Release 4.0, Grids and static drop
+   * - Q2
+     - R64, 8d1ff47
+     - timing views from the delivered parasitics
+     - as Q1
+     - 0
+     - as Q1
+     - 0
+     - 0
+     - as Q1
+     - Release 4.0, Clock
+   * - Q3
+     - R64, fc88e28, channel spares in their regions
+     - routed; the check of the views read the eye outputs' hold at -0.6 ps at FF
+     - slice +23.7 (sign-off)
+     - 0
+     - slice +11.2 (sign-off)
+     - 0
+     - 0
+     - 5,314.4 um2, 53.44%, reach 24.3 um
+     - Release 4.0, Other fixes on the way
+   * - Q4
+     - R64, 09fef5c, 18 ps more hold asked of the eye outputs
+     - routed, every R64 check passed (``make r64-checks-all``)
+     - top +36.0 (sign-off)
+     - 0
+     - top +8.8 (sign-off); views +18.5 at the eye outputs
+     - 533 total congestion at first route
+     - 0
+     - top 1,298.0 um2
+     - Release 4.0
+   * - S12
+     - R64 slice, Q3's and Q4's layout
+     - whole sign-off with a new record: SIGNOFF PASS, 59.22 mW (goal 63.9), 17,203 um2 (goal 17,600)
+     - +23.7 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 5,314.4 um2, 53.44%
+     - Release 4.0
+   * - T12
+     - R64 top, Q4's layout with the slice of S12
+     - whole sign-off with a new record: SIGNOFF PASS, 241.91 mW (goal 259.7), 84,048 um2 (goal
+       86,000), 5.4054 Gpixel/s
+     - +36.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 1,298.0 um2
+     - Release 4.0
+   * - M12
+     - both products, 01ef493, fresh clone with an empty ``build/``
+     - release 4.0: ``make signoff RELEASE=1``, SIGNOFF PASS of all four levels with the release
+       bars, the power and die-area goals, the base's GDS as release 3.1's, every own check of both
+       products passed; 84 min 24 s, the tables written after a fix of their script (dbe9ec9)
+     - R64: slice +23.7, top +36.0 (sign-off); flat +23.7
+     - 0
+     - R64: slice +11.2, top +8.8 (sign-off); flat +8.8
+     - 0
+     - 0
+     - base GDS as release 3.1's; R64 GDS as Q4's
+     - Release 4.0
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of each level, S11 and T11,
-which renewed it with ``--record`` for release 3.1. Before them it held S10 and T10 of release 3.0,
+``signoff.csv`` holds the main figures of the last whole sign-off run of each level: S11 and T11,
+which renewed it with ``--record`` for release 3.1, and S12 and T12, which added the R64
+derivative's levels for release 4.0. Before them it held S10 and T10 of release 3.0,
 S8 and T8 of release 2.1 and S9 and T9 of release 2.2's parts. The release run M11 gave the same
 figures as S11 and T11, and M9 and M10 the same as S10 and T10.
 The release runs M7 and M8 gave the same figures as S8 and T8, and M8 the same as S9 and T9. The rows of the rehearsals R1 and R2
