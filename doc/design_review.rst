@@ -112,10 +112,11 @@ and the test or run that covers it.
      - A core reset during a counter read let the core reload the hold register while the
        configuration side captured it.
      - moderate
-     - After a core reset the core ignores both handshakes for 48 cycles (42.7 ns at 889 ps,
-       35.5 ns at 740 ps). The hold register changes at least 49 cycles (36.3 ns at 740 ps)
-       after the reset clears the acknowledge, and the configuration side captures it at most
-       20 ns after.
+     - The core takes neither handshake from edge t + 3 to r + 49 of a core reset (t and r as in
+       the interface description, Clocks and resets), the last 48 cycles after the reset ends
+       (42.7 ns at 889 ps, 35.5 ns at 740 ps). The hold register changes at edge r + 50 at the
+       earliest, at least 49 cycles (36.3 ns at 740 ps) after edge t + 2, on which the reset
+       clears the acknowledge, and the configuration side captures it at most 20 ns after.
      - top bench runs ``resets`` and ``resets_740``, and ``make check-reset-aim``
    * - DR15
      - The frame fetch was told to split polar tiles, but the rays and their order come from the

@@ -22,8 +22,10 @@ Clocks and resets
      - register port
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain. Both are active low
-and may change at any time. Each is synchronized by two flip-flops on its own clock, so it takes
-effect two cycles after it changes, and every register behind it uses a synchronous reset. Each
+and may change at any time. Each is synchronized by two flip-flops on its own clock, and every
+register behind it uses a synchronous reset. If edge t of its clock is the first to sample a reset
+low and edge r the first to sample it high, the registers behind it are reset on edges t + 2 to
+r + 1 and run again from edge r + 2. A signal at edge k is its value as edge k samples it. Each
 reset must be held low for at least three cycles of its clock.
 
 The input and output delays of the ports refer to the mean arrival of ``clk`` (or ``cfg_clk``)
@@ -129,7 +131,8 @@ Top ports
      -
      - south
 
-Slice ``n`` takes ray stream ``n``. Eye 0 carries slices 0 and 1, eye 1 slices 2 and 3.
+Slice ``n`` takes ray stream ``n``. Eye 0 carries slices 0 and 1, eye 1 slices 2 and 3. Every
+functional output of ``ems_top`` comes straight from a register.
 
 Word layouts
 ------------
@@ -154,10 +157,10 @@ Ray word (``rayN_data``):
    * - 55:50
      - tile_id
 
-The direction need not be normalized, but each component must lie in [-2, 2) and the direction
-must not be zero. Longitude is measured from +z toward +x, and the sample point is
-``u = W (1/2 + lon / 2 pi)``, ``v = H (1/2 - lat / pi)`` in texels, with texel centres at
-half-integer coordinates.
+The direction need not be normalized (the figures of the plan's Accuracy hold for lengths of 0.5
+and more), but each component must lie in [-2, 2) and the direction must not be zero. Longitude
+is measured from +z toward +x, and the sample point is ``u = W (1/2 + lon / 2 pi)``,
+``v = H (1/2 - lat / pi)`` in texels, with texel centres at half-integer coordinates.
 
 Texel (32 bits): red in bits 29:20, green in 19:10, blue in 9:0. Bits 31:30 carry the texel's
 column window, bits 8:7 of its map column in even texels and bits 10:9 in odd ones, so that each
@@ -255,9 +258,9 @@ Slice ports
 Every functional input of ``ems_slice`` is registered at the port and every functional output
 comes straight from a register. A ray on the slice's ports in cycle s - 1 is in the slice's input
 register in cycle s, and its pixel is in the output register, and on the pixel ports, in cycle
-s + 39. The slice registers its ``rst_n`` at the port as well, so its logic enters and leaves
-reset one cycle after ``rst_n`` changes, and ``ray_ready`` is high in every cycle in which the
-slice logic is out of reset.
+s + 39. The slice registers its ``rst_n`` at the port as well, so with t and r as in Clocks and
+resets for the slice's ``rst_n``, its logic is reset on edges t + 1 to r, and ``ray_ready`` is low
+at those edges and high from edge r + 1.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +309,8 @@ slice logic is out of reset.
 The configuration inputs change only together with a pulse on ``cfg_load``, and at least 48
 cycles apart. Each unit of the slice that uses the configuration copies it when the marker passes
 the unit's stage, so every ray uses exactly one configuration: the one present when the marker
-ahead of it entered the slice.
+ahead of it entered the slice. A ray on the ports in the same cycle as ``cfg_load`` uses the new
+configuration.
 
 Registers
 ---------
@@ -379,8 +383,9 @@ You raise ``reg_req`` with ``reg_addr``, ``reg_we`` and, for a write, ``reg_wdat
 of them until ``reg_ack``. ``reg_ack`` is high for exactly one ``cfg_clk`` cycle, and
 ``reg_rdata`` is valid in that cycle for a read (zero for a write). You may drop ``reg_req`` in
 any cycle after ``reg_ack``. The register file takes the next request only after it has seen
-``reg_req`` low for one cycle. A plain register answers in two cycles, a counter read in about
-six, and an update once the core has applied it and the handshake has returned to idle.
+``reg_req`` low for one cycle. For a plain register, ``reg_ack`` is high at edge e + 2, where e is
+the first ``cfg_clk`` edge that samples ``reg_req`` high. A counter read answers in about six
+cycles, and an update once the core has applied it and the handshake has returned to idle.
 
 Configuration update
 ~~~~~~~~~~~~~~~~~~~~
@@ -400,7 +405,8 @@ Counter read
 
 A read of a counter asks the core domain for a copy through a second four-phase handshake. The
 core copies the counter into a hold register in one cycle and the configuration side returns that
-copy. A pixel counted in the same cycle is not included.
+copy. A read includes every pixel that left its eye port before its edge e, and no pixel whose
+ray was accepted after the ``cfg_clk`` edge at which ``reg_ack`` is seen.
 
 Resets in mid-traffic
 ---------------------
@@ -408,35 +414,37 @@ Resets in mid-traffic
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-From two cycles after ``rst_n`` falls until two cycles after it rises, the core logic is in reset.
-``rayN_ready`` and ``fill_ready`` are low in every cycle in which the logic behind them is in
-reset, and go high one cycle after the reset ends. The first ray and fill beat are accepted in
-that cycle and processed normally.
+With t and r as in Clocks and resets for ``rst_n``, ``rayN_ready`` and ``fill_ready`` are low at
+edges t + 2 to r + 1, and the first ray and fill beat are accepted at edge r + 2 and processed
+normally. Pixels due on an eye port up to edge t + 2 still leave.
 
-- Dropped: every ray and fill beat accepted but not yet finished, and every pixel not yet on an
-  eye port. ``eyeN_valid`` stays low until the first pixel of a new ray.
+- Dropped: every ray and fill beat accepted but not yet finished, and every later pixel.
+  ``eyeN_valid`` stays low until the first pixel of a new ray.
 - Cleared: the written bits of every ring row, so every tap misses until its group is filled
   again, and the counters.
 - Kept: the core copy of the configuration. The slices load it again at the end of the reset, so
   rays after a core reset use the last configuration applied.
-- Register port: unaffected. A counter read in progress completes with one whole copy, taken
-  before or after the reset. After a core reset the core ignores handshake requests for 48
-  cycles (42.7 ns at a ``clk`` period of 889 ps, 35.5 ns at 740 ps), so the hold register
-  changes no earlier than 49 cycles (36.3 ns at 740 ps) after the reset clears the acknowledge.
-  A configuration side that sampled the acknowledge before the reset cleared it captures the
-  hold register at most 20 ns after the acknowledge falls, so the register never changes under
-  that capture. An update in progress completes once the core leaves reset.
+- Register port: plain registers answer as usual. The core takes neither handshake from edge
+  t + 3 to r + 49, the last 48 after the reset ends (42.7 ns at a ``clk`` period of 889 ps,
+  35.5 ns at 740 ps), so a counter read or an update that meets a core reset waits for the whole
+  reset and is acknowledged after edge r + 49. A counter read in progress completes with one
+  whole copy, taken before or after the reset. The hold register changes at edge r + 50 at the
+  earliest, at least 49 cycles (36.3 ns at 740 ps) after edge t + 2, on which the reset clears
+  the acknowledge. A configuration side that sampled the acknowledge before the reset cleared it
+  captures the hold register at most 20 ns after the acknowledge falls, so the register never
+  changes under that capture.
 
 Configuration reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From two cycles after ``cfg_rst_n`` falls until two cycles after it rises, the configuration logic
-is in reset, ``reg_ack`` is low and no request is taken. The registers return to their reset
-values and a request in progress is dropped without an acknowledge. Rays, fills and pixels are
-not affected, and the core keeps the configuration it last applied, which may now differ from the
-registers' contents. An update that the core had already copied stays applied, and one that it
-had not is lost whole. A request held in the first cycle after the reset ends is taken in that
-cycle.
+With t and r as in Clocks and resets for ``cfg_rst_n``, the configuration logic takes no request
+while it is in reset. ``reg_ack`` is low from edge t + 3. An access taken before the reset can
+still be acknowledged at edge t + 2. The registers return to their reset values and any other
+request in progress is dropped without an acknowledge. Rays, fills and pixels are not affected,
+and the core keeps the configuration it last applied, which may now differ from the registers'
+contents. An update that the core copies before it sees the request fall, at most three ``clk``
+cycles after edge t + 2 of ``cfg_clk``, stays applied. Any other is lost whole. A request held at
+edge r + 2 is taken there.
 
 Where requests meet
 -------------------
@@ -454,8 +462,8 @@ Where requests meet
      - The frame fetch's order decides, by the visibility rule
    * - A register write during an update
      - The update carries the values staged when it started
-   * - A pixel and a counter copy in the same cycle
-     - The copy leaves that pixel out
+   * - Pixels and a counter read
+     - See Counter read
    * - A core reset and a counter read
      - The read returns one whole copy, taken before or after the reset
    * - A core reset and an update

@@ -358,8 +358,8 @@ Residency
 A tap is resident when its ring row's tag equals p[9:4], the written bit of its group is set and
 the window of the word read equals cr[10:7]. The window is taken from bits 31:30 of both texels of
 the word (c[8:7] from the even texel, c[10:9] from the odd one). A pixel any of whose
-``2 * TAPS`` taps is not resident has its ring miss bit set and its colour forced to zero, so that
-stale SRAM contents never reach the output.
+``2 * TAPS`` taps is not resident has its ring miss bit set and the miss colour (0x08020080) in
+place of its colour, so that stale SRAM contents never reach the output.
 
 Read and fill in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,13 +447,15 @@ separates from the next, and a core reset that returns the bit to zero would lea
 with an older copy.
 
 The register file, the configuration handshake and the counter handshake follow the interface
-description. Only their request, acknowledge and state registers are reset. After a core reset
-the core side ignores both handshakes for 48 cycles, which is 42.7 ns at 889 ps and 35.5 ns at
-740 ps. The hold register therefore changes no earlier than 49 cycles (36.3 ns at 740 ps) after
-a core reset clears the acknowledge. A configuration side that sampled the acknowledge before it
-was cleared captures the hold register two ``cfg_clk`` edges after that sample, at most 20 ns
-after the acknowledge falls, so an acknowledge raised before the reset has been used or has gone
-before the hold register can change.
+description. Only their request, acknowledge and state registers are reset. With t and r as in
+the interface description (Clocks and resets), the core side takes neither handshake from edge
+t + 3 to r + 49 of a core reset, the last 48 cycles after the reset ends, which is 42.7 ns at
+889 ps and 35.5 ns at 740 ps. The hold register therefore changes at edge r + 50 at the earliest,
+at least 49 cycles (36.3 ns at 740 ps) after edge t + 2, on which the reset clears the
+acknowledge. A configuration side that sampled the acknowledge before it was cleared captures
+the hold register two ``cfg_clk`` edges after that sample, at most 20 ns after the acknowledge
+falls, so an acknowledge raised before the reset has been used or has gone before the hold
+register can change.
 
 Floorplan
 ---------
@@ -830,6 +832,8 @@ Accuracy
 
 The reference model compares the fixed-point arithmetic with double precision over 4,000 random
 directions at W = 2048 and H = 1022 (``make accuracy``, ``TAPS`` = 3). Errors are in texels.
+The directions have lengths from 0.5 to 1.9. A shorter direction has fewer significant bits, and
+its error grows about in inverse proportion to its length.
 
 .. list-table::
    :header-rows: 1
@@ -856,7 +860,8 @@ Sixteen iterations bring the rms error to a sixtieth of a texel. The maximum is 
 longitude errors lie above 85 degrees of latitude, where a small horizontal component leaves few
 significant bits and the footprint is clamped wide in any case. For the same u, v and half-width,
 the filter is within 3.7 LSB of double precision (rms 0.9 LSB). The weights sum to 256 within one
-unit, so a flat field comes out between 4 LSB below and 2 LSB above its level.
+unit at three or four taps and within two at five or six, so a flat field comes out within 4 LSB
+of its level (8 LSB at five or six taps).
 
 Spare cells and metal changes
 -----------------------------
